@@ -1,0 +1,70 @@
+# Limits of the lic_engine specification, flat on ASAP7
+
+kind = "block"
+kit = "asap7"
+
+# Planned size about 50,000 cells; ceiling twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# IR analysis assumptions for the macros, in mW per instance
+[power.macro_mw]
+fakeram7_2048x39 = 2.5
+fakeregfile_64x64 = 1.2
+fakeregfile_128x64 = 1.2
+
+# Functional clocks: 1.125 GHz core, 200 MHz APB
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "apb_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.027]
+
+# Scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.010, 0.027]
+
+# Pixel stream from the ingest DMA
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# Compressed stream to the output staging buffer
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.315]
+output_ns = [0.0, 0.315]
+
+# Configuration and byte counts
+[[timing.port]]
+name = ["apb_p*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Sustained workload: pixels accepted per cycle
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 0.999

@@ -1,0 +1,446 @@
+lic_engine specification
+========================
+
+The engine compresses continuous-tone images without loss at one pixel per cycle of ``core_clk`` (888.8 ps,
+just faster than 1.125 GHz). Each pixel is predicted from its causal neighbours with the gradient-adjusted
+predictor (GAP), the prediction is corrected by a per-context bias, and the remapped error is coded by an adaptive
+multi-symbol range coder with fixed-total 15-bit cumulative distribution functions (CDFs). Up to six vertical
+stripes of one image arrive interleaved from the ingest DMA. Each stripe is an independent stream with its own line
+buffer columns, contexts and coder state, and its edges count as image edges.
+
+Prediction, context formation and bias cancellation follow "Recent Developments in Context-Based Predictive
+Techniques for Lossless Image Compression" (Memon and Wu), sections "The GAP predictor", "Context formation and
+quantization in CALIC" and "Coding contexts in CALIC". The arithmetic coder of that scheme is replaced by the
+division-free range coder described here. Every rule below is exact: the reference model in ``model/`` implements
+it, and the RTL must produce the same bytes.
+
+This document is the plan of record for the block. Ports, registers and what is seen at them are specified in
+the interface specification (``doc/interface.rst`` is its source). The review of the plan is kept in the design
+review record.
+
+Notation
+--------
+
+``B`` is the bit depth (8 to 16) and ``M = 2**(B-1)``. ``>>`` is an arithmetic shift, which rounds towards minus
+infinity. ``clamp(v, lo, hi)`` limits ``v`` to the closed range. All arithmetic is on unbounded signed integers
+unless a width is given, and the RTL must size its signals so that no result wraps.
+
+Images, stripes and pixel order
+-------------------------------
+
+An image has ``S`` stripes (1 to 6) of widths ``w[0]`` to ``w[S-1]`` (each at least 1, sum at most 4,096), and
+``H`` lines (1 to 65,535). Stripe ``s`` starts at global column ``base[s] = w[0] + ... + w[s-1]``. Pixel ``(i, j)``
+of stripe ``s`` is line ``i`` and stripe column ``j``.
+
+The DMA sends one image line after another. Within line ``i`` it sends column ``c = 0, 1, ...`` up to the widest
+stripe's last column, and for each column the stripes ``s = 0 .. S-1`` that have ``w[s] > c``, in that order.
+``s_axis_tuser[0]`` marks the last pixel of each stripe line (``j = w[s] - 1``), and ``s_axis_tuser[1]`` marks the
+first pixel of an image (stripe 0, line 0, column 0). A pixel's value is ``s_axis_tdata[B-1:0]``. Higher bits are
+ignored.
+
+Slots and throughput
+^^^^^^^^^^^^^^^^^^^^
+
+A slot counter runs 0 to 5 in every cycle in which the pipeline advances. Stripe ``s`` enters the pipeline only
+in slot ``s``, so each stage works on a different stripe and a stripe returns to any stage exactly six cycles
+later. In a slot whose stripe has no pixel to take, a bubble passes, and the stripe's state passes unchanged.
+
+A line therefore takes six cycles for each column of its widest stripe. With ``S = 6`` stripes of equal width the
+engine takes one pixel per cycle. Otherwise it takes ``(w[0] + ... + w[S-1]) / (6 * max(w))`` pixels per cycle, for
+example 4,096 / 4,098 for a 4,096-wide line in six stripes and ``S / 6`` for ``S`` stripes of equal width.
+Between two images the engine spends one extra round of six cycles, in which each stripe's closing flush passes
+(see `Flush`_). The sustained workload of the testbench, six stripes of equal width and several images,
+must reach 0.999 pixels per cycle from the first to the last accepted pixel.
+
+Image sequencing and recovery
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ingest keeps the image's line, column and next-stripe counters. They are authoritative.
+
+* The engine starts an image only on a pixel that carries the start-of-image marker, accepted in slot 0. While it
+  waits for one it accepts a pixel in every slot-0 cycle and drops each pixel without the marker. After a core
+  reset it drops such pixels silently. After an image that ended normally each dropped pixel sets the error bit
+  ``DROP``.
+* The configuration that a pixel uses is the one that the core held when the image's first pixel was accepted
+  (see the interface specification, "Configuration"). With ``CTRL.ENABLE`` clear, or an invalid configuration,
+  the engine accepts nothing while it waits for an image. An image already started always completes.
+* An end-of-line marker that disagrees with the counters (set on a pixel that is not the last of its stripe line,
+  or clear on one that is) sets the sticky error bit ``LINE``. The pixel is coded normally.
+* A start-of-image marker on a pixel that the counters place inside the current image closes the image early. The
+  engine sets ``SHORT``, holds that pixel in its input register, sends a flush through every stripe that has coded
+  at least one pixel of the closing image, and then starts the new image with the held pixel as its first pixel.
+  The held pixel's latency counts from its release, not from its transfer.
+* After the last pixel of an image (line ``H-1``, the last column of every stripe) each stripe's flush passes in
+  the stripe's next slot, and the engine then waits for the next start-of-image marker.
+
+Neighbours and edge rules
+-------------------------
+
+``x`` is the current pixel, ``cur[j']`` the current line of the stripe, ``r1[j']`` line ``i-1`` and ``r2[j']``
+line ``i-2``, all in stripe columns. The neighbours are formed in this order, each rule using the values above it:
+
+==========  ==================================================================================================
+neighbour   value
+==========  ==================================================================================================
+``W``       ``cur[j-1]`` if ``j >= 1``, else ``r1[0]`` if ``i >= 1``, else ``M``
+``WW``      ``cur[j-2]`` if ``j >= 2``, else ``W``
+``N``       ``r1[j]`` if ``i >= 1``, else ``W``
+``NW``      ``r1[j-1]`` if ``i >= 1`` and ``j >= 1``, else ``N``
+``NE``      ``r1[j+1]`` if ``i >= 1`` and ``j + 1 < w[s]``, else ``N``
+``NN``      ``r2[j]`` if ``i >= 2``, else ``N``
+``NNE``     ``r2[j+1]`` if ``i >= 2`` and ``j + 1 < w[s]``, else ``NE``
+==========  ==================================================================================================
+
+Prediction
+----------
+
+The gradients and the GAP prediction ``P`` (thresholds scaled to the bit depth, ``T(t) = t << (B - 8)``):
+
+.. code-block:: text
+
+   dh = |W - WW| + |N - NW| + |N - NE|
+   dv = |W - NW| + |N - NN| + |NE - NNE|
+   d  = dv - dh
+   t4 = 2*W + 2*N + NE - NW                  four times (W+N)/2 + (NE-NW)/4
+   if    d >  T(80):  p4 = 4*W
+   elif  d < -T(80):  p4 = 4*N
+   elif  d >  T(32):  p4 = (t4 + 4*W) >> 1
+   elif  d >  T(8):   p4 = (3*t4 + 4*W) >> 2
+   elif  d < -T(32):  p4 = (t4 + 4*N) >> 1
+   elif  d < -T(8):   p4 = (3*t4 + 4*N) >> 2
+   else:              p4 = t4
+   P = clamp((p4 + 2) >> 2, 0, 2**B - 1)
+
+Contexts
+--------
+
+Texture
+^^^^^^^
+
+Eight bits compare neighbours with ``P``: ``b(v) = 1`` if ``v < P``, else 0, for ``v`` in ``N``, ``NN``,
+``2N - NN``, ``W``, ``WW``, ``2W - WW``, ``NW`` and ``NE``. In each triple ``(N, NN, 2N - NN)`` and
+``(W, WW, 2W - WW)`` the patterns 100 and 011 cannot occur, so each triple has six codes:
+``u = 4*b(N) + 2*b(NN) + b(2N-NN)`` and ``code_N = u if u < 3 else u - 2`` (0 to 5), and ``code_W`` alike. The
+texture index is
+
+.. code-block:: text
+
+   texture = ((code_N * 6 + code_W) * 2 + b(NW)) * 2 + b(NE)          0 .. 143
+
+Error energy
+^^^^^^^^^^^^
+
+``e_prev`` is the reduced error (see `Error and remapping`_) of the stripe's previous pixel in the same image, and
+0 for the stripe's first pixel of an image. ``D = dh + dv + 2*|e_prev|``, and the energy is the number of
+thresholds that ``D`` reaches:
+
+.. code-block:: text
+
+   q = 5, 15, 25, 42, 60, 85, 140            each scaled as T(q)
+   energy = count of k in 0..6 with D >= T(q[k])     0 .. 7
+
+Bias and coding contexts
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bias context is ``4*texture + (energy >> 1)`` (576 per stripe). The coding context is ``energy`` (8 per
+stripe).
+
+Bias correction
+---------------
+
+Each bias context holds a correction ``C`` (-1,024 to 1,023), an accumulator ``A`` (-63 to 0) and a count ``N``
+(1 to 64). The initial state is ``C = 0``, ``A = 0``, ``N = 1``. The corrected prediction is
+``Pc = clamp(P + C, 0, 2**B - 1)``. After the pixel's reduced error ``e`` is known, the context is updated without
+division:
+
+.. code-block:: text
+
+   A = A + e
+   if N == 64:  A = A >> 1;  N = 32
+   N = N + 1
+   if A <= -N:
+       A = A + N;  C = max(C - 1, -1024)
+       if A <= -N:  A = -N + 1
+   elif A > 0:
+       A = A - N;  C = min(C + 1, 1023)
+       if A > 0:  A = 0
+
+Every pixel updates its bias context, in binary mode too.
+
+Error and remapping
+-------------------
+
+.. code-block:: text
+
+   e_full = x - Pc
+   e      = ((e_full + M) mod 2**B) - M          reduced error, -M .. M-1
+   r      = 2*e if e >= 0 else -2*e - 1          remapped error, 0 .. 2**B - 1
+
+Binary mode
+-----------
+
+Let ``s1 = W`` and ``s2`` the first of ``N``, ``NW``, ``NE``, ``NN``, ``WW`` that differs from ``W`` (``s2 = s1``
+if none does). The pixel is in binary mode when each of ``W``, ``N``, ``NW``, ``NE``, ``NN`` and ``WW`` equals
+``s1`` or ``s2``. Its ternary symbol is 0 if ``x == s1``, 1 if ``x == s2`` and ``s2 != s1``, and 2 (escape)
+otherwise. Its binary context is ``8*(N == W) + 4*(NW == W) + 2*(NE == W) + (NN == W)`` (16 per stripe).
+
+Symbols and raw bits
+--------------------
+
+Every pixel codes one modeled symbol followed by ``n`` raw bits of value ``v`` (``0 <= v < 2**n``).
+
+============================  ========  ================  ===============================
+case                          symbol    ``n``             ``v``
+============================  ========  ================  ===============================
+continuous, ``r = 0``         0         0                 0
+continuous, ``1 <= r < 2**14``  ``k = bit length of r`` (1 .. 14)  ``k - 1``   ``r - 2**(k-1)``
+continuous, ``r >= 2**14``    15        ``B``             ``r``
+binary, ternary symbol 0, 1   0, 1      0                 0
+binary, escape                2         ``B``             ``r``
+============================  ========  ================  ===============================
+
+CDFs and their adaptation
+-------------------------
+
+A CDF over ``n`` symbols (16 in continuous mode, 3 in binary mode) has ``cum[0] = 0``, ``cum[n] = 32768`` and
+stored entries ``cum[1]`` to ``cum[n-1]`` of 15 bits, with ``cum[i+1] - cum[i] >= 1``. Symbol ``k`` has the
+interval ``[cum[k], cum[k+1])``. Each CDF also holds an adaptation count (0 to 31). The initial state is
+``cum[i] = 2048*i`` for the 16-symbol CDFs, ``cum[1] = 16384`` and ``cum[2] = 30720`` for the ternary ones, and
+a count of 0.
+
+After coding symbol ``k`` with the CDF, every entry moves towards its target without division:
+
+.. code-block:: text
+
+   rate = 4 + (count >= 8) + (count >= 24)
+   for i in 1 .. n-1:
+       if i <= k:  cum[i] = cum[i] - ((cum[i] - i) >> rate)
+       else:       cum[i] = cum[i] + ((32768 - n + i - cum[i]) >> rate)
+   count = min(count + 1, 31)
+
+Each stripe has eight 16-symbol CDFs, one for each coding context, and sixteen ternary CDFs, one for each binary
+context. A pixel in continuous mode uses and adapts the 16-symbol CDF of its coding context, and a pixel in binary
+mode the ternary CDF of its binary context.
+
+Range coder
+-----------
+
+Each stripe has its own coder. Its state is the range ``R`` (``2**15 <= R < 2**16``), the unemitted low ``U`` with
+``ct`` pending bits (``U`` holds a 16-bit window, ``ct`` pending bits above it and one carry bit above those), and
+the held byte ``Bh`` with its valid flag. A stripe's first pixel of an image starts from ``R = 0xFFFF``,
+``U = 0``, ``ct = 0`` and no held byte.
+
+Interval update
+^^^^^^^^^^^^^^^
+
+For a symbol with interval ``[lo, hi)`` and raw bits ``(v, n)``:
+
+.. code-block:: text
+
+   a  = (R * lo) >> 15
+   b  = (R * hi) >> 15
+   R1 = b - a                                 at least 1
+   z  = leading zeros of R1 in 16 bits        0 .. 15
+   R  = R1 << z
+   s  = z + n
+   U  = ((U + a) << s) + v * R
+   ct = ct + s
+
+Byte emission
+^^^^^^^^^^^^^
+
+After each update the coder cuts bytes from the top of ``U`` while ``ct`` reaches the cut size, which is 7 after a
+held byte of 0xFF and 8 otherwise. The top bit of a cut is the carry bit, which adds to the held byte or, after
+0xFF, becomes the new byte's most significant bit. A byte that follows 0xFF therefore carries 7 code bits, and a
+carry never reaches beyond the held byte.
+
+.. code-block:: text
+
+   while ct >= (7 if held and Bh == 0xFF else 8):
+       if held and Bh == 0xFF:
+           t  = U >> (16 + ct - 7)             8 bits: carry and 7 code bits
+           emit Bh;  Bh = t
+           U  = U mod 2**(16 + ct - 7);  ct = ct - 7
+       else:
+           t  = U >> (16 + ct - 8)             9 bits: carry and 8 code bits
+           if held:  Bh = Bh + (t >> 8)        never passes 0xFF
+           if held and Bh == 0xFF:             the carry made it 0xFF
+               emit Bh;  Bh = (t & 0xFF) >> 1
+               U  = U mod 2**(16 + ct - 7);  ct = ct - 7
+           else:
+               if held:  emit Bh
+               Bh = t & 0xFF;  held = true
+               U  = U mod 2**(16 + ct - 8);  ct = ct - 8
+
+A pixel leaves at most 7 pending bits and at most 38 after its update, so it emits at most five bytes. The
+carry bit of the first cut of a stream is always 0.
+
+Flush
+^^^^^
+
+A stripe's stream ends with a flush in the stripe's slot after its last pixel of the image. The flush makes the
+code value exactly ``U`` followed by zeros:
+
+.. code-block:: text
+
+   U = U << 16;  ct = ct + 16
+   cut bytes as above
+   if ct > 0:  U = U << (c - ct);  ct = c;  cut once more     c is the current cut size
+   if held:  emit Bh
+
+A flush emits at most five bytes. A stripe that coded no pixel of the image has no flush and no stream.
+
+Decoding
+^^^^^^^^
+
+A decoder places byte ``m`` of a stream at bit offset ``p[m]`` from the start, with ``p[0] = 0`` and
+``p[m+1] = p[m] + 7`` after a byte of 0xFF and ``p[m] + 8`` otherwise, and adds the bytes at those offsets to
+form the code value. Missing bytes after the end are zeros. It then repeats the encoder's steps: the symbol is the
+``k`` whose interval contains the code value at the current scale.
+
+Stream packing
+--------------
+
+The bytes of one stripe's stream are packed four to a 32-bit word of ``m_axis_tdata``, the first byte in bits 7:0.
+``m_axis_tid`` gives the stripe. The last word of a stripe's stream carries ``m_axis_tlast``, and only that word
+can be partial. ``m_axis_tkeep`` then marks its bytes, from bit 0. Words of different stripes interleave in the
+order in which they are completed. Within one stripe the order is fixed.
+
+Image tags and clears
+---------------------
+
+Context state of one image must not reach the next. Each word of the bias store, the 16-symbol CDF store and the
+ternary CDF store carries the 8-bit tag of the image that wrote it. Images get tags 1 to 255 in turn, and a word
+whose tag differs from the pixel's image tag reads as the initial state. A clear writes every word of the three
+stores with tag 0 and the initial state. A clear runs after each core reset, and before an image that would take
+tag 1 again after tag 255. It starts once the last pixel of the previous image has passed its last store write,
+takes 1,728 cycles (the bias store, both banks together), and holds ``s_axis_tready`` low meanwhile.
+
+Memories
+--------
+
+========================  =====  ====================================================  =========================
+macro                     count  contents                                              banks and ports
+========================  =====  ====================================================  =========================
+``fakeram7_2048x39``      2      line buffer: per global column, line ``i-1`` in       even and odd global
+                                 bits 15:0 and line ``i-2`` in bits 31:16              column, address
+                                                                                       ``column >> 1``
+``fakeram7_2048x39``      2      bias state: ``C`` bits 10:0, ``A`` bits 17:11, ``N``  stripe parity, address
+                                 bits 24:18, tag bits 32:25                            ``(s >> 1)*576 + context``
+``fakeregfile_64x64``     4      16-symbol CDFs: macro ``q`` holds ``cum[4q+1]`` to     address ``8*s + energy``,
+                                 ``cum[4q+4]`` at 15 bits each from bit 0 (macro 3:     one word in each macro
+                                 ``cum[13..15]``, count bits 49:45, tag bits 57:50)
+``fakeregfile_128x64``    1      ternary CDFs: ``cum[1]`` bits 14:0, ``cum[2]`` bits    address ``16*s + context``
+                                 29:15, count bits 34:30, tag bits 42:35
+========================  =====  ====================================================  =========================
+
+Unused bits are written as 0. Column 0 of each stripe is kept in registers, so the first pixel of a line needs
+no extra read.
+
+Line buffer
+^^^^^^^^^^^
+
+In its cycle 1, pixel ``(i, j)`` reads global column ``base[s] + j + 1`` (its ``NE`` and ``NNE``) and writes
+global column ``base[s] + j`` with ``x`` as line ``i-1`` and its ``N`` as line ``i-2`` of the next line. The two
+columns differ in parity, so they fall in different macros, and no other pixel accesses the line buffer in that
+cycle. The read is left out when ``j + 1 = w[s]``.
+
+Bias store
+^^^^^^^^^^
+
+Stripes 0, 2 and 4 use the even macro and stripes 1, 3 and 5 the odd one. A pixel reads its bias context in cycle
+10 and writes it back in cycle 13. The write meets the read of the pixel three slots behind, whose stripe has the
+other parity, so each macro takes one access per cycle.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the pixel is accepted, and a register named ``sNN_...`` is loaded at the end of cycle
+``NN``. A memory access of cycle ``N`` is sampled by the macro at the end of cycle ``N`` and its read data is used
+in cycle ``N + 1``. The schedule:
+
+=========  ======================================================================================================
+cycle      work
+=========  ======================================================================================================
+0          input register, slot and counters
+1          line-buffer read of column ``j+1`` and write of column ``j``
+2          window assembly with the edge rules
+3 to 5     gradients, thresholds and prediction. Two-valued test in parallel
+6 to 7     texture pattern and index, ``dh + dv``, binary context and ternary symbol
+8          error energy with the stripe's previous error
+9          bias address and CDF address
+10         bias read and CDF read
+11         corrected prediction, error and reduced error. The error goes to the stripe's next pixel
+12 to 13   bias update and write-back in cycle 13. Remapping, bucket or ternary symbol, raw bits
+13 to 15   CDF adaptation and write-back by cycle 15
+14 to 18   range coder. The interval update of the pixel is complete at the end of cycle 18
+19 to 24   byte emission
+25 onward  packing, output FIFO and output register
+=========  ======================================================================================================
+
+Three loops close in six cycles: the bias loop (read in 10, write in 13, the next pixel's energy in 14 and its
+read in 16), the CDF loop (read in 10, write by 15, next read in 16) and the range loop (range used in 14, next
+use in 20). The interval update comes 18 cycles after acceptance in every mode, which meets the limit of 19.
+Apart from the memory-read and port stages, each stage carries enough logic that its routed worst path is within
+20% of the slowest stage's.
+
+Stall
+^^^^^
+
+The whole pipeline holds when the output cannot take more data. The packer computes ``advance`` one cycle ahead
+from the room in its output FIFO, and registered copies of it enable every stage register, the slot counter and
+every memory access. Read data that a macro returns in a held cycle is kept in a register beside the macro. The
+FIFO holds 16 words. ``advance`` for the next cycle is set while at least four words are free, because one
+packer pass writes at most two words.
+
+Packer limits
+^^^^^^^^^^^^^
+
+A stripe's pass (a pixel or its flush) gives the packer at most five bytes, and at most three bytes of the stripe
+wait in the packer between passes, so one pass writes at most two words. A flush never shares a pass with a pixel.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` runs the pipeline at 888.8 ps. ``apb_clk`` runs the registers at 5 ns. The two are asynchronous,
+and only the crossing unit passes between them: the configuration goes to the core and the status and byte counts
+come back, each as a snapshot by a toggle handshake (see the interface specification).
+
+Each reset input is synchronized in its own domain and used as a synchronous reset, because the kit's scan flops
+have no asynchronous reset. ``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the synchronized core reset
+one cycle before the pipeline, the stores and the packer enter reset, and are released one cycle after them, so
+the ports change only after ``core_clk`` edges and no port accepts a transfer while the logic behind it is in
+reset. A core reset alone leaves the APB registers as they were. An APB reset alone returns the registers to their
+defaults, and the core finishes the image in progress with its own copy of the configuration and then stops,
+because the default configuration is disabled.
+
+Scan shifts at 100 MHz on eight chains. Chains 0 to 6 hold ``core_clk`` registers and chain 7 the ``apb_clk``
+registers, so no chain crosses domains. ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` holds the
+clock gates open.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box about 1.5 times taller than wide, with a notch in the northeast corner of 30%
+of the width and 20% of the height, in which nothing is placed or routed. The output staging buffer sits in the
+notch. Data flows from the west edge to the notch. The line-buffer pair stands on the west edge in the southern
+part, mirrored so that its pins face east, with the ingest and the pixel pins above it. The window, predictor and
+context former fill the centre. The bias pair stands on the east edge below the notch, pins facing west, with the
+context loop packed against those pins. The CDF register files, range coder and packer sit under and beside the
+notch, and the compressed-stream pins are on the notch's two inner edges. APB, clocks, resets and scan pins are on
+the south edge. Signals use M1 to M7. The block's grid runs M1 rails and straps on M2 to M7, and the chip grid
+uses M8 and M9. Static IR drop stays within 3% on each rail, with 2.5 mW for each 2048x39 macro and 1.2 mW for
+each register file.
+
+Budgets
+-------
+
+At the slow corner (SS, 0.63 V, 100 C) a stage has 888.8 ps less 27 ps of uncertainty, about 30 ps of skew,
+15 ps of clock derate and the flop's setup (32 ps for the RVT scan flop), with the data path derated by 5%.
+After the scan flop's clock-to-output (97 ps RVT, 69 ps LVT) that leaves about 650 ps of logic with RVT flops and
+690 ps with LVT. A stage that ends at a macro input has about 600 ps, because the macros' 50 ps hold needs a
+delay cell on most of those nets at the fast corner. A stage that starts at a macro output has about 520 ps,
+because the read costs 218 ps plus 10% for the macros' typical-only view. A six-cycle loop has about 3.9 ns. The
+pixel inputs have 355 ps outside the block and go straight into registers, and the compressed outputs have
+315 ps outside and come straight from registers. APB has 2.5 ns each way of a 5 ns period, so no path runs from
+an APB input to an APB output without a register. SLVT cells are at most 32% of all cells.

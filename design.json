@@ -1,0 +1,19 @@
+{
+  "top": "lic_engine",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "bench": {"top": "lic_engine_tb", "files": [], "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": []},
+  "spec": "doc/specification.rst",
+  "model": "model/lic_model.py",
+  "macros": ["fakeram7_2048x39", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lic_engine.func.sdc"]},
+  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Recent Developments in Context-Based Predictive Techniques for Lossless Image Compression (Memon and Wu)"]}
+}

@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the
+requirements and the plan. Each row below is a fault that they showed with a failing case, the change made to the
+plan, and the test or run that covers it. Rows R1 to R9 come from the first review of the plan, and rows S1 to S3
+from a second review of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The line-buffer read of column j+1 and the write of column j fell in different cycles, so one stripe's read
+       met another stripe's write. With widths 683, 683, 683, 683, 682, 682, stripe 1 reads global column 694
+       while stripe 0 writes column 10, both in the even bank, in five cycles of six.
+     - fatal
+     - A pixel reads column j+1 and writes column j of its own stripe in the same cycle (cycle 1). Adjacent global
+       columns differ in parity. Column 0 of each stripe stays in registers.
+     - Bench runs ``wide`` (six unequal stripes of odd and even widths) and ``workload`` (equal widths), and the
+       assertion in the line buffer that no macro takes two accesses in one cycle.
+   * - R2
+     - A core reset in mid-image with the DMA still sending shifted every later image, an image that ended a line
+       early left every stripe unflushed, and the ports could accept during reset.
+     - serious
+     - ``s_axis_tuser[1]`` marks the first pixel of an image. The engine starts an image only there and drops
+       pixels until one comes after a reset or an error. An early start-of-image marker closes every stripe and
+       sets ``SHORT``. ``s_axis_tready`` and ``m_axis_tvalid`` clear from the synchronized reset before the logic
+       enters reset (see S1).
+     - Bench runs ``core_reset`` (reset in mid-image with the DMA sending, and a pixel offered in the first cycle
+       after the reset ends) and ``errors`` (short image), and the bench's check that no transfer completes while
+       the logic behind a port is in reset.
+   * - R3
+     - A 16-bit image followed by an 8-bit one: the shadow configuration switched while the last pixel of the
+       first image was still in the pipeline, so it was coded at the wrong depth and wrote the new image's tag.
+     - serious
+     - Each pixel carries its image's bit depth and tag, and the ingest keeps the configuration of the image in
+       progress. A store clear waits until the old image has passed its last store write.
+     - Bench run ``stripes`` (back-to-back images with different depths, widths and stripe counts, back-pressure
+       across the boundaries), checked bit for bit.
+   * - R4
+     - Crafted raw bits could make every emitted byte 0xFF, so a carry could reach hundreds of held bytes, which
+       no FIFO or advance rule can absorb.
+     - serious
+     - The coder stuffs a bit after each 0xFF byte, so a carry reaches only the held byte, and a pass gives the
+       packer at most five bytes.
+     - Bench run ``noise`` (a 16-bit noise image and a crafted image of long runs of one bits), decoded by the
+       model's decoder and checked bit for bit, and the model's assertions on the carry bit and the held byte.
+   * - R5
+     - Two ternary CDFs to a 64-bit word left room for a 2-bit tag, so a tag shared by the stores wrapped every
+       four images and forced a clear of 1,730 cycles each time.
+     - minor
+     - One binary context to a word, 16 for each stripe. Every store word carries an 8-bit image tag, and a clear
+       runs only when the tag wraps after 255 images. The three stores share the image tag and wrap together.
+     - Bench run ``tagwrap`` (300 images, so that the tag wraps and a clear runs), checked bit for bit.
+   * - R6
+     - Six stripes of unequal width cannot give one pixel per cycle: a 4,096-wide line in six stripes takes 4,098
+       cycles.
+     - minor
+     - The specification states the rate, the image width over six times the widest stripe, and ``S/6`` for ``S``
+       equal stripes. The sustained workload uses six equal stripes and must reach 0.999 pixels per cycle.
+     - The ``workload`` run's figure ``pixels_per_cycle`` and the ``wide`` run.
+   * - R7
+     - The stage budget of 780 ps of logic left 37 ps for the flop and nothing for skew. With the scan flop's
+       97 ps clock-to-output, 32 ps setup, 30 ps of skew and 15 ps of clock derate, an RVT stage has about 650 ps.
+     - serious
+     - The budgets are 650 ps (RVT), 690 ps (LVT), 600 ps into a macro input, 520 ps after a macro read and 3.9 ns
+       for each six-cycle loop.
+     - Placed timing at the slow corner with scan flops, clock gates, derates and uncertainty, and the
+       stage-balance script.
+   * - R8
+     - The macros' 50 ps hold applies at the fast corner, where a scan flop gives about 51 ps to the pin after
+       early derate, 9 ps short with 10 ps of hold uncertainty, on about 580 nets.
+     - minor
+     - The budget into a macro input includes a delay cell.
+     - Hold at the fast corner after clock-tree synthesis and after routing.
+   * - R9
+     - 5.0 ns less 2.5 ns in and 2.5 ns out leaves -27 ps for any path from an APB input to an APB output.
+     - minor
+     - ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers loaded in the setup phase.
+     - Sign-off timing of ``apb_clk`` in the func mode.
+   * - S1
+     - The asynchronous clear of ``s_axis_tready`` and ``m_axis_tvalid`` on reset assertion could fall inside
+       the setup window of the DMA's or the staging buffer's flops, which stay out of reset, so one of their flops
+       could record a transfer that another did not.
+     - serious
+     - Both registers are cleared synchronously from the synchronized core reset one cycle before the core logic
+       enters reset and released one cycle after it leaves reset. No asynchronous clear remains.
+     - Bench run ``core_reset`` and the bench's port check during reset, and the assertion in the ingest and the
+       packer that no transfer completes while the logic behind the port is in reset.
+   * - S2
+     - The master starts an APB access in the first cycle after ``apb_rst_n`` rises, while the synchronizer still
+       holds the registers in reset. ``apb_pready`` was loaded only in the setup phase, so it stayed low and the
+       bus hung.
+     - serious
+     - ``apb_pready`` resets to 0. The response is loaded in any cycle outside reset with ``apb_psel`` high and
+       ``apb_pready`` low, whatever ``apb_penable`` is, and a write takes effect only in the cycle that completes
+       the access.
+     - Bench run ``apb_reset`` (an APB reset in mid-traffic, an access that meets the reset and one in the first
+       cycle after it ends).
+   * - S3
+     - Back-to-back images in six stripes: the flush of a stripe had no slot of its own and shared the last
+       pixel's, so a pass could give the packer ten bytes and three FIFO words, against an advance test sized for
+       two.
+     - serious
+     - The flush takes its own pass in the stripe's slot, in one round of six slots after the image's last pixel,
+       so a pass never gives more than five bytes and two words. The specification states that a flush emits at
+       most five bytes and that a flush never shares a pass with a pixel.
+     - Bench runs ``workload`` and ``stripes`` (back-to-back images, back-pressure at the boundaries) and the
+       model's assertion of at most five bytes a pass.

@@ -70,8 +70,9 @@ The ingest keeps the image's line, column and next-stripe counters. They are aut
   engine sets ``SHORT``, holds that pixel in its input register, sends a flush through every stripe that has coded
   at least one pixel of the closing image, and then starts the new image with the held pixel as its first pixel.
   The held pixel's latency counts from its release, not from its transfer.
-* After the last pixel of an image (line ``H-1``, the last column of every stripe) each stripe's flush passes in
-  the stripe's next slot, and the engine then waits for the next start-of-image marker.
+* After the last pixel of an image (line ``H-1``, the last column of every stripe) one round of six slots
+  follows in which each stripe's flush passes in the stripe's slot, and the engine then waits for the next
+  start-of-image marker.
 
 Neighbours and edge rules
 -------------------------
@@ -278,7 +279,7 @@ carry bit of the first cut of a stream is always 0.
 Flush
 ^^^^^
 
-A stripe's stream ends with a flush in the stripe's slot after its last pixel of the image. The flush makes the
+A stripe's stream ends with a flush, which passes in the stripe's slot in the round after the image's last pixel. The flush makes the
 code value exactly ``U`` followed by zeros:
 
 .. code-block:: text

@@ -1,0 +1,169 @@
+// Neighbour window with the edge rules
+
+module lic_window #(
+  parameter int STRIPE_SLOTS = 6
+) (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        advance_next,
+
+  input  logic        s01_valid,
+  input  logic        s01_flush,
+  input  logic        s01_first,
+  input  logic [2:0]  s01_stripe,
+  input  logic [15:0] s01_pixel,
+  input  logic [4:0]  s01_depth,
+  input  logic [7:0]  s01_tag,
+  input  logic        s01_col0,
+  input  logic        s01_col1,
+  input  logic        s01_lastcol,
+  input  logic        s01_row0,
+  input  logic        s01_row1,
+  input  logic [15:0] above_right,
+  input  logic [15:0] above2_right,
+  input  logic [15:0] column0_above,
+  input  logic [15:0] column0_above2,
+
+  output logic [15:0] next_north,
+
+  output logic        s02_valid,
+  output logic        s02_flush,
+  output logic        s02_first,
+  output logic [2:0]  s02_stripe,
+  output logic [15:0] s02_pixel,
+  output logic [4:0]  s02_depth,
+  output logic [7:0]  s02_tag,
+  output logic [15:0] s02_west,
+  output logic [15:0] s02_west2,
+  output logic [15:0] s02_north,
+  output logic [15:0] s02_northwest,
+  output logic [15:0] s02_northeast,
+  output logic [15:0] s02_north2,
+  output logic [15:0] s02_northeast2
+);
+
+  logic advance_q;
+
+  // Stall copy
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      advance_q <= 1'b0;
+    end else begin
+      advance_q <= advance_next;
+    end
+  end
+
+  // Stripe state from the stripe's previous pixel, circulating with its slot
+  logic [STRIPE_SLOTS-1:0][15:0] west_q;
+  logic [STRIPE_SLOTS-1:0][15:0] west2_q;
+  logic [STRIPE_SLOTS-1:0][15:0] north_q;
+  logic [STRIPE_SLOTS-1:0][15:0] northwest_q;
+  logic [STRIPE_SLOTS-1:0][15:0] north2_q;
+
+  // Apply the edge rules in order
+  logic [15:0] middle;
+  logic [15:0] west;
+  logic [15:0] west2;
+  logic [15:0] north;
+  logic [15:0] northwest;
+  logic [15:0] northeast;
+  logic [15:0] north2;
+  logic [15:0] northeast2;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      middle[k] = (5'(k + 1) == s01_depth);
+    end
+  end
+
+  always_comb begin
+    if (!s01_col0) begin
+      west = west_q[0];
+    end else if (!s01_row0) begin
+      west = column0_above;
+    end else begin
+      west = middle;
+    end
+
+    west2 = (s01_col0 | s01_col1) ? west : west2_q[0];
+
+    if (s01_row0) begin
+      north = west;
+    end else if (s01_col0) begin
+      north = column0_above;
+    end else begin
+      north = north_q[0];
+    end
+
+    northwest = (s01_row0 | s01_col0) ? north : northwest_q[0];
+    northeast = (s01_row0 | s01_lastcol) ? north : above_right;
+
+    if (s01_row0 | s01_row1) begin
+      north2 = north;
+    end else if (s01_col0) begin
+      north2 = column0_above2;
+    end else begin
+      north2 = north2_q[0];
+    end
+
+    northeast2 = (s01_row0 | s01_row1 | s01_lastcol) ? northeast : above2_right;
+  end
+
+  // Rotate the stripe state and store the pixel's own
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      for (int k = 0; k < STRIPE_SLOTS - 1; k++) begin
+        west_q[k] <= west_q[k + 1];
+        west2_q[k] <= west2_q[k + 1];
+        north_q[k] <= north_q[k + 1];
+        northwest_q[k] <= northwest_q[k + 1];
+        north2_q[k] <= north2_q[k + 1];
+      end
+      if (s01_valid) begin
+        west_q[STRIPE_SLOTS - 1] <= s01_pixel;
+        west2_q[STRIPE_SLOTS - 1] <= west;
+        north_q[STRIPE_SLOTS - 1] <= above_right;
+        northwest_q[STRIPE_SLOTS - 1] <= north;
+        north2_q[STRIPE_SLOTS - 1] <= above2_right;
+      end else begin
+        west_q[STRIPE_SLOTS - 1] <= west_q[0];
+        west2_q[STRIPE_SLOTS - 1] <= west2_q[0];
+        north_q[STRIPE_SLOTS - 1] <= north_q[0];
+        northwest_q[STRIPE_SLOTS - 1] <= northwest_q[0];
+        north2_q[STRIPE_SLOTS - 1] <= north2_q[0];
+      end
+    end
+  end
+
+  // The line buffer writes the next pixel's north as its line i-2
+  assign next_north = north_q[1];
+
+  // Window registers
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s02_valid <= 1'b0;
+      s02_flush <= 1'b0;
+    end else if (advance_q) begin
+      s02_valid <= s01_valid;
+      s02_flush <= s01_flush;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      s02_first <= s01_first;
+      s02_stripe <= s01_stripe;
+      s02_pixel <= s01_pixel;
+      s02_depth <= s01_depth;
+      s02_tag <= s01_tag;
+      s02_west <= west;
+      s02_west2 <= west2;
+      s02_north <= north;
+      s02_northwest <= northwest;
+      s02_northeast <= northeast;
+      s02_north2 <= north2;
+      s02_northeast2 <= northeast2;
+    end
+  end
+
+endmodule

@@ -1,0 +1,347 @@
+// Bias correction, error and remapping
+
+module lic_bias (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        advance_next,
+
+  input  logic        clr_active,
+  input  logic [10:0] clr_index,
+
+  input  logic        fc_s09_valid,
+  input  logic        s09_bank,
+  input  logic [7:0]  fc_s09_tag,
+  input  logic [4:0]  fc_s09_depth,
+  input  logic [10:0] s09_bias_address,
+  input  logic [15:0] s09_prediction,
+  input  logic [15:0] s09_pixel,
+  input  logic [1:0]  s09_ternary,
+  input  logic [15:0] s09_magnitude,
+
+  output logic [15:0] fc_s12_remap,
+  output logic [1:0]  fc_s12_ternary,
+  output logic [15:0] s13_magnitude
+);
+
+  // Initial word: C = 0, A = 0, N = 1, tag 0
+  localparam logic [38:0] INITIAL_WORD = 39'd1 << 18;
+
+  logic advance_q;
+  logic fresh_q;
+
+  // Stall copy
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      advance_q <= 1'b0;
+      fresh_q <= 1'b0;
+    end else begin
+      advance_q <= advance_next;
+      fresh_q <= advance_q;
+    end
+  end
+
+  function automatic logic [15:0] depth_mask(input logic [4:0] depth);
+    for (int k = 0; k < 16; k++) begin
+      depth_mask[k] = (5'(k) < depth);
+    end
+  endfunction
+
+  // Reduce modulo 2**B into -M .. M-1 by extending bit B-1
+  function automatic logic [15:0] reduce(input logic [15:0] value, input logic [4:0] depth);
+    logic [15:0] mask;
+    logic        sign;
+    mask = depth_mask(depth);
+    sign = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      if (5'(k + 1) == depth) begin
+        sign = value[k];
+      end
+    end
+    reduce = (value & mask) | ({16{sign}} & ~mask);
+  endfunction
+
+  // Stage 12 registers used by the write in stage 13
+  logic        s12_valid;
+  logic        s12_bank;
+  logic [10:0] s12_address;
+  logic [38:0] s12_word;
+
+  // Accesses of this cycle: reads in stage 10, write-back in stage 13
+  logic        read_even;
+  logic        read_odd;
+  logic        write_even;
+  logic        write_odd;
+  logic        even_ce;
+  logic        even_we;
+  logic [10:0] even_address;
+  logic [38:0] even_write;
+  logic        odd_ce;
+  logic        odd_we;
+  logic [10:0] odd_address;
+  logic [38:0] odd_write;
+
+  // Bits 38:33 are written as 0 and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [38:0] even_data;
+  logic [38:0] odd_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign read_even = advance_q & fc_s09_valid & ~s09_bank;
+  assign read_odd = advance_q & fc_s09_valid & s09_bank;
+  assign write_even = advance_q & s12_valid & ~s12_bank;
+  assign write_odd = advance_q & s12_valid & s12_bank;
+
+  always_comb begin
+    even_ce = read_even | write_even;
+    even_we = write_even;
+    even_address = write_even ? s12_address : s09_bias_address;
+    even_write = s12_word;
+    odd_ce = read_odd | write_odd;
+    odd_we = write_odd;
+    odd_address = write_odd ? s12_address : s09_bias_address;
+    odd_write = s12_word;
+    if (clr_active) begin
+      even_ce = 1'b1;
+      even_we = 1'b1;
+      even_address = clr_index;
+      even_write = INITIAL_WORD;
+      odd_ce = 1'b1;
+      odd_we = 1'b1;
+      odd_address = clr_index;
+      odd_write = INITIAL_WORD;
+    end
+  end
+
+  lic_sram_2048x39 u_bank_even (
+    .clk     (core_clk),
+    .ce_in   (even_ce),
+    .we_in   (even_we),
+    .addr_in (even_address),
+    .wd_in   (even_write),
+    .rd_out  (even_data)
+  );
+
+  lic_sram_2048x39 u_bank_odd (
+    .clk     (core_clk),
+    .ce_in   (odd_ce),
+    .we_in   (odd_we),
+    .addr_in (odd_address),
+    .wd_in   (odd_write),
+    .rd_out  (odd_data)
+  );
+
+  // Check one access per macro and cycle
+  a_even_one_access: assert property (@(posedge core_clk) disable iff (core_rst) !(read_even && write_even));
+  a_odd_one_access: assert property (@(posedge core_clk) disable iff (core_rst) !(read_odd && write_odd));
+  a_clear_alone: assert property (@(posedge core_clk) disable iff (core_rst)
+    !(clr_active && (read_even || read_odd || write_even || write_odd)));
+
+  // Stage 10: read, with the errors of the clamped cases prepared
+  logic        s10_valid;
+  logic        s10_bank;
+  logic [7:0]  s10_tag;
+  logic [4:0]  s10_depth;
+  logic [10:0] s10_address;
+  logic [15:0] s10_prediction;
+  logic [15:0] s10_difference;
+  logic [15:0] s10_error_stale;
+  logic [15:0] s10_error_low;
+  logic [15:0] s10_error_high;
+  logic [1:0]  s10_ternary;
+  logic [15:0] s10_magnitude;
+
+  logic [15:0] difference;
+
+  assign difference = s09_pixel - s09_prediction;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s10_valid <= 1'b0;
+    end else if (advance_q) begin
+      s10_valid <= fc_s09_valid;
+    end
+  end
+
+  // Pc = 0 gives e = x, and Pc = 2**B - 1 gives e = x + 1 modulo 2**B
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      s10_bank <= s09_bank;
+      s10_tag <= fc_s09_tag;
+      s10_depth <= fc_s09_depth;
+      s10_address <= s09_bias_address;
+      s10_prediction <= s09_prediction;
+      s10_difference <= difference;
+      s10_error_stale <= reduce(difference, fc_s09_depth);
+      s10_error_low <= reduce(s09_pixel, fc_s09_depth);
+      s10_error_high <= reduce(s09_pixel + 16'd1, fc_s09_depth);
+      s10_ternary <= s09_ternary;
+      s10_magnitude <= s09_magnitude;
+    end
+  end
+
+  // Stage 11: keep the word read in a held cycle
+  logic [32:0] bank_word;
+  logic [32:0] read_word;
+  logic [32:0] held_word_q;
+
+  assign bank_word = s10_bank ? odd_data[32:0] : even_data[32:0];
+  assign read_word = fresh_q ? bank_word : held_word_q;
+
+  always_ff @(posedge core_clk) begin
+    held_word_q <= read_word;
+  end
+
+  // Read a stale word as the initial state
+  logic               current;
+  logic signed [10:0] correction;
+  logic signed [6:0]  accumulator;
+  logic [6:0]         count;
+  logic               halve;
+  logic [6:0]         count_next;
+
+  assign current = (read_word[32:25] == s10_tag);
+  assign correction = current ? signed'(read_word[10:0]) : 11'sd0;
+  assign accumulator = current ? signed'(read_word[17:11]) : 7'sd0;
+  assign count = current ? read_word[24:18] : 7'd1;
+  assign halve = (count == 7'd64);
+  assign count_next = (halve ? 7'd32 : count) + 7'd1;
+
+  // Correct the prediction and reduce the error
+  logic [15:0]        mask;
+  logic signed [17:0] corrected;
+  logic               below;
+  logic               above;
+  logic [15:0]        error_linear;
+  logic [15:0]        error;
+
+  assign mask = depth_mask(s10_depth);
+  assign corrected = 18'(signed'({2'b0, s10_prediction})) + 18'(correction);
+  assign below = corrected[17];
+  assign above = ~corrected[17] & (corrected[16] | ((corrected[15:0] & ~mask) != 16'd0));
+  assign error_linear = reduce(s10_difference - 16'(correction), s10_depth);
+
+  always_comb begin
+    if (!current) begin
+      error = s10_error_stale;
+    end else if (below) begin
+      error = s10_error_low;
+    end else if (above) begin
+      error = s10_error_high;
+    end else begin
+      error = error_linear;
+    end
+  end
+
+  logic               s11_valid;
+  logic               s11_bank;
+  logic [7:0]         s11_tag;
+  logic [10:0]        s11_address;
+  logic [15:0]        s11_error;
+  logic signed [10:0] s11_correction;
+  logic signed [6:0]  s11_accumulator;
+  logic               s11_halve;
+  logic [6:0]         s11_count;
+  logic [1:0]         s11_ternary;
+  logic [15:0]        s11_magnitude;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s11_valid <= 1'b0;
+    end else if (advance_q) begin
+      s11_valid <= s10_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      s11_bank <= s10_bank;
+      s11_tag <= s10_tag;
+      s11_address <= s10_address;
+      s11_error <= error;
+      s11_correction <= correction;
+      s11_accumulator <= accumulator;
+      s11_halve <= halve;
+      s11_count <= count_next;
+      s11_ternary <= s10_ternary;
+      s11_magnitude <= s10_magnitude;
+    end
+  end
+
+  // Stage 12: update the bias state without division
+  logic signed [17:0] error_wide;
+  logic signed [17:0] count_wide;
+  logic signed [17:0] sum;
+  logic signed [17:0] halved;
+  logic signed [17:0] raised;
+  logic signed [17:0] lowered;
+  logic signed [10:0] correction_down;
+  logic signed [10:0] correction_up;
+  logic signed [6:0]  accumulator_next;
+  logic signed [10:0] correction_next;
+
+  assign error_wide = 18'(signed'(s11_error));
+  assign count_wide = 18'(signed'({1'b0, s11_count}));
+  assign sum = 18'(s11_accumulator) + error_wide;
+  assign halved = s11_halve ? (sum >>> 1) : sum;
+  assign raised = halved + count_wide;
+  assign lowered = halved - count_wide;
+  assign correction_down = (s11_correction == -11'sd1024) ? s11_correction : s11_correction - 11'sd1;
+  assign correction_up = (s11_correction == 11'sd1023) ? s11_correction : s11_correction + 11'sd1;
+
+  always_comb begin
+    if (halved <= -count_wide) begin
+      correction_next = correction_down;
+      if (raised <= -count_wide) begin
+        accumulator_next = 7'(18'sd1 - count_wide);
+      end else begin
+        accumulator_next = 7'(raised);
+      end
+    end else if (halved > 18'sd0) begin
+      correction_next = correction_up;
+      if (lowered > 18'sd0) begin
+        accumulator_next = 7'sd0;
+      end else begin
+        accumulator_next = 7'(lowered);
+      end
+    end else begin
+      correction_next = s11_correction;
+      accumulator_next = 7'(halved);
+    end
+  end
+
+  // Remap the error and keep its magnitude for the stripe's next pixel
+  logic [15:0] remap;
+  logic [15:0] magnitude;
+
+  assign remap = {s11_error[14:0], 1'b0} ^ {16{s11_error[15]}};
+  assign magnitude = s11_error[15] ? 16'd0 - s11_error : s11_error;
+
+  logic [15:0] s12_magnitude;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s12_valid <= 1'b0;
+    end else if (advance_q) begin
+      s12_valid <= s11_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      s12_bank <= s11_bank;
+      s12_address <= s11_address;
+      s12_word <= {6'd0, s11_tag, s11_count, accumulator_next, correction_next};
+      fc_s12_remap <= remap;
+      fc_s12_ternary <= s11_ternary;
+      s12_magnitude <= s11_valid ? magnitude : s11_magnitude;
+    end
+  end
+
+  // Stage 13: write-back, and the error magnitude returns to the stripe's next pixel
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      s13_magnitude <= s12_magnitude;
+    end
+  end
+
+endmodule

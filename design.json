@@ -1,6 +1,10 @@
 {
   "top": "lic_engine",
-  "files": [],
+  "files": ["rtl/lic_sram_2048x39.sv", "rtl/lic_rf_64x64.sv", "rtl/lic_rf_128x64.sv", "rtl/lic_clock_gate.sv",
+            "rtl/lic_sync.sv", "rtl/lic_reset_sync.sv", "rtl/lic_apb_regs.sv", "rtl/lic_cdc.sv", "rtl/lic_ingest.sv",
+            "rtl/lic_line_buffer.sv", "rtl/lic_window.sv", "rtl/lic_gap.sv", "rtl/lic_binary.sv",
+            "rtl/lic_context.sv", "rtl/lic_bias.sv", "rtl/lic_bucket.sv", "rtl/lic_cdf.sv", "rtl/lic_range_coder.sv",
+            "rtl/lic_packer.sv", "rtl/lic_engine.sv"],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888},

@@ -1,0 +1,70 @@
+# lic_engine layout settings
+
+export DESIGN_NAME = lic_engine
+export DESIGN_NICKNAME = lic_engine
+export PLATFORM = asap7
+
+LAYOUT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Constraints
+export SDC_FILE ?= $(LAYOUT_SCRIPTS)/../constraints/lic_engine.func.sdc
+
+# Libraries
+export CORNER = WC
+export ASAP7_USE_VT ?= RVT LVT SLVT
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Outline
+#
+# The core is an L: a box of width W and height 1.5 W less a northeast notch of
+# 0.3 W by 0.2 H, so the L covers 0.94 W H. Cells and macros fill 53% of it:
+#   synthesized cells  6,700 um2 (planned estimate until the first synthesis)
+#   macros            14,765 um2 (4 x 20.33 x 166.6, 4 x 8.36 x 28, 8.36 x 33.6)
+#   L = 21,465 / 0.53 = 40,500 um2, W = sqrt(40,500 / 1.41) = 169.5 um
+# W is rounded to whole sites (0.054 um) and H and the notch height to whole
+# rows (0.27 um). The die adds CORE_MARGIN on every edge, also along the notch.
+CORE_WIDTH = 169.560
+CORE_HEIGHT = 254.340
+NOTCH_WIDTH = 50.868
+NOTCH_HEIGHT = 50.760
+CORE_MARGIN = 2.160
+
+# The die is a polygon, so the notch has no rows, no grid and no routing.
+die_x1 := $(shell awk 'BEGIN { printf "%.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN) }')
+die_y1 := $(shell awk 'BEGIN { printf "%.3f", $(CORE_HEIGHT) + 2 * $(CORE_MARGIN) }')
+die_xn := $(shell awk 'BEGIN { printf "%.3f", $(die_x1) - $(NOTCH_WIDTH) }')
+die_yn := $(shell awk 'BEGIN { printf "%.3f", $(die_y1) - $(NOTCH_HEIGHT) }')
+core_x1 := $(shell awk 'BEGIN { printf "%.3f", $(CORE_MARGIN) + $(CORE_WIDTH) }')
+core_y1 := $(shell awk 'BEGIN { printf "%.3f", $(CORE_MARGIN) + $(CORE_HEIGHT) }')
+core_xn := $(shell awk 'BEGIN { printf "%.3f", $(core_x1) - $(NOTCH_WIDTH) }')
+core_yn := $(shell awk 'BEGIN { printf "%.3f", $(core_y1) - $(NOTCH_HEIGHT) }')
+export DIE_AREA = 0 0 $(die_x1) 0 $(die_x1) $(die_yn) $(die_xn) $(die_yn) $(die_xn) $(die_y1) 0 $(die_y1)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(core_x1) $(CORE_MARGIN) $(core_x1) $(core_yn) $(core_xn) $(core_yn) \
+                   $(core_xn) $(core_y1) $(CORE_MARGIN) $(core_y1)
+export TARGET_UTILIZATION = 53
+
+# Floorplan
+export IO_CONSTRAINTS = $(LAYOUT_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_CHANNEL = 16.2
+export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

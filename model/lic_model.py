@@ -337,8 +337,8 @@ class RangeEncoder:
             emitted.extend(self.cut())
         check(self.pending <= 7, "more than 7 bits left pending")
         check(len(emitted) <= 5, "more than five bytes in one pass")
-        if len(emitted) == 5:
-            self.count("pass_5_bytes")
+        if len(emitted) >= 4:
+            self.count("pass_%d_bytes" % len(emitted))
         return emitted
 
     def flush(self):
@@ -363,6 +363,8 @@ class RangeEncoder:
                 self.count("byte_ff")
         check(self.low == 0, "flush left code bits behind")
         check(len(emitted) <= 5, "more than five bytes in a flush")
+        if len(emitted) >= 4:
+            self.count("flush_%d_bytes" % len(emitted))
         return emitted
 
 

@@ -98,6 +98,13 @@ def photo(width, height, depth, seed):
     return image
 
 
+def ramps(height, depth, starts, steps):
+    """One column for each step, stepping modulo the depth, so that the bias of one
+    context moves the same way on every line."""
+    return [[(start + line * step) % (1 << depth) for start, step in zip(starts, steps)]
+            for line in range(height)]
+
+
 def stripe_bases(configuration):
     bases = []
     total = 0
@@ -107,23 +114,34 @@ def stripe_bases(configuration):
     return bases
 
 
-def crafted(configuration, seed, objective="ones"):
+def crafted(configuration, seed, objectives="ones"):
     """Chooses every pixel from the coder's state, for long runs of one bits and carries
-    ("ones") or for the most code bits per pixel ("bits")."""
+    ("ones"), for passes of four bytes ("bursts") or for the most code bits ("bits"), with
+    one objective for the image or one for each stripe."""
+    if isinstance(objectives, str):
+        objectives = [objectives] * configuration.stripes
     rng = random.Random(seed)
     depth = configuration.depth
     height = configuration.height
     image = [[0] * sum(configuration.widths) for _ in range(height)]
     for stripe, base in enumerate(stripe_bases(configuration)):
         width = configuration.widths[stripe]
+        objective = objectives[stripe]
         stores = ContextStores()
         coder = StripeCoder(stripe, width, depth)
         for line in range(height):
             for column in range(width):
                 last = line == height - 1 and column == width - 1
                 info = coder.analyse(stores, 1)
-                options = sorted(set(candidates(coder, info)) | {rng.getrandbits(depth)})
-                if rng.random() < 0.05:
+                options = set(candidates(coder, info)) | {rng.getrandbits(depth)}
+                if last:
+                    # search the flush corners widely, they are rare
+                    if depth <= 10:
+                        options = set(range(1 << depth))
+                    else:
+                        options |= {rng.getrandbits(depth) for _ in range(1024)}
+                options = sorted(options)
+                if objective != "bursts" and rng.random() < 0.05:
                     choice = rng.choice(options)
                 else:
                     choice = max(options, key=lambda x: (score(coder, info, x, objective, last),
@@ -157,7 +175,11 @@ def candidates(coder, info):
         ones = ((1 << (16 + pending)) - 1 - start) // scaled_range
         carry = -((start - (1 << (16 + pending))) // scaled_range)
         low_raw = 1 << 14 if symbol == 15 else 0
-        for raw in {0, (1 << size) - 1, ones, carry}:
+        targets = [ones, carry]
+        for bit in (7, 8, 9):
+            notch = (1 << (16 + pending)) - 1 - (1 << (16 + pending - bit))
+            targets.append((notch - start) // scaled_range)
+        for raw in {0, (1 << size) - 1, *targets}:
             raw = min(max(raw, 0), (1 << size) - 1)
             remapped = raw if info.binary else magnitude_value(symbol, raw, depth)
             if symbol == 15 and remapped < low_raw:
@@ -175,6 +197,11 @@ def score(coder, info, x, objective, last):
     high = info.cumulative[symbol + 1]
     if objective == "bits":
         return size + math.log2(32768 / (high - low))
+    if objective == "bursts" and not last:
+        trial = coder.encoder.copy()
+        trial.update(low, high, raw, size)
+        emitted = trial.emit()
+        return 100 * (len(emitted) >= 4) + 10 * (symbol == 0) + emitted.count(0xFF)
     trial = coder.encoder.copy()
     trial.events = Counter()
     trial.update(low, high, raw, size)
@@ -185,9 +212,12 @@ def score(coder, info, x, objective, last):
     if last:
         trial.flush()
     events = trial.events
-    return (events["carry"] * 8 + events["carry_to_ff"] * 16 + events["carry_after_ff"] * 16
-            + events["pass_5_bytes"] * 100 + events["flush_cut7"] * 100
-            + events["flush_ends_ff"] * 50 + 4 * emitted.count(0xFF) + run)
+    primed = trial.held and trial.byte == 0xFE
+    return (events["carry"] * 10 + events["carry_to_ff"] * 40 + events["carry_after_ff"] * 40
+            + events["pass_4_bytes"] * 40
+            + events["flush_cut7"] * 100 + events["flush_5_bytes"] * 100
+            + events["flush_ends_ff"] * 50 + 4 * emitted.count(0xFF) + 10 * primed
+            + run // 4 + (trial.pending + 8 * len(emitted)) // 2)
 
 
 # Stimulus
@@ -313,11 +343,12 @@ def case_stripes():
     plan = [
         Configuration(3, [11, 16, 9], 6, 16),
         Configuration(3, [11, 16, 9], 6, 16),
-        Configuration(5, [6, 9, 4, 7, 8], 5, 16),
+        Configuration(5, [9, 9, 9, 9, 8], 5, 16),
         Configuration(1, [37], 9, 12),
         Configuration(4, [8, 1, 10, 5], 7, 8),
         Configuration(2, [20, 13], 1, 12),
         Configuration(3, [2, 7, 12], 4, 8),
+        Configuration(2, [1, 1], 1300, 16),
     ]
     contents = [
         lambda c: noise(sum(c.widths), c.height, 16, 31),
@@ -326,10 +357,11 @@ def case_stripes():
         lambda c: edges(sum(c.widths), c.height, 12, 34),
         lambda c: photo(sum(c.widths), c.height, 8, 35),
         lambda c: noise(sum(c.widths), c.height, 12, 36),
-        lambda c: crafted(c, 37, "bits"),
+        lambda c: crafted(c, 37, "ones"),
+        lambda c: ramps(c.height, 16, (30000, 30000), (1100, -1100)),
     ]
     # where the next image's configuration is written: during the image, after it, or not at all
-    rewrite = ["none", "during", "after", "during", "during", "after", None]
+    rewrite = ["none", "during", "after", "during", "during", "after", "during", None]
     stimulus.configure(plan[0])
     for index, configuration in enumerate(plan):
         items = dma_order(contents[index](configuration), configuration,
@@ -370,7 +402,8 @@ def case_noise():
     stimulus.comment("image 0 noise")
     stimulus.pixels(dma_order(noise(144, 16, 16, 51), configuration))
     stimulus.comment("image 1 crafted")
-    stimulus.pixels(dma_order(crafted(configuration, 52, "ones"), configuration))
+    objectives = ["ones", "bursts", "ones", "bursts", "ones", "ones"]
+    stimulus.pixels(dma_order(crafted(configuration, 52, objectives), configuration))
     stimulus.end()
     return case
 
@@ -510,6 +543,8 @@ def case_tagwrap():
             image = special[index - 128]
         elif 255 <= index < 275:
             image = special[index - 255]
+        elif index >= 275:
+            image = crafted(configuration, 1000 + index, "ones")
         else:
             image = flat(5, 2, 128)
         stimulus.comment("image %d" % index)

@@ -1,0 +1,214 @@
+// Byte packer and output stream
+
+module lic_packer #(
+  parameter int STRIPE_SLOTS = 6
+) (
+  input  logic                              core_clk,
+  input  logic                              core_rst,
+  input  logic                              core_port_rst,
+
+  input  logic [4:0][7:0]                   s24_bytes,
+  input  logic [2:0]                        s24_byte_count,
+  input  logic [2:0]                        s24_stripe,
+  input  logic                              s24_flush,
+  input  logic                              s24_first,
+
+  output logic                              advance_next,
+
+  output logic [31:0]                       m_axis_tdata,
+  output logic [3:0]                        m_axis_tkeep,
+  output logic [2:0]                        m_axis_tid,
+  output logic                              m_axis_tlast,
+  output logic                              m_axis_tvalid,
+  input  logic                              m_axis_tready,
+
+  output logic [STRIPE_SLOTS-1:0][31:0]     st_bytes
+);
+
+  localparam int FIFO_WORDS = 16;
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic [3:0]  keep;
+    logic [2:0]  id;
+    logic        last;
+  } word_t;
+
+  logic                          advance_q;
+
+  // Waiting bytes of each stripe
+  logic [2:0][7:0]               bank_bytes [STRIPE_SLOTS];
+  logic [1:0]                    bank_count [STRIPE_SLOTS];
+  logic [2:0][7:0]               waiting_bytes;
+  logic [1:0]                    waiting_count;
+  logic [3:0]                    total;
+  logic [7:0][7:0]               combined;
+  logic [1:0]                    word_count;
+  logic [3:0]                    last_keep;
+  logic [1:0]                    leftover_count;
+  logic [2:0][7:0]               leftover_bytes;
+
+  // Words of one pass
+  word_t                         s25_word0;
+  word_t                         s25_word1;
+  logic [1:0]                    s25_word_count;
+  logic [3:0]                    s25_byte_total;
+  logic [2:0]                    s25_stripe;
+  logic                          s25_first;
+
+  // Output FIFO
+  word_t                         fifo [FIFO_WORDS];
+  logic [3:0]                    write_pointer;
+  logic [3:0]                    read_pointer;
+  logic [4:0]                    fill;
+  logic                          pop;
+  logic [1:0]                    pushed;
+  logic [31:0]                   bytes_before;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      advance_q <= 1'b0;
+    end else begin
+      advance_q <= advance_next;
+    end
+  end
+
+  // One pass writes at most two words, and advance reaches the pipeline one cycle late.
+  assign advance_next = fill <= 5'(FIFO_WORDS - 4);
+
+  // Join the waiting bytes and the pass's bytes in cycle 25
+  assign waiting_bytes = bank_bytes[s24_stripe];
+  assign waiting_count = bank_count[s24_stripe];
+  assign total = 4'(waiting_count) + 4'(s24_byte_count);
+
+  // Bytes past the total read as 0, so a partial last word is padded with zeros.
+  always_comb begin
+    combined = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (j < 32'(waiting_count)) begin
+        combined[j] = waiting_bytes[j];
+      end else if (j - 32'(waiting_count) < 32'(s24_byte_count)) begin
+        combined[j] = s24_bytes[j - 32'(waiting_count)];
+      end
+    end
+  end
+
+  // A flush sends every byte, the last word partly filled.
+  always_comb begin
+    if (s24_flush) begin
+      word_count = total > 4'd4 ? 2'd2 : 2'd1;
+      leftover_count = 2'd0;
+      case (total[1:0])
+        2'd1:    last_keep = 4'b0001;
+        2'd2:    last_keep = 4'b0011;
+        2'd3:    last_keep = 4'b0111;
+        default: last_keep = 4'b1111;
+      endcase
+    end else begin
+      word_count = total[3:2];
+      leftover_count = total[1:0];
+      last_keep = 4'b1111;
+    end
+    leftover_bytes = word_count[0] ? combined[6:4] : combined[2:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      bank_bytes[s24_stripe] <= leftover_bytes;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      for (int s = 0; s < STRIPE_SLOTS; s++) begin
+        bank_count[s] <= '0;
+      end
+    end else if (advance_q) begin
+      bank_count[s24_stripe] <= leftover_count;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s25_word_count <= '0;
+      s25_byte_total <= '0;
+      s25_stripe <= '0;
+      s25_first <= 1'b0;
+    end else if (advance_q) begin
+      s25_word_count <= word_count;
+      s25_byte_total <= s24_flush ? total : {total[3:2], 2'b00};
+      s25_stripe <= s24_stripe;
+      s25_first <= s24_first;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      s25_word0.data <= combined[3:0];
+      s25_word0.keep <= word_count == 2'd1 ? last_keep : 4'b1111;
+      s25_word0.id <= s24_stripe;
+      s25_word0.last <= s24_flush & (word_count == 2'd1);
+      s25_word1.data <= combined[7:4];
+      s25_word1.keep <= last_keep;
+      s25_word1.id <= s24_stripe;
+      s25_word1.last <= s24_flush;
+    end
+  end
+
+  // Write the words into the FIFO in cycle 26
+  assign pushed = advance_q ? s25_word_count : 2'd0;
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < FIFO_WORDS; e++) begin
+      if (pushed != 2'd0 && 4'(e) == write_pointer) begin
+        fifo[e] <= s25_word0;
+      end
+      if (pushed == 2'd2 && 4'(e) == write_pointer + 4'd1) begin
+        fifo[e] <= s25_word1;
+      end
+    end
+  end
+
+  // Count the bytes of each stream
+  assign bytes_before = s25_first ? 32'd0 : st_bytes[s25_stripe];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      st_bytes <= '0;
+    end else if (advance_q) begin
+      st_bytes[s25_stripe] <= bytes_before + 32'(s25_byte_total);
+    end
+  end
+
+  // Load the output register
+  assign pop = (fill != 5'd0) & (~m_axis_tvalid | m_axis_tready);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
+    end else begin
+      write_pointer <= write_pointer + 4'(pushed);
+      read_pointer <= read_pointer + 4'(pop);
+      fill <= fill + 5'(pushed) - 5'(pop);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_port_rst) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (~m_axis_tvalid | m_axis_tready) begin
+      m_axis_tvalid <= fill != 5'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      {m_axis_tdata, m_axis_tkeep, m_axis_tid, m_axis_tlast} <= '0;
+    end else if (pop) begin
+      {m_axis_tdata, m_axis_tkeep, m_axis_tid, m_axis_tlast} <= fifo[read_pointer];
+    end
+  end
+
+endmodule

@@ -55,6 +55,7 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(core_x1) $(CORE_MARGIN) $(cor
 export TARGET_UTILIZATION = 53
 
 # Floorplan
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(LAYOUT_SCRIPTS)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -64,6 +65,13 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_CHANNEL = 16.2
 export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_FILE ?= $(WORK_HOME)/scan_chains.txt
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2

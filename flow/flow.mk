@@ -11,9 +11,12 @@ LAYOUT_THREADS = $(or $(THREADS),8)
 LAYOUT_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) \
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(LAYOUT_THREADS) \
-  SDC_FILE=$(abspath $(LAYOUT_SDC))
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) SCAN_CHAIN_FILE=$(LAYOUT_HOME)/scan_chains.txt
 
-.PHONY: floorplan
+FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: floorplan place
 
 floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	rm -rf $(LAYOUT_HOME)/results $(LAYOUT_HOME)/logs $(LAYOUT_HOME)/reports $(LAYOUT_HOME)/objects
@@ -22,3 +25,12 @@ floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) vars
 	$(LAYOUT_FLOW) do-1_synth do-floorplan
+
+place: floorplan
+	$(LAYOUT_FLOW) do-place
+	for stage in $(FLOORPLAN_STAGES) $(PLACE_STAGES); do \
+	  ODB_FILE=$(LAYOUT_RESULTS)/$$stage.odb DEF_FILE=$(LAYOUT_RESULTS)/$$stage.def \
+	    $(PNR) -exit $(abspath flow/write_def.tcl) > $(LAYOUT_LOGS)/$$stage.def.log 2>&1 || exit 1; \
+	done
+	cp $(LAYOUT_RESULTS)/3_5_place_dp.def $(LAYOUT_HOME)/lic_engine_placed.def
+	cp $(LAYOUT_RESULTS)/3_5_place_dp.odb $(LAYOUT_HOME)/lic_engine_placed.odb

@@ -1,0 +1,4 @@
+# DEF export
+
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)

@@ -66,6 +66,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_CHANNEL = 16.2
 export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
 
+# Supply bumps assumed for the static IR drop, each rail on a square grid
+export BUMP_PITCH = 50
+export BUMP_SIZE = 16
+
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAIN_FILE ?= $(WORK_HOME)/scan_chains.txt

@@ -13,6 +13,10 @@ LAYOUT_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(LAYOUT_THREADS) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) SCAN_CHAIN_FILE=$(LAYOUT_HOME)/scan_chains.txt
 
+# Run a script in a fresh session with the flow's variables
+layout_session = bash -c 'set -eo pipefail; cd $(FLOW_HOME) && . $(LAYOUT_VARS); \
+  $(3) $(PNR) -exit $(abspath $(1)) 2>&1 | tee $(LAYOUT_LOGS)/$(2).log'
+
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
@@ -34,3 +38,6 @@ place: floorplan
 	done
 	cp $(LAYOUT_RESULTS)/3_5_place_dp.def $(LAYOUT_HOME)/lic_engine_placed.def
 	cp $(LAYOUT_RESULTS)/3_5_place_dp.odb $(LAYOUT_HOME)/lic_engine_placed.odb
+	$(call layout_session,flow/check_layout.tcl,3_6_check_layout)
+	$(call layout_session,flow/report_place.tcl,3_7_report_place)
+	$(call layout_session,flow/check_power.tcl,3_8_check_power)

@@ -641,6 +641,7 @@ class Engine:
         self.trace_cdf = trace_cdf
         self.events = events if events is not None else Counter()
         self.pixels_offered = 0
+        self.reset_window = 0
         self.pixels_dropped = 0
         self.pixels_lost = 0
         self.sequence = 0
@@ -724,6 +725,7 @@ class Engine:
         self.image = None
         self.ignoring = False
         self.state = "reset"
+        self.reset_window = 8
         self.images_completed = 0
         self.byte_counts = [0] * MAX_STRIPES
         self.stores.clear()
@@ -797,6 +799,10 @@ class Engine:
     def pixel(self, tdata, tuser):
         self.pixels_offered += 1
         self.settled = False
+        if self.reset_window:
+            # the reset may take or lose any of these pixels
+            check(not tuser & 2, "a start-of-image marker too close to a core reset")
+            self.reset_window -= 1
         if self.state == "running":
             if tuser & 2:
                 self.image.short = True

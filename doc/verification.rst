@@ -1,0 +1,288 @@
+lic_engine verification
+=======================
+
+The block is checked against a reference model written in Python from the block specification. The model codes
+every pixel with exactly the rules of the specification and runs the ingest protocol of the interface
+specification, so that for any stimulus it gives the compressed words that the block must send. The testbench
+replays a stimulus on the ports of ``lic_engine`` and compares every ``m_axis`` word with the model's words, bit
+for bit. A decoder written from the specification's decoding rule recovers every image from the model's streams,
+which shows that the expected words are a lossless code and not only a copy of the model's behaviour.
+
+Reference model
+---------------
+
+``model/lic_model.py`` holds the coding and the protocol level. For each pixel it forms the neighbours with the
+edge rules, the GAP prediction, the texture and energy contexts, the bias correction with its division-free
+update, the reduced and remapped error, the binary-mode test, the symbol and raw bits, the CDF adaptation and the
+range coder with its cuts, carries, 0xFF rule and flush. The streams are packed into words per stripe.
+
+At the protocol level the model takes the same stimulus as the testbench. It decides which pixels start an image,
+which are coded and which are dropped, closes an image early on a start-of-image marker, voids the open image on
+a core reset and returns the registers to their defaults on an APB reset. The bias, 16-symbol CDF and ternary
+CDF stores are modelled as the block keeps them, with an 8-bit image tag in every word, tags 1 to 255 in turn and
+a clear after each core reset and before tag 1 is used again. A store word is read as the initial state when its
+tag differs from the image's. The model also gives the register values that a read returns: ``ERRORS``,
+``IMAGES``, ``BYTESn``, ``STATUS`` and the configuration registers.
+
+The model stops with an error when a rule of the coder is broken or when a stimulus cannot run on the block:
+
+* the carry bit of a cut is more than 1, the held byte passes 0xFF, or the first cut of a stream has a carry
+* more than 38 pending bits after an update, more than 7 after the cuts, or more than five bytes in one pass
+* a flush leaves code bits behind, or a CDF interval becomes empty
+* a texture pattern 100 or 011 occurs, or a bias state leaves its range
+* a pixel is offered while the engine is disabled or its configuration is invalid (the testbench would hang)
+* a snapshot register is read, or ``ERRORS`` is written, before an op 3 has waited for every image started so far
+* a core reset voids an image whose words are expected, or an op 3 waits for an image that never ends
+* a start-of-image marker comes among the first eight pixels after a core reset
+
+Commands
+^^^^^^^^
+
+=================================================  ===========================================================
+command                                            result
+=================================================  ===========================================================
+``make cases``                                     regenerates ``tests/cases`` and prints each case's pixels,
+                                                   images and expected words
+``make model-test``                                round trip of every test image and every case, closing with
+                                                   ``N passed, N failed``, and fails on any mismatch
+``python3 model/lic_model.py --check CASE``        runs the case's stimulus and compares with its expect.hex
+``python3 model/lic_model.py --trace CASE``        writes the per-pixel trace to ``build/model/CASE.trace``
+``python3 model/lic_decoder.py CASE``              decodes the case's expected streams
+``python3 model/make_cases.py --events``           also prints how often each rule and coder corner is hit
+=================================================  ===========================================================
+
+The model needs Python 3 and its standard library only. The make targets are in ``model/model.mk``.
+
+Per-pixel trace
+^^^^^^^^^^^^^^^
+
+The trace has one line for each coded pixel in the order in which the engine accepts them, and a line for each
+flush, image start and end, dropped pixel, APB access and reset. ``--cdf`` adds the adapted CDF to each pixel
+line. Values are decimal except where the table says hex.
+
+=========================================  =====================================================================
+fields                                     meaning
+=========================================  =====================================================================
+``seq img tag``                            pixel number in the run, image index and image tag
+``s i j col``                              stripe, line, stripe column and global column
+``x W WW N NW NE NN NNE``                  pixel and neighbours after the edge rules
+``dh dv P``                                gradients and GAP prediction
+``texture energy bias_context``            contexts
+``C A count``                              bias state read, before the update
+``Pc e r``                                 corrected prediction, reduced error and remapped error
+``binary s1 s2 ternary binary_context``    binary-mode test and its ternary symbol (``-`` in continuous mode)
+``symbol n v lo hi``                       modeled symbol, raw bits and the symbol's CDF interval
+``R_before a b z R_after``                 interval update (hex ranges)
+``U_update ct_update``                     low and pending bits after the update, before the cuts (hex)
+``U ct held Bh``                           coder state after the cuts (hex)
+``bytes``                                  bytes emitted by the pixel, in stream order (hex)
+``C_after A_after count_after``            bias state written back
+=========================================  =====================================================================
+
+Vector format
+-------------
+
+Each case is a folder ``tests/cases/CASE`` with ``stim.hex`` and ``expect.hex``, written by
+``model/make_cases.py``. Both files are read with ``$readmemh``, hold 64-bit words one a line, begin with a
+comment that says they are generated, and may contain ``//`` comments. Word 0 gives the number of words that
+follow (in ``stim.hex`` the closing op 0 is counted).
+
+Each stimulus entry has its op in bits 63:60:
+
+===  ===================  ==========================================================================================
+op   name                 fields and action
+===  ===================  ==========================================================================================
+1    APB write            address 43:32, data 31:0. After a run of writes the testbench waits 20 ``apb_clk`` cycles
+                          before it offers the next pixel.
+2    pixel                ``tuser`` 17:16, ``tdata`` 15:0, offered in order on ``s_axis``
+3    wait images          ``k`` in 31:0. Wait until every expected word of images 0 to k-1 has arrived, then 40
+                          ``apb_clk`` cycles.
+4    core reset           31:0 ``core_clk`` cycles with ``core_rst_n`` low. The following pixel ops go on
+                          meanwhile.
+5    ignore output        received words are not checked from here until the core reset of the next op 4 is
+                          released
+6    APB reset            31:0 ``apb_clk`` cycles with ``apb_rst_n`` low, while pixels go on
+7    APB read check       address 43:32, expected data 31:0, byte mask 59:56 (bit k compares byte k)
+8    idle                 31:0 ``core_clk`` cycles without a pixel
+0    end                  wait for every expected word, then finish
+===  ===================  ==========================================================================================
+
+Each expected word is one ``m_axis`` transfer:
+
+=======  ====================================================================================
+bits     field
+=======  ====================================================================================
+63:48    image index, counting every image start in the stimulus (for messages)
+42:40    ``tid``
+39       ``tlast``
+35:32    ``tkeep``
+31:0     ``tdata``. Bytes that ``tkeep`` leaves out are written as 0 and are not compared.
+=======  ====================================================================================
+
+The words of each ``tid`` are compared in file order. The order across stripes is free.
+
+A stimulus keeps to these rules, and the model checks them:
+
+* Every pixel op is eventually accepted, because the engine is enabled with a valid configuration whenever a pixel
+  waits for an image.
+* A read of ``STATUS``, ``ERRORS``, ``IMAGES`` or ``BYTESn``, and a write to ``ERRORS``, comes after an op 3 for
+  every image started so far, so that the snapshot has settled.
+* An image voided by a core reset starts after an op 5, and an op 3 for every earlier image comes before that op 5.
+* A pixel that starts or closes an image is never among the first eight pixels after an op 4.
+
+Cases
+-----
+
+The ten cases are the bench runs, sized so that all ten can run within 40 s in the simulator. The cycle counts are
+the engine's own pixel cycles (six cycles for each column of the widest stripe, for each line) without stalls, input
+gaps, clears and APB waits.
+
+==========  ===============================  ======  ======  ======  ======  ======
+case        plusargs                         images  pixels  coded   words   cycles
+==========  ===============================  ======  ======  ======  ======  ======
+workload    ``+workload``                    4       38,400  38,400  5,729   38,424
+wide        .                                1       12,288  12,288  3,614   12,300
+stripes     ``+ready_pct=60``                8       3,870   3,870   1,857   12,096
+binary      .                                2       4,320   4,320   46      9,228
+noise       .                                2       4,608   4,608   1,998   4,812
+core_reset  .                                3       1,216   760     149     1,458
+apb_reset   .                                3       1,872   1,872   487     2,430
+errors      .                                4       225     222     67      690
+tagwrap     .                                300     3,000   3,000   822     12,600
+stall       ``+valid_pct=70 +ready_pct=50``  3       2,916   2,916   953     3,042
+==========  ===============================  ======  ======  ======  ======  ======
+
+workload
+   Four 8-bit images of 240 by 40 pixels in six stripes of 40 columns (a gradient, a textured picture, blocks with
+   sharp edges and noise), configured once, with the output always ready. The run measures the sustained rate,
+   which must reach 0.999 pixels per cycle. With three image boundaries of six cycles each the ideal is 0.99953.
+
+wide
+   One 12-bit image 4,096 pixels wide and three lines high in stripes of 683, 683, 683, 683, 682 and 682 columns.
+   It uses every global column of the line buffer and the line-buffer banking with unequal stripes.
+
+stripes
+   Eight back-to-back images with 3, 3, 5, 1, 4, 2, 3 and 2 stripes, odd and even widths (a stripe of width 1
+   among them), 8, 12 and 16 bits, and heights from 1 to 1,300. The first two images share one configuration.
+   The configuration of the next image is written in the middle of four images, so that the new image follows
+   without a gap while the old one drains, and after the end of two others. Pixels of 8 and 12 bits carry random
+   bits above ``B``, which the engine must ignore. One image pauses for 50 cycles in its middle. The last image
+   has two stripes of width 1 and 1,300 lines stepping by +1,100 and -1,100 modulo 2^16, which drives the bias
+   correction to both limits (1,023 and -1,024). Three images are crafted by the model, two for the most code
+   bits per pixel and one for carries and 0xFF runs.
+
+binary
+   A two-valued 8-bit text image and a flat image in three stripes. Every pixel is in binary mode. Escapes occur
+   where a glyph starts in a flat neighbourhood, and the ternary symbol 1 where both values meet.
+
+noise
+   A 16-bit noise image and a model-crafted 16-bit image in six stripes. The noise image uses the magnitude
+   symbols up to 15 with 16 raw bits. The crafted image chooses each pixel from the coder's state, in four
+   stripes to fill the pending bits with ones and to make carries, and in two stripes to keep the ternary escape
+   improbable and then code it with 16 raw bits, which gives passes of four bytes.
+
+core_reset
+   An image with one wrong end-of-line marker, then an image cut by a core reset after 170 of its 456 pixels while
+   the DMA keeps sending the rest, which the engine drops silently after its clear. The next image has the first
+   four stripes of the first image, so that any context left from before the reset would change its bytes. The
+   reads check that ``ERRORS`` keeps ``LINE``, that ``IMAGES`` counts from the reset, and that ``BYTES4`` and
+   ``BYTES5`` are 0.
+
+apb_reset
+   An APB reset of 10 cycles in the middle of the second image while pixels flow, followed by a read of ``CTRL``
+   that meets or follows the end of the reset. The core finishes the image. The reads then show the registers'
+   reset values, ``ERRORS`` at 0 and ``IMAGES`` at 2. The configuration is written again and a third image
+   completes.
+
+errors
+   A configuration whose ``STRIPES`` write carries set bits above the field. The first image has a marker set on a
+   pixel that is not the last of its line and a marker missing on one that is (``LINE``). The second image is
+   closed after 27 pixels by the start-of-image marker of the third (``SHORT``), after every stripe coded at least
+   one pixel. Three pixels without a marker then arrive after a complete image (``DROP``), and a fourth image with
+   two stripes follows. The reads check each error bit, its clearing by a write of 1, ``STATUS``, ``IMAGES``,
+   ``BYTESn`` (``BYTES2`` keeps the third image's count), a write to a read-only register, an unmapped address and
+   a misaligned one.
+
+tagwrap
+   300 images of two stripes (widths 2 and 3) and two lines, so that the tag wraps and a clear runs before image
+   255. Images 0 to 19 are noise, images 128 to 131 repeat images 0 to 3, images 255 to 274 repeat images 0 to 19,
+   and images 275 to 299 are crafted for the flush corners. The others are flat. A context written by image 0
+   (tag 1) would be read by image 255 (tag 1 again) if the clear were missing, and by image 128 (tag 129) if only
+   seven tag bits were compared.
+
+stall
+   Three 12-bit images in six unequal stripes with input gaps and output back-pressure. Pixels carry random bits
+   above ``B``.
+
+Coverage of the coder
+^^^^^^^^^^^^^^^^^^^^^
+
+Every case except ``binary`` hits all seven GAP branches and all eight energy levels, and every case except
+``binary`` and ``tagwrap`` uses the magnitude symbols 0 to 8. Symbols 13 to 15 occur in ``stripes`` and
+``noise``. The bias halving (``N`` at 64) occurs in six cases and the bias limits in ``stripes``. The coder
+corners, counted by the model:
+
+================================  ========  ====  =======  ======  =====  =======  =====
+event                             workload  wide  stripes  binary  noise  tagwrap  stall
+================================  ========  ====  =======  ======  =====  =======  =====
+carry into the held byte          2,897     701   130      24      631    150      261
+carry that makes the held 0xFF    9         2     8        0       17     75       0
+cut of 7 bits after 0xFF          79        48    179      1       632    50       6
+carry after 0xFF                  9         3     43       0       25     0        0
+pixel pass of four bytes          0         0     0        0       2      0        0
+flush with a final cut of 7 bits  0         0     1        0       3      17       0
+flush of four bytes               17        3     23       6       10     136      17
+================================  ========  ====  =======  ======  =====  =======  =====
+
+Round trip
+----------
+
+``make model-test`` runs two checks, two at a time, and reports each as it finishes.
+
+The test images are a gradient, noise and blocks with edges at 8, 12 and 16 bits, the text image, two flat images
+and six crafted images (8 and 16 bits, each for carries and 0xFF runs, for four-byte passes and for the most code
+bits), 48 by 14 pixels each. Each is coded as one stripe, as three unequal stripes and as six stripes, and every
+stripe is decoded and compared with the image, 54 round trips in all.
+
+For each case the model runs ``stim.hex`` again and its words must equal the committed ``expect.hex``, every read
+expectation in ``stim.hex`` must agree with the model, and every stream of ``expect.hex`` is decoded and compared
+with the pixels that the stimulus codes. The streams are taken from the words as the testbench sees them, so the
+check also covers ``tkeep`` and ``tlast``.
+
+The decoder shares the modeling functions with the encoder and has its own bit reader and range decoder. To
+show that the check can fail, a copy of the decoder in ``build/model`` was changed in one line so that every
+byte advances the bit offset by 8, also after 0xFF, and run in place of the real one:
+
+.. code-block:: text
+
+   sed 's/position += 7 if byte == 0xFF else 8/position += 8/' model/lic_decoder.py \
+       > build/model/wrong_decoder.py
+   python3 model/round_trip.py --decoder build/model/wrong_decoder.py
+
+It gave ``16 passed, 48 failed`` and exit status 1. Every case failed. The 16 that passed are test images whose
+streams have no 0xFF byte before their last byte, where the offset rule makes no difference. With the real
+decoder the same run gives ``64 passed, 0 failed``.
+
+Limits
+------
+
+A pixel pass of five bytes cannot occur, although the specification allows it. Five cuts need at least 37 pending
+bits, because a cut of 7 bits is followed by one of 8 unless it carried. A pixel adds at most 28 bits (a middle
+magnitude symbol whose interval has shrunk to one count, with 13 raw bits) or 25 (symbol 15 or the escape, whose
+interval never falls below 64 counts, with 16 raw bits) to at most 7 pending bits. A flush of five bytes can
+occur, but only after a pixel that leaves ``Bh`` at 0xFE, seven pending bits and a carry. No case reaches it, so
+the packer's pass of eight bytes (three waiting and five new) is not driven by these cases.
+
+The pipeline is held only when the words come faster than the sink takes them. The table gives the highest and
+the mean output rate of the cases' images in words per pixel cycle. With ``+ready_pct=60`` in ``stripes`` and
+``+ready_pct=50`` in ``stall`` the rate stays below what the sink takes on average, so the output holds the
+pipeline only during runs of cycles without ``m_axis_tready``. In ``stall`` the input gaps lower the rate
+further, because a pixel that misses its stripe's slot waits six cycles.
+
+==========  =======  ====
+case        highest  mean
+==========  =======  ====
+stripes     0.46     0.17
+noise       0.50     0.42
+stall       0.38     0.31
+==========  =======  ====

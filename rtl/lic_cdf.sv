@@ -93,11 +93,11 @@ module lic_cdf #(
   logic [4:0]  count;
   logic [14:0] s11_cum [1:15];
   logic [4:0]  s11_count;
-  logic [2:0]  rate;
   logic [14:0] s12_cum [1:15];
-  logic [10:0] s12_down [1:15];
-  logic [10:0] s12_up [1:15];
   logic [4:0]  s12_count;
+  logic [2:0]  rate;
+  logic [14:0] lowered [1:15];
+  logic [14:0] raised [1:15];
   logic [14:0] s13_cum [1:15];
   logic [4:0]  s13_count;
 
@@ -238,9 +238,6 @@ module lic_cdf #(
     end
   end
 
-  // Step sizes towards both targets in cycle 12
-  assign rate = 3'd4 + {2'b00, s11_count >= 5'd8} + {2'b00, s11_count >= 5'd24};
-
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       s12_valid <= 1'b0;
@@ -263,10 +260,8 @@ module lic_cdf #(
       s12_depth <= s11_depth;
       for (int i = 1; i < 16; i++) begin
         s12_cum[i] <= s11_cum[i];
-        s12_down[i] <= 11'((s11_cum[i] - 15'(i)) >> rate);
-        s12_up[i] <= 11'(((s11_binary ? 15'(32765 + i) : 15'(32752 + i)) - s11_cum[i]) >> rate);
       end
-      s12_count <= (s11_count == 5'd31) ? 5'd31 : s11_count + 5'd1;
+      s12_count <= s11_count;
     end
   end
 
@@ -310,6 +305,16 @@ module lic_cdf #(
   end
 
   // Adapt every entry in cycle 13
+  // Both moves are formed while the bucket is found, and the symbol mask picks one per entry.
+  assign rate = 3'd4 + {2'b00, s12_count >= 5'd8} + {2'b00, s12_count >= 5'd24};
+
+  always_comb begin
+    for (int i = 1; i < 16; i++) begin
+      lowered[i] = s12_cum[i] - ((s12_cum[i] - 15'(i)) >> rate);
+      raised[i] = s12_cum[i] + (((s12_binary ? 15'(32765 + i) : 15'(32752 + i)) - s12_cum[i]) >> rate);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (advance_q) begin
       s13_low <= low;
@@ -318,9 +323,9 @@ module lic_cdf #(
       s13_context <= s12_context;
       s13_tag <= s12_tag;
       for (int i = 1; i < 16; i++) begin
-        s13_cum[i] <= symbol_mask[i] ? s12_cum[i] - 15'(s12_down[i]) : s12_cum[i] + 15'(s12_up[i]);
+        s13_cum[i] <= symbol_mask[i] ? lowered[i] : raised[i];
       end
-      s13_count <= s12_count;
+      s13_count <= (s12_count == 5'd31) ? 5'd31 : s12_count + 5'd1;
     end
   end
 

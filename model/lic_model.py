@@ -782,9 +782,12 @@ class Engine:
         for stripe, coder in enumerate(image.coders):
             if not coder.pixels:
                 continue
+            encoder = coder.encoder
+            state = "U=%x ct=%d held=%d Bh=%02x" % (encoder.low, encoder.pending,
+                                                    int(encoder.held), encoder.byte)
             emitted = coder.flush()
-            self.log("flush image %d stripe %d bytes %s" % (image.index, stripe,
-                                                            format_bytes(emitted)))
+            self.log("flush img=%d s=%d %s bytes=%s" % (image.index, stripe, state,
+                                                       format_bytes(emitted)))
             data = coder.encoder.output
             image.streams[stripe] = list(data)
             self.byte_counts[stripe] = len(data)
@@ -999,12 +1002,13 @@ Trace lines (--trace), one per event in the order in which the engine takes pixe
           GAP prediction, texture energy bias_context, C A count: bias state read (before
           the update), Pc e r: corrected prediction, reduced and remapped error, binary:
           binary mode, s1 s2 ternary binary_context, symbol n v: modeled symbol and raw
-          bits, lo hi: symbol interval in the CDF, R_before a b z R_after: interval update,
-          U_update ct_update: low and pending bits after the update (hex, before cuts),
-          U ct held Bh: coder state after the cuts, bytes: bytes emitted by this pixel
-          (hex, stream order), C_after A_after count_after: bias state written back.
-          With --cdf also the CDF's count and entries cum[1..n-1] after adaptation.
-  flush   the bytes of a stripe's closing flush.
+          bits, lo hi: symbol interval in the CDF, R_before a b z R_after: interval update
+          (hex except z), U_update ct_update: low (hex) and pending bits after the update,
+          before the cuts, U ct held Bh: coder state after the cuts (U and Bh hex), bytes:
+          bytes emitted by this pixel (hex, stream order), C_after A_after count_after:
+          bias state written back. With --cdf also the CDF's count and its entries
+          cum[1..n-1] after adaptation.
+  flush   a stripe's closing flush: coder state before it and the bytes it emits (hex).
   image, drop, apb, core reset: protocol events.
 All values are decimal unless marked hex above.
 """

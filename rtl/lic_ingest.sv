@@ -123,36 +123,22 @@ module lic_ingest #(
   logic in_clear;
   logic in_wait;
   logic in_run;
+  logic in_close;
   logic in_flush;
 
   assign in_drain = (state_q == STATE_DRAIN);
   assign in_clear = (state_q == STATE_CLEAR);
   assign in_wait = (state_q == STATE_WAIT);
   assign in_run = (state_q == STATE_RUN);
+  assign in_close = (state_q == STATE_CLOSE);
   assign in_flush = (state_q == STATE_FLUSH);
 
-  // Transfers and image events
-  logic transfer;
-  logic start_marker;
-  logic take_run;
-  logic take_wait;
+  // Held pixel
   logic release_held;
   logic discard_held;
-  logic start;
-  logic early;
-  logic coded;
-  logic drop;
 
-  assign transfer = s_axis_tvalid & tready_q;
-  assign start_marker = s_axis_tuser[1];
-  assign take_run = in_run & transfer;
-  assign take_wait = in_wait & transfer;
   assign release_held = in_wait & hold_q & image_ok_q & advance_q & slot_first;
   assign discard_held = in_wait & hold_q & ~image_ok_q;
-  assign start = (take_wait & start_marker) | release_held;
-  assign early = take_run & start_marker;
-  assign coded = (take_run & ~start_marker) | start;
-  assign drop = take_wait & ~start_marker;
 
   // Find the next expected pixel
   logic [STRIPE_SLOTS-1:0] later;
@@ -223,59 +209,169 @@ module lic_ingest #(
     end
   end
 
-  // Sequencing
+  // Sequencing conditions that do not depend on the port
   logic flush_done;
   logic need_clear;
   logic clear_done;
   logic drain_done;
   logic reload_wait;
-  logic reload;
-  logic close_now;
+  logic close_slot;
 
   assign flush_done = in_flush & advance_q & slot_last;
   assign need_clear = (tag_q == 8'd255);
   assign clear_done = in_clear & (count_q == CLEAR_LAST);
   assign drain_done = in_drain & advance_q & (count_q == DRAIN_LAST);
-  assign reload_wait = ~hold_q & ((in_wait & ~start) | (flush_done & ~need_clear) | clear_done);
-  assign reload = reload_wait | early;
-  assign close_now = early | (coded & image_end);
+  assign reload_wait = ~hold_q & ((in_wait & ~tready_q) | (flush_done & ~need_clear) | clear_done);
+  assign close_slot = slot_last;
 
+  // Next state for one outcome of the cycle
+  typedef struct packed {
+    state_t                  state;
+    logic                    hold;
+    logic                    silent;
+    logic [7:0]              tag;
+    logic                    reload;
+    logic [2:0]              next_stripe;
+    logic [11:0]             column;
+    logic [1:0]              row;
+    logic [15:0]             lines_left;
+    logic [STRIPE_SLOTS-1:0] alive;
+    logic [STRIPE_SLOTS-1:0] alive_next;
+    logic                    ready;
+    logic                    coded;
+    logic                    first;
+    logic [7:0]              token_tag;
+    logic                    drop_event;
+    logic                    short_event;
+  } sequence_t;
+
+  function automatic sequence_t step(input logic coded, input logic start, input logic early, input logic drop);
+    sequence_t next;
+    logic      close;
+
+    close = early | (coded & image_end);
+
+    // State
+    next.state = state_q;
+    if (close) begin
+      next.state = close_slot ? STATE_FLUSH : STATE_CLOSE;
+    end else if (start) begin
+      next.state = STATE_RUN;
+    end else if (drain_done) begin
+      next.state = STATE_CLEAR;
+    end else if (clear_done) begin
+      next.state = STATE_WAIT;
+    end else if (in_close & advance_q & slot_last) begin
+      next.state = STATE_FLUSH;
+    end else if (flush_done) begin
+      next.state = need_clear ? STATE_DRAIN : STATE_WAIT;
+    end
+
+    // Held pixel, drop reporting and image tag
+    next.hold = early | (hold_q & ~start & ~discard_held);
+    next.silent = silent_q & ~start;
+    if (start) begin
+      next.tag = tag_q + 8'd1;
+    end else if (clear_done) begin
+      next.tag = 8'd0;
+    end else begin
+      next.tag = tag_q;
+    end
+
+    // Counters
+    next.reload = reload_wait | early;
+    next.next_stripe = next_stripe_q;
+    next.column = column_q;
+    next.row = row_q;
+    next.lines_left = lines_left_q;
+    next.alive = alive_q;
+    next.alive_next = alive_next_q;
+    if (next.reload) begin
+      next.next_stripe = 3'd0;
+      next.column = 12'd0;
+      next.row = 2'd0;
+      next.lines_left = cfg_height - 16'd1;
+      next.alive = config_alive0;
+      next.alive_next = config_alive1;
+    end else if (coded) begin
+      if (has_later) begin
+        next.next_stripe = later_first;
+      end else if (has_next_column) begin
+        next.next_stripe = next_column_first;
+        next.column = column_q + 12'd1;
+        next.alive = alive_next_q;
+        next.alive_next = image_alive_ahead;
+      end else begin
+        next.next_stripe = 3'd0;
+        next.column = 12'd0;
+        next.alive = image_alive0;
+        next.alive_next = image_alive1;
+        next.lines_left = lines_left_q - 16'd1;
+        next.row = (row_q == 2'd2) ? row_q : row_q + 2'd1;
+      end
+    end
+
+    // Ready one cycle ahead
+    next.ready = advance_next & ((coded & ~image_end & (after_stripe == slot_next)) |
+                                 (in_run & ~coded & ~early & (next_stripe_q == slot_next)) |
+                                 (reload_wait & (slot_next == 3'd0) & cfg_ok));
+
+    // Token and events
+    next.coded = coded;
+    next.first = coded & (row_q == 2'd0) & (column_q == 12'd0);
+    next.token_tag = start ? tag_q + 8'd1 : tag_q;
+    next.drop_event = drop & ~silent_q;
+    next.short_event = early;
+    return next;
+  endfunction
+
+  // Choose the outcome by the port last, because the port arrives late in the cycle
+  // A transfer in RUN codes the pixel, or closes the image early when it carries a start marker. A transfer in
+  // WAIT starts an image on a start marker and is dropped otherwise.
+  logic      transfer;
+  logic      start_marker;
+  sequence_t after_idle;
+  sequence_t after_pixel;
+  sequence_t after_marker;
+  sequence_t after;
+
+  assign transfer = s_axis_tvalid & tready_q;
+  assign start_marker = s_axis_tuser[1];
+
+  always_comb begin
+    after_idle = step(release_held, release_held, 1'b0, 1'b0);
+    after_pixel = step(in_run, 1'b0, 1'b0, in_wait);
+    after_marker = step(in_wait, in_wait, in_run, 1'b0);
+    if (!transfer) begin
+      after = after_idle;
+    end else if (start_marker) begin
+      after = after_marker;
+    end else begin
+      after = after_pixel;
+    end
+  end
+
+  // Sequencing registers
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       state_q <= STATE_DRAIN;
+      hold_q <= 1'b0;
+      silent_q <= 1'b1;
+      tag_q <= 8'd0;
     end else begin
-      unique case (state_q)
-        STATE_DRAIN: begin
-          if (drain_done) begin
-            state_q <= STATE_CLEAR;
-          end
-        end
-        STATE_CLEAR: begin
-          if (clear_done) begin
-            state_q <= STATE_WAIT;
-          end
-        end
-        STATE_WAIT, STATE_RUN: begin
-          if (close_now) begin
-            state_q <= slot_last ? STATE_FLUSH : STATE_CLOSE;
-          end else if (start) begin
-            state_q <= STATE_RUN;
-          end
-        end
-        STATE_CLOSE: begin
-          if (advance_q & slot_last) begin
-            state_q <= STATE_FLUSH;
-          end
-        end
-        STATE_FLUSH: begin
-          if (flush_done) begin
-            state_q <= need_clear ? STATE_DRAIN : STATE_WAIT;
-          end
-        end
-        default: begin
-          state_q <= STATE_DRAIN;
-        end
-      endcase
+      state_q <= after.state;
+      hold_q <= after.hold;
+      silent_q <= after.silent;
+      tag_q <= after.tag;
+    end
+  end
+
+  // Count the closed images
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      images_q <= 16'd0;
+    end else if (flush_done) begin
+      images_q <= images_q + 16'd1;
     end
   end
 
@@ -290,33 +386,6 @@ module lic_ingest #(
     end
   end
 
-  // Held pixel and image tag
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      hold_q <= 1'b0;
-      silent_q <= 1'b1;
-      tag_q <= 8'd0;
-      images_q <= 16'd0;
-    end else begin
-      if (early) begin
-        hold_q <= 1'b1;
-      end else if (release_held | discard_held) begin
-        hold_q <= 1'b0;
-      end
-      if (start) begin
-        silent_q <= 1'b0;
-      end
-      if (start) begin
-        tag_q <= tag_q + 8'd1;
-      end else if (clear_done) begin
-        tag_q <= 8'd0;
-      end
-      if (flush_done) begin
-        images_q <= images_q + 16'd1;
-      end
-    end
-  end
-
   // Stripes that coded a pixel of the image
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -324,7 +393,7 @@ module lic_ingest #(
     end else if (advance_q) begin
       for (int k = 0; k < STRIPE_SLOTS; k++) begin
         if (slot_q == 3'(k)) begin
-          if (coded) begin
+          if (after.coded) begin
             coded_q[k] <= 1'b1;
           end else if (in_flush) begin
             coded_q[k] <= 1'b0;
@@ -338,76 +407,58 @@ module lic_ingest #(
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       image_ok_q <= 1'b0;
-    end else if (reload) begin
+    end else if (after.reload) begin
       image_ok_q <= cfg_ok;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (reload) begin
+    if (after.reload) begin
       image_stripes_q <= cfg_stripes;
       image_depth_q <= cfg_depth;
       image_widths_q <= cfg_widths;
     end
   end
 
-  // Sum the stripe bases
-  logic [11:0] base_pair;
-
-  assign base_pair = image_widths_q[0][11:0] + image_widths_q[1][11:0];
-
+  // Sum the stripe bases, one adder per cycle
+  // Base k settles k - 1 cycles after the configuration loads, just before slot k - 1 selects it for slot k.
   always_ff @(posedge core_clk) begin
-    base_q[2] <= base_pair;
-    base_q[3] <= base_pair + image_widths_q[2][11:0];
-    base_q[4] <= base_pair + image_widths_q[2][11:0] + image_widths_q[3][11:0];
-    base_q[5] <= base_pair + image_widths_q[2][11:0] + image_widths_q[3][11:0] + image_widths_q[4][11:0];
+    base_q[2] <= image_widths_q[0][11:0] + image_widths_q[1][11:0];
+    for (int k = 3; k < STRIPE_SLOTS; k++) begin
+      base_q[k] <= base_q[k - 1] + image_widths_q[k - 1][11:0];
+    end
   end
 
-  // Line, column and next-stripe counters
+  // Select the base of the next slot ahead
+  logic [11:0] slot_base_q;
+
   always_ff @(posedge core_clk) begin
-    if (reload) begin
-      next_stripe_q <= 3'd0;
-      column_q <= 12'd0;
-      row_q <= 2'd0;
-      lines_left_q <= cfg_height - 16'd1;
-      alive_q <= config_alive0;
-      alive_next_q <= config_alive1;
-    end else if (coded) begin
-      if (has_later) begin
-        next_stripe_q <= later_first;
-      end else if (has_next_column) begin
-        next_stripe_q <= next_column_first;
-        column_q <= column_q + 12'd1;
-        alive_q <= alive_next_q;
-        alive_next_q <= image_alive_ahead;
-      end else begin
-        next_stripe_q <= 3'd0;
-        column_q <= 12'd0;
-        alive_q <= image_alive0;
-        alive_next_q <= image_alive1;
-        lines_left_q <= lines_left_q - 16'd1;
-        if (row_q != 2'd2) begin
-          row_q <= row_q + 2'd1;
-        end
+    slot_base_q <= 12'd0;
+    if (slot_next == 3'd1) begin
+      slot_base_q <= image_widths_q[0][11:0];
+    end
+    for (int k = 2; k < STRIPE_SLOTS; k++) begin
+      if (slot_next == 3'(k)) begin
+        slot_base_q <= base_q[k];
       end
     end
   end
 
-  // Ready one cycle ahead
-  logic run_ready;
-  logic wait_ready;
-  logic tready_next;
-
-  assign run_ready = (in_run & ~take_run & (next_stripe_q == slot_next)) |
-                     (coded & ~image_end & (after_stripe == slot_next));
-  assign wait_ready = reload_wait & (slot_next == 3'd0) & cfg_ok;
-  assign tready_next = advance_next & (run_ready | wait_ready);
+  // Line, column and next-stripe counters
+  always_ff @(posedge core_clk) begin
+    next_stripe_q <= after.next_stripe;
+    column_q <= after.column;
+    row_q <= after.row;
+    lines_left_q <= after.lines_left;
+    alive_q <= after.alive;
+    alive_next_q <= after.alive_next;
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_port_rst) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= tready_next;
+      tready_q <= after.ready;
     end
   end
 
@@ -422,43 +473,25 @@ module lic_ingest #(
   end
 
   // Token of the slot
-  logic [11:0] slot_base;
-  logic        column_is0;
-  logic        column_is1;
-
-  always_comb begin
-    slot_base = 12'd0;
-    if (slot_q == 3'd1) begin
-      slot_base = image_widths_q[0][11:0];
-    end
-    for (int k = 2; k < STRIPE_SLOTS; k++) begin
-      if (slot_q == 3'(k)) begin
-        slot_base = base_q[k];
-      end
-    end
-  end
-  assign column_is0 = (column_q == 12'd0);
-  assign column_is1 = (column_q == 12'd1);
-
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       s00_valid <= 1'b0;
       s00_flush <= 1'b0;
     end else if (advance_q) begin
-      s00_valid <= coded;
+      s00_valid <= after.coded;
       s00_flush <= in_flush & coded_q[slot_q];
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (advance_q) begin
-      s00_first <= coded & (row_q == 2'd0) & column_is0;
+      s00_first <= after.first;
       s00_stripe <= slot_q;
       s00_depth <= image_depth_q;
-      s00_tag <= start ? tag_q + 8'd1 : tag_q;
-      s00_column <= slot_base + column_q;
-      s00_col0 <= column_is0;
-      s00_col1 <= column_is1;
+      s00_tag <= after.token_tag;
+      s00_column <= slot_base_q + column_q;
+      s00_col0 <= (column_q == 12'd0);
+      s00_col1 <= (column_q == 12'd1);
       s00_lastcol <= ~alive_next_q[slot_q];
       s00_row0 <= (row_q == 2'd0);
       s00_row1 <= (row_q == 2'd1);
@@ -484,8 +517,8 @@ module lic_ingest #(
       ev_drop_q <= 1'b0;
     end else begin
       ev_line_q <= advance_q & s00_valid & (s00_line_marker != s00_lastcol);
-      ev_short_q <= early;
-      ev_drop_q <= drop & ~silent_q;
+      ev_short_q <= after.short_event;
+      ev_drop_q <= after.drop_event;
     end
   end
 

@@ -154,7 +154,7 @@ module lic_context (
     end
   end
 
-  // Stage 8: error energy with the stripe's previous error
+  // Stage 8: activity with the stripe's previous error
   logic        s08_valid;
   logic        s08_flush;
   logic        s08_first;
@@ -164,26 +164,16 @@ module lic_context (
   logic [7:0]  s08_tag;
   logic [15:0] s08_prediction;
   logic [8:0]  s08_bias_row;
-  logic [2:0]  s08_energy;
+  logic [19:0] s08_activity;
   logic [15:0] s08_magnitude;
   logic        s08_binary;
   logic [1:0]  s08_ternary;
   logic [3:0]  s08_bctx;
 
   logic [15:0] magnitude;
-  logic [19:0] activity;
-  logic [19:0] activity_scaled;
-  logic [2:0]  energy;
 
   // A stripe's first pixel of an image starts from a zero error
   assign magnitude = (s07_valid & s07_first) ? 16'd0 : s13_magnitude;
-  assign activity = 20'(s07_gradient) + 20'({magnitude, 1'b0});
-
-  // Compare D >> (B-8) with the unscaled thresholds, which is exact because T(q) = q << (B-8)
-  assign activity_scaled = activity >> (s07_depth - 5'd8);
-  assign energy = 3'(activity_scaled >= 20'd5) + 3'(activity_scaled >= 20'd15) + 3'(activity_scaled >= 20'd25)
-                + 3'(activity_scaled >= 20'd42) + 3'(activity_scaled >= 20'd60) + 3'(activity_scaled >= 20'd85)
-                + 3'(activity_scaled >= 20'd140);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -204,7 +194,7 @@ module lic_context (
       s08_tag <= s07_tag;
       s08_prediction <= s07_prediction;
       s08_bias_row <= s07_bias_row;
-      s08_energy <= energy;
+      s08_activity <= 20'(s07_gradient) + 20'({magnitude, 1'b0});
       s08_magnitude <= magnitude;
       s08_binary <= s07_binary;
       s08_ternary <= s07_ternary;
@@ -212,7 +202,16 @@ module lic_context (
     end
   end
 
-  // Stage 9: context addresses to the stores
+  // Stage 9: energy level and context addresses to the stores
+  logic [19:0] activity_scaled;
+  logic [2:0]  energy;
+
+  // Compare D >> (B-8) with the unscaled thresholds, which is exact because T(q) = q << (B-8)
+  assign activity_scaled = s08_activity >> (s08_depth - 5'd8);
+  assign energy = 3'(activity_scaled >= 20'd5) + 3'(activity_scaled >= 20'd15) + 3'(activity_scaled >= 20'd25)
+                + 3'(activity_scaled >= 20'd42) + 3'(activity_scaled >= 20'd60) + 3'(activity_scaled >= 20'd85)
+                + 3'(activity_scaled >= 20'd140);
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       fc_s09_valid <= 1'b0;
@@ -228,11 +227,11 @@ module lic_context (
       fc_s09_first <= s08_first;
       fc_s09_stripe <= s08_stripe;
       fc_s09_binary <= s08_binary;
-      fc_s09_energy <= s08_energy;
+      fc_s09_energy <= energy;
       fc_s09_bctx <= s08_bctx;
       fc_s09_tag <= s08_tag;
       fc_s09_depth <= s08_depth;
-      s09_bias_address <= {s08_bias_row, s08_energy[2:1]};
+      s09_bias_address <= {s08_bias_row, energy[2:1]};
       s09_prediction <= s08_prediction;
       s09_pixel <= s08_pixel;
       s09_ternary <= s08_ternary;

@@ -41,3 +41,4 @@ place: floorplan
 	$(call layout_session,flow/check_layout.tcl,3_6_check_layout)
 	$(call layout_session,flow/report_place.tcl,3_7_report_place)
 	$(call layout_session,flow/check_power.tcl,3_8_check_power)
+	$(call layout_session,scripts/check_floorplan.tcl,3_9_check_floorplan,DEF_FILE=$(LAYOUT_HOME)/lic_engine_placed.def)

@@ -20,7 +20,7 @@ layout_session = bash -c 'set -eo pipefail; cd $(FLOW_HOME) && . $(LAYOUT_VARS);
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-.PHONY: floorplan place
+.PHONY: floorplan place place-picture
 
 floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	rm -rf $(LAYOUT_HOME)/results $(LAYOUT_HOME)/logs $(LAYOUT_HOME)/reports $(LAYOUT_HOME)/objects
@@ -42,3 +42,10 @@ place: floorplan
 	$(call layout_session,flow/report_place.tcl,3_7_report_place)
 	$(call layout_session,flow/check_power.tcl,3_8_check_power)
 	$(call layout_session,scripts/check_floorplan.tcl,3_9_check_floorplan,DEF_FILE=$(LAYOUT_HOME)/lic_engine_placed.def)
+
+# Draw the placed layout with the open tools' viewer, then shrink the picture
+place-picture:
+	bash -c 'cd $(FLOW_HOME) && . $(LAYOUT_VARS); DEF_FILE=$(LAYOUT_HOME)/lic_engine_placed.def \
+	  IMAGE_FILE=$(LAYOUT_HOME)/lic_engine_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(abspath flow/picture.tcl)'
+	convert $(LAYOUT_HOME)/lic_engine_placed.png -resize 640x -colors 64 runs/lic_engine_placed.png

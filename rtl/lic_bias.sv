@@ -193,6 +193,7 @@ module lic_bias (
 
   // Read a stale word as the initial state
   logic               current;
+  logic signed [10:0] stored_correction;
   logic signed [10:0] correction;
   logic signed [6:0]  accumulator;
   logic [6:0]         count;
@@ -200,13 +201,16 @@ module lic_bias (
   logic [6:0]         count_next;
 
   assign current = (read_word[32:25] == s10_tag);
-  assign correction = current ? signed'(read_word[10:0]) : 11'sd0;
+  assign stored_correction = signed'(read_word[10:0]);
+  assign correction = current ? stored_correction : 11'sd0;
   assign accumulator = current ? signed'(read_word[17:11]) : 7'sd0;
   assign count = current ? read_word[24:18] : 7'd1;
   assign halve = (count == 7'd64);
   assign count_next = (halve ? 7'd32 : count) + 7'd1;
 
   // Correct the prediction and reduce the error
+  // The adders take the stored correction and the tag test picks the stale result after them, which keeps the
+  // tag compare off the path from the macro.
   logic [15:0]        mask;
   logic signed [17:0] corrected;
   logic               below;
@@ -215,10 +219,10 @@ module lic_bias (
   logic [15:0]        error;
 
   assign mask = depth_mask(s10_depth);
-  assign corrected = 18'(signed'({2'b0, s10_prediction})) + 18'(correction);
+  assign corrected = 18'(signed'({2'b0, s10_prediction})) + 18'(stored_correction);
   assign below = corrected[17];
   assign above = ~corrected[17] & (corrected[16] | ((corrected[15:0] & ~mask) != 16'd0));
-  assign error_linear = reduce(s10_difference - 16'(correction), s10_depth);
+  assign error_linear = reduce(s10_difference - 16'(stored_correction), s10_depth);
 
   always_comb begin
     if (!current) begin

@@ -9,6 +9,13 @@ module lic_engine_tb;
   localparam int IMAGE_LIMIT = 4096;
   localparam int STRIPE_COUNT = 6;
   localparam int CLEAR_CYCLES = 1728;
+
+  // Reset timing at the ports, counted in edges of the domain's clock after the pin changes. Ports are low from
+  // the third edge after a fall, so they are sampled low from the fourth. An access whose setup phase is the
+  // first cycle after the release may finish one cycle late, so the registers answer from the third edge on.
+  localparam int PORTS_QUIET_EDGE = 4;
+  localparam int REGISTERS_ACTIVE_EDGE = 3;
+  localparam int FIRST_ACCESS_WAITS = REGISTERS_ACTIVE_EDGE - 2;
   localparam int STALL_LIMIT = 20000;
   localparam int CYCLE_LIMIT = 4000000;
   localparam int ERROR_LIMIT = 10;
@@ -585,7 +592,7 @@ module lic_engine_tb;
     apb_rst_n = 1'b1;
     $display("APB reset released (%s)", now());
     @(posedge apb_clk);
-    apb_probe("APB access in the first cycle after the APB reset", 1);
+    apb_probe("APB access in the first cycle after the APB reset", FIRST_ACCESS_WAITS);
     apb_unlock();
   endtask
 
@@ -759,13 +766,13 @@ module lic_engine_tb;
   always @(posedge core_clk) begin
     if (!finished) begin
       // Ports known once reset has acted
-      if (core_cycle >= 4 && ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) && !unknown_reported) begin
+      if (core_cycle >= PORTS_QUIET_EDGE && ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) && !unknown_reported) begin
         unknown_reported = 1'b1;
         fail($sformatf("s_axis_tready %b or m_axis_tvalid %b is unknown", s_axis_tready, m_axis_tvalid));
       end
 
       // No transfer from the third edge after core_rst_n falls
-      if (core_rst_n === 1'b0 && core_low_edges >= 4) begin
+      if (core_rst_n === 1'b0 && core_low_edges >= PORTS_QUIET_EDGE) begin
         if ((s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) && !reset_port_reported) begin
           reset_port_reported = 1'b1;
           fail($sformatf("%0d edges into the core reset: s_axis_tready %b, m_axis_tvalid %b, both must be low",
@@ -863,14 +870,14 @@ module lic_engine_tb;
   bit apb_wait_reported = 1'b0;
 
   always @(posedge apb_clk) begin
-    if (!finished && apb_cycle >= 4) begin
+    if (!finished && apb_cycle >= PORTS_QUIET_EDGE) begin
       if ($isunknown(apb_pready) && !apb_unknown_reported) begin
         apb_unknown_reported = 1'b1;
         fail("apb_pready is unknown");
       end
 
       // Ready stays low while the registers are in reset
-      if (apb_rst_n === 1'b0 && apb_low_edges >= 4 && apb_pready !== 1'b0 && !apb_reset_reported) begin
+      if (apb_rst_n === 1'b0 && apb_low_edges >= PORTS_QUIET_EDGE && apb_pready !== 1'b0 && !apb_reset_reported) begin
         apb_reset_reported = 1'b1;
         fail($sformatf("apb_pready is %b %0d edges into the APB reset", apb_pready, apb_low_edges));
       end
@@ -882,14 +889,15 @@ module lic_engine_tb;
         fail("apb_pready is high without a new access in the cycle before");
       if (last_slave_active && last_psel === 1'b1 && last_pready === 1'b0 && apb_pready !== 1'b1 && !apb_wait_reported) begin
         apb_wait_reported = 1'b1;
-        fail($sformatf("apb_pready is %b in the first access-phase cycle of an access to 0x%03h", apb_pready, apb_paddr));
+        fail($sformatf("apb_pready is %b in the first access-phase cycle of an access to 0x%03h, whose setup was sampled %0d edges after apb_rst_n rose (the registers must answer from edge %0d)",
+                       apb_pready, apb_paddr, apb_high_edges - 1, REGISTERS_ACTIVE_EDGE));
       end
       if (apb_psel !== 1'b1)
         apb_wait_reported = 1'b0;
     end
     last_psel = apb_psel;
     last_pready = apb_pready;
-    last_slave_active = apb_high_edges >= 3;
+    last_slave_active = apb_high_edges >= REGISTERS_ACTIVE_EDGE;
   end
 
   // Main sequence
@@ -903,7 +911,7 @@ module lic_engine_tb;
     join_none
     initial_resets();
     progress();
-    if (errors == 0 && stim_count > 0)
+    if (stim_count > 0)
       run_stimulus();
     report_outstanding_at_end();
 

@@ -182,13 +182,13 @@ module lic_bias (
   // Stage 11: keep the word read in a held cycle
   logic [32:0] bank_word;
   logic [32:0] read_word;
-  logic [32:0] held_word_q;
+  logic [32:0] s11_held_word;
 
   assign bank_word = s10_bank ? odd_data[32:0] : even_data[32:0];
-  assign read_word = fresh_q ? bank_word : held_word_q;
+  assign read_word = fresh_q ? bank_word : s11_held_word;
 
   always_ff @(posedge core_clk) begin
-    held_word_q <= read_word;
+    s11_held_word <= read_word;
   end
 
   // Read a stale word as the initial state

@@ -144,40 +144,40 @@ module lic_line_buffer #(
 
   // Hold the read word while the pipeline stands
   logic [31:0] read_word;
-  logic [31:0] held_word_q;
+  logic [31:0] s02_held_word;
   logic [31:0] bank_word;
 
   assign bank_word = read_odd_q ? odd_data[31:0] : even_data[31:0];
-  assign read_word = fresh_q ? bank_word : held_word_q;
+  assign read_word = fresh_q ? bank_word : s02_held_word;
 
   always_ff @(posedge core_clk) begin
-    held_word_q <= read_word;
+    s02_held_word <= read_word;
   end
 
   assign above_right = read_word[15:0];
   assign above2_right = read_word[31:16];
 
   // Column 0 of each stripe, circulating with its slot
-  logic [STRIPE_SLOTS-1:0][15:0] column0_above_q;
-  logic [STRIPE_SLOTS-1:0][15:0] column0_above2_q;
+  logic [STRIPE_SLOTS-1:0][15:0] s02_ring_column0_above;
+  logic [STRIPE_SLOTS-1:0][15:0] s02_ring_column0_above2;
 
   always_ff @(posedge core_clk) begin
     if (advance_q) begin
       for (int k = 0; k < STRIPE_SLOTS - 1; k++) begin
-        column0_above_q[k] <= column0_above_q[k + 1];
-        column0_above2_q[k] <= column0_above2_q[k + 1];
+        s02_ring_column0_above[k] <= s02_ring_column0_above[k + 1];
+        s02_ring_column0_above2[k] <= s02_ring_column0_above2[k + 1];
       end
       if (s01_valid & s01_col0) begin
-        column0_above_q[STRIPE_SLOTS - 1] <= s01_pixel;
-        column0_above2_q[STRIPE_SLOTS - 1] <= column0_above_q[0];
+        s02_ring_column0_above[STRIPE_SLOTS - 1] <= s01_pixel;
+        s02_ring_column0_above2[STRIPE_SLOTS - 1] <= s02_ring_column0_above[0];
       end else begin
-        column0_above_q[STRIPE_SLOTS - 1] <= column0_above_q[0];
-        column0_above2_q[STRIPE_SLOTS - 1] <= column0_above2_q[0];
+        s02_ring_column0_above[STRIPE_SLOTS - 1] <= s02_ring_column0_above[0];
+        s02_ring_column0_above2[STRIPE_SLOTS - 1] <= s02_ring_column0_above2[0];
       end
     end
   end
 
-  assign column0_above = column0_above_q[0];
-  assign column0_above2 = column0_above2_q[0];
+  assign column0_above = s02_ring_column0_above[0];
+  assign column0_above2 = s02_ring_column0_above2[0];
 
 endmodule

@@ -54,11 +54,11 @@ module lic_window #(
   end
 
   // Stripe state from the stripe's previous pixel, circulating with its slot
-  logic [STRIPE_SLOTS-1:0][15:0] west_q;
-  logic [STRIPE_SLOTS-1:0][15:0] west2_q;
-  logic [STRIPE_SLOTS-1:0][15:0] north_q;
-  logic [STRIPE_SLOTS-1:0][15:0] northwest_q;
-  logic [STRIPE_SLOTS-1:0][15:0] north2_q;
+  logic [STRIPE_SLOTS-1:0][15:0] s02_ring_west;
+  logic [STRIPE_SLOTS-1:0][15:0] s02_ring_west2;
+  logic [STRIPE_SLOTS-1:0][15:0] s02_ring_north;
+  logic [STRIPE_SLOTS-1:0][15:0] s02_ring_northwest;
+  logic [STRIPE_SLOTS-1:0][15:0] s02_ring_north2;
 
   // Apply the edge rules in order
   logic [15:0] middle;
@@ -78,24 +78,24 @@ module lic_window #(
 
   always_comb begin
     if (!s01_col0) begin
-      west = west_q[0];
+      west = s02_ring_west[0];
     end else if (!s01_row0) begin
       west = column0_above;
     end else begin
       west = middle;
     end
 
-    west2 = (s01_col0 | s01_col1) ? west : west2_q[0];
+    west2 = (s01_col0 | s01_col1) ? west : s02_ring_west2[0];
 
     if (s01_row0) begin
       north = west;
     end else if (s01_col0) begin
       north = column0_above;
     end else begin
-      north = north_q[0];
+      north = s02_ring_north[0];
     end
 
-    northwest = (s01_row0 | s01_col0) ? north : northwest_q[0];
+    northwest = (s01_row0 | s01_col0) ? north : s02_ring_northwest[0];
     northeast = (s01_row0 | s01_lastcol) ? north : above_right;
 
     if (s01_row0 | s01_row1) begin
@@ -103,7 +103,7 @@ module lic_window #(
     end else if (s01_col0) begin
       north2 = column0_above2;
     end else begin
-      north2 = north2_q[0];
+      north2 = s02_ring_north2[0];
     end
 
     northeast2 = (s01_row0 | s01_row1 | s01_lastcol) ? northeast : above2_right;
@@ -113,30 +113,30 @@ module lic_window #(
   always_ff @(posedge core_clk) begin
     if (advance_q) begin
       for (int k = 0; k < STRIPE_SLOTS - 1; k++) begin
-        west_q[k] <= west_q[k + 1];
-        west2_q[k] <= west2_q[k + 1];
-        north_q[k] <= north_q[k + 1];
-        northwest_q[k] <= northwest_q[k + 1];
-        north2_q[k] <= north2_q[k + 1];
+        s02_ring_west[k] <= s02_ring_west[k + 1];
+        s02_ring_west2[k] <= s02_ring_west2[k + 1];
+        s02_ring_north[k] <= s02_ring_north[k + 1];
+        s02_ring_northwest[k] <= s02_ring_northwest[k + 1];
+        s02_ring_north2[k] <= s02_ring_north2[k + 1];
       end
       if (s01_valid) begin
-        west_q[STRIPE_SLOTS - 1] <= s01_pixel;
-        west2_q[STRIPE_SLOTS - 1] <= west;
-        north_q[STRIPE_SLOTS - 1] <= above_right;
-        northwest_q[STRIPE_SLOTS - 1] <= north;
-        north2_q[STRIPE_SLOTS - 1] <= above2_right;
+        s02_ring_west[STRIPE_SLOTS - 1] <= s01_pixel;
+        s02_ring_west2[STRIPE_SLOTS - 1] <= west;
+        s02_ring_north[STRIPE_SLOTS - 1] <= above_right;
+        s02_ring_northwest[STRIPE_SLOTS - 1] <= north;
+        s02_ring_north2[STRIPE_SLOTS - 1] <= above2_right;
       end else begin
-        west_q[STRIPE_SLOTS - 1] <= west_q[0];
-        west2_q[STRIPE_SLOTS - 1] <= west2_q[0];
-        north_q[STRIPE_SLOTS - 1] <= north_q[0];
-        northwest_q[STRIPE_SLOTS - 1] <= northwest_q[0];
-        north2_q[STRIPE_SLOTS - 1] <= north2_q[0];
+        s02_ring_west[STRIPE_SLOTS - 1] <= s02_ring_west[0];
+        s02_ring_west2[STRIPE_SLOTS - 1] <= s02_ring_west2[0];
+        s02_ring_north[STRIPE_SLOTS - 1] <= s02_ring_north[0];
+        s02_ring_northwest[STRIPE_SLOTS - 1] <= s02_ring_northwest[0];
+        s02_ring_north2[STRIPE_SLOTS - 1] <= s02_ring_north2[0];
       end
     end
   end
 
   // The line buffer writes the next pixel's north as its line i-2
-  assign next_north = north_q[1];
+  assign next_north = s02_ring_north[1];
 
   // Window registers
   always_ff @(posedge core_clk) begin

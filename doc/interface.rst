@@ -67,23 +67,65 @@ Registers
 The registers sit on ``apb_clk``. Addresses are byte addresses, every register is 32 bits wide, and bits not
 listed read as 0 and ignore writes.
 
-=========  ===========  ======  =========  ===================================================================
-address    name         access  reset      fields
-=========  ===========  ======  =========  ===================================================================
-0x000      ``CTRL``     RW      0          bit 0 ``ENABLE``: the engine may start images
-0x004      ``STRIPES``  RW      6          bits 2:0 stripe count ``S``, 1 to 6
-0x008      ``DEPTH``    RW      8          bits 4:0 bit depth ``B``, 8 to 16
-0x00C      ``HEIGHT``   RW      1          bits 15:0 lines per image ``H``, 1 to 65,535
-0x010      ``WIDTH0``   RW      1          bits 12:0 width of stripe 0, 1 to 4,096
-0x014 ..   ``WIDTH1``   RW      1          widths of stripes 1 to 5, at 0x014, 0x018, 0x01C, 0x020, 0x024
-0x024      .. ``WIDTH5``
-0x040      ``STATUS``   RO      .          bit 0 ``VALID``: the configuration registers hold a valid set.
-                                           bit 1 ``IDLE``: the core is between images (snapshot)
-0x044      ``ERRORS``   W1C     0          sticky: bit 0 ``LINE``, bit 1 ``SHORT``, bit 2 ``DROP``
-0x048      ``IMAGES``   RO      .          bits 15:0 images completed since the core reset (snapshot)
-0x050 ..   ``BYTES0``   RO      .          bytes of stripe 0's stream in its current or last image
-0x064      .. ``BYTES5``                   (snapshot), at 0x050, 0x054, 0x058, 0x05C, 0x060, 0x064
-=========  ===========  ======  =========  ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 8 52
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: the engine may start images
+   * - 0x004
+     - ``STRIPES``
+     - RW
+     - 6
+     - bits 2:0 stripe count ``S``, 1 to 6
+   * - 0x008
+     - ``DEPTH``
+     - RW
+     - 8
+     - bits 4:0 bit depth ``B``, 8 to 16
+   * - 0x00C
+     - ``HEIGHT``
+     - RW
+     - 1
+     - bits 15:0 lines per image ``H``, 1 to 65,535
+   * - 0x010
+     - ``WIDTH0``
+     - RW
+     - 1
+     - bits 12:0 width of stripe 0, 1 to 4,096
+   * - 0x014 to 0x024
+     - ``WIDTH1`` to ``WIDTH5``
+     - RW
+     - 1
+     - widths of stripes 1 to 5, one register each at 0x014, 0x018, 0x01C, 0x020 and 0x024
+   * - 0x040
+     - ``STATUS``
+     - RO
+     - .
+     - bit 0 ``VALID``: the configuration registers hold a valid set. Bit 1 ``IDLE``: the core is between images (snapshot)
+   * - 0x044
+     - ``ERRORS``
+     - W1C
+     - 0
+     - sticky bits: bit 0 ``LINE``, bit 1 ``SHORT``, bit 2 ``DROP``
+   * - 0x048
+     - ``IMAGES``
+     - RO
+     - .
+     - bits 15:0 images closed since the core reset (snapshot)
+   * - 0x050 to 0x064
+     - ``BYTES0`` to ``BYTES5``
+     - RO
+     - .
+     - bytes of stripe n's stream in its current or last image (snapshot), one register each at 0x050, 0x054, 0x058, 0x05C, 0x060 and 0x064
 
 A configuration is valid when ``1 <= S <= 6``, ``8 <= B <= 16``, ``H >= 1``, and the widths of stripes 0 to
 ``S-1`` are each at least 1 and add up to at most 4,096. Widths of stripes from ``S`` on are ignored.

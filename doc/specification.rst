@@ -190,15 +190,33 @@ Symbols and raw bits
 
 Every pixel codes one modeled symbol followed by ``n`` raw bits of value ``v`` (``0 <= v < 2**n``).
 
-============================  ========  ================  ===============================
-case                          symbol    ``n``             ``v``
-============================  ========  ================  ===============================
-continuous, ``r = 0``         0         0                 0
-continuous, ``1 <= r < 2**14``  ``k = bit length of r`` (1 .. 14)  ``k - 1``   ``r - 2**(k-1)``
-continuous, ``r >= 2**14``    15        ``B``             ``r``
-binary, ternary symbol 0, 1   0, 1      0                 0
-binary, escape                2         ``B``             ``r``
-============================  ========  ================  ===============================
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - symbol
+     - ``n``
+     - ``v``
+   * - continuous, ``r = 0``
+     - 0
+     - 0
+     - 0
+   * - continuous, ``1 <= r < 2**14``
+     - ``k``, the bit length of ``r`` (1 to 14)
+     - ``k - 1``
+     - ``r - 2**(k-1)``
+   * - continuous, ``r >= 2**14``
+     - 15
+     - ``B``
+     - ``r``
+   * - binary, ternary symbol 0 or 1
+     - 0 or 1
+     - 0
+     - 0
+   * - binary, escape
+     - 2
+     - ``B``
+     - ``r``
 
 CDFs and their adaptation
 -------------------------

@@ -16,6 +16,8 @@ module lic_engine_tb;
   localparam int PORTS_QUIET_EDGE = 4;
   localparam int REGISTERS_ACTIVE_EDGE = 3;
   localparam int FIRST_ACCESS_WAITS = REGISTERS_ACTIVE_EDGE - 2;
+
+  // Run limits and pacing
   localparam int STALL_LIMIT = 20000;
   localparam int CYCLE_LIMIT = 4000000;
   localparam int ERROR_LIMIT = 10;
@@ -148,7 +150,6 @@ module lic_engine_tb;
   bit ignore_output = 1'b0;
   bit hold_offer = 1'b0;
   bit apb_busy = 1'b0;
-  bit core_reset_seen = 1'b0;
   int op_index = 0;
   longint last_progress = 0;
   longint pixels_accepted = 0;
@@ -192,8 +193,8 @@ module lic_engine_tb;
     finished = 1'b1;
     $display("summary: %0d pixels accepted, %0d words checked, %0d ignored, %0d of %0d images complete, %0d cycles with a word held",
              pixels_accepted, words_checked, words_ignored, images_done, count_images(), held_cycles);
-    $display("summary: %0d core resets (%0d with a pixel offered in the first cycle after), %0d APB resets, %0d APB probes",
-             core_resets, first_cycle_pixels, apb_resets, apb_probes);
+    $display("summary: %0d core resets (%0d with a pixel offered in the first cycle after), %0d APB resets, %0d APB probes, %0d APB writes, %0d APB read checks",
+             core_resets, first_cycle_pixels, apb_resets, apb_probes, apb_writes, apb_reads);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
@@ -548,7 +549,6 @@ module lic_engine_tb;
     #(core_offset());
     core_rst_n = 1'b0;
     hold_offer = 1'b1;
-    core_reset_seen = 1'b1;
     core_resets++;
     $display("core reset asserted for %0d cycles (%s)", cycles, now());
     fork
@@ -602,7 +602,6 @@ module lic_engine_tb;
   bit probe_done = 1'b0;
 
   task automatic initial_resets();
-
     reset_shadow();
     release_time = -1.0;
     core_released = 1'b0;

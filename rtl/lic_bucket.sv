@@ -12,7 +12,7 @@ module lic_bucket (
   input  logic        s12_binary,
   input  logic [4:0]  s12_depth,
 
-  // bit i is set when the symbol is i or above, for the CDF in the same cycle
+  // Bit i is set when the symbol is i or above, for the CDF in the same cycle
   output logic [15:1] symbol_mask,
   output logic [4:0]  s13_raw_count,
   output logic [15:0] s13_raw_value

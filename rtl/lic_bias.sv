@@ -272,12 +272,18 @@ module lic_bias (
   end
 
   // Stage 12: update the bias state without division
+  // The tests on the halved sum are taken on the sum itself against limits scaled by the halving, so the
+  // adder of A + e is the only long carry chain before the choice.
   logic signed [17:0] error_wide;
   logic signed [17:0] count_wide;
   logic signed [17:0] sum;
-  logic signed [17:0] halved;
-  logic signed [17:0] raised;
-  logic signed [17:0] lowered;
+  logic signed [17:0] lower_limit;
+  logic signed [17:0] floor_limit;
+  logic signed [17:0] upper_limit;
+  logic signed [17:0] ceiling_limit;
+  logic [6:0]         halved;
+  logic [6:0]         raised;
+  logic [6:0]         lowered;
   logic signed [10:0] correction_down;
   logic signed [10:0] correction_up;
   logic signed [6:0]  accumulator_next;
@@ -286,30 +292,34 @@ module lic_bias (
   assign error_wide = 18'(signed'(s11_error));
   assign count_wide = 18'(signed'({1'b0, s11_count}));
   assign sum = 18'(s11_accumulator) + error_wide;
-  assign halved = s11_halve ? (sum >>> 1) : sum;
-  assign raised = halved + count_wide;
-  assign lowered = halved - count_wide;
+  assign lower_limit = s11_halve ? 18'sd1 - (count_wide <<< 1) : -count_wide;
+  assign floor_limit = s11_halve ? 18'sd1 - (count_wide <<< 2) : -(count_wide <<< 1);
+  assign upper_limit = s11_halve ? 18'sd1 : 18'sd0;
+  assign ceiling_limit = s11_halve ? (count_wide <<< 1) + 18'sd1 : count_wide;
+  assign halved = s11_halve ? sum[7:1] : sum[6:0];
+  assign raised = halved + s11_count;
+  assign lowered = halved - s11_count;
   assign correction_down = (s11_correction == -11'sd1024) ? s11_correction : s11_correction - 11'sd1;
   assign correction_up = (s11_correction == 11'sd1023) ? s11_correction : s11_correction + 11'sd1;
 
   always_comb begin
-    if (halved <= -count_wide) begin
+    if (sum <= lower_limit) begin
       correction_next = correction_down;
-      if (raised <= -count_wide) begin
+      if (sum <= floor_limit) begin
         accumulator_next = 7'(18'sd1 - count_wide);
       end else begin
-        accumulator_next = 7'(raised);
+        accumulator_next = signed'(raised);
       end
-    end else if (halved > 18'sd0) begin
+    end else if (sum > upper_limit) begin
       correction_next = correction_up;
-      if (lowered > 18'sd0) begin
+      if (sum > ceiling_limit) begin
         accumulator_next = 7'sd0;
       end else begin
-        accumulator_next = 7'(lowered);
+        accumulator_next = signed'(lowered);
       end
     end else begin
       correction_next = s11_correction;
-      accumulator_next = 7'(halved);
+      accumulator_next = signed'(halved);
     end
   end
 

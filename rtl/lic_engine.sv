@@ -495,8 +495,6 @@ module lic_engine #(
   );
 
   // Control wires
-  // core_rst, core_port_rst, apb_rst and the cfg_*, st_* and ev_* wires are those of the unit boundaries. The
-  // wires below are used by the control units alone.
   logic                          apb_port_rst;
   logic                          reg_enable;
   logic                          reg_valid;

@@ -29,7 +29,7 @@ module lic_bias (
   logic advance_q;
   logic fresh_q;
 
-  // Stall copy
+  // Register the stall
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       advance_q <= 1'b0;

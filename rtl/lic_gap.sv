@@ -41,7 +41,7 @@ module lic_gap (
 
   logic advance_q;
 
-  // Stall copy
+  // Register the stall
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       advance_q <= 1'b0;

@@ -86,7 +86,7 @@ module lic_ingest #(
   logic                            ev_short_q;
   logic                            ev_drop_q;
 
-  // Stall copy
+  // Register the stall
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       advance_q <= 1'b0;
@@ -95,7 +95,7 @@ module lic_ingest #(
     end
   end
 
-  // Slot
+  // Count the slots
   logic       slot_last;
   logic       slot_first;
   logic [2:0] slot_next;
@@ -118,7 +118,7 @@ module lic_ingest #(
     end
   end
 
-  // State decode
+  // Decode the state
   logic in_drain;
   logic in_clear;
   logic in_wait;
@@ -133,7 +133,7 @@ module lic_ingest #(
   assign in_close = (state_q == STATE_CLOSE);
   assign in_flush = (state_q == STATE_FLUSH);
 
-  // Held pixel
+  // Release or discard the held pixel
   logic release_held;
   logic discard_held;
 
@@ -251,7 +251,7 @@ module lic_ingest #(
 
     close = early | (coded & image_end);
 
-    // State
+    // Choose the state
     next.state = state_q;
     if (close) begin
       next.state = close_slot ? STATE_FLUSH : STATE_CLOSE;
@@ -278,7 +278,7 @@ module lic_ingest #(
       next.tag = tag_q;
     end
 
-    // Counters
+    // Step the counters
     next.reload = reload_wait | early;
     next.next_stripe = next_stripe_q;
     next.column = column_q;
@@ -316,7 +316,7 @@ module lic_ingest #(
                                  (in_run & ~coded & ~early & (next_stripe_q == slot_next)) |
                                  (reload_wait & (slot_next == 3'd0) & cfg_ok));
 
-    // Token and events
+    // Mark the token and events
     next.coded = coded;
     next.first = coded & (row_q == 2'd0) & (column_q == 12'd0);
     next.token_tag = start ? tag_q + 8'd1 : tag_q;
@@ -351,7 +351,7 @@ module lic_ingest #(
     end
   end
 
-  // Sequencing registers
+  // Update the sequencing registers
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       state_q <= STATE_DRAIN;
@@ -375,7 +375,7 @@ module lic_ingest #(
     end
   end
 
-  // Drain and clear counter
+  // Count the drain and clear cycles
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       count_q <= 11'd0;
@@ -444,7 +444,7 @@ module lic_ingest #(
     end
   end
 
-  // Line, column and next-stripe counters
+  // Update the line, column and next-stripe counters
   always_ff @(posedge core_clk) begin
     next_stripe_q <= after.next_stripe;
     column_q <= after.column;
@@ -464,7 +464,7 @@ module lic_ingest #(
 
   assign s_axis_tready = tready_q;
 
-  // Input register
+  // Capture the pixel
   always_ff @(posedge core_clk) begin
     if (transfer) begin
       s00_data <= s_axis_tdata;
@@ -472,7 +472,7 @@ module lic_ingest #(
     end
   end
 
-  // Token of the slot
+  // Form the slot's token
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       s00_valid <= 1'b0;
@@ -509,7 +509,7 @@ module lic_ingest #(
 
   assign s00_pixel = s00_data & depth_mask;
 
-  // Events
+  // Register the events
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       ev_line_q <= 1'b0;
@@ -526,7 +526,7 @@ module lic_ingest #(
   assign ev_short = ev_short_q;
   assign ev_drop = ev_drop_q;
 
-  // Status and clear
+  // Drive the status and the clear
   assign st_idle = in_wait & ~hold_q;
   assign st_images = images_q;
   assign clr_active = in_clear;

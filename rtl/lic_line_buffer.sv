@@ -44,7 +44,7 @@ module lic_line_buffer #(
   logic advance_q;
   logic fresh_q;
 
-  // Stall copy
+  // Register the stall
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       advance_q <= 1'b0;
@@ -113,7 +113,7 @@ module lic_line_buffer #(
   a_one_access: assert property (@(posedge core_clk) disable iff (core_rst)
     !(write_enable && read_enable && (write_odd == read_odd)));
 
-  // Token
+  // Carry the token
   logic read_odd_q;
 
   always_ff @(posedge core_clk) begin

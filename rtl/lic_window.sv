@@ -44,7 +44,7 @@ module lic_window #(
 
   logic advance_q;
 
-  // Stall copy
+  // Register the stall
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       advance_q <= 1'b0;
@@ -138,7 +138,7 @@ module lic_window #(
   // The line buffer writes the next pixel's north as its line i-2
   assign next_north = s02_ring_north[1];
 
-  // Window registers
+  // Register the window
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       s02_valid <= 1'b0;

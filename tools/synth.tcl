@@ -1,6 +1,4 @@
 # lic_engine synthesis
-#
-# gatesyn tools/synth.tcl -out DIR -sdc FILE -threads N -lib FILE.. [-I DIR..] [-top NAME] SOURCE..
 
 set top lic_engine
 set threads 1
@@ -39,6 +37,11 @@ flow_source $platform/setRC.tcl
 # is barred. The instantiated clock gates stay although ICG cells are barred from inference.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 
+# Leave timing margin for layout
+# Data paths get 5% more delay than the constraints' derate, for what placement and repair lose. SLVT costs no
+# more than other flavours here, and the share it takes is checked below against the 32% limit.
+set_layout_estimate -figures {derate 0.05 leak_price 0}
+
 # Keep registers as written
 set_register_policy keep
 set_keep_registers
@@ -49,8 +52,7 @@ read_rtl -top $top {*}$includes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesize
-synthesize -stages $out_dir/stages
-write_netlist $out_dir/$top.v
+synthesize -effort high -tries 2 -stages $out_dir/stages
 
 # Report
 report_results
@@ -83,12 +85,6 @@ foreach flavour {R L SL other} {
     set cell_area [expr {$cell_area + [dict get $area $flavour]}]
 }
 
-# Take the slack of the layout estimate, which counts the buffers that placement will add
-set estimate_file [open $out_dir/$top.estimate.txt]
-set slacks [lmap {match value} [regexp -all -inline -- {slack (-?[0-9.]+)} [read $estimate_file]] { set value }]
-close $estimate_file
-set estimate_slack [tcl::mathfunc::min {*}$slacks]
-
 set summary [open $out_dir/$top.summary.txt w]
 foreach channel [list stdout $summary] {
     puts $channel [format "%-16s %8s %8s %12s" flavour cells share "area um2"]
@@ -99,7 +95,15 @@ foreach channel [list stdout $summary] {
     puts $channel [format "%-16s %8d %8s %12.1f" "standard cells" $cells "" $cell_area]
     puts $channel [format "%-16s %8d %8s %12.1f" macros [dict get $count macro] "" [dict get $area macro]]
     puts $channel [format "%-16s %8d" flops $flops]
-    puts $channel [format "%-16s %8.1f ps" "estimated slack" $estimate_slack]
     puts $channel [format "%-16s %8.1f ps" "unbuffered slack" [worst_slack -max]]
 }
 close $summary
+
+# Check the SLVT share and write the netlist
+set slvt_limit 32.0
+set slvt_share [expr {$cells ? 100.0 * [dict get $count SL] / $cells : 0.0}]
+if {$slvt_share > $slvt_limit} {
+    puts "ERROR: SLVT cells are [format %.1f $slvt_share]% of all cells, over the limit of $slvt_limit%"
+    exit 1
+}
+write_netlist $out_dir/$top.v

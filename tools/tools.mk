@@ -40,6 +40,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(DESIGN_JSON)
 	@mkdir -p $(SYNTH_DIR)
 	bash -o pipefail -c '$(PIN) $(SYNTH) tools/synth.tcl -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) -threads $(THREADS) -top $(TOP) \
 	    $(addprefix -lib ,$(LIBERTY)) $(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log'
+	@grep -h '\[FLOW-04' $(SYNTH_DIR)/synth.log | tee -a $(SYNTH_DIR)/$(TOP).summary.txt
 
 # Equivalence of a netlist with the RTL: the synthesized one by default, or a scan-stitched one from the layout
 # flow with EQUIV_SCAN=1

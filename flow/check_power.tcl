@@ -20,31 +20,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Feed each rail at bumps on a square grid, VDD and VSS alternating, inside the L
+# Feed each rail at bumps on its own square grid, the VSS grid offset by half
+# a pitch from the VDD grid, inside the L
 lassign $::env(CORE_AREA) x0 y0 x1 - - notch_y notch_x - - y1
 set pitch $::env(BUMP_PITCH)
 set size $::env(BUMP_SIZE)
-set files [dict create]
-foreach net {VDD VSS} {
-  dict set files $net [open $::env(REPORTS_DIR)/3_8_bumps_$net.csv w]
-}
-set rows [expr {int(($y1 - $y0) / $pitch)}]
-set columns [expr {int(($x1 - $x0) / $pitch)}]
-set start_x [expr {$x0 + ($x1 - $x0 - ($columns - 1) * $pitch) / 2}]
-set start_y [expr {$y0 + ($y1 - $y0 - ($rows - 1) * $pitch) / 2}]
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$start_x + $column * $pitch}]
-    set y [expr {$start_y + $row * $pitch}]
-    if {$x > $notch_x - $size / 2 && $y > $notch_y - $size / 2} {
-      continue
+foreach net {VDD VSS} shift {0.25 0.75} volts [list $supply 0.0] {
+  set channel [open $::env(REPORTS_DIR)/3_8_bumps_$net.csv w]
+  for {set x [expr {$x0 + $shift * $pitch}]} {$x < $x1} {set x [expr {$x + $pitch}]} {
+    for {set y [expr {$y0 + $shift * $pitch}]} {$y < $y1} {set y [expr {$y + $pitch}]} {
+      if {$x < $notch_x || $y < $notch_y} {
+        puts $channel [format "%.3f, %.3f, %.1f, %.3f" $x $y $size $volts]
+      }
     }
-    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set volts [expr {$net eq "VDD" ? $supply : 0.0}]
-    puts [dict get $files $net] [format "%.3f, %.3f, %.1f, %.3f" $x $y $size $volts]
   }
-}
-dict for {net channel} $files {
   close $channel
 }
 

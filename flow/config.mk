@@ -66,7 +66,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_CHANNEL = 16.2
 export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
 
-# Supply bumps assumed for the static IR drop, each rail on a square grid
+# Supply bumps assumed for the static IR drop, each rail on its own square grid
 export BUMP_PITCH = 50
 export BUMP_SIZE = 16
 

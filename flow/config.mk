@@ -29,15 +29,16 @@ export GDS_ALLOW_EMPTY = fake.*
 #
 # The core is an L: a box of width W and height 1.5 W less a northeast notch of
 # 0.3 W by 0.2 H, so the L covers 0.94 W H. Cells and macros fill 53% of it:
-#   synthesized cells  6,700 um2 (planned estimate until the first synthesis)
+#   synthesized cells  4,535 um2 (31,505 cells)
 #   macros            14,765 um2 (4 x 20.33 x 166.6, 4 x 8.36 x 28, 8.36 x 33.6)
-#   L = 21,465 / 0.53 = 40,500 um2, W = sqrt(40,500 / 1.41) = 169.5 um
-# W is rounded to whole sites (0.054 um) and H and the notch height to whole
-# rows (0.27 um). The die adds CORE_MARGIN on every edge, also along the notch.
-CORE_WIDTH = 169.560
-CORE_HEIGHT = 254.340
-NOTCH_WIDTH = 50.868
-NOTCH_HEIGHT = 50.760
+#   L = 19,300 / 0.53 = 36,415 um2, W = sqrt(36,415 / 1.41) = 160.7 um
+# W and the notch width are rounded to whole sites (0.054 um), H and the notch
+# height to whole rows (0.27 um). The die adds CORE_MARGIN on every edge, also
+# along the notch.
+CORE_WIDTH = 160.704
+CORE_HEIGHT = 241.110
+NOTCH_WIDTH = 48.222
+NOTCH_HEIGHT = 48.330
 CORE_MARGIN = 2.160
 
 # The die is a polygon, so the notch has no rows, no grid and no routing.

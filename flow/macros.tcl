@@ -94,9 +94,16 @@ foreach {west east} $quarters {
   set y [expr {$y - $quarter_height - 2 * $halo_y}]
 }
 
-# Place the ternary CDF under the notch on the east edge, pins west
+# Place the ternary CDF under the notch on the east edge, pins west, where
+# the bias pair leaves room for it. Else stand it below the west quarter,
+# which keeps the bias pair's pin channel free.
 set bias_top [expr {[[$outer getBBox] yMax] / double($units)}]
-place_on_grid $ternary [expr {$core_x1 - [macro_width $ternary]}] $bias_top R0 up
-if {[[$ternary getBBox] yMax] > round($notch_y * $units)} {
-  utl::error FLW 305 "The ternary CDF does not fit between the bias pair and the notch."
+set ternary_height [macro_height $ternary]
+if {[expr {ceil(($bias_top - $core_y0) / $step_y - 1e-6) * $step_y + $core_y0 + $ternary_height}] <= $notch_y} {
+  place_on_grid $ternary [expr {$core_x1 - [macro_width $ternary]}] $bias_top R0 up
+} else {
+  set lowest [expr {[[[lindex $quarters end-1] getBBox] yMin] / double($units)}]
+  set bias_channel [expr {[[$inner getBBox] xMin] / double($units) - $channel - [macro_width $ternary]}]
+  place_on_grid $ternary [expr {min($notch_x - $channel - 2 * $quarter_width, $bias_channel)}] \
+    [expr {$lowest - 2 * $halo_y - $ternary_height}] R0
 }

@@ -261,9 +261,10 @@ foreach macro $macros {
         && [$box xMin] > ($core_x0 + $core_x1) / 2}]
     }
     default {
-      set under [expr {[$box xMax] > $core_xn && [$box yMax] <= $core_yn && $core_yn - [$box yMax] < $channel}]
-      set beside [expr {[$box xMax] <= $core_xn && [$box yMax] > $core_yn - $channel && $core_xn - [$box xMax] < 3 * $channel}]
-      set good [expr {[string match fakeregfile* [[$macro getMaster] getName]] && ($under || $beside)}]
+      set dx [expr {max(0, [$box xMin] - $core_xn, $core_xn - [$box xMax])}]
+      set dy [expr {max(0, [$box yMin] - $core_yn, $core_yn - [$box yMax])}]
+      set good [expr {[string match fakeregfile* [[$macro getMaster] getName]]
+        && hypot($dx, $dy) < 4 * $channel && ([$box xMax] <= $core_xn || [$box yMax] <= $core_yn)}]
     }
   }
   if {$room < $channel - $site} {

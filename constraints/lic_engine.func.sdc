@@ -68,6 +68,9 @@ set_output_delay {*}$apb_outside -max [expr {$scan_share * $apb_period}] [get_po
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
+# The reset inputs get a zero input delay only so that the timer starts their paths, which the bounds below time.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock apb_clk [get_ports apb_rst_n]
 # core_rst_n is asynchronous and is synchronized in core_clk, so its delay is bounded by one core period instead of timed.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 # The reset synchronizer takes the edge of core_rst_n at any time, so no hold requirement applies to it.

@@ -63,6 +63,9 @@ set_false_path -from [concat $core_inputs $apb_inputs]
 set_false_path -to [concat $core_outputs $apb_outputs]
 
 # Resets
+# The reset inputs get a zero input delay only so that the timer starts their paths, which the bounds below time.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock apb_clk [get_ports apb_rst_n]
 # core_rst_n is asynchronous and reaches the flops unsynchronized in test, so its delay is bounded by one shift period.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $shift_period
 # The tester holds core_rst_n steady while shifting, so no hold requirement applies to it.

@@ -7,9 +7,8 @@ set units [$block getDbUnitsPerMicron]
 set supply 0.63
 set limit_pct 3.0
 
-# Give M8 and M9 a resistance, which the platform leaves out
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+# Give M8 and M9 their resistance
+source $::env(PRE_FINAL_REPORT_TCL)
 
 # Take the specification's power for each macro
 set macro_power {fakeram7_2048x39 2.5e-3 fakeregfile_64x64 1.2e-3 fakeregfile_128x64 1.2e-3}

@@ -66,6 +66,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_CHANNEL = 16.2
 export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/layer_rc.tcl
 
 # Supply bumps assumed for the static IR drop, each rail on its own square grid
 export BUMP_PITCH = 50

@@ -43,14 +43,14 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(DESIGN_JSON)
 	@grep -h '\[FLOW-04' $(SYNTH_DIR)/synth.log | tee -a $(SYNTH_DIR)/$(TOP).summary.txt
 
 # Equivalence of a netlist with the RTL: the synthesized one by default, or a scan-stitched one from the layout
-# flow with EQUIV_SCAN=1
+# flow with EQUIV_SCAN=1, which is proved against the synthesized netlist after that one is proved against the RTL
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_NAME ?= $(if $(EQUIV_SCAN),layout,synth)
 EQUIV_WALL ?= 3600
 
 .PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST)
+eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(PIN) $(PYTHON) tools/eqcheck/prove.py --design $(DESIGN_JSON) --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) \
-	    --work $(BUILD)/eqcheck/$(EQUIV_NAME) $(addprefix --lib ,$(LIBERTY)) $(if $(EQUIV_SCAN),--scan) \
+	    --work $(BUILD)/eqcheck/$(EQUIV_NAME) $(addprefix --lib ,$(LIBERTY)) $(if $(EQUIV_SCAN),--scan --via $(SYNTH_NETLIST)) \
 	    --threads $(THREADS) --wall $(EQUIV_WALL) --synth $(SYNTH) --equiv $(EQUIV)

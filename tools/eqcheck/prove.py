@@ -29,11 +29,41 @@ def without_ports(text, names):
     return text
 
 
+def fresh(folder):
+    """An empty run folder by its real path, with the input folder below it."""
+    folder = Path(os.path.realpath(folder))
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "in").mkdir(parents=True)
+    return folder
+
+
+def write_job(folder, template, fields):
+    job = (HERE / template).read_text()
+    for key, value in fields.items():
+        job = job.replace(f"@{key}@", value)
+    (folder / "job.yaml").write_text(job)
+
+
+def prove(folder, equiv, label):
+    """Runs the checker in its folder and returns its exit status."""
+    print(f"eqcheck: {label}, in {folder}", flush=True)
+    with open(folder / "eqcheck.out", "w") as out:
+        run = subprocess.Popen([equiv, "--config", "job.yaml"], cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in run.stdout:
+            out.write(line)
+            if "Verdict" in line or "search is at work" in line:
+                print(line.rstrip(), flush=True)
+        status = run.wait()
+    print(f"eqcheck: {label}: {'EQUIVALENT' if status == 0 else f'NOT PROVED (exit {status})'}", flush=True)
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", help="folder of synthesis stages, as hints")
+    parser.add_argument("--via", help="the synthesized netlist, proved against the RTL first and then against --netlist")
     parser.add_argument("--work", required=True, help="run folder, made anew")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
@@ -48,55 +78,43 @@ def main():
     root = Path(args.design).resolve().parent
     sources = [str(root / name) for name in design["files"]]
     includes = [word for folder in design.get("inc") or [] for word in ("-I", str(root / folder))]
-    clocks = [clock["port"] for clock in design["clocks"]]
-
-    # Make the run folder in the real path, inputs one folder below
+    common = {"TOP": top, "LIBERTY": quoted(os.path.realpath(lib) for lib in args.lib),
+              "CLOCKS": quoted(clock["port"] for clock in design["clocks"]), "THREADS": str(args.threads), "WALL": str(args.wall)}
     work = Path(os.path.realpath(args.work))
     shutil.rmtree(work, ignore_errors=True)
-    inputs = work / "in"
-    inputs.mkdir(parents=True)
-    print(f"eqcheck: {args.netlist} against the RTL of {top} in {work}", flush=True)
-
-    # Write the reference
     removed = ["scan_out"] if args.scan else []
+
+    # Prove the RTL against the synthesized netlist, or against the netlist itself if it came straight from synthesis
+    first = work / "rtl" if args.via else work
+    first = fresh(first)
     command = [args.synth, "ref", "--top", top, *[word for lib in args.lib for word in ("--lib", lib)],
-               *[word for port in removed for word in ("--remove-port", port)],
-               "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.findings"), *includes, *sources]
-    with open(work / "ref.log", "w") as log:
+               *[word for port in ([] if args.via else removed) for word in ("--remove-port", port)],
+               "-o", str(first / "in" / "ref.v"), "--findings", str(first / "in" / "ref.findings"), *includes, *sources]
+    with open(first / "ref.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
-            sys.exit(f"eqcheck: the reference failed, see {work / 'ref.log'}")
-    kinds = {line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()}
+            sys.exit(f"eqcheck: the reference failed, see {first / 'ref.log'}")
+    kinds = {line.split()[0] for line in (first / "in" / "ref.findings").read_text().splitlines() if line.strip()}
     unknown = sorted(kinds & UNKNOWN_FINDINGS)
     if unknown:
         print(f"eqcheck: the RTL leaves values open ({', '.join(unknown)}), so they are taken as don't-care", flush=True)
-
-    # Copy the netlist and the hints
-    netlist = Path(args.netlist).read_text()
-    (inputs / "net.v").write_text(without_ports(netlist, removed))
+    netlist = Path(args.via or args.netlist).read_text()
+    (first / "in" / "net.v").write_text(without_ports(netlist, [] if args.via else removed))
     hints = []
     if args.stages:
-        shutil.copytree(os.path.realpath(args.stages), inputs / "stages")
+        shutil.copytree(os.path.realpath(args.stages), first / "in" / "stages")
         hints.append("in/stages")
+    constants = "constants: {scan_en: 0}\n" if args.scan and not args.via else ""
+    write_job(first, "rtl.yaml.in", common | {"GOLDEN_X": "dont_care" if unknown else "free", "HINTS": quoted(hints), "CONSTANTS": constants})
+    status = prove(first, args.equiv, f"RTL against {args.via or args.netlist}")
+    if status or not args.via:
+        sys.exit(status)
 
-    # Write the job
-    job = (HERE / "job.yaml.in").read_text()
-    fields = {"TOP": top, "LIBERTY": quoted(os.path.realpath(lib) for lib in args.lib), "CLOCKS": quoted(clocks),
-              "GOLDEN_X": "dont_care" if unknown else "free", "HINTS": quoted(hints), "THREADS": str(args.threads),
-              "WALL": str(args.wall), "CONSTANTS": "constants: {scan_en: 0}\n" if args.scan else ""}
-    for key, value in fields.items():
-        job = job.replace(f"@{key}@", value)
-    (work / "job.yaml").write_text(job)
-
-    # Prove
-    with open(work / "eqcheck.out", "w") as out:
-        run = subprocess.Popen([args.equiv, "--config", "job.yaml"], cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        for line in run.stdout:
-            out.write(line)
-            if "Verdict" in line or "error" in line.lower():
-                print(line.rstrip(), flush=True)
-        status = run.wait()
-    print(f"eqcheck: {'EQUIVALENT' if status == 0 else f'NOT PROVED (exit {status})'}, log in {work}", flush=True)
-    sys.exit(status)
+    # Prove the synthesized netlist against the later one, register by register in function
+    second = fresh(work / "netlist")
+    (second / "in" / "golden.v").write_text(without_ports(netlist, removed))
+    (second / "in" / "net.v").write_text(without_ports(Path(args.netlist).read_text(), removed))
+    write_job(second, "netlist.yaml.in", common | {"CONSTANTS": "constants: {scan_en: 0}\n" if args.scan else ""})
+    sys.exit(prove(second, args.equiv, f"{args.via} against {args.netlist}"))
 
 
 if __name__ == "__main__":

@@ -8,6 +8,18 @@ synth = "build/synth/lic_engine.v"
 def = "build/layout/lic_engine.final.def"
 gds = "build/layout/lic_engine.final.gds"
 
+# Scan ports carry the shift mode's data, timed against a share of its 10 ns period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads of the interface specification
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lic_engine.func.sdc"]

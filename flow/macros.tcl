@@ -83,14 +83,18 @@ place_on_grid $outer $outer_x $core_y0 R0
 place_on_grid $inner [expr {$outer_x - $channel - [macro_width $inner]}] $core_y0 R0
 
 # Place the CDF quarters beside the notch in two back-to-back pairs, one
-# above the other, so that every macro's pins face open rows
+# above the other, so that every macro's pins face open rows. A macro's width
+# is no whole number of sites, so the pair can't abut: the gap between them
+# is kept wider than the M1 to M3 spacing of their obstructions.
+set obstruction_gap 0.024
 set quarter_width [macro_width [lindex $quarters 0]]
 set quarter_height [macro_height [lindex $quarters 0]]
 set x [expr {$notch_x - $channel - 2 * $quarter_width}]
 set y [expr {$core_y1 - $quarter_height}]
 foreach {west east} $quarters {
   place_on_grid $west $x $y R0
-  place_on_grid $east [expr {$x + $quarter_width}] $y MY
+  set west_edge [expr {[[$west getBBox] xMax] / double($units)}]
+  place_on_grid $east [expr {$west_edge + $obstruction_gap + $site_width}] $y MY
   set y [expr {$y - $quarter_height - 2 * $halo_y}]
 }
 

@@ -42,10 +42,13 @@ set half [expr {([llength $notch_ports] + 1) / 2}]
 set west_edge [lrange $notch_ports 0 [expr {$half - 1}]]
 set south_edge [lrange $notch_ports $half end]
 
-# Align to the tracks, which run at 0.012 + k 0.048 um on M4 and M5
+# Align to the tracks, which run at 0.012 + k 0.048 um on M4 and M5. The
+# router takes the notch for a wide obstruction, which needs 0.072 um of
+# spacing, so each pin stops two tracks short of the notch's edge.
 set track 0.048
 set offset 0.012
 set depth 0.25
+set setback 0.096
 
 # Spread the first half on M4 along the notch's west edge
 set from [expr {$notch_y + 5.0}]
@@ -54,7 +57,7 @@ set index 0
 foreach port $west_edge {
   set y [expr {$offset + round(($from + ($index + 0.5) * $pitch - $offset) / $track) * $track}]
   place_pin -pin_name $port -layer M4 \
-    -location [list [expr {$notch_x - $depth / 2}] $y] -pin_size [list $depth 0.024]
+    -location [list [expr {$notch_x - $setback - $depth / 2}] $y] -pin_size [list $depth 0.024]
   incr index
 }
 
@@ -68,6 +71,6 @@ set index 0
 foreach port $south_edge {
   set x [expr {$offset + round(($from + ($index + 0.5) * $pitch - $offset) / $track) * $track}]
   place_pin -pin_name $port -layer M5 \
-    -location [list $x [expr {$notch_y - $depth / 2}]] -pin_size [list 0.024 $depth]
+    -location [list $x [expr {$notch_y - $setback - $depth / 2}]] -pin_size [list 0.024 $depth]
   incr index
 }

@@ -152,6 +152,8 @@ foreach macro $macros {
 }
 set misplaced 0
 set notch_edges {}
+# A pin on the notch's edges may stop up to two tracks short of the edge
+set notch_setback [dbu 0.096]
 set top_layer [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
 set signal_pins 0
 foreach bterm [$block getBTerms] {
@@ -173,9 +175,9 @@ foreach bterm [$block getBTerms] {
     set side west
   } elseif {[$box yMin] == $die_y0} {
     set side south
-  } elseif {[$box xMax] == $die_xn && [$box yMin] >= $die_yn} {
+  } elseif {$die_xn - [$box xMax] >= 0 && $die_xn - [$box xMax] <= $notch_setback && [$box yMin] >= $die_yn} {
     set side notch_west
-  } elseif {[$box yMax] == $die_yn && [$box xMin] >= $die_xn} {
+  } elseif {$die_yn - [$box yMax] >= 0 && $die_yn - [$box yMax] <= $notch_setback && [$box xMin] >= $die_xn} {
     set side notch_south
   } elseif {[$box xMax] == $die_x1} {
     set side east

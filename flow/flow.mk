@@ -22,11 +22,11 @@ PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized
 
 .PHONY: floorplan place place-picture
 
-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/scan_enable.sdc
 	rm -rf $(LAYOUT_HOME)/results $(LAYOUT_HOME)/logs $(LAYOUT_HOME)/reports $(LAYOUT_HOME)/objects
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cat $(LAYOUT_SDC) flow/scan_enable.sdc > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) vars
 	$(LAYOUT_FLOW) do-1_synth do-floorplan
 

@@ -54,3 +54,11 @@ eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(PIN) $(PYTHON) tools/eqcheck/prove.py --design $(DESIGN_JSON) --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) \
 	    --work $(BUILD)/eqcheck/$(EQUIV_NAME) $(addprefix --lib ,$(LIBERTY)) $(if $(EQUIV_SCAN),--scan --via $(SYNTH_NETLIST)) \
 	    --threads $(THREADS) --wall $(EQUIV_WALL) --synth $(SYNTH) --equiv $(EQUIV)
+
+# Fail early when a tool of the flow is missing
+.PHONY: tools-check
+tools-check:
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PYTHON) verilator openroad signoff; do \
+	  command -v $$command > /dev/null || { echo "tools-check: $$command is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: every tool of the flow is installed"

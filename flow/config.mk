@@ -79,6 +79,25 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clock tree
+#
+# The tree is built of BUFx12f in SLVT and may spend at most 30 ps of skew,
+# the skew that the stage budget allows. Hold is repaired to 5 ps at the fast
+# corner, so that routing can lose a little without a miss.
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_post.tcl
+export SCAN_CHAIN_FINAL_FILE ?= $(WORK_HOME)/scan_chains.final.txt
+export LAYOUT_SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -max_skew 30
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Routed repair: the ECO stage repairs on extracted wires when the worst
+# setup or hold slack falls below these margins
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 3

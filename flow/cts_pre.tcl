@@ -1,8 +1,9 @@
 # Clock tree preparation
 
-# Split the select and advance registers by their placed sinks, then buffer
-# and legalize the new nets
+# Split the select and advance registers by their placed sinks, give
+# scan_en a balanced tree, then buffer and legalize the new nets
 source [file join [file dirname [info script]] clone.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement

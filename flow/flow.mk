@@ -82,7 +82,7 @@ $(LAYOUT_STAMPS)/place.done: $(LAYOUT_STAMPS)/place.sum
 	touch $@
 
 # Register cloning, clock tree, and setup and hold repair at both corners
-$(eval $(call layout_stage,cts,$(LAYOUT_STAMPS)/place.done flow/clone.tcl flow/cts_pre.tcl flow/cts_post.tcl \
+$(eval $(call layout_stage,cts,$(LAYOUT_STAMPS)/place.done flow/clone.tcl flow/scan_enable_tree.tcl flow/cts_pre.tcl flow/cts_post.tcl \
   flow/report_stage.tcl,\
   $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_HOME)/scan_chains.txt))
 $(LAYOUT_STAMPS)/cts.done: $(LAYOUT_STAMPS)/cts.sum

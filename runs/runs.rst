@@ -1,0 +1,23 @@
+Layout runs
+===========
+
+Each row is one layout of ``lic_engine`` from the synthesized netlist. Setup is the worst slack at the slow corner
+(SS) and hold the worst at the fast corner (FF), both in ps. Routed rows take them from the sign-off command
+(``signoff run signoff/lic_engine.toml --only slack,electrical``) on the routed DEF, and the placed row from the
+flow's estimate with ideal clocks. TNS is the sum of the negative setup slacks. Overflow is that of the final global
+route, DRC the router's violation count after detailed routing, and area the standard-cell area without fillers and
+taps, in um2.
+
+============================  =========  =====  ===  =====  ========  ===  =====  ===========
+run                           stage      setup  TNS  hold   overflow  DRC  area   commit
+============================  =========  =====  ===  =====  ========  ===  =====  ===========
+placed                        placement   +5.9    0   -1.4  0         --   4,994  ``079777d``
+`route_1 <route_1.rst>`_      GDS        +21.0    0   +5.1  0         0    5,240  ``c9f5c67``
+`eco_trial <eco_trial.rst>`_  ECO        +23.6    0  +10.6  0         0    5,261  ``c9f5c67``
+`route_2 <route_2.rst>`_      GDS        +37.5    0   +5.0  0         0    5,241  ``1083501``
+============================  =========  =====  ===  =====  ========  ===  =====  ===========
+
+The placed row is the layout that the routed runs start from. The ECO trial's slacks are the flow's own, on its
+extraction, because it was a test of the ECO stage with raised margins and was not signed off.
+
+The routed layout is drawn in ``lic_engine_routed.png``.

@@ -140,7 +140,7 @@ APB timing
 ``apb_pready`` is 0 out of reset. In any cycle outside reset in which ``apb_psel`` is high and ``apb_pready`` is
 low, whatever ``apb_penable`` is, the slave loads ``apb_prdata`` and ``apb_pslverr`` and sets ``apb_pready`` for
 the next cycle. An access therefore completes in its first access-phase cycle, without wait states, and one that
-begins while the registers are in reset waits and then completes once. A write takes effect at the edge that
+begins while the registers or the port are in reset waits and then completes once (see `Resets`_). A write takes effect at the edge that
 completes the access (``apb_psel``, ``apb_penable`` and ``apb_pready`` high). ``apb_pready`` then falls.
 
 Configuration
@@ -195,15 +195,29 @@ A clear and the next image's first pixel                   the pixel waits (``s_
 Resets
 ------
 
-Each reset is synchronized in its own domain. ``s_axis_tready`` and ``m_axis_tvalid`` are driven low from the
-synchronized core reset one cycle before the core logic enters reset and rise at the earliest one cycle after it
-leaves reset.
+Each reset is synchronized in its own domain by two flops, and a third flop drives the domain's logic. The ports
+(``s_axis_tready`` and ``m_axis_tvalid`` in the core, ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` in the
+registers) are held by a port reset that asserts one cycle before the logic's reset and releases one cycle after
+it. Counted in edges of the domain's clock after the reset pin changes, where edge 1 is the first edge whose setup
+the change meets:
+
+=============================================  =====
+event                                          edge
+=============================================  =====
+ports driven low after the pin falls           3
+logic in reset after the pin falls             4
+logic out of reset after the pin rises         3
+ports out of reset after the pin rises         4
+first possible ``apb_pready`` after the rise   5
+=============================================  =====
+
+Hold a reset pin low for at least three cycles of its clock. A shorter pulse may be missed.
 
 =========================================================  ==================================================
 case                                                       outcome
 =========================================================  ==================================================
 ``core_rst_n`` falls                                       ``s_axis_tready`` and ``m_axis_tvalid`` are low from
-                                                           the third ``core_clk`` edge after the fall. A pixel
+                                                           edge 3 after the fall (see above). A pixel
                                                            or word transferred before then is taken by logic
                                                            that then resets, and is lost. The stream of every
                                                            stripe open on the output ends without
@@ -222,8 +236,9 @@ APB reset alone, while the core runs                       the registers return 
                                                            copy and then, seeing ``CTRL.ENABLE`` clear, accepts
                                                            no further pixel
 an APB access that meets the APB reset                     the access waits with ``apb_pready`` low until the
-                                                           reset ends, then completes once, after the registers
-                                                           took their reset values. A write that completes then
-                                                           takes effect
-an APB access in the first cycle after the APB reset ends  it completes normally, one cycle late at most
+                                                           port leaves reset, then completes once, after the
+                                                           registers took their reset values. A write that
+                                                           completes then takes effect
+an APB access in the first cycle after the APB reset ends  it completes at the first edge after ``apb_pready``
+                                                           rises at edge 5, after three wait states
 =========================================================  ==================================================

@@ -11,10 +11,11 @@ module lic_engine_tb;
   localparam int CLEAR_CYCLES = 1728;
 
   // Reset timing at the ports, counted in edges of the domain's clock after the pin changes. Ports are low from
-  // the third edge after a fall, so they are sampled low from the fourth. An access whose setup phase is the
-  // first cycle after the release may finish one cycle late, so the registers answer from the third edge on.
+  // the third edge after a fall, so they are sampled low from the fourth. After a release the APB port can first
+  // raise apb_pready at the fifth edge, so an access whose setup phase is the first cycle after the release waits
+  // three cycles.
   localparam int PORTS_QUIET_EDGE = 4;
-  localparam int REGISTERS_ACTIVE_EDGE = 3;
+  localparam int REGISTERS_ACTIVE_EDGE = 5;
   localparam int FIRST_ACCESS_WAITS = REGISTERS_ACTIVE_EDGE - 2;
 
   // Run limits and pacing

@@ -1,0 +1,67 @@
+# Own target checks of lic_engine
+
+# The simulator's command lines come from tools/tools.mk, each called with a file list and a top:
+# sim_four_state (from unknown registers, design assertions off), sim_zero_start (registers start at 0) and
+# sim_gates (kit cell models, specify blocks off).
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_CPUS ?= 11-14
+CHECK_PIN = taskset -c $(CHECK_CPUS)
+CHECK_RTL_DIR ?= rtl
+CHECK_RTL_FILES = $(patsubst rtl/%,$(CHECK_RTL_DIR)/%,$(RTL_FILES))
+CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/lic_engine.v
+
+# Layout under check: placed (before cloning) or routed
+CHECK_LAYOUT ?= placed
+ifeq ($(CHECK_LAYOUT),routed)
+CHECK_DEF ?= $(BUILD)/layout/lic_engine.final.def
+CHECK_SCAN_CHAINS ?= $(BUILD)/layout/scan_chains.final.txt
+else
+CHECK_DEF ?= $(BUILD)/layout/lic_engine_placed.def
+CHECK_SCAN_CHAINS ?= $(BUILD)/layout/scan_chains.txt
+endif
+CHECK_LAYOUT_VARS ?= $(BUILD)/layout/objects/asap7/lic_engine/base/vars.sh
+CHECK_SDC ?= constraints/lic_engine.func.sdc
+KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = tb/models/fakeram7_2048x39.v tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v
+
+OWN_CHECKS = latency
+
+# Stop a check whose tool hook or input is missing
+require_hook = test -n '$(value $(1))' || { echo "$(2): tools/tools.mk defines no $(1)"; exit 1; }
+require_file = test -s $(1) || { echo "$(2): $(1) is missing"; exit 1; }
+
+# Run a script in the layout tool with the flow's variables
+layout_check = set -o pipefail; $(call require_file,$(CHECK_LAYOUT_VARS),$(2)); \
+  bash -c '. $(CHECK_LAYOUT_VARS) && $(3) $(CHECK_PIN) $(PNR) -exit $(1)' 2>&1 | tee $(CHECKS_DIR)/$(2).log
+
+.PHONY: own-checks $(addprefix check-,$(OWN_CHECKS))
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own checks: $$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "own checks: $$check failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+# Latency from acceptance to the interval registers of cycle 18, with the output always ready and with
+# back-pressure that holds the pipeline
+LATENCY_RUNS = "+case=workload" "+case=binary" "+case=noise +ready_pct=30 +seed=2"
+
+check-latency: | $(CHECKS_DIR)
+	@$(call require_hook,sim_zero_start,latency)
+	@printf '%s\n' $(CHECK_RTL_FILES) $(MACRO_MODELS) $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  scripts/engine_harness.sv > $(CHECKS_DIR)/latency.f
+	@set -o pipefail; for run in $(LATENCY_RUNS); do \
+	  $(CHECK_PIN) $(call sim_zero_start,$(CHECKS_DIR)/latency.f,engine_harness) $$run +check=latency || exit 1; \
+	done 2>&1 | tee $(CHECKS_DIR)/latency.log

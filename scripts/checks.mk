@@ -25,7 +25,7 @@ CHECK_SDC ?= constraints/lic_engine.func.sdc
 KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = tb/models/fakeram7_2048x39.v tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v
 
-OWN_CHECKS = latency
+OWN_CHECKS = latency xprop
 
 # Stop a check whose tool hook or input is missing
 require_hook = test -n '$(value $(1))' || { echo "$(2): tools/tools.mk defines no $(1)"; exit 1; }
@@ -65,3 +65,11 @@ check-latency: | $(CHECKS_DIR)
 	@set -o pipefail; for run in $(LATENCY_RUNS); do \
 	  $(CHECK_PIN) $(call sim_zero_start,$(CHECKS_DIR)/latency.f,engine_harness) $$run +check=latency || exit 1; \
 	done 2>&1 | tee $(CHECKS_DIR)/latency.log
+
+# Control outputs from an unknown start, through reset and a case with gaps and back-pressure
+check-xprop: | $(CHECKS_DIR)
+	@$(call require_hook,sim_four_state,xprop)
+	@printf '%s\n' $(CHECK_RTL_FILES) $(MACRO_MODELS) $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  scripts/engine_harness.sv > $(CHECKS_DIR)/xprop.f
+	@set -o pipefail; $(CHECK_PIN) $(call sim_four_state,$(CHECKS_DIR)/xprop.f,engine_harness) \
+	  +case=stall +valid_pct=70 +ready_pct=50 +seed=10 +check=xprop 2>&1 | tee $(CHECKS_DIR)/xprop.log

@@ -25,7 +25,7 @@ CHECK_SDC ?= constraints/lic_engine.func.sdc
 KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = tb/models/fakeram7_2048x39.v tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v
 
-OWN_CHECKS = latency xprop
+OWN_CHECKS = latency stage-balance xprop
 
 # Stop a check whose tool hook or input is missing
 require_hook = test -n '$(value $(1))' || { echo "$(2): tools/tools.mk defines no $(1)"; exit 1; }
@@ -65,6 +65,11 @@ check-latency: | $(CHECKS_DIR)
 	@set -o pipefail; for run in $(LATENCY_RUNS); do \
 	  $(CHECK_PIN) $(call sim_zero_start,$(CHECKS_DIR)/latency.f,engine_harness) $$run +check=latency || exit 1; \
 	done 2>&1 | tee $(CHECKS_DIR)/latency.log
+
+# Worst path into each stage's registers at the slow corner
+check-stage-balance: | $(CHECKS_DIR)
+	@$(call require_file,$(CHECK_DEF),stage-balance)
+	@$(call layout_check,scripts/stage_balance.tcl,stage-balance,DEF_FILE=$(CHECK_DEF) SDC_FILE=$(CHECK_SDC))
 
 # Control outputs from an unknown start, through reset and a case with gaps and back-pressure
 check-xprop: | $(CHECKS_DIR)

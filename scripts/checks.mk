@@ -25,7 +25,7 @@ CHECK_SDC ?= constraints/lic_engine.func.sdc
 KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = tb/models/fakeram7_2048x39.v tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v
 
-OWN_CHECKS = latency stage-balance fanout xprop
+OWN_CHECKS = latency stage-balance fanout vt xprop
 
 # Stop a check whose tool hook or input is missing
 require_hook = test -n '$(value $(1))' || { echo "$(2): tools/tools.mk defines no $(1)"; exit 1; }
@@ -75,6 +75,10 @@ check-stage-balance: | $(CHECKS_DIR)
 check-fanout: | $(CHECKS_DIR)
 	@$(call require_file,$(CHECK_DEF),fanout)
 	@$(call layout_check,scripts/fanout.tcl,fanout,DEF_FILE=$(CHECK_DEF))
+
+# SLVT share of the synthesized and laid-out cells
+check-vt: | $(CHECKS_DIR)
+	@set -o pipefail; tclsh scripts/vt_share.tcl $(CHECK_SYNTH_NETLIST) $(CHECK_DEF) 2>&1 | tee $(CHECKS_DIR)/vt.log
 
 # Control outputs from an unknown start, through reset and a case with gaps and back-pressure
 check-xprop: | $(CHECKS_DIR)

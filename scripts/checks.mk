@@ -25,7 +25,7 @@ CHECK_SDC ?= constraints/lic_engine.func.sdc
 KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = tb/models/fakeram7_2048x39.v tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v
 
-OWN_CHECKS = latency stage-balance fanout vt xprop
+OWN_CHECKS = latency stage-balance fanout vt xprop scan-shift
 
 # Stop a check whose tool hook or input is missing
 require_hook = test -n '$(value $(1))' || { echo "$(2): tools/tools.mk defines no $(1)"; exit 1; }
@@ -87,3 +87,26 @@ check-xprop: | $(CHECKS_DIR)
 	  scripts/engine_harness.sv > $(CHECKS_DIR)/xprop.f
 	@set -o pipefail; $(CHECK_PIN) $(call sim_four_state,$(CHECKS_DIR)/xprop.f,engine_harness) \
 	  +case=stall +valid_pct=70 +ready_pct=50 +seed=10 +check=xprop 2>&1 | tee $(CHECKS_DIR)/xprop.log
+
+# Scan shift through the stitched chains of the layout's netlist
+# The kit models only the RVT cells. The LVT and SLVT copies are renamed in the build folder, because the
+# flavours differ in timing alone.
+CELL_MODELS = $(foreach flavour,R L SL,$(patsubst $(KIT_CELL_MODELS)/%.v,$(CHECKS_DIR)/cells/%_$(flavour).v,\
+  $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*.v)))
+
+$(CHECKS_DIR)/cells/%_R.v $(CHECKS_DIR)/cells/%_L.v $(CHECKS_DIR)/cells/%_SL.v: $(KIT_CELL_MODELS)/%.v
+	@mkdir -p $(dir $@)
+	for flavour in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $< > $(CHECKS_DIR)/cells/$*_$$flavour.v; \
+	done
+
+check-scan-shift: $(CELL_MODELS) | $(CHECKS_DIR)
+	@$(call require_hook,sim_gates,scan-shift)
+	@$(call require_file,$(CHECK_DEF),scan-shift)
+	@$(call require_file,$(CHECK_SCAN_CHAINS),scan-shift)
+	@$(call layout_check,scripts/layout_netlist.tcl,layout-netlist,DEF_FILE=$(CHECK_DEF) \
+	  NETLIST_FILE=$(CHECKS_DIR)/lic_engine_layout.v) > /dev/null
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_DIR)/lic_engine_layout.v scripts/scan_harness.sv \
+	  > $(CHECKS_DIR)/scan.f
+	@set -o pipefail; $(CHECK_PIN) $(call sim_gates,$(CHECKS_DIR)/scan.f,scan_harness) +chains=$(CHECK_SCAN_CHAINS) \
+	  2>&1 | tee $(CHECKS_DIR)/scan-shift.log

@@ -286,3 +286,123 @@ stripes     0.46     0.17
 noise       0.50     0.42
 stall       0.38     0.31
 ==========  =======  ====
+
+Own checks
+----------
+
+Six short checks cover the targets that the sign-off command does not measure. ``make own-checks`` runs them in
+``build/checks`` and closes with ``N passed, N failed``, and ``make check-NAME`` runs one of them. They check the
+placed layout and its chain file (``build/layout/lic_engine_placed.def``, ``scan_chains.txt``) unless you set
+``CHECK_LAYOUT=routed``, which takes the routed layout and the chain file written after register cloning. The
+simulator's command lines come from the tools' make include (``sim_four_state``, ``sim_zero_start`` and
+``sim_gates``), and a check whose tool hook or input is missing fails.
+
+=============  ============================================================================================
+check          what it measures and the target
+=============  ============================================================================================
+latency        cycles from a pixel's coded entry to the range coder's interval registers of cycle 18
+               (``s18_range``, ``s18_window``, ``s18_chunk``, ``s18_shift``), at most 19 and the same for
+               every pixel
+stage-balance  worst path into the registers of each stage ``sNN`` at the slow corner, at least 80% of the
+               slowest stage's
+fanout         sinks of every ``advance_q`` copy, the slot counter and the stripe registers that select the
+               packer's per-stripe banks, at most 32
+vt             SLVT cells among the logic cells of the synthesized netlist and of the layout, at most 32%
+xprop          control outputs from an unknown start, through reset and a whole case, never unknown
+scan-shift     a random pattern shifted through all eight chains of the layout's netlist, arriving at
+               ``scan_out`` after exactly the chain's length and in the chain's polarity
+=============  ============================================================================================
+
+Latency
+^^^^^^^
+
+``scripts/engine_harness.sv`` replays a case's stimulus without checking words and reaches into the design. It
+stamps each pixel in the cycle in which the ingest codes it, which is its transfer, or its release if the ingest
+held it. It times the pixel when the range coder's ``advance_q`` loads ``s18_*`` from a live token of cycle 17
+that is not a flush, and pairs the two in order. Latency is counted in core cycles and in cycles that advance the
+pipeline (``u_ingest.advance_q``), and the check judges the second. The runs are ``workload`` and ``binary`` with
+the output always ready, where both counts must agree, and ``noise`` with ``+ready_pct=30``, which holds the
+pipeline in about a fifth of its cycles. Registers start at 0, because the check times pixels and does not judge
+unknown states. The harness takes only APB writes and pixels, so it runs only cases without other ops.
+
+Stage balance
+^^^^^^^^^^^^^
+
+``scripts/stage_balance.tcl`` reads the layout with the slow Liberty files and the functional constraints. It
+estimates the parasitics of a placed layout and extracts those of a routed one. Clocks are ideal, so each figure
+is the data path from the launching edge to a register input, clock-to-output included. Registers are grouped by
+the ``sNN_`` in their names. Three stages are printed but not judged:
+
+=====  ==========================================================================
+stage  reason
+=====  ==========================================================================
+s00    port stage, which takes the pixel pins 355 ps after the edge
+s02    line-buffer read data of cycle 1
+s11    bias and CDF read data of cycle 10
+=====  ==========================================================================
+
+Fanout
+^^^^^^
+
+``scripts/fanout.tcl`` counts the sinks on each output of the registers that match these patterns, cloned copies
+included:
+
+=============================  ========================================================
+pattern                        registers
+=============================  ========================================================
+``*.advance_q*``               the registered ``advance`` of every unit and its copies
+``u_ingest.slot_q*``           the slot counter
+``u_range_coder.s24_stripe*``  selects the packer's waiting bytes of the stripe
+``u_packer.s25_stripe*``       selects the stripe's byte count
+=============================  ========================================================
+
+A pattern that matches no register fails the check.
+
+Vt, unknown states and scan shift
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/vt_share.tcl`` counts kit cells by their flavour suffix (``_R``, ``_L``, ``_SL``). Taps, fillers,
+decaps and macros are left out.
+
+The unknown-state run starts every register and memory word unknown, with the macro models of ``tb/models``,
+which read unknown after an edge without a read. Both resets are low for 16 ``apb_clk`` cycles, and the outputs
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tkeep``, ``m_axis_tid``, ``apb_pready`` and
+``apb_pslverr`` are judged at every falling edge of their clock from the eighth edge of the reset on. The run
+replays ``stall`` with input gaps and back-pressure and reads four registers, one unmapped, every 97
+``apb_clk`` cycles. The design's assertions are left out of this run, because they are judged by the testbench.
+
+The scan shift runs the layout's netlist, written from the DEF without taps and fillers, with the kit's cell
+models. The kit models only its RVT cells, so the LVT and SLVT models are renamed copies in ``build/checks``.
+``scan_mode`` and ``scan_en`` are 1, both clocks run at 10 ns, and the resets stay released. Each chain's length
+comes from the chain file. A random pattern of the longest chain's length plus 256 bits goes into every chain,
+and every bit that has passed a chain is compared at ``scan_out``, inverted when the chain's length is odd.
+
+Seen to fail
+^^^^^^^^^^^^
+
+Each check was run once on a bad input, and each failed with a non-zero exit:
+
+=============  ================================================================  ===================================
+check          bad input                                                         result
+=============  ================================================================  ===================================
+latency        a copy of the RTL in which the range coder's ``advance_q`` drops  19 to 44 cycles, 20 pixels never
+               for one cycle after a first pixel reaches cycle 17                reach cycle 18
+stage-balance  the placed layout                                                 ``s20`` and ``s22`` below 80% of
+                                                                                 ``s14``
+fanout         the floorplan DEF, before placement buffers the nets              51 sinks on ``u_binary.advance_q``,
+                                                                                 4 registers over 32
+vt             the synthesized netlist with every RVT cell renamed to SLVT       85.7% SLVT
+xprop          the RTL                                                           ``m_axis_tvalid`` unknown from
+                                                                                 99.5 ns on
+scan-shift     the chain file without the last flop of chain 3                   147 of 259 bits wrong on chain 3
+=============  ================================================================  ===================================
+
+The latency copy was made with::
+
+   sed 's/advance_q <= advance_next;/advance_q <= advance_next \& ~(advance_q \& s16_live \& s16_first);/' \
+       rtl/lic_range_coder.sv
+
+and run with ``CHECK_RTL_DIR`` pointing to the copy. The unknown ``m_axis_tvalid`` comes from the packer. A
+bubble token leaves reset with an unknown stripe, so the waiting count that it selects is unknown, and so are
+the pass's word count and the FIFO fill. With the word count forced to 0 for a pass without bytes, in a copy of
+the RTL, the same run passes with all 953 words.

@@ -62,3 +62,8 @@ tools-check:
 	  command -v $$command > /dev/null || { echo "tools-check: $$command is not installed"; exit 1; }; \
 	done
 	@echo "tools-check: every tool of the flow is installed"
+
+# Simulation from a file list and a top, for the project's own checks
+sim_four_state = $(SIM) sim --no-assert -f $(1) --top $(2)
+sim_zero_start = $(SIM) sim --x-initial 0 -f $(1) --top $(2)
+sim_gates = $(SIM) sim -nospecify -f $(1) --top $(2)

@@ -131,9 +131,9 @@ module lic_bias (
   );
 
   // Check one access per macro and cycle
-  a_even_one_access: assert property (@(posedge core_clk) disable iff (core_rst) !(read_even && write_even));
-  a_odd_one_access: assert property (@(posedge core_clk) disable iff (core_rst) !(read_odd && write_odd));
-  a_clear_alone: assert property (@(posedge core_clk) disable iff (core_rst)
+  a_even_one_access: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(read_even && write_even));
+  a_odd_one_access: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(read_odd && write_odd));
+  a_clear_alone: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     !(clr_active && (read_even || read_odd || write_even || write_odd)));
 
   // Stage 10: read, with the errors of the clamped cases prepared

@@ -110,7 +110,7 @@ module lic_line_buffer #(
   );
 
   // Check one access per macro and cycle
-  a_one_access: assert property (@(posedge core_clk) disable iff (core_rst)
+  a_one_access: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     !(write_enable && read_enable && (write_odd == read_odd)));
 
   // Carry the token

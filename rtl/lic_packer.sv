@@ -55,6 +55,8 @@ module lic_packer #(
   logic [3:0]                    s25_byte_total;
   logic [2:0]                    s25_stripe;
   logic                          s25_first;
+  logic                          s25_live;
+  logic                          live;
 
   // Output FIFO
   word_t                         fifo [FIFO_WORDS];
@@ -81,6 +83,10 @@ module lic_packer #(
   assign waiting_count = bank_count[s24_stripe];
   assign total = 4'(waiting_count) + 4'(s24_byte_count);
 
+  // Only passes that move bytes touch the banks and the FIFO. This also keeps a stripe number that is still
+  // unknown after reset away from the banks in four-state simulation.
+  assign live = s24_flush | (s24_byte_count != 3'd0);
+
   // Bytes past the total read as 0, so a partial last word is padded with zeros.
   always_comb begin
     combined = '0;
@@ -105,7 +111,7 @@ module lic_packer #(
         default: last_keep = 4'b1111;
       endcase
     end else begin
-      word_count = total[3:2];
+      word_count = live ? total[3:2] : 2'd0;
       leftover_count = total[1:0];
       last_keep = 4'b1111;
     end
@@ -113,7 +119,7 @@ module lic_packer #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (advance_q) begin
+    if (advance_q & live) begin
       bank_bytes[s24_stripe] <= leftover_bytes;
     end
   end
@@ -123,7 +129,7 @@ module lic_packer #(
       for (int s = 0; s < STRIPE_SLOTS; s++) begin
         bank_count[s] <= '0;
       end
-    end else if (advance_q) begin
+    end else if (advance_q & live) begin
       bank_count[s24_stripe] <= leftover_count;
     end
   end
@@ -134,7 +140,9 @@ module lic_packer #(
       s25_byte_total <= '0;
       s25_stripe <= '0;
       s25_first <= 1'b0;
+      s25_live <= 1'b0;
     end else if (advance_q) begin
+      s25_live <= live;
       s25_word_count <= word_count;
       s25_byte_total <= s24_flush ? total : {total[3:2], 2'b00};
       s25_stripe <= s24_stripe;
@@ -175,7 +183,7 @@ module lic_packer #(
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       st_bytes <= '0;
-    end else if (advance_q) begin
+    end else if (advance_q & (s25_live | s25_first)) begin
       st_bytes[s25_stripe] <= bytes_before + 32'(s25_byte_total);
     end
   end

@@ -41,6 +41,13 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Scan is added by the layout flow and is tested by the project's own scan shift simulation
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains to these ports"
+
 [power]
 mode = "func"
 workload = "+case=workload +workload"

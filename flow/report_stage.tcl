@@ -113,6 +113,52 @@ foreach item $over {
   incr failures
 }
 
+# Check that each register copy loads the same data and clock as its
+# original, through buffers and inverters of the same polarity
+proc source_of {net inverted} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [source_of [$input getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        }
+      }
+    }
+    return [list [$inst getName]/[[$iterm getMTerm] getName] $inverted]
+  }
+  foreach bterm [$net getBTerms] {
+    return [list [$bterm getName] $inverted]
+  }
+  return [list [$net getName] $inverted]
+}
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]
+      || ![regexp {^(.*)_copy[0-9]+(\$.*)$} [$inst getName] -> stem suffix]} {
+    continue
+  }
+  incr copies
+  set original [$block findInst $stem$suffix]
+  if {$original eq "NULL"} {
+    puts "FAIL [$inst getName] has no original"
+    incr failures
+    continue
+  }
+  foreach pin {D CLK} {
+    set copy_source [source_of [[$inst findITerm $pin] getNet] 0]
+    if {$copy_source ne [source_of [[$original findITerm $pin] getNet] 0]} {
+      puts "FAIL [$inst getName]/$pin comes from $copy_source, unlike its original"
+      incr failures
+    }
+  }
+}
+puts "register copies: $copies, each with its original's data and clock"
+
 # Measure the scan enable tree
 proc enable_tree {net depth} {
   global enable_repeaters enable_pins enable_depth

@@ -49,6 +49,24 @@ drive at most 29 sinks. The tree builder reported a latency of 168.6 to 181.7 ps
 ``core_clk`` registers, and 123.5 to 130.7 ps at the ``apb_clk`` registers. The clock gates of the crossing unit
 and the registers behind them are reached 80 to 90 ps earlier, and the macros' clock pins at 186 ps.
 
+Cloning and equivalence
+-----------------------
+
+The project's equivalence check (``make eqcheck EQUIV_SCAN=1``) of the routed netlist against the synthesized
+one ended without an answer::
+
+   diagnosis: registers without partner (none found): candidate u_bias.advance_q_copy0$_DFF_P_, ... and 252 more
+   diagnosis: 354 registers have no partner
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The netlist straight after cloning gave the same verdict, in the job's mode and in mode ``settled``, so the copies
+alone stop it. Two checks stood in. In a copy of the routed netlist each register copy was replaced by a buffer
+from its original's output, and that netlist was proved equal to the synthesized one (EQUIVALENT, exit 0), which
+shows that every sink gets its original's value in the right polarity. The stage report then traces each copy's
+data and clock inputs back through buffers and inverters and finds the same source and polarity as its
+original's for all 354 copies. The sign-off command's own equivalence check, which takes cloned registers, was not
+run here.
+
 The improvement in setup comes from a different placement after the enable buffers moved, not from the tree
 itself: scan_en is held constant in both modes and is not timed. Not checked here: the clocks, routing, antenna,
 DRC and LVS checks of the sign-off command.

@@ -49,6 +49,10 @@ drive at most 29 sinks. The tree builder reported a latency of 168.6 to 181.7 ps
 ``core_clk`` registers, and 123.5 to 130.7 ps at the ``apb_clk`` registers. The clock gates of the crossing unit
 and the registers behind them are reached 80 to 90 ps earlier, and the macros' clock pins at 186 ps.
 
+The gain in setup comes from the placement, which changed when the enable buffers moved. The enable tree itself
+is not timed, because scan_en is held constant in both modes. The clocks, routing, antenna, DRC and LVS checks of
+the sign-off command were not run on this layout.
+
 Cloning and equivalence
 -----------------------
 
@@ -66,7 +70,3 @@ shows that every sink gets its original's value in the right polarity. The stage
 data and clock inputs back through buffers and inverters and finds the same source and polarity as its
 original's for all 354 copies. The sign-off command's own equivalence check, which takes cloned registers, was not
 run here.
-
-The improvement in setup comes from a different placement after the enable buffers moved, not from the tree
-itself: scan_en is held constant in both modes and is not timed. Not checked here: the clocks, routing, antenna,
-DRC and LVS checks of the sign-off command.

@@ -11,11 +11,11 @@ set clone_limit 28
 set clone_patterns {*advance_q* *fresh_q* *.s[0-9][0-9]_stripe* *slot_q* *next_stripe_q* *read_odd_q*}
 
 proc clone_is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc clone_is_inverter {inst} {
-  return [string match INV* [[$inst getMaster] getName]]
+  return [regexp {^(CK)?INV} [[$inst getMaster] getName]]
 }
 
 proc clone_output {inst} {

@@ -69,7 +69,7 @@ proc sink_count {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           incr count [sink_count [$output getNet]]
@@ -114,7 +114,11 @@ foreach item $over {
 }
 
 # Check that each register copy loads the same data and clock as its
-# original, through buffers and inverters of the same polarity
+# original. Repair may have copied the gates in front of them, so two nets
+# count as equal when they come from the same pin in the same polarity,
+# through buffers and inverters, or from copies of one gate whose inputs are
+# equal in turn. Inputs that differ only by number (A1, A2), and all inputs
+# of a plain AND, OR or XOR, may be swapped.
 proc source_of {net inverted} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -122,20 +126,81 @@ proc source_of {net inverted} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          return [source_of [$input getNet] [expr {$inverted ^ [string match INV* $master]}]]
+          return [source_of [$input getNet] [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]]
         }
       }
     }
-    return [list [$inst getName]/[[$iterm getMTerm] getName] $inverted]
+    return [list $iterm $inverted]
   }
   foreach bterm [$net getBTerms] {
-    return [list [$bterm getName] $inverted]
+    return [list port:[$bterm getName] $inverted]
   }
-  return [list [$net getName] $inverted]
+  return [list net:[$net getName] $inverted]
 }
+
+proc gate_function {inst} {
+  return [regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
+}
+
+proc inputs_by_group {inst} {
+  set symmetric [regexp {^(N?AND|N?OR|XN?OR)[0-9]} [gate_function $inst]]
+  set groups [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set group [expr {$symmetric ? "all" : [regsub {[0-9]+$} [[$iterm getMTerm] getName] ""]}]
+      dict lappend groups $group [$iterm getNet]
+    }
+  }
+  return $groups
+}
+
+proc same_signal {net_a net_b depth} {
+  lassign [source_of $net_a 0] source_a inverted_a
+  lassign [source_of $net_b 0] source_b inverted_b
+  if {$inverted_a != $inverted_b} {
+    return 0
+  }
+  if {$source_a eq $source_b} {
+    return 1
+  }
+  if {$depth == 0 || [string match *:* $source_a] || [string match *:* $source_b]} {
+    return 0
+  }
+  set gate_a [$source_a getInst]
+  set gate_b [$source_b getInst]
+  if {[gate_function $gate_a] ne [gate_function $gate_b]
+      || [[$source_a getMTerm] getName] ne [[$source_b getMTerm] getName]} {
+    return 0
+  }
+  set inputs_b [inputs_by_group $gate_b]
+  dict for {group nets_a} [inputs_by_group $gate_a] {
+    if {![dict exists $inputs_b $group]} {
+      return 0
+    }
+    set nets_b [dict get $inputs_b $group]
+    foreach net $nets_a {
+      set match -1
+      for {set index 0} {$index < [llength $nets_b]} {incr index} {
+        if {[same_signal $net [lindex $nets_b $index] [expr {$depth - 1}]]} {
+          set match $index
+          break
+        }
+      }
+      if {$match < 0} {
+        return 0
+      }
+      set nets_b [lreplace $nets_b $match $match]
+    }
+    if {[llength $nets_b] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set copies 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]
@@ -150,14 +215,13 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach pin {D CLK} {
-    set copy_source [source_of [[$inst findITerm $pin] getNet] 0]
-    if {$copy_source ne [source_of [[$original findITerm $pin] getNet] 0]} {
-      puts "FAIL [$inst getName]/$pin comes from $copy_source, unlike its original"
+    if {![same_signal [[$inst findITerm $pin] getNet] [[$original findITerm $pin] getNet] 2]} {
+      puts "FAIL [$inst getName]/$pin takes another signal than its original's"
       incr failures
     }
   }
 }
-puts "register copies: $copies, each with its original's data and clock"
+puts "register copies: $copies checked against their originals"
 
 # Measure the scan enable tree
 proc enable_tree {net depth} {
@@ -168,7 +232,7 @@ proc enable_tree {net depth} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       incr enable_repeaters
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -205,10 +269,10 @@ proc scan_next {net inverted} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list $inst $inverted]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[scan_next [$output getNet] [expr {$inverted + [string match INV* $master]}]]
+          lappend found {*}[scan_next [$output getNet] [expr {$inverted + [regexp {^(CK)?INV} $master]}]]
         }
       }
     }

@@ -393,13 +393,16 @@ cycle      work
 12 to 13   bias update and write-back in cycle 13. Remapping, bucket or ternary symbol, raw bits
 13 to 15   CDF adaptation and write-back by cycle 15
 14 to 18   range coder. The interval update of the pixel is complete at the end of cycle 18
-19 to 24   byte emission
-25 onward  packing, output FIFO and output register
+18 to 21   byte emission. The stripe's emission state is read in 18, the new bits are added in 19, two cuts
+           are made in 20 and three in 21, and the state is written back in 21
+22 onward  packing into the output FIFO, output register
 =========  ======================================================================================================
 
-Three loops close in six cycles: the bias loop (read in 10, write in 13, the next pixel's energy in 14 and its
-read in 16), the CDF loop (read in 10, write by 15, next read in 16) and the range loop (range used in 14, next
-use in 20). The interval update comes 18 cycles after acceptance in every mode, which meets the limit of 19.
+Four loops close in six cycles: the bias loop (read in 10, write in 13, the next pixel's energy in 14 and its
+read in 16), the CDF loop (read in 10, write by 15, next read in 16), the range loop (range used in 14, next
+use in 20) and the emission loop (state read in 18, written in 21, next read in 24). The range circulates with
+its stripe through the range coder's stage registers, and the emission state waits in a six-entry bank addressed
+by the stripe. The interval update comes 18 cycles after acceptance in every mode, which meets the limit of 19.
 Apart from the memory-read and port stages, each stage carries enough logic that its routed worst path is within
 20% of the slowest stage's.
 

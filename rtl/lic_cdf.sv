@@ -24,6 +24,7 @@ module lic_cdf #(
 
   output logic        s12_valid,
   output logic        s12_flush,
+  output logic        s12_first,
   output logic        s12_binary,
   output logic [4:0]  s12_depth,
 
@@ -57,7 +58,6 @@ module lic_cdf #(
   logic [3:0]  s11_context;
   logic [7:0]  s11_tag;
   logic [4:0]  s11_depth;
-  logic        s12_first;
   logic [2:0]  s12_stripe;
   logic [3:0]  s12_context;
   logic [7:0]  s12_tag;

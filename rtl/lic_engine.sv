@@ -393,6 +393,7 @@ module lic_engine #(
   logic [15:1]      symbol_mask;
   logic             cdf_s12_valid;
   logic             cdf_s12_flush;
+  logic             cdf_s12_first;
   logic             cdf_s12_binary;
   logic [4:0]       cdf_s12_depth;
   logic             cdf_s13_valid;
@@ -403,11 +404,11 @@ module lic_engine #(
   logic [15:0]      cdf_s13_high;
   logic [4:0]       bucket_s13_raw_count;
   logic [15:0]      bucket_s13_raw_value;
-  logic [4:0][7:0]  coder_s24_bytes;
-  logic [2:0]       coder_s24_byte_count;
-  logic [2:0]       coder_s24_stripe;
-  logic             coder_s24_flush;
-  logic             coder_s24_first;
+  logic [4:0][7:0]  coder_s21_bytes;
+  logic [2:0]       coder_s21_byte_count;
+  logic [2:0]       coder_s21_stripe;
+  logic             coder_s21_flush;
+  logic             coder_s21_first;
 
   lic_bucket u_bucket (
     .core_clk       (core_clk),
@@ -444,6 +445,7 @@ module lic_engine #(
     .symbol_mask   (symbol_mask),
     .s12_valid     (cdf_s12_valid),
     .s12_flush     (cdf_s12_flush),
+    .s12_first     (cdf_s12_first),
     .s12_binary    (cdf_s12_binary),
     .s12_depth     (cdf_s12_depth),
     .s13_valid     (cdf_s13_valid),
@@ -454,10 +456,13 @@ module lic_engine #(
     .s13_high      (cdf_s13_high)
   );
 
-  lic_range_coder u_range_coder (
+  lic_range_coder #(
+    .STRIPE_SLOTS (STRIPE_SLOTS)
+  ) u_range_coder (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .advance_next   (advance_next),
+    .s12_first      (cdf_s12_first),
     .s13_valid      (cdf_s13_valid),
     .s13_flush      (cdf_s13_flush),
     .s13_first      (cdf_s13_first),
@@ -466,11 +471,11 @@ module lic_engine #(
     .s13_high       (cdf_s13_high),
     .s13_raw_count  (bucket_s13_raw_count),
     .s13_raw_value  (bucket_s13_raw_value),
-    .s24_bytes      (coder_s24_bytes),
-    .s24_byte_count (coder_s24_byte_count),
-    .s24_stripe     (coder_s24_stripe),
-    .s24_flush      (coder_s24_flush),
-    .s24_first      (coder_s24_first)
+    .s21_bytes      (coder_s21_bytes),
+    .s21_byte_count (coder_s21_byte_count),
+    .s21_stripe     (coder_s21_stripe),
+    .s21_flush      (coder_s21_flush),
+    .s21_first      (coder_s21_first)
   );
 
   lic_packer #(
@@ -479,11 +484,11 @@ module lic_engine #(
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .core_port_rst  (core_port_rst),
-    .s24_bytes      (coder_s24_bytes),
-    .s24_byte_count (coder_s24_byte_count),
-    .s24_stripe     (coder_s24_stripe),
-    .s24_flush      (coder_s24_flush),
-    .s24_first      (coder_s24_first),
+    .s21_bytes      (coder_s21_bytes),
+    .s21_byte_count (coder_s21_byte_count),
+    .s21_stripe     (coder_s21_stripe),
+    .s21_flush      (coder_s21_flush),
+    .s21_first      (coder_s21_first),
     .advance_next   (advance_next),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tkeep   (m_axis_tkeep),

@@ -7,11 +7,11 @@ module lic_packer #(
   input  logic                              core_rst,
   input  logic                              core_port_rst,
 
-  input  logic [4:0][7:0]                   s24_bytes,
-  input  logic [2:0]                        s24_byte_count,
-  input  logic [2:0]                        s24_stripe,
-  input  logic                              s24_flush,
-  input  logic                              s24_first,
+  input  logic [4:0][7:0]                   s21_bytes,
+  input  logic [2:0]                        s21_byte_count,
+  input  logic [2:0]                        s21_stripe,
+  input  logic                              s21_flush,
+  input  logic                              s21_first,
 
   output logic                              advance_next,
 
@@ -49,13 +49,9 @@ module lic_packer #(
   logic [2:0][7:0]               leftover_bytes;
 
   // Words of one pass
-  word_t                         s25_word0;
-  word_t                         s25_word1;
-  logic [1:0]                    s25_word_count;
-  logic [3:0]                    s25_byte_total;
-  logic [2:0]                    s25_stripe;
-  logic                          s25_first;
-  logic                          s25_live;
+  word_t                         word0;
+  word_t                         word1;
+  logic [3:0]                    byte_total;
   logic                          live;
 
   // Output FIFO
@@ -78,14 +74,14 @@ module lic_packer #(
   // One pass writes at most two words, and advance reaches the pipeline one cycle late.
   assign advance_next = fill <= 5'(FIFO_WORDS - 4);
 
-  // Join the waiting bytes and the pass's bytes in cycle 25
-  assign waiting_bytes = bank_bytes[s24_stripe];
-  assign waiting_count = bank_count[s24_stripe];
-  assign total = 4'(waiting_count) + 4'(s24_byte_count);
+  // Join the waiting bytes and the pass's bytes in cycle 22
+  assign waiting_bytes = bank_bytes[s21_stripe];
+  assign waiting_count = bank_count[s21_stripe];
+  assign total = 4'(waiting_count) + 4'(s21_byte_count);
 
   // Only passes that move bytes touch the banks and the FIFO. This also keeps a stripe number that is still
   // unknown after reset away from the banks in four-state simulation.
-  assign live = s24_flush | (s24_byte_count != 3'd0);
+  assign live = s21_flush | (s21_byte_count != 3'd0);
 
   // Bytes past the total read as 0, so a partial last word is padded with zeros.
   always_comb begin
@@ -93,15 +89,15 @@ module lic_packer #(
     for (int j = 0; j < 8; j++) begin
       if (j < 32'(waiting_count)) begin
         combined[j] = waiting_bytes[j];
-      end else if (j - 32'(waiting_count) < 32'(s24_byte_count)) begin
-        combined[j] = s24_bytes[j - 32'(waiting_count)];
+      end else if (j - 32'(waiting_count) < 32'(s21_byte_count)) begin
+        combined[j] = s21_bytes[j - 32'(waiting_count)];
       end
     end
   end
 
   // A flush sends every byte, the last word partly filled.
   always_comb begin
-    if (s24_flush) begin
+    if (s21_flush) begin
       word_count = total > 4'd4 ? 2'd2 : 2'd1;
       leftover_count = 2'd0;
       case (total[1:0])
@@ -120,7 +116,7 @@ module lic_packer #(
 
   always_ff @(posedge core_clk) begin
     if (advance_q & live) begin
-      bank_bytes[s24_stripe] <= leftover_bytes;
+      bank_bytes[s21_stripe] <= leftover_bytes;
     end
   end
 
@@ -130,61 +126,45 @@ module lic_packer #(
         bank_count[s] <= '0;
       end
     end else if (advance_q & live) begin
-      bank_count[s24_stripe] <= leftover_count;
+      bank_count[s21_stripe] <= leftover_count;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      s25_word_count <= '0;
-      s25_byte_total <= '0;
-      s25_stripe <= '0;
-      s25_first <= 1'b0;
-      s25_live <= 1'b0;
-    end else if (advance_q) begin
-      s25_live <= live;
-      s25_word_count <= word_count;
-      s25_byte_total <= s24_flush ? total : {total[3:2], 2'b00};
-      s25_stripe <= s24_stripe;
-      s25_first <= s24_first;
-    end
+  // Form the words of the pass
+  always_comb begin
+    word0.data = combined[3:0];
+    word0.keep = word_count == 2'd1 ? last_keep : 4'b1111;
+    word0.id = s21_stripe;
+    word0.last = s21_flush & (word_count == 2'd1);
+    word1.data = combined[7:4];
+    word1.keep = last_keep;
+    word1.id = s21_stripe;
+    word1.last = s21_flush;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance_q) begin
-      s25_word0.data <= combined[3:0];
-      s25_word0.keep <= word_count == 2'd1 ? last_keep : 4'b1111;
-      s25_word0.id <= s24_stripe;
-      s25_word0.last <= s24_flush & (word_count == 2'd1);
-      s25_word1.data <= combined[7:4];
-      s25_word1.keep <= last_keep;
-      s25_word1.id <= s24_stripe;
-      s25_word1.last <= s24_flush;
-    end
-  end
-
-  // Write the words into the FIFO in cycle 26
-  assign pushed = advance_q ? s25_word_count : 2'd0;
+  // Write the words into the FIFO in the same cycle
+  assign pushed = advance_q ? word_count : 2'd0;
 
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < FIFO_WORDS; e++) begin
       if (pushed != 2'd0 && 4'(e) == write_pointer) begin
-        fifo[e] <= s25_word0;
+        fifo[e] <= word0;
       end
       if (pushed == 2'd2 && 4'(e) == write_pointer + 4'd1) begin
-        fifo[e] <= s25_word1;
+        fifo[e] <= word1;
       end
     end
   end
 
   // Count the bytes of each stream
-  assign bytes_before = s25_first ? 32'd0 : st_bytes[s25_stripe];
+  assign bytes_before = s21_first ? 32'd0 : st_bytes[s21_stripe];
+  assign byte_total = s21_flush ? total : {total[3:2], 2'b00};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       st_bytes <= '0;
-    end else if (advance_q & (s25_live | s25_first)) begin
-      st_bytes[s25_stripe] <= bytes_before + 32'(s25_byte_total);
+    end else if (advance_q & (live | s21_first)) begin
+      st_bytes[s21_stripe] <= bytes_before + 32'(byte_total);
     end
   end
 

@@ -1,10 +1,13 @@
 // Range coder
 
-module lic_range_coder (
+module lic_range_coder #(
+  parameter int STRIPE_SLOTS = 6
+) (
   input  logic            core_clk,
   input  logic            core_rst,
   input  logic            advance_next,
 
+  input  logic            s12_first,
   input  logic            s13_valid,
   input  logic            s13_flush,
   input  logic            s13_first,
@@ -14,11 +17,11 @@ module lic_range_coder (
   input  logic [4:0]      s13_raw_count,
   input  logic [15:0]     s13_raw_value,
 
-  output logic [4:0][7:0] s24_bytes,
-  output logic [2:0]      s24_byte_count,
-  output logic [2:0]      s24_stripe,
-  output logic            s24_flush,
-  output logic            s24_first
+  output logic [4:0][7:0] s21_bytes,
+  output logic [2:0]      s21_byte_count,
+  output logic [2:0]      s21_stripe,
+  output logic            s21_flush,
+  output logic            s21_first
 );
 
   // Pending bits are kept left-aligned: the carry bit is bit 38 and the code bits follow below it, so every cut
@@ -72,6 +75,42 @@ module lic_range_coder (
     return result;
   endfunction
 
+  // Every cut clears the carry bit, and a step that does not cut leaves the next one nothing to cut, so the steps
+  // after the first see no carry where they cut. They drop the carry cases, and pass the carry bit through untouched.
+  function automatic cut_t cut_step_clear(logic [38:0] pending, logic [5:0] count, logic [7:0] held_byte,
+                                          logic held, logic live, logic flush);
+    cut_t result;
+    logic after_ff;
+    logic full;
+    logic pad;
+    after_ff = held & (held_byte == 8'hFF);
+    full = after_ff ? count >= 6'd7 : count >= 6'd8;
+    pad = flush & (count != 6'd0);
+    result.pending = pending;
+    result.count = count;
+    result.held_byte = held_byte;
+    result.held = held;
+    result.emit = 1'b0;
+    result.byte_out = held_byte;
+    if (live & (full | pad)) begin
+      result.emit = held;
+      if (after_ff) begin
+        result.held_byte = {1'b0, pending[37:31]};
+        result.pending = {1'b0, pending[30:0], 7'd0};
+        result.count = full ? count - 6'd7 : 6'd0;
+      end else begin
+        result.held_byte = pending[37:30];
+        result.pending = {1'b0, pending[29:0], 8'd0};
+        result.count = full ? count - 6'd8 : 6'd0;
+      end
+      result.held = 1'b1;
+    end else if (flush & held) begin
+      result.emit = 1'b1;
+      result.held = 1'b0;
+    end
+    return result;
+  endfunction
+
   logic        advance_q;
 
   // Token
@@ -93,7 +132,6 @@ module lic_range_coder (
   logic [2:0]  s17_stripe;
   logic        s18_live;
   logic        s18_flush;
-  logic        s18_first;
   logic [2:0]  s18_stripe;
   logic        s19_live;
   logic        s19_flush;
@@ -103,21 +141,9 @@ module lic_range_coder (
   logic        s20_flush;
   logic        s20_first;
   logic [2:0]  s20_stripe;
-  logic        s21_live;
-  logic        s21_flush;
-  logic        s21_first;
-  logic [2:0]  s21_stripe;
-  logic        s22_live;
-  logic        s22_flush;
-  logic        s22_first;
-  logic [2:0]  s22_stripe;
-  logic        s23_live;
-  logic        s23_flush;
-  logic        s23_first;
-  logic [2:0]  s23_stripe;
+  logic        s18_first;
 
   // Interval loop
-  logic [15:0] range_in;
   logic [23:0] s14_low_product_lsb;
   logic [22:0] s14_low_product_msb;
   logic [23:0] s14_high_product_lsb;
@@ -150,16 +176,24 @@ module lic_range_coder (
   logic [15:0] s18_range;
   logic [15:0] s18_window;
   logic [31:0] s18_chunk;
-  logic [4:0]  s18_shift;
   logic [15:0] s19_range;
   logic [15:0] s19_window;
 
   // Emission loop
+  logic [7:0]  bank_pending [STRIPE_SLOTS];
+  logic [2:0]  bank_count [STRIPE_SLOTS];
+  logic [7:0]  bank_held_byte [STRIPE_SLOTS];
+  logic        bank_held [STRIPE_SLOTS];
   logic [7:0]  pending_in;
   logic [2:0]  count_in;
   logic [7:0]  held_byte_in;
   logic        held_in;
-  logic [31:0] chunk_top;
+  logic [5:0]  total;
+  logic [7:0]  s18_pending;
+  logic [5:0]  s18_count;
+  logic [5:0]  s18_align;
+  logic [7:0]  s18_held_byte;
+  logic        s18_held;
   logic [38:0] chunk_aligned;
   logic [38:0] s19_pending;
   logic [5:0]  s19_count;
@@ -170,34 +204,14 @@ module lic_range_coder (
   cut_t        cut3;
   cut_t        cut4;
   cut_t        cut5;
-  logic [38:7] s20_pending;
+  logic [38:14] s20_pending;
   logic [4:0]  s20_count;
   logic [7:0]  s20_held_byte;
   logic        s20_held;
-  logic [0:0][7:0] s20_bytes;
-  logic        s20_byte_count;
-  logic [38:14] s21_pending;
-  logic [4:0]  s21_count;
-  logic [7:0]  s21_held_byte;
-  logic        s21_held;
-  logic [1:0][7:0] s21_bytes;
-  logic [1:0]  s21_byte_count;
-  logic [38:21] s22_pending;
-  logic [4:0]  s22_count;
-  logic [7:0]  s22_held_byte;
-  logic        s22_held;
-  logic [2:0][7:0] s22_bytes;
-  logic [1:0]  s22_byte_count;
-  logic [38:28] s23_pending;
-  logic [3:0]  s23_count;
-  logic [7:0]  s23_held_byte;
-  logic        s23_held;
-  logic [3:0][7:0] s23_bytes;
-  logic [2:0]  s23_byte_count;
-  logic [38:31] s24_pending;
-  logic [2:0]  s24_count;
-  logic [7:0]  s24_held_byte;
-  logic        s24_held;
+  logic [1:0][7:0] s20_bytes;
+  logic [1:0]  s20_byte_count;
+  logic [4:0][7:0] bytes;
+  logic [2:0]  byte_count;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -238,21 +252,9 @@ module lic_range_coder (
       s20_flush <= 1'b0;
       s20_first <= 1'b0;
       s20_stripe <= '0;
-      s21_live <= 1'b0;
       s21_flush <= 1'b0;
       s21_first <= 1'b0;
       s21_stripe <= '0;
-      s22_live <= 1'b0;
-      s22_flush <= 1'b0;
-      s22_first <= 1'b0;
-      s22_stripe <= '0;
-      s23_live <= 1'b0;
-      s23_flush <= 1'b0;
-      s23_first <= 1'b0;
-      s23_stripe <= '0;
-      s24_flush <= 1'b0;
-      s24_first <= 1'b0;
-      s24_stripe <= '0;
     end else if (advance_q) begin
       s14_live <= s13_valid | s13_flush;
       s14_flush <= s13_flush;
@@ -282,35 +284,21 @@ module lic_range_coder (
       s20_flush <= s19_flush;
       s20_first <= s19_first;
       s20_stripe <= s19_stripe;
-      s21_live <= s20_live;
       s21_flush <= s20_flush;
       s21_first <= s20_first;
       s21_stripe <= s20_stripe;
-      s22_live <= s21_live;
-      s22_flush <= s21_flush;
-      s22_first <= s21_first;
-      s22_stripe <= s21_stripe;
-      s23_live <= s22_live;
-      s23_flush <= s22_flush;
-      s23_first <= s22_first;
-      s23_stripe <= s22_stripe;
-      s24_flush <= s23_flush;
-      s24_first <= s23_first;
-      s24_stripe <= s23_stripe;
     end
   end
 
   // Scale the range by both bounds in cycle 14
   // Bubbles and flushes come with the whole interval, so the range passes through them unchanged.
-  assign range_in = s13_first ? 16'hFFFF : s19_range;
-
   always_ff @(posedge core_clk) begin
     if (advance_q) begin
-      s14_low_product_lsb <= 24'(range_in) * 24'(s13_low[7:0]);
-      s14_low_product_msb <= 23'(range_in) * 23'(s13_low[14:8]);
-      s14_high_product_lsb <= 24'(range_in) * 24'(s13_high[7:0]);
-      s14_high_product_msb <= 23'(range_in) * 23'(s13_high[15:8]);
-      s14_window <= s13_first ? 16'd0 : s19_window;
+      s14_low_product_lsb <= 24'(s19_range) * 24'(s13_low[7:0]);
+      s14_low_product_msb <= 23'(s19_range) * 23'(s13_low[14:8]);
+      s14_high_product_lsb <= 24'(s19_range) * 24'(s13_high[7:0]);
+      s14_high_product_msb <= 23'(s19_range) * 23'(s13_high[15:8]);
+      s14_window <= s19_window;
       s14_raw_count <= s13_raw_count;
       s14_raw_value <= s13_raw_value;
     end
@@ -374,17 +362,17 @@ module lic_range_coder (
       s18_range <= s17_range;
       s18_window <= scaled[15:0];
       s18_chunk <= scaled[47:16];
-      s18_shift <= s17_shift;
     end
   end
 
-  // Add the chunk below the pending bits in cycle 19
+  // Read the stripe's emission state in cycle 18
+  // The state of the stripe's last pass was written in its cycle 21, three cycles before this read.
   always_comb begin
-    pending_in = s24_pending;
-    count_in = s24_count;
-    held_byte_in = s24_held_byte;
-    held_in = s24_held;
-    if (s18_first) begin
+    pending_in = bank_pending[s17_stripe];
+    count_in = bank_count[s17_stripe];
+    held_byte_in = bank_held_byte[s17_stripe];
+    held_in = bank_held[s17_stripe];
+    if (s17_first) begin
       pending_in = '0;
       count_in = '0;
       held_byte_in = '0;
@@ -392,76 +380,95 @@ module lic_range_coder (
     end
   end
 
-  assign chunk_top = s18_chunk << (5'd31 - s18_shift);
-  assign chunk_aligned = 39'(chunk_top) << (3'd7 - count_in);
+  // Sum the pending and the new bits, and place the chunk's carry bit at bit 38 less that sum
+  assign total = 6'(count_in) + 6'(s17_shift);
 
   always_ff @(posedge core_clk) begin
     if (advance_q) begin
-      s19_range <= s18_range;
-      s19_window <= s18_window;
-      s19_pending <= {pending_in, 31'd0} + chunk_aligned;
-      s19_count <= 6'(count_in) + 6'(s18_shift);
-      s19_held_byte <= held_byte_in;
-      s19_held <= held_in;
+      s18_pending <= pending_in;
+      s18_count <= total;
+      s18_align <= 6'd38 - total;
+      s18_held_byte <= held_byte_in;
+      s18_held <= held_in;
     end
   end
 
-  // Cut bytes in cycles 20 to 24, one step each
-  assign cut1 = cut_step(s19_pending, s19_count, s19_held_byte, s19_held, s19_live, s19_flush);
-  assign cut2 = cut_step({s20_pending, 7'd0}, 6'(s20_count), s20_held_byte, s20_held, s20_live, s20_flush);
-  assign cut3 = cut_step({s21_pending, 14'd0}, 6'(s21_count), s21_held_byte, s21_held, s21_live, s21_flush);
-  assign cut4 = cut_step({s22_pending, 21'd0}, 6'(s22_count), s22_held_byte, s22_held, s22_live, s22_flush);
-  assign cut5 = cut_step({s23_pending, 28'd0}, 6'(s23_count), s23_held_byte, s23_held, s23_live, s23_flush);
+  // Add the chunk below the pending bits in cycle 19
+  // The stripe's next pixel is in cycle 13 now, so it takes the initial range and window here if it starts a
+  // stream, which keeps that choice off the products of cycle 14.
+  assign chunk_aligned = 39'(s18_chunk) << s18_align;
 
   always_ff @(posedge core_clk) begin
     if (advance_q) begin
-      s20_pending <= cut1.pending[38:7];
-      s20_count <= cut1.count[4:0];
-      s20_held_byte <= cut1.held_byte;
-      s20_held <= cut1.held;
-      s20_bytes[0] <= cut1.byte_out;
-      s21_pending <= cut2.pending[38:14];
-      s21_count <= cut2.count[4:0];
-      s21_held_byte <= cut2.held_byte;
-      s21_held <= cut2.held;
-      s21_bytes <= {cut2.byte_out, s20_bytes[0]};
-      if (!s20_byte_count) begin
-        s21_bytes[0] <= cut2.byte_out;
-      end
-      s22_pending <= cut3.pending[38:21];
-      s22_count <= cut3.count[4:0];
-      s22_held_byte <= cut3.held_byte;
-      s22_held <= cut3.held;
-      s22_bytes <= {8'd0, s21_bytes};
-      s22_bytes[s21_byte_count] <= cut3.byte_out;
-      s23_pending <= cut4.pending[38:28];
-      s23_count <= cut4.count[3:0];
-      s23_held_byte <= cut4.held_byte;
-      s23_held <= cut4.held;
-      s23_bytes <= {8'd0, s22_bytes};
-      s23_bytes[s22_byte_count] <= cut4.byte_out;
-      s24_pending <= cut5.pending[38:31];
-      s24_count <= cut5.count[2:0];
-      s24_held_byte <= cut5.held_byte;
-      s24_held <= cut5.held;
-      s24_bytes <= {8'd0, s23_bytes};
-      s24_bytes[s23_byte_count] <= cut5.byte_out;
+      s19_range <= s12_first ? 16'hFFFF : s18_range;
+      s19_window <= s12_first ? 16'd0 : s18_window;
+      s19_pending <= {s18_pending, 31'd0} + chunk_aligned;
+      s19_count <= s18_count;
+      s19_held_byte <= s18_held_byte;
+      s19_held <= s18_held;
+    end
+  end
+
+  // Cut bytes in cycles 20 and 21, two steps and then three
+  assign cut1 = cut_step(s19_pending, s19_count, s19_held_byte, s19_held, s19_live, s19_flush);
+  assign cut2 = cut_step_clear(cut1.pending, cut1.count, cut1.held_byte, cut1.held, s19_live, s19_flush);
+  assign cut3 = cut_step_clear({s20_pending, 14'd0}, 6'(s20_count), s20_held_byte, s20_held, s20_live, s20_flush);
+  assign cut4 = cut_step_clear(cut3.pending, cut3.count, cut3.held_byte, cut3.held, s20_live, s20_flush);
+  assign cut5 = cut_step_clear(cut4.pending, cut4.count, cut4.held_byte, cut4.held, s20_live, s20_flush);
+
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      s20_pending <= cut2.pending[38:14];
+      s20_count <= cut2.count[4:0];
+      s20_held_byte <= cut2.held_byte;
+      s20_held <= cut2.held;
+      s20_bytes[0] <= cut1.emit ? cut1.byte_out : cut2.byte_out;
+      s20_bytes[1] <= cut2.byte_out;
+    end
+  end
+
+  // Append the bytes of the last three steps
+  always_comb begin
+    bytes = {24'd0, s20_bytes};
+    byte_count = 3'(s20_byte_count);
+    if (cut3.emit) begin
+      bytes[byte_count] = cut3.byte_out;
+    end
+    byte_count = byte_count + 3'(cut3.emit);
+    if (cut4.emit) begin
+      bytes[byte_count] = cut4.byte_out;
+    end
+    byte_count = byte_count + 3'(cut4.emit);
+    if (cut5.emit) begin
+      bytes[byte_count] = cut5.byte_out;
+    end
+    byte_count = byte_count + 3'(cut5.emit);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      s21_bytes <= bytes;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      s20_byte_count <= 1'b0;
+      s20_byte_count <= '0;
       s21_byte_count <= '0;
-      s22_byte_count <= '0;
-      s23_byte_count <= '0;
-      s24_byte_count <= '0;
     end else if (advance_q) begin
-      s20_byte_count <= cut1.emit;
-      s21_byte_count <= 2'(s20_byte_count) + 2'(cut2.emit);
-      s22_byte_count <= s21_byte_count + 2'(cut3.emit);
-      s23_byte_count <= 3'(s22_byte_count) + 3'(cut4.emit);
-      s24_byte_count <= s23_byte_count + 3'(cut5.emit);
+      s20_byte_count <= 2'(cut1.emit) + 2'(cut2.emit);
+      s21_byte_count <= byte_count;
+    end
+  end
+
+  // Keep the stripe's emission state for its next pass
+  // Only passes that code or flush write, so a bubble never writes under a stripe number it does not own.
+  always_ff @(posedge core_clk) begin
+    if (advance_q & s20_live) begin
+      bank_pending[s20_stripe] <= cut5.pending[38:31];
+      bank_count[s20_stripe] <= cut5.count[2:0];
+      bank_held_byte[s20_stripe] <= cut5.held_byte;
+      bank_held[s20_stripe] <= cut5.held;
     end
   end
 

@@ -352,8 +352,9 @@ pattern                        registers
 =============================  ========================================================
 ``*.advance_q*``               the registered ``advance`` of every unit and its copies
 ``u_ingest.slot_q*``           the slot counter
-``u_range_coder.s24_stripe*``  selects the packer's waiting bytes of the stripe
-``u_packer.s25_stripe*``       selects the stripe's byte count
+``u_range_coder.s17_stripe*``  reads the stripe's emission state
+``u_range_coder.s20_stripe*``  writes the stripe's emission state
+``u_range_coder.s21_stripe*``  selects the packer's waiting bytes and byte count of the stripe
 =============================  ========================================================
 
 A pattern that matches no register fails the check.

@@ -8,13 +8,15 @@ set block [ord::get_db_block]
 set limit 32
 
 # Registers by name, with their clones
-# advance_q is the registered copy of advance in every unit, slot_q the ingest's slot counter, and s24_stripe and
-# s25_stripe select the packer's per-stripe byte banks and byte counts.
+# advance_q is the registered copy of advance in every unit and slot_q the ingest's slot counter. s17_stripe and
+# s20_stripe read and write the range coder's emission bank, and s21_stripe selects the packer's per-stripe byte
+# banks and byte counts.
 set patterns {
   *.advance_q*
   u_ingest.slot_q*
-  u_range_coder.s24_stripe*
-  u_packer.s25_stripe*
+  u_range_coder.s17_stripe*
+  u_range_coder.s20_stripe*
+  u_range_coder.s21_stripe*
 }
 
 # Count the sinks on each output of each register

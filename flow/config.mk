@@ -96,6 +96,7 @@ export HOLD_SLACK_MARGIN = 5
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/grt_pre.tcl
 
 # Routed repair: the ECO stage repairs on extracted wires when the worst
 # setup or hold slack falls below these margins

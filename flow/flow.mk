@@ -5,6 +5,7 @@ LAYOUT_SDC ?= constraints/lic_engine.func.sdc
 LAYOUT_HOME = $(abspath $(BUILD)/layout)
 LAYOUT_RESULTS = $(LAYOUT_HOME)/results/asap7/lic_engine/base
 LAYOUT_LOGS = $(LAYOUT_HOME)/logs/asap7/lic_engine/base
+LAYOUT_REPORTS = $(LAYOUT_HOME)/reports/asap7/lic_engine/base
 LAYOUT_VARS = $(LAYOUT_HOME)/objects/asap7/lic_engine/base/vars.sh
 LAYOUT_STAMPS = $(LAYOUT_HOME)/stamps
 LAYOUT_THREADS = $(or $(THREADS),8)
@@ -28,6 +29,9 @@ write_defs = for stage in $(1); do \
 # Settings of the stage report: database, parasitics, chain file
 stage_report = STAGE_ODB=$(1).odb STAGE_SDC=$(1).sdc STAGE_PARASITICS=$(2) \
   STAGE_SPEF=$(LAYOUT_RESULTS)/$(1).spef STAGE_CHAINS=$(LAYOUT_HOME)/scan_chains.final.txt
+
+# The global router lists what it leaves over capacity in its last report
+grt_overflow = STAGE_CONGESTION=$(LAYOUT_REPORTS)/congestion_post_recover_power.rpt
 
 # A stage runs when the checksums of its inputs change: its sources, the
 # settings, and the files that the stage before it wrote. Its stamp is
@@ -91,12 +95,13 @@ $(LAYOUT_STAMPS)/cts.done: $(LAYOUT_STAMPS)/cts.sum
 	$(call layout_session,flow/report_stage.tcl,4_2_report_cts,$(call stage_report,4_cts,placement))
 	touch $@
 
-# Global routing with repair on its parasitics
-$(eval $(call layout_stage,grt,$(LAYOUT_STAMPS)/cts.done flow/report_stage.tcl,$(LAYOUT_RESULTS)/4_cts.odb))
+# Global routing with repair on its parasitics; the report fails on overflow
+$(eval $(call layout_stage,grt,$(LAYOUT_STAMPS)/cts.done flow/grt_pre.tcl flow/report_stage.tcl,$(LAYOUT_RESULTS)/4_cts.odb))
 $(LAYOUT_STAMPS)/grt.done: $(LAYOUT_STAMPS)/grt.sum
+	rm -f $(LAYOUT_REPORTS)/congestion*.rpt
 	$(LAYOUT_FLOW) do-5_1_grt
 	$(call write_defs,5_1_grt)
-	$(call layout_session,flow/report_stage.tcl,5_1_report_grt,$(call stage_report,5_1_grt,global_routing))
+	$(call layout_session,flow/report_stage.tcl,5_1_report_grt,$(call stage_report,5_1_grt,global_routing) $(grt_overflow))
 	touch $@
 
 # Detailed routing, antenna repair and filler cells

@@ -60,6 +60,18 @@ report_checks -path_delay max -corner slow -fields {fanout capacitance slew} -di
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# Fail on the overflow that global routing left, which its last congestion
+# report lists
+if {[info exists ::env(STAGE_CONGESTION)] && [file exists $::env(STAGE_CONGESTION)]} {
+  set channel [open $::env(STAGE_CONGESTION)]
+  set overflow [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  if {$overflow > 0} {
+    puts "FAIL global routing left $overflow gcells over capacity, listed in $::env(STAGE_CONGESTION)"
+    incr failures
+  }
+}
+
 # Count the sinks of the select and advance registers and their copies
 # through buffers and inverters
 proc sink_count {net} {

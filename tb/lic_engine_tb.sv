@@ -9,12 +9,15 @@ module lic_engine_tb;
   localparam int IMAGE_LIMIT = 4096;
   localparam int STRIPE_COUNT = 6;
   localparam int CLEAR_CYCLES = 1728;
+  localparam int CLEAR_SLACK = 64;
+  localparam int TAG_COUNT = 255;
 
   // Reset timing at the ports, counted in edges of the domain's clock after the pin changes. Ports are low from
   // the third edge after a fall, so they are sampled low from the fourth. After a release the APB port can first
   // raise apb_pready at the fifth edge, so an access whose setup phase is the first cycle after the release waits
-  // three cycles.
+  // three cycles. With scan_mode high the pins bypass the synchronizers, so the ports are low from the first edge.
   localparam int PORTS_QUIET_EDGE = 4;
+  localparam int SCAN_PORTS_QUIET_EDGE = 2;
   localparam int REGISTERS_ACTIVE_EDGE = 5;
   localparam int FIRST_ACCESS_WAITS = REGISTERS_ACTIVE_EDGE - 2;
 
@@ -111,10 +114,12 @@ module lic_engine_tb;
   string case_name = "";
   int valid_pct = 100;
   int ready_pct = 100;
+  int ready_burst = 0;
   int seed = 1;
   real period_ns = 0.8888;
   real drive_ns = 0.18;
   bit workload = 1'b0;
+  int ports_quiet_edge = PORTS_QUIET_EDGE;
 
   // Random streams
   int unsigned valid_random = 32'h1;
@@ -168,6 +173,17 @@ module lic_engine_tb;
   int apb_writes = 0;
   logic [31:0] shadow [0:9];
 
+  // Clear monitor state
+  int low_run = 0;
+  int window_clears = 0;
+  int window_longest = 0;
+  bit window_after_reset = 1'b1;
+  bit window_loose = 1'b1;
+  int images_since_reset = 0;
+  int clears_seen = 0;
+  int clears_judged = 0;
+  int longest_other_gap = 0;
+
   function automatic int unsigned draw(inout int unsigned state);
     state = state ^ (state << 13);
     state = state ^ (state >> 17);
@@ -196,6 +212,8 @@ module lic_engine_tb;
              pixels_accepted, words_checked, words_ignored, images_done, count_images(), held_cycles);
     $display("summary: %0d core resets (%0d with a pixel offered in the first cycle after), %0d APB resets, %0d APB probes, %0d APB writes, %0d APB read checks",
              core_resets, first_cycle_pixels, apb_resets, apb_probes, apb_writes, apb_reads);
+    $display("summary: %0d clears seen (%0d judged), longest other run of s_axis_tready low %0d cycles",
+             clears_seen, clears_judged, longest_other_gap);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
@@ -229,9 +247,16 @@ module lic_engine_tb;
       fail("no +case=NAME given");
     void'($value$plusargs("valid_pct=%d", valid_pct));
     void'($value$plusargs("ready_pct=%d", ready_pct));
+    void'($value$plusargs("ready_burst=%d", ready_burst));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     workload = $test$plusargs("workload");
+
+    // Capture mode of the scan test: the reset pins act without their synchronizers
+    if ($test$plusargs("scan_mode")) begin
+      scan_mode = 1'b1;
+      ports_quiet_edge = SCAN_PORTS_QUIET_EDGE;
+    end
     if (period_ns < 0.1 || period_ns > 100.0) begin
       fail($sformatf("+period_ns=%0f is out of range", period_ns));
       period_ns = 0.8888;
@@ -243,8 +268,8 @@ module lic_engine_tb;
     if (valid_random == 0) valid_random = 1;
     if (ready_random == 0) ready_random = 1;
     if (reset_random == 0) reset_random = 1;
-    $display("run: valid_pct %0d, ready_pct %0d, seed %0d, core_clk %0.4f ns, workload %0d",
-             valid_pct, ready_pct, seed, period_ns, workload);
+    $display("run: valid_pct %0d, ready_pct %0d, ready_burst %0d, seed %0d, core_clk %0.4f ns, workload %0d, scan_mode %0d",
+             valid_pct, ready_pct, ready_burst, seed, period_ns, workload, scan_mode);
   endtask
 
   task automatic load_vectors();
@@ -404,6 +429,23 @@ module lic_engine_tb;
       shadow[index] = 32'd1;
   endfunction
 
+  // Enabled and valid configuration by the register model
+  function automatic bit shadow_config_on();
+    int stripes;
+    int total;
+
+    stripes = int'(shadow[1]);
+    if (!shadow[0][0] || stripes < 1 || stripes > STRIPE_COUNT || shadow[2] < 8 || shadow[2] > 16 || shadow[3] == 0)
+      return 1'b0;
+    total = 0;
+    for (int stripe = 0; stripe < stripes; stripe++) begin
+      if (shadow[4 + stripe] == 0)
+        return 1'b0;
+      total += int'(shadow[4 + stripe]);
+    end
+    return total <= 4096;
+  endfunction
+
   // APB master
   task automatic apb_lock();
     while (apb_busy)
@@ -527,11 +569,25 @@ module lic_engine_tb;
   endtask
 
   // Back-pressure on the compressed stream
+  // A burst of up to +ready_burst cycles without tready starts in about one cycle of fifty, so that the output
+  // FIFO fills even when the stream is slow and the pipeline holds for long stretches.
   task automatic run_ready_driver();
+    int burst_left;
+
+    burst_left = 0;
     forever begin
       @(posedge core_clk);
       #(drive_ns);
-      m_axis_tready = percent(ready_random) < ready_pct;
+      if (burst_left > 0) begin
+        burst_left--;
+        m_axis_tready = 1'b0;
+      end
+      else if (ready_burst > 0 && percent(ready_random) < 2) begin
+        burst_left = int'(draw(ready_random) % 32'(ready_burst));
+        m_axis_tready = 1'b0;
+      end
+      else
+        m_axis_tready = percent(ready_random) < ready_pct;
     end
   endtask
 
@@ -655,6 +711,7 @@ module lic_engine_tb;
     logic [63:0] entry;
     logic [3:0] op;
     logic [3:0] next_op;
+    logic [3:0] next_flow_op;
     int writes_before;
 
     writes_before = 0;
@@ -662,6 +719,11 @@ module lic_engine_tb;
       entry = stim[op_index];
       op = entry[63:60];
       next_op = op_index < stim_count ? stim[op_index + 1][63:60] : OP_END;
+
+      // Keep offering pixels across a core reset, so that a pixel can transfer just before the reset acts
+      next_flow_op = next_op;
+      if (next_op == OP_CORE_RESET)
+        next_flow_op = op_index + 1 < stim_count ? stim[op_index + 2][63:60] : OP_END;
       case (op)
         OP_END: break;
         OP_APB_WRITE: begin
@@ -673,12 +735,17 @@ module lic_engine_tb;
             repeat (APB_CONFIG_SETTLE) @(posedge apb_clk);
           end
         end
-        OP_PIXEL: offer_pixel(entry[17:16], entry[15:0], next_op != OP_PIXEL);
+        OP_PIXEL: offer_pixel(entry[17:16], entry[15:0], next_flow_op != OP_PIXEL);
         OP_WAIT_IMAGES: begin
           wait_images(int'(entry[31:0]));
           $display("images 0 to %0d complete, %0d words checked (%s)", int'(entry[31:0]) - 1, words_checked, now());
         end
-        OP_CORE_RESET: start_core_reset(int'(entry[31:0]));
+        OP_CORE_RESET: begin
+          automatic int reset_cycles = int'(entry[31:0]);
+          fork
+            start_core_reset(reset_cycles);
+          join_none
+        end
         OP_IGNORE: begin
           ignore_output = 1'b1;
           $display("output words are now ignored until the next core reset (%s)", now());
@@ -753,6 +820,77 @@ module lic_engine_tb;
     advance_prefix();
   endfunction
 
+  // Store clears, seen as runs of at least 1,728 cycles with s_axis_tready low
+  // A clear must come after each core reset and before every 255th image since it, and nowhere else. A window runs
+  // from one pixel transfer to the next. Output back-pressure and a disabled configuration also hold
+  // s_axis_tready low, so a window that meets either is judged only for the clear that it must contain.
+  function automatic void watch_clears();
+    if (core_rst_n !== 1'b1) begin
+      low_run = 0;
+      window_clears = 0;
+      window_longest = 0;
+      window_after_reset = 1'b1;
+      window_loose = 1'b0;
+      images_since_reset = 0;
+      return;
+    end
+    if (m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1)
+      window_loose = 1'b1;
+    if (!shadow_config_on() || apb_rst_n !== 1'b1)
+      window_loose = 1'b1;
+    if (s_axis_tready !== 1'b1) begin
+      low_run++;
+      if (low_run == CLEAR_CYCLES) begin
+        window_clears++;
+        clears_seen++;
+      end
+      if (low_run > window_longest)
+        window_longest = low_run;
+    end
+    else
+      low_run = 0;
+  endfunction
+
+  function automatic void judge_clear_window(input bit start_marker);
+    bit expected;
+    string place;
+
+    expected = window_after_reset ||
+               (start_marker && images_since_reset > 0 && images_since_reset % TAG_COUNT == 0);
+    place = window_after_reset ? "after the core reset" :
+            $sformatf("before image %0d since the core reset", images_since_reset);
+    if (expected) begin
+      if (window_clears == 0)
+        fail($sformatf("no clear %s: s_axis_tready was low for at most %0d cycles, the clear takes %0d",
+                       place, window_longest, CLEAR_CYCLES));
+      else if (!window_loose) begin
+        clears_judged++;
+        if (window_clears > 1)
+          fail($sformatf("%0d runs of %0d or more cycles with s_axis_tready low %s, one clear expected",
+                         window_clears, CLEAR_CYCLES, place));
+        else if (window_longest > CLEAR_CYCLES + CLEAR_SLACK)
+          fail($sformatf("s_axis_tready low for %0d cycles %s, the clear takes %0d",
+                         window_longest, place, CLEAR_CYCLES));
+        else
+          $display("clear %s: s_axis_tready low for %0d cycles (%s)", place, window_longest, now());
+      end
+      else
+        $display("clear %s: s_axis_tready low for %0d cycles, not bounded (%s)", place, window_longest, now());
+    end
+    else begin
+      if (window_clears > 0 && !window_loose)
+        fail($sformatf("s_axis_tready low for %0d cycles %s, where no clear is due", window_longest, place));
+      if (window_longest > longest_other_gap)
+        longest_other_gap = window_longest;
+    end
+    if (start_marker)
+      images_since_reset++;
+    window_clears = 0;
+    window_longest = 0;
+    window_after_reset = 1'b0;
+    window_loose = 1'b0;
+  endfunction
+
   // Core-side monitors
   bit axis_held = 1'b0;
   logic [31:0] held_tdata;
@@ -772,7 +910,7 @@ module lic_engine_tb;
       end
 
       // No transfer from the third edge after core_rst_n falls
-      if (core_rst_n === 1'b0 && core_low_edges >= PORTS_QUIET_EDGE) begin
+      if (core_rst_n === 1'b0 && core_low_edges >= ports_quiet_edge) begin
         if ((s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) && !reset_port_reported) begin
           reset_port_reported = 1'b1;
           fail($sformatf("%0d edges into the core reset: s_axis_tready %b, m_axis_tvalid %b, both must be low",
@@ -792,7 +930,10 @@ module lic_engine_tb;
       end
 
       // Pixel transfers
+      watch_clears();
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        if (core_rst_n === 1'b1)
+          judge_clear_window(s_axis_tuser[1] === 1'b1);
         pixels_accepted++;
         if (first_pixel_cycle < 0)
           first_pixel_cycle = core_cycle;
@@ -877,7 +1018,7 @@ module lic_engine_tb;
       end
 
       // Ready stays low while the registers are in reset
-      if (apb_rst_n === 1'b0 && apb_low_edges >= PORTS_QUIET_EDGE && apb_pready !== 1'b0 && !apb_reset_reported) begin
+      if (apb_rst_n === 1'b0 && apb_low_edges >= ports_quiet_edge && apb_pready !== 1'b0 && !apb_reset_reported) begin
         apb_reset_reported = 1'b1;
         fail($sformatf("apb_pready is %b %0d edges into the APB reset", apb_pready, apb_low_edges));
       end

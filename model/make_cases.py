@@ -98,6 +98,26 @@ def photo(width, height, depth, seed):
     return image
 
 
+def clipped(width, height, depth, seed):
+    """A ramp steeper than the range, clipped at both ends, with noise and isolated
+    spikes, so that the corrected prediction sits at 0 or at the top with pixels far
+    from it."""
+    rng = random.Random(seed)
+    top = (1 << depth) - 1
+    spread = 3 << (depth - 8)
+    image = []
+    for y in range(height):
+        line = []
+        for x in range(width):
+            value = int(top * (1.6 * (x + y) / max(width + height - 2, 1) - 0.3))
+            value += rng.randrange(-spread, spread + 1)
+            if rng.random() < 0.1:
+                value = rng.randrange(top + 1)
+            line.append(clamp(value, depth))
+        image.append(line)
+    return image
+
+
 def ramps(height, depth, starts, steps):
     """One column for each step, stepping modulo the depth, so that the bias of one
     context moves the same way on every line."""
@@ -436,6 +456,24 @@ def case_core_reset():
     stimulus.read(REGISTER_IMAGES)
     for stripe in range(6):
         stimulus.read(REGISTER_BYTES0 + 4 * stripe)
+
+    # cut a 16-bit image too, whose pixels send several bytes each
+    dense = Configuration(6, [8] * 6, 6, 16)
+    stimulus.configure(dense)
+    stimulus.ignore()
+    cut = dma_order(noise(48, 6, 16, 63), dense)
+    stimulus.comment("image 3, 16-bit noise cut by a second core reset")
+    stimulus.pixels(cut[:101])
+    stimulus.core_reset(12)
+    stimulus.pixels(cut[101:])
+    stimulus.configure(before)
+    stimulus.comment("image 4, image 0 again")
+    stimulus.pixels(dma_order(first, before))
+    stimulus.wait(5)
+    stimulus.read(REGISTER_ERRORS)
+    stimulus.read(REGISTER_IMAGES)
+    for stripe in range(6):
+        stimulus.read(REGISTER_BYTES0 + 4 * stripe)
     stimulus.end()
     return case
 
@@ -526,6 +564,22 @@ def case_errors():
     stimulus.write(REGISTER_ERRORS, 7)
     stimulus.read(REGISTER_ERRORS)
     stimulus.read(REGISTER_STATUS)
+
+    # bursts of LINE events in consecutive cycles, each after ERRORS was cleared
+    single = Configuration(6, [1] * 6, 2, 8)
+    stimulus.configure(single)
+    for burst in range(8):
+        items = dma_order(noise(6, 2, 8, 85 + burst), single)
+        first = burst % 5
+        for position in range(first, first + (4 if burst % 2 == 0 else 8)):
+            items[position] = (items[position][0], items[position][1] & 2)
+        stimulus.comment("image %d, %d line marker errors in a row"
+                         % (4 + burst, 4 if burst % 2 == 0 else 8))
+        stimulus.pixels(items)
+        stimulus.wait(5 + burst)
+        stimulus.read(REGISTER_ERRORS)
+        stimulus.write(REGISTER_ERRORS, 1)
+    stimulus.read(REGISTER_ERRORS)
     stimulus.end()
     return case
 
@@ -570,8 +624,93 @@ def case_stall():
     return case
 
 
+def mixed(configuration, seed):
+    """Noise in the even stripes and text in the odd ones, so that binary-mode pixels
+    share the pipeline with pixels that send many words."""
+    depth = configuration.depth
+    width = sum(configuration.widths)
+    height = configuration.height
+    rough = noise(width, height, depth, seed)
+    page = text(width, max(height, 8), seed + 1)
+    shift = depth - 8
+    image = [[0] * width for _ in range(height)]
+    for stripe, base in enumerate(stripe_bases(configuration)):
+        for line in range(height):
+            for column in range(base, base + configuration.widths[stripe]):
+                if stripe % 2:
+                    image[line][column] = page[line][column] << shift
+                else:
+                    image[line][column] = rough[line][column]
+    return image
+
+
+def start_slot(configuration, count):
+    """Stripe of the pixel that follows the first count pixels of an image."""
+    order = configuration.line_order()
+    return order[count % len(order)][0]
+
+
+def case_holds():
+    case = Case("holds", "output back-pressure across early closes, width-1 stripes and "
+                "depth changes", "+ready_pct=15 +ready_burst=64")
+    stimulus = case.stimulus
+    mixed16 = Configuration(6, [12] * 6, 10, 16)
+    stimulus.configure(mixed16)
+    index = 0
+
+    # close images early with the next start marker in every slot
+    for count in (97, 3, 215, 44, 232, 130):
+        items = dma_order(mixed(mixed16, 1200 + index), mixed16)
+        stimulus.comment("image %d %s, closed after %d pixels by a marker in slot %d"
+                         % (index, mixed16.describe(), count, start_slot(mixed16, count)))
+        stimulus.pixels(items[:count])
+        index += 1
+
+    # width-1 stripes in every position, with the depth changing from image to image
+    plan = [
+        (mixed16, lambda c: mixed(c, 1300)),
+        (Configuration(6, [1] * 6, 24, 12), lambda c: noise(6, c.height, 12, 1301)),
+        (Configuration(6, [5, 1, 7, 1, 3, 1], 6, 8), lambda c: photo(18, c.height, 8, 1302)),
+        (Configuration(5, [1, 9, 1, 6, 1], 5, 16), lambda c: noise(18, c.height, 16, 1303)),
+        (Configuration(4, [2, 1, 1, 3], 9, 12), lambda c: edges(7, c.height, 12, 1304)),
+        (Configuration(3, [1, 4, 1], 9, 8), lambda c: noise(6, c.height, 8, 1305)),
+        (Configuration(1, [1], 12, 16), lambda c: noise(1, c.height, 16, 1306)),
+        (Configuration(6, [9, 8, 9, 8, 9, 8], 8, 16), lambda c: mixed(c, 1307)),
+    ]
+
+    # the other bit depths, each with clipped bright and dark areas
+    for depth in (9, 10, 11, 13, 14, 15):
+        configuration = Configuration(6, [11, 10, 9, 12, 10, 8], 9, depth)
+        plan.append((configuration, lambda c: clipped(sum(c.widths), c.height, c.depth,
+                                                      1320 + c.depth)))
+    for position, (configuration, content) in enumerate(plan):
+        items = dma_order(content(configuration), configuration,
+                          junk_seed=(1400 + position) if configuration.depth < 16 else None)
+        stimulus.comment("image %d %s" % (index, configuration.describe()))
+        middle = len(items) // 2
+        stimulus.pixels(items[:middle])
+        if position + 1 < len(plan):
+            stimulus.configure(plan[position + 1][0])
+        stimulus.pixels(items[middle:])
+        index += 1
+
+    # many small images back to back, so that holds meet the flush rounds
+    small = Configuration(5, [3, 2, 3, 2, 3], 2, 16)
+    stimulus.configure(small)
+    for count in range(32):
+        stimulus.comment("image %d %s" % (index, small.describe()))
+        stimulus.pixels(dma_order(noise(13, 2, 16, 1340 + count), small))
+        index += 1
+    stimulus.wait(index)
+    stimulus.read(REGISTER_ERRORS)
+    stimulus.read(REGISTER_IMAGES)
+    stimulus.end()
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_wide, case_stripes, case_binary, case_noise,
-                 case_core_reset, case_apb_reset, case_errors, case_tagwrap, case_stall]
+                 case_core_reset, case_apb_reset, case_errors, case_tagwrap, case_stall,
+                 case_holds]
 
 
 # Output

@@ -22,7 +22,9 @@
                          "+case=apb_reset",
                          "+case=errors",
                          "+case=tagwrap",
-                         "+case=stall +valid_pct=70 +ready_pct=50 +seed=10"]},
+                         "+case=stall +valid_pct=70 +ready_pct=50 +seed=10",
+                         "+case=holds +ready_pct=15 +ready_burst=64 +seed=5",
+                         "+case=core_reset +scan_mode"]},
   "spec": "doc/specification.rst",
   "model": "model/lic_model.py",
   "macros": ["fakeram7_2048x39", "fakeregfile_64x64", "fakeregfile_128x64"],

@@ -382,9 +382,10 @@ in cycle ``N + 1``. The schedule:
 cycle      work
 =========  ======================================================================================================
 0          input register, slot and counters
-1          line-buffer read of column ``j+1`` and write of column ``j``
-2          window assembly with the edge rules
-3 to 5     gradients, thresholds and prediction. Two-valued test in parallel
+1          line-buffer read of column ``j+1`` and write of column ``j``. Edge rules for ``W``, ``WW``, ``N``,
+           ``NW`` and ``NN`` and their four gradient terms
+2          edge rules for ``NE`` and ``NNE`` from the line-buffer data
+3 to 5     the other gradient terms, thresholds and prediction. Two-valued test in parallel
 6 to 7     texture pattern and index, ``dh + dv``, binary context and ternary symbol
 8          error energy with the stripe's previous error
 9          bias address and CDF address

@@ -83,8 +83,6 @@ module lic_engine #(
   logic [15:0] s01_pixel;
   logic [4:0]  s01_depth;
   logic [7:0]  s01_tag;
-  logic        s01_col0;
-  logic        s01_col1;
   logic        s01_lastcol;
   logic        s01_row0;
   logic        s01_row1;
@@ -109,6 +107,10 @@ module lic_engine #(
   logic [15:0] s02_northeast;
   logic [15:0] s02_north2;
   logic [15:0] s02_northeast2;
+  logic [15:0] s02_horizontal_west;
+  logic [15:0] s02_horizontal_north;
+  logic [15:0] s02_vertical_west;
+  logic [15:0] s02_vertical_north;
 
   // Predictor to context former
   logic               s05_valid;
@@ -208,7 +210,6 @@ module lic_engine #(
     .s00_tag        (s00_tag),
     .s00_column     (s00_column),
     .s00_col0       (s00_col0),
-    .s00_col1       (s00_col1),
     .s00_lastcol    (s00_lastcol),
     .s00_row0       (s00_row0),
     .s00_row1       (s00_row1),
@@ -220,8 +221,6 @@ module lic_engine #(
     .s01_pixel      (s01_pixel),
     .s01_depth      (s01_depth),
     .s01_tag        (s01_tag),
-    .s01_col0       (s01_col0),
-    .s01_col1       (s01_col1),
     .s01_lastcol    (s01_lastcol),
     .s01_row0       (s01_row0),
     .s01_row1       (s01_row1),
@@ -238,6 +237,11 @@ module lic_engine #(
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .advance_next   (advance_next),
+    .s00_depth      (s00_depth),
+    .s00_col0       (s00_col0),
+    .s00_col1       (s00_col1),
+    .s00_row0       (s00_row0),
+    .s00_row1       (s00_row1),
     .s01_valid      (s01_valid),
     .s01_flush      (s01_flush),
     .s01_first      (s01_first),
@@ -245,8 +249,6 @@ module lic_engine #(
     .s01_pixel      (s01_pixel),
     .s01_depth      (s01_depth),
     .s01_tag        (s01_tag),
-    .s01_col0       (s01_col0),
-    .s01_col1       (s01_col1),
     .s01_lastcol    (s01_lastcol),
     .s01_row0       (s01_row0),
     .s01_row1       (s01_row1),
@@ -268,7 +270,11 @@ module lic_engine #(
     .s02_northwest  (s02_northwest),
     .s02_northeast  (s02_northeast),
     .s02_north2     (s02_north2),
-    .s02_northeast2 (s02_northeast2)
+    .s02_northeast2 (s02_northeast2),
+    .s02_horizontal_west  (s02_horizontal_west),
+    .s02_horizontal_north (s02_horizontal_north),
+    .s02_vertical_west    (s02_vertical_west),
+    .s02_vertical_north   (s02_vertical_north)
   );
 
   // Prediction
@@ -290,6 +296,10 @@ module lic_engine #(
     .s02_northeast  (s02_northeast),
     .s02_north2     (s02_north2),
     .s02_northeast2 (s02_northeast2),
+    .s02_horizontal_west  (s02_horizontal_west),
+    .s02_horizontal_north (s02_horizontal_north),
+    .s02_vertical_west    (s02_vertical_west),
+    .s02_vertical_north   (s02_vertical_north),
     .s05_valid      (s05_valid),
     .s05_flush      (s05_flush),
     .s05_first      (s05_first),

@@ -19,6 +19,10 @@ module lic_gap (
   input  logic [15:0]        s02_northeast,
   input  logic [15:0]        s02_north2,
   input  logic [15:0]        s02_northeast2,
+  input  logic [15:0]        s02_horizontal_west,
+  input  logic [15:0]        s02_horizontal_north,
+  input  logic [15:0]        s02_vertical_west,
+  input  logic [15:0]        s02_vertical_north,
 
   output logic               s05_valid,
   output logic               s05_flush,
@@ -106,11 +110,11 @@ module lic_gap (
       s03_north2 <= s02_north2;
       s03_northwest <= s02_northwest;
       s03_northeast <= s02_northeast;
-      s03_horizontal_west <= distance(s02_west, s02_west2);
-      s03_horizontal_north <= distance(s02_north, s02_northwest);
+      s03_horizontal_west <= s02_horizontal_west;
+      s03_horizontal_north <= s02_horizontal_north;
       s03_horizontal_northeast <= distance(s02_north, s02_northeast);
-      s03_vertical_west <= distance(s02_west, s02_northwest);
-      s03_vertical_north <= distance(s02_north, s02_north2);
+      s03_vertical_west <= s02_vertical_west;
+      s03_vertical_north <= s02_vertical_north;
       s03_vertical_northeast <= distance(s02_northeast, s02_northeast2);
       s03_t4 <= t4;
       s03_west_line <= 18'(signed'({1'b0, s02_west, 1'b0})) - 18'(signed'({2'b0, s02_west2}));

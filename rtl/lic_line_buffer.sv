@@ -16,7 +16,6 @@ module lic_line_buffer #(
   input  logic [7:0]  s00_tag,
   input  logic [11:0] s00_column,
   input  logic        s00_col0,
-  input  logic        s00_col1,
   input  logic        s00_lastcol,
   input  logic        s00_row0,
   input  logic        s00_row1,
@@ -29,8 +28,6 @@ module lic_line_buffer #(
   output logic [15:0] s01_pixel,
   output logic [4:0]  s01_depth,
   output logic [7:0]  s01_tag,
-  output logic        s01_col0,
-  output logic        s01_col1,
   output logic        s01_lastcol,
   output logic        s01_row0,
   output logic        s01_row1,
@@ -115,6 +112,7 @@ module lic_line_buffer #(
 
   // Carry the token
   logic read_odd_q;
+  logic s01_col0;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -134,7 +132,6 @@ module lic_line_buffer #(
       s01_depth <= s00_depth;
       s01_tag <= s00_tag;
       s01_col0 <= s00_col0;
-      s01_col1 <= s00_col1;
       s01_lastcol <= s00_lastcol;
       s01_row0 <= s00_row0;
       s01_row1 <= s00_row1;
@@ -177,7 +174,8 @@ module lic_line_buffer #(
     end
   end
 
-  assign column0_above = s02_ring_column0_above[0];
-  assign column0_above2 = s02_ring_column0_above2[0];
+  // The window reads column 0 in cycle 1, one place ahead
+  assign column0_above = s02_ring_column0_above[1];
+  assign column0_above2 = s02_ring_column0_above2[1];
 
 endmodule

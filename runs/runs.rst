@@ -16,10 +16,12 @@ placed                        placement   +5.9    0   -1.4  0         --   4,994
 `eco_trial <eco_trial.rst>`_  ECO        +23.6    0  +10.6  0         0    5,261  ``c9f5c67``
 `route_2 <route_2.rst>`_      GDS        +37.5    0   +5.0  0         0    5,241  ``1083501``
 `route_3 <route_3.rst>`_      GDS        +25.2    0   +6.1  0         0    5,246  ``42ba9b9``
+`route_4 <route_4.rst>`_      failed        --   --     --  10        0    5,214  ``42ba9b9``
+`route_5 <route_5.rst>`_      GDS        +66.0    0   +5.9  0         0    5,172  ``ba07e5c``
 ============================  =========  =====  ===  =====  ========  ===  =====  ===========
 
-The placed row is the layout that ``route_1`` and ``route_2`` start from, and ``route_3`` starts from the netlist
-of a later RTL. The ECO trial's slacks are the flow's own, on its extraction, because it was a test of the ECO
-stage with raised margins and was not signed off.
+The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
+later RTL, and ``route_4`` stopped on checks of the flow before sign-off. The ECO trial's slacks are the flow's
+own, on its extraction, because it was a test of the ECO stage with raised margins and was not signed off.
 
 The routed layout is drawn in ``lic_engine_routed.png``.

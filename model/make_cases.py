@@ -580,6 +580,33 @@ def case_errors():
         stimulus.read(REGISTER_ERRORS)
         stimulus.write(REGISTER_ERRORS, 1)
     stimulus.read(REGISTER_ERRORS)
+
+    # configuration limits as STATUS.VALID shows them, with no pixel offered
+    widths = [700] * 5 + [596]
+    stimulus.comment("a full line of 4,096 columns, then one column more")
+    stimulus.configure(Configuration(6, widths, 1, 8))
+    stimulus.read(REGISTER_STATUS)
+    stimulus.write(REGISTER_WIDTH0 + 20, 597)
+    stimulus.read(REGISTER_STATUS)
+    stimulus.write(REGISTER_WIDTH0 + 20, 596)
+    stimulus.comment("a zero width in each stripe")
+    for stripe in range(6):
+        stimulus.write(REGISTER_WIDTH0 + 4 * stripe, 0)
+        stimulus.read(REGISTER_STATUS)
+        stimulus.write(REGISTER_WIDTH0 + 4 * stripe, widths[stripe])
+    stimulus.comment("zero widths beyond the stripe count")
+    stimulus.write(REGISTER_STRIPES, 2)
+    for stripe in range(2, 6):
+        stimulus.write(REGISTER_WIDTH0 + 4 * stripe, 0)
+    stimulus.read(REGISTER_STATUS)
+    stimulus.comment("stripe counts, depths and heights out of range")
+    for address, value in ((REGISTER_STRIPES, 0), (REGISTER_STRIPES, 7), (REGISTER_DEPTH, 7),
+                           (REGISTER_DEPTH, 17), (REGISTER_HEIGHT, 0)):
+        previous = {REGISTER_STRIPES: 2, REGISTER_DEPTH: 8, REGISTER_HEIGHT: 1}[address]
+        stimulus.write(address, value)
+        stimulus.read(REGISTER_STATUS)
+        stimulus.write(address, previous)
+    stimulus.read(REGISTER_STATUS)
     stimulus.end()
     return case
 

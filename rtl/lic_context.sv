@@ -68,8 +68,8 @@ module lic_context (
   logic [18:0] s06_gradient;
   logic [2:0]  s06_north_pattern;
   logic [2:0]  s06_west_pattern;
-  logic        s06_northwest_below;
-  logic        s06_northeast_below;
+  logic [15:0] s06_northwest;
+  logic [15:0] s06_northeast;
 
   logic signed [17:0] prediction_wide;
 
@@ -96,8 +96,8 @@ module lic_context (
       s06_gradient <= s05_gradient;
       s06_north_pattern <= {s05_north < s05_prediction, s05_north2 < s05_prediction, s05_north_line < prediction_wide};
       s06_west_pattern <= {s05_west < s05_prediction, s05_west2 < s05_prediction, s05_west_line < prediction_wide};
-      s06_northwest_below <= (s05_northwest < s05_prediction);
-      s06_northeast_below <= (s05_northeast < s05_prediction);
+      s06_northwest <= s05_northwest;
+      s06_northeast <= s05_northeast;
     end
   end
 
@@ -117,11 +117,17 @@ module lic_context (
     triple_code = (pattern < 3'd3) ? pattern : pattern - 3'd2;
   endfunction
 
+  // Compare NW and NE here rather than in cycle 6
+  // They form the two low bits of the texture index, which no sum carries into, so they balance the two stages.
+  logic       northwest_below;
+  logic       northeast_below;
   logic [7:0] texture;
   logic [8:0] stripe_row;
 
+  assign northwest_below = s06_northwest < s06_prediction;
+  assign northeast_below = s06_northeast < s06_prediction;
   assign texture = 8'(triple_code(s06_north_pattern)) * 8'd24 + 8'(triple_code(s06_west_pattern)) * 8'd4
-                 + 8'({s06_northwest_below, s06_northeast_below});
+                 + 8'({northwest_below, northeast_below});
 
   always_comb begin
     unique case (s06_stripe[2:1])

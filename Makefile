@@ -12,7 +12,7 @@ SIGNOFF_CONFIG = signoff/lic_engine.toml
 SIGNOFF_CORES ?= 8
 PLACED = $(BUILD)/layout/lic_engine_placed
 
-.PHONY: all function early placed-netlist equivalence-placed ci
+.PHONY: all function early placed-netlist equivalence-placed ci handoff signoff
 
 all: place
 
@@ -41,3 +41,32 @@ ci: tools-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence-placed
 	$(MAKE) --no-print-directory early
+
+# Hand-off views of the routed design: GDS, abstract, netlist, parasitics, constraints and one timing view for each
+# corner. The views' constraints leave out the input driving cells, which the timing model would count into every
+# arc.
+HANDOFF = $(BUILD)/handoff
+handoff_session = bash -c 'set -eo pipefail; . $(LAYOUT_VARS); $(1) $(PNR) -exit $(2) 2>&1 | tee $(HANDOFF)/$(3).log'
+
+handoff: $(LAYOUT_STAMPS)/final.done flow/handoff.tcl flow/handoff_view.tcl flow/handoff_lef.py
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/layout/lic_engine.final.gds $(HANDOFF)/lic_engine.gds
+	cp constraints/lic_engine.func.sdc $(HANDOFF)/lic_engine.sdc
+	cp constraints/lic_engine.shift.sdc $(HANDOFF)/lic_engine.shift.sdc
+	grep -v set_driving_cell constraints/lic_engine.func.sdc > $(HANDOFF)/view.sdc
+	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF),flow/handoff.tcl,abstract)
+	$(PYTHON) flow/handoff_lef.py $(HANDOFF)/lic_engine.lef $(BUILD)/layout/lic_engine.final.def
+	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=slow \
+	  VIEW_LIB_FILES="$$SLOW_LIB_FILES" VIEW_SDC=$(HANDOFF)/view.sdc,flow/handoff_view.tcl,view_slow)
+	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=fast \
+	  VIEW_LIB_FILES="$$FAST_LIB_FILES" VIEW_SDC=$(HANDOFF)/view.sdc,flow/handoff_view.tcl,view_fast)
+	rm $(HANDOFF)/view.sdc
+	ls -l $(HANDOFF)
+
+# Whole sign-off from a clean checkout: the routed layout, the sign-off command and the project's own checks
+signoff: $(LAYOUT_STAMPS)/final.done
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=routed || status=1; \
+	exit $$status

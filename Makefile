@@ -62,6 +62,9 @@ handoff: $(LAYOUT_STAMPS)/final.done flow/handoff.tcl flow/handoff_view.tcl flow
 	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=fast \
 	  VIEW_LIB_FILES="$$FAST_LIB_FILES" VIEW_SDC=$(HANDOFF)/view.sdc,flow/handoff_view.tcl,view_fast)
 	rm $(HANDOFF)/view.sdc
+	$(MAKE) --no-print-directory check-latency check-stage-balance CHECK_LAYOUT=routed
+	cp $(CHECKS_DIR)/latency.log $(HANDOFF)/latency.txt
+	cp $(CHECKS_DIR)/stage-balance.log $(HANDOFF)/stage_balance.txt
 	ls -l $(HANDOFF)
 
 # Whole sign-off from a clean checkout: the routed layout, the sign-off command and the project's own checks

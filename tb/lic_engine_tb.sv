@@ -965,8 +965,13 @@ module lic_engine_tb;
       held_tlast = m_axis_tlast;
 
       // Output transfers
+      // The sink discards a word taken while core_rst_n is low, because the ports may still show the state before
+      // the reset until it acts.
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-        take_word();
+        if (core_rst_n === 1'b1)
+          take_word();
+        else
+          words_ignored++;
         progress();
       end
 

@@ -48,8 +48,9 @@ while {[llength $loads] > 12} {
   set next {}
   set index 0
   foreach group [clone_split $loads $cluster_size] {
-    set buffer [odb::dbInst_create $block $master "scan_enable_tree_${level}_$index"]
-    set net [odb::dbNet_create $block "scan_enable_tree_${level}_$index"]
+    # Name the buffer and its net apart: a netlist cannot hold a cell and a wire of one name
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_enable_net_${level}_$index"]
     [$buffer findITerm Y] connect $net
     foreach load $group {
       [lindex $load 0] connect $net

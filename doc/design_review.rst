@@ -113,3 +113,15 @@ from a second review of the plan and the requirements.
        most five bytes and that a flush never shares a pass with a pixel.
      - Bench runs ``workload`` and ``stripes`` (back-to-back images, back-pressure at the boundaries) and the
        model's assertion of at most five bytes a pass.
+   * - S4
+     - Placed timing showed the emission's five cut steps, one to a stage in cycles 20 to 24, and the packer's
+       stages at 67% to 76% of the slowest stage, against the limit of 80%, because a six-stage ring held the
+       emission state whether a stage had work or not. The window's edge rules left cycle 1 with little logic.
+     - serious
+     - The emission state waits in a six-entry bank addressed by the stripe (read in cycle 18, written back in
+       21, next read in 24), the cuts take two stages, and the packer writes the FIFO in cycle 22. The edge rules
+       of ``W``, ``WW``, ``N``, ``NW`` and ``NN`` and four gradient terms move into cycle 1. The loops still close
+       in six cycles and the interval update stays at cycle 18. The routed stage balance is still listed as open
+       where it misses.
+     - The stage-balance script on the placed and routed layouts, the latency script, and every bench run bit
+       for bit.

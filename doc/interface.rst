@@ -241,4 +241,7 @@ an APB access that meets the APB reset                     the access waits with
                                                            completes then takes effect
 an APB access in the first cycle after the APB reset ends  it completes at the first edge after ``apb_pready``
                                                            rises at edge 5, after three wait states
+an error event in the core within 16 ``apb_clk`` cycles    it may not set its bit in ``ERRORS``, because the
+after the APB reset ends                                   first status snapshot after the reset only sets the
+                                                           reference that later snapshots are compared with
 =========================================================  ==================================================

@@ -332,7 +332,8 @@ Context state of one image must not reach the next. Each word of the bias store,
 ternary CDF store carries the 8-bit tag of the image that wrote it. Images get tags 1 to 255 in turn, and a word
 whose tag differs from the pixel's image tag reads as the initial state. A clear writes every word of the three
 stores with tag 0 and the initial state. A clear runs after each core reset, and before an image that would take
-tag 1 again after tag 255. It starts once the last pixel of the previous image has passed its last store write,
+tag 1 again after tag 255. It starts 16 advancing cycles after the last token of the previous image entered the
+pipeline (after a core reset, 16 cycles after the reset ends), when that image has passed its last store write,
 takes 1,728 cycles (the bias store, both banks together), and holds ``s_axis_tready`` low meanwhile.
 
 Memories
@@ -439,7 +440,8 @@ because the default configuration is disabled.
 
 Scan shifts at 100 MHz on eight chains. Chains 0 to 6 hold ``core_clk`` registers and chain 7 the ``apb_clk``
 registers, so no chain crosses domains. ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` holds the
-clock gates open.
+clock gates open. With ``scan_mode`` high and ``scan_en`` low the block works as in functional use, except that
+each reset pin acts on its domain directly, without the synchronizer's delay.
 
 Floorplan
 ---------

@@ -97,8 +97,8 @@ op   name                 fields and action
 2    pixel                ``tuser`` 17:16, ``tdata`` 15:0, offered in order on ``s_axis``
 3    wait images          ``k`` in 31:0. Wait until every expected word of images 0 to k-1 has arrived, then 40
                           ``apb_clk`` cycles.
-4    core reset           31:0 ``core_clk`` cycles with ``core_rst_n`` low. The following pixel ops go on
-                          meanwhile.
+4    core reset           31:0 ``core_clk`` cycles with ``core_rst_n`` low. The pixel offered before it stays
+                          offered, and the following pixel ops go on meanwhile.
 5    ignore output        received words are not checked from here until the core reset of the next op 4 is
                           released
 6    APB reset            31:0 ``apb_clk`` cycles with ``apb_rst_n`` low, while pixels go on
@@ -130,27 +130,115 @@ A stimulus keeps to these rules, and the model checks them:
 * An image voided by a core reset starts after an op 5, and an op 3 for every earlier image comes before that op 5.
 * A pixel that starts or closes an image is never among the first eight pixels after an op 4.
 
+Testbench
+---------
+
+``tb/lic_engine_tb.sv`` replays one case in each run. It drives ``apb_clk`` at 5 ns and ``core_clk`` at the run's
+period, releases both resets after eight cycles while an APB read meets the APB reset, and then plays the
+stimulus. Inputs change a fifth of a period after the clock edge. A run ends with a summary of pixels, words,
+resets, APB accesses and clears, and then ``BENCH PASS`` or ``BENCH FAIL``.
+
+==================  ========  ==========================================================================
+plusarg             default   effect
+==================  ========  ==========================================================================
+``+case=NAME``      required  runs ``tests/cases/NAME``
+``+workload``       off       measures the pixel rate from the first to the last accepted pixel and fails
+                              below 0.999
+``+valid_pct=N``    100       offers a pixel in N% of cycles, with random data and markers in the gaps
+``+ready_pct=N``    100       raises ``m_axis_tready`` in N% of cycles
+``+ready_burst=N``  0         adds runs of 1 to N cycles with ``m_axis_tready`` low, one starting in about
+                              one cycle of fifty outside a run
+``+seed=N``         1         seeds the gaps, the back-pressure and the points at which resets change
+``+period_ns=T``    0.8888    ``core_clk`` period in ns
+``+scan_mode``      off       holds ``scan_mode`` high, so the reset pins act without their synchronizers.
+                              ``scan_en`` stays low.
+==================  ========  ==========================================================================
+
+Besides the words, the testbench checks these rules in every cycle:
+
+================  ==========================================================================================
+check             rule
+================  ==========================================================================================
+output words      Every ``m_axis`` word has known ``tid``, ``tkeep``, ``tlast`` and kept bytes, a ``tid`` below
+                  6 and a ``tkeep`` contiguous from bit 0, partial only with ``tlast``. Every expected word
+                  arrives, and no other.
+held words        A word offered without ``m_axis_tready`` keeps its value and ``m_axis_tvalid`` until it is
+                  taken.
+core reset        ``s_axis_tready`` and ``m_axis_tvalid`` are low from the fourth ``core_clk`` edge after
+                  ``core_rst_n`` falls, or from the second with ``+scan_mode``. No pixel is accepted within
+                  1,728 cycles after ``core_rst_n`` rises.
+store clears      A clear comes after every core reset and before every 255th image since it, and nowhere
+                  else (see below).
+APB               ``apb_pslverr`` follows the register map and an unmapped read returns 0. ``apb_pready``
+                  rises only in answer to an access, is low from the fourth edge of an APB reset (the second
+                  with ``+scan_mode``), and answers without wait states from the fifth edge after the
+                  release.
+APB after resets  A read of ``STRIPES`` that meets the first APB reset completes after the reset ends. A read
+                  in the first cycle after a core reset takes no wait state, and one after an APB reset at
+                  most three. Each reads back the expected ``STRIPES``.
+unknown states    ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are known from the fourth edge of the
+                  run on.
+watchdog          The run fails after 20,000 ``core_clk`` cycles in which nothing moves, or after 4,000,000
+                  cycles in all.
+================  ==========================================================================================
+
+Resets in traffic
+^^^^^^^^^^^^^^^^^
+
+Pixels keep flowing into a core reset. An op 4 does not end the offer of the pixel before it, and
+``core_rst_n`` falls at a random point of a ``core_clk`` cycle, so that a pixel can transfer just before the
+reset acts. From then on pixels are offered without gaps, so that one meets the first cycle after the release.
+A word taken while ``core_rst_n`` is low is discarded without a check, because the ports can show the state from
+before the reset until it acts. The interface specification (Resets) counts such a word as lost.
+
+Store clears
+^^^^^^^^^^^^
+
+A clear is seen at the ports only as ``s_axis_tready`` held low, and a clear at the wrong image leaves every
+stream unchanged, so the testbench times the clears. A run of at least 1,728 cycles with ``s_axis_tready`` low
+counts as a clear. The cycles between two pixel transfers form a window. The window after every core reset and
+the window before every 255th image since it must hold a clear, and no other window may hold one. Output
+back-pressure, a disabled or invalid configuration and an APB reset also keep ``s_axis_tready`` low, so a window
+that meets one of them is checked only for the clear it must hold. In any other window the clear must be the
+only such run and may last at most 64 cycles longer than 1,728.
+
+All twelve runs pass, and these clears were seen:
+
+============================  ==============================================  ==========
+run                           clear                                           cycles low
+============================  ==============================================  ==========
+every run without scan mode   after the first reset                           1,750
+``core_reset``                after each of the two core resets               1,750
+``tagwrap``                   before image 255                                1,756
+``core_reset +scan_mode``     after the first reset and the two core resets   1,747
+============================  ==============================================  ==========
+
+The clear after the first reset is only checked for its presence, because the configuration is not yet
+enabled.
+
 Cases
 -----
 
-The ten cases are the bench runs, sized so that all ten can run within 40 s in the simulator. The cycle counts are
-the engine's own pixel cycles (six cycles for each column of the widest stripe, for each line) without stalls, input
-gaps, clears and APB waits.
+The eleven cases make the twelve bench runs, because ``core_reset`` runs a second time with ``+scan_mode``. A dot
+in the table marks a run without plusargs. The cases are sized so that all twelve runs take less than 40 s in the
+simulator. The cycle counts are the engine's own pixel cycles (six cycles for each column of the widest stripe, for
+each line) without stalls, input gaps, clears and APB waits.
 
-==========  ===============================  ======  ======  ======  ======  ======
-case        plusargs                         images  pixels  coded   words   cycles
-==========  ===============================  ======  ======  ======  ======  ======
-workload    ``+workload``                    4       38,400  38,400  5,729   38,424
-wide        .                                1       12,288  12,288  3,614   12,300
-stripes     ``+ready_pct=60``                8       3,870   3,870   1,857   12,096
-binary      .                                2       4,320   4,320   46      9,228
-noise       .                                2       4,608   4,608   1,998   4,812
-core_reset  .                                3       1,216   760     149     1,458
-apb_reset   .                                3       1,872   1,872   487     2,430
-errors      .                                4       225     222     67      690
-tagwrap     .                                300     3,000   3,000   822     12,600
-stall       ``+valid_pct=70 +ready_pct=50``  3       2,916   2,916   953     3,042
-==========  ===============================  ======  ======  ======  ======  ======
+==========  =========================================  ======  ======  ======  ======  ======
+case        plusargs                                   images  pixels  coded   words   cycles
+==========  =========================================  ======  ======  ======  ======  ======
+workload    ``+workload``                              4       38,400  38,400  5,729   38,424
+wide        .                                          1       12,288  12,288  3,614   12,300
+stripes     ``+ready_pct=60 +seed=3``                  8       3,870   3,870   1,857   12,096
+binary      .                                          2       4,320   4,320   46      9,228
+noise       .                                          2       4,608   4,608   1,998   4,812
+core_reset  . and ``+scan_mode``                       5       1,960   1,487   239     2,238
+apb_reset   .                                          3       1,872   1,872   487     2,430
+errors      .                                          12      321     318     163     834
+tagwrap     .                                          300     3,000   3,000   822     12,600
+stall       ``+valid_pct=70 +ready_pct=50 +seed=10``   3       2,916   2,916   953     3,042
+holds       ``+ready_pct=15 +ready_burst=64 +seed=5``  52      6,392   6,392   2,389   11,940
+==========  =========================================  ======  ======  ======  ======  ======
 
 workload
    Four 8-bit images of 240 by 40 pixels in six stripes of 40 columns (a gradient, a textured picture, blocks with
@@ -182,11 +270,14 @@ noise
    improbable and then code it with 16 raw bits, which gives passes of four bytes.
 
 core_reset
-   An image with one wrong end-of-line marker, then an image cut by a core reset after 170 of its 456 pixels while
-   the DMA keeps sending the rest, which the engine drops silently after its clear. The next image has the first
-   four stripes of the first image, so that any context left from before the reset would change its bytes. The
-   reads check that ``ERRORS`` keeps ``LINE``, that ``IMAGES`` counts from the reset, and that ``BYTES4`` and
-   ``BYTES5`` are 0.
+   An image with one wrong end-of-line marker, then an image cut by a core reset of 20 cycles after 170 of its 456
+   pixels while the DMA keeps sending the rest, which the engine drops silently after its clear. The next image
+   has the first four stripes of the first image, so that any context left from before the reset would change its
+   bytes. The reads check that ``ERRORS`` keeps ``LINE``, that ``IMAGES`` counts from the reset, and that
+   ``BYTES4`` and ``BYTES5`` are 0. A 16-bit noise image, whose pixels send several bytes each, is then cut by a
+   second core reset of 12 cycles after 101 of its 288 pixels. The first image follows once more, and the same
+   registers are read again. Of the five images, the two that the resets cut send no checked words. The second
+   run holds ``scan_mode`` high, so that both reset pins act without their synchronizers.
 
 apb_reset
    An APB reset of 10 cycles in the middle of the second image while pixels flow, followed by a read of ``CTRL``
@@ -197,11 +288,15 @@ apb_reset
 errors
    A configuration whose ``STRIPES`` write carries set bits above the field. The first image has a marker set on a
    pixel that is not the last of its line and a marker missing on one that is (``LINE``). The second image is
-   closed after 27 pixels by the start-of-image marker of the third (``SHORT``), after every stripe coded at least
-   one pixel. Three pixels without a marker then arrive after a complete image (``DROP``), and a fourth image with
-   two stripes follows. The reads check each error bit, its clearing by a write of 1, ``STATUS``, ``IMAGES``,
-   ``BYTESn`` (``BYTES2`` keeps the third image's count), a write to a read-only register, an unmapped address and
-   a misaligned one.
+   closed after 27 pixels by the start-of-image marker of the third (``SHORT``), in slot 0 and after every stripe
+   coded at least one pixel. Three pixels without a marker then arrive after a complete image (``DROP``), and a
+   fourth image with two stripes follows. The reads check each error bit, its clearing by a write of 1, ``STATUS``,
+   ``IMAGES``, ``BYTESn`` (``BYTES2`` keeps the third image's count), a write to a read-only register, an unmapped
+   address and a misaligned one. Eight images of six stripes one pixel wide and two lines high follow. Each carries
+   a burst of 4 or 8 ``LINE`` events in consecutive cycles, and ``ERRORS`` is read and cleared after each, so that
+   every burst meets a clear ``LINE`` bit. Last, with no pixel offered, ``STATUS.VALID`` is read at the limits of
+   the configuration: a line of 4,096 columns and one of 4,097, a zero width in each stripe, zero widths beyond the
+   stripe count, stripe counts of 0 and 7, depths of 7 and 17, and a height of 0.
 
 tagwrap
    300 images of two stripes (widths 2 and 3) and two lines, so that the tag wraps and a clear runs before image
@@ -214,25 +309,35 @@ stall
    Three 12-bit images in six unequal stripes with input gaps and output back-pressure. Pixels carry random bits
    above ``B``.
 
+holds
+   52 images under heavy output back-pressure, so that the pipeline holds often and for long stretches. The first
+   six are 16-bit images in six stripes, with noise in the even stripes and text in the odd ones. Each is closed
+   early by the next image's start-of-image marker, after 97, 3, 215, 44, 232 and 130 pixels, so that the marker
+   arrives in each of the slots 1 to 5. Eight images follow, six of them with stripes of width 1 in every
+   position, at depths of 8, 12 and 16 that change from image to image. Six images of depths 9, 10, 11, 13, 14
+   and 15 with clipped bright and dark areas come next. The next configuration is written in the middle of each
+   of these fourteen images, except the last. Last come 32 small 16-bit images of five stripes and two lines back
+   to back, so that holds meet the flush rounds. Pixels of the images below 16 bits carry random bits above ``B``.
+
 Coverage of the coder
 ^^^^^^^^^^^^^^^^^^^^^
 
 Every case except ``binary`` hits all seven GAP branches and all eight energy levels, and every case except
-``binary`` and ``tagwrap`` uses the magnitude symbols 0 to 8. Symbols 13 to 15 occur in ``stripes`` and
-``noise``. The bias halving (``N`` at 64) occurs in six cases and the bias limits in ``stripes``. The coder
-corners, counted by the model:
+``binary`` and ``tagwrap`` uses the magnitude symbols 0 to 8. Symbols 13 to 15 occur in ``stripes``, ``noise``,
+``core_reset`` and ``holds``. The bias halving (``N`` at 64) occurs in seven cases and the bias limits in
+``stripes``. The coder corners, counted by the model:
 
-================================  ========  ====  =======  ======  =====  =======  =====
-event                             workload  wide  stripes  binary  noise  tagwrap  stall
-================================  ========  ====  =======  ======  =====  =======  =====
-carry into the held byte          2,897     701   130      24      631    150      261
-carry that makes the held 0xFF    9         2     8        0       17     75       0
-cut of 7 bits after 0xFF          79        48    179      1       632    50       6
-carry after 0xFF                  9         3     43       0       25     0        0
-pixel pass of four bytes          0         0     0        0       2      0        0
-flush with a final cut of 7 bits  0         0     1        0       3      17       0
-flush of four bytes               17        3     23       6       10     136      17
-================================  ========  ====  =======  ======  =====  =======  =====
+================================  ========  ====  =======  ======  =====  =======  =====  =====
+event                             workload  wide  stripes  binary  noise  tagwrap  stall  holds
+================================  ========  ====  =======  ======  =====  =======  =====  =====
+carry into the held byte          2,897     701   130      24      631    150      261    501
+carry that makes the held 0xFF    9         2     8        0       17     75       0      0
+cut of 7 bits after 0xFF          79        48    179      1       632    50       6      66
+carry after 0xFF                  9         3     43       0       25     0        0      2
+pixel pass of four bytes          0         0     0        0       2      0        0      0
+flush with a final cut of 7 bits  0         0     1        0       3      17       0      0
+flush of four bytes               17        3     23       6       10     136      17     232
+================================  ========  ====  =======  ======  =====  =======  =====  =====
 
 Round trip
 ----------
@@ -259,9 +364,49 @@ byte advances the bit offset by 8, also after 0xFF, and run in place of the real
        > build/model/wrong_decoder.py
    python3 model/round_trip.py --decoder build/model/wrong_decoder.py
 
-It gave ``16 passed, 48 failed`` and exit status 1. Every case failed. The 16 that passed are test images whose
+It gave ``16 passed, 49 failed`` and exit status 1. Every case failed. The 16 that passed are test images whose
 streams have no 0xFF byte before their last byte, where the offset rule makes no difference. With the real
-decoder the same run gives ``64 passed, 0 failed``.
+decoder the same run gives ``65 passed, 0 failed``.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic, and counts
+a mutant as caught when one of the twelve runs fails or hangs. It requires 26 of 30 and 14 of 20. Two draws were
+run:
+
+====  ===========  =============
+seed  all modules  control logic
+====  ===========  =============
+1     27 of 30     19 of 20
+2     28 of 30     20 of 20
+====  ===========  =============
+
+No test that keeps to the specifications can catch the six survivors:
+
+====  ==========================================  ===============================================================
+seed  mutant                                      reason
+====  ==========================================  ===============================================================
+1     clock gate of the status holding register   The snapshot only becomes fresher, within the 16 ``apb_clk``
+      held open (``scan_en`` at 1 on              cycles that the interface specification allows (Status).
+      ``u_status_hold_gate``)
+2     enable of the configuration copy gate       The copy only becomes fresher, within the 16 ``apb_clk``
+      inverted (``u_config_gate``)                cycles that the interface specification allows
+                                                  (Configuration).
+1     gating of ``snap_events`` inverted          It shows only when a write of 1 to ``ERRORS`` meets a one- or
+                                                  two-cycle window after a snapshot, which the interface
+                                                  specification leaves open.
+1     ``s11_depth`` of the CDF unit loads         During a hold it takes the depth of the next token. That token
+      during holds                                always belongs to the same image, because a flush round
+                                                  separates images, and flush and bubble tokens do not use the
+                                                  depth.
+1     ``fc_s09_depth`` of the context unit loads  The same as for ``s11_depth``. This is the survivor in control
+      during holds                                logic.
+2     one bit of ``snap_counts`` inverted at its  The copy in ``seen_counts`` takes the inverted bit too, so the
+      output                                      comparison behind ``snap_events`` is unchanged once two
+                                                  snapshots have been taken since the APB reset, which
+                                                  ``snap_events`` requires.
+====  ==========================================  ===============================================================
 
 Limits
 ------
@@ -286,6 +431,9 @@ stripes     0.46     0.17
 noise       0.50     0.42
 stall       0.38     0.31
 ==========  =======  ====
+
+Long holds come from ``holds``. With ``+ready_pct=15`` and bursts of up to 64 cycles the sink takes far fewer
+words than the images send, and in its run a word waited for ``m_axis_tready`` in 23,938 of the 30,270 cycles.
 
 Own checks
 ----------

@@ -62,6 +62,20 @@ proc first_stage {inst} {
   return 1
 }
 
+# A chain's tail drives a scan output port, so it must not be a register that
+# the clock-tree stage clones either (the patterns of flow/clone.tcl)
+set ::clone_patterns {*advance_q* *fresh_q* *.s[0-9][0-9]_stripe* *slot_q* *next_stripe_q* *read_odd_q*}
+
+proc unfit_tail {inst} {
+  global clone_patterns
+  foreach pattern $clone_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return [first_stage $inst]
+}
+
 # Cut the core flops into chains of equal length
 set chains {}
 set core_flops [serpentine [dict get $domains core_clk] $band]
@@ -120,7 +134,7 @@ foreach {clock flops} $chains {
   if {[llength $flops] == 0} {
     utl::error FLW 323 "Chain $k ($clock) has no flops."
   }
-  for {set tail [expr {[llength $flops] - 1}]} {$tail >= 0 && [first_stage [lindex $flops $tail]]} {incr tail -1} {}
+  for {set tail [expr {[llength $flops] - 1}]} {$tail >= 0 && [unfit_tail [lindex $flops $tail]]} {incr tail -1} {}
   if {$tail < 0} {
     utl::error FLW 324 "Chain $k holds only synchronizer first stages."
   }

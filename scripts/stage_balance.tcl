@@ -33,10 +33,23 @@ set aside [dict create \
   11 "SRAM read: bias and CDF data read in cycle 10"]
 
 # Group the registers by the stage in their name (sNN_...)
+# The packer's FIFO, its byte banks and counts, and the write pointer load in cycle 22 without a stage name, so
+# they are counted as stage 22.
+set unnamed_stages [dict create 22 {u_packer.fifo* u_packer.bank_* u_packer.st_bytes* u_packer.write_pointer*}]
 set stages [dict create]
 foreach cell [all_registers -cells] {
-  if {[regexp {(?:^|[._])s([0-9][0-9])_} [get_full_name $cell] -> stage]} {
+  set name [get_full_name $cell]
+  if {[regexp {(?:^|[._])s([0-9][0-9])_} $name -> stage]} {
     dict lappend stages $stage $cell
+    continue
+  }
+  dict for {stage patterns} $unnamed_stages {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict lappend stages $stage $cell
+        break
+      }
+    }
   }
 }
 if {[dict size $stages] == 0} {

@@ -125,3 +125,11 @@ from a second review of the plan and the requirements.
        where it misses.
      - The stage-balance script on the placed and routed layouts, the latency script, and every bench run bit
        for bit.
+   * - S5
+     - The review of S4 worked the emission bank through stalls, first pixels, flushes, resets and the FIFO room
+       rule, and found them sound. It found that the packer's FIFO, byte banks and counts, which load in cycle 22,
+       carry no stage name, so the stage-balance script did not judge that stage, whose routed worst path was at
+       76% of the slowest.
+     - serious
+     - The stage-balance script counts those registers as stage 22. The stage stays listed while it misses.
+     - The stage-balance script on the routed layout.

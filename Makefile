@@ -10,6 +10,7 @@ BUILD ?= build
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/lic_engine.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 PLACED = $(BUILD)/layout/lic_engine_placed
 
 .PHONY: all function early placed-netlist equivalence-placed ci handoff signoff
@@ -70,6 +71,6 @@ handoff: $(LAYOUT_STAMPS)/final.done flow/handoff.tcl flow/handoff_view.tcl flow
 # Whole sign-off from a clean checkout: the routed layout, the sign-off command and the project's own checks
 signoff: $(LAYOUT_STAMPS)/final.done
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=routed || status=1; \
 	exit $$status

@@ -1,0 +1,58 @@
+Stage balance
+=============
+
+The specification asks that, apart from SRAM-read and port stages, each pipeline stage's routed worst path is
+within 20% of the slowest stage's. The stage-balance script (``make check-stage-balance``) times the layout at the
+slow corner and takes, for each stage, the worst path into the registers named after it. Three attempts were
+made, and the routed layout still misses.
+
+First attempt: rebalance the RTL
+--------------------------------
+
+On the placed layout of commit ``079777d`` the slowest stage was s14 (the range coder's product, 824 ps), and the
+emission's cut steps, one to a stage, were short: s20 at 550 ps (0.67) and s22 at 587 ps (0.71). The RTL was then
+changed in steps, each measured at placement on a layout of its own:
+
+========  ====================================================================================  ==========  =====
+step      change                                                                                slowest     short
+========  ====================================================================================  ==========  =====
+before    .                                                                                     s14 802 ps  4
+A         emission state in a six-entry bank, two cut stages, packer writes the FIFO in 22        s19 822 ps  2
+B         chunk placed by one shift, first-pixel choice of the range moved to cycle 19           s14 792 ps  1
+C         window edge rules and four gradient terms in cycle 1                                  s13 819 ps  1
+F         NW and NE texture compares in cycle 7 (commit ``ca31a3e``)                           s13 793 ps  0
+========  ====================================================================================  ==========  =====
+
+The placed table passed at step F, the lightest judged stage at 0.86. The routed layout of the same RTL did not:
+after the clock tree, cloning and repair, s06 (601 ps, 0.78), s07 (592 ps, 0.77), s10 (587 ps, 0.76) and s20
+(615 ps, 0.80) fell short of s14 at 769 ps. Before cloning, the enable trees of the ``advance`` registers had put
+a floor of about 575 ps under the thin stages, which the placed table hid. Two variants that split each texture
+compare at bit 8 and at bit 4 left s06 at 550 ps (0.69) and were reverted.
+
+Second attempt: judge the stage that had no name
+------------------------------------------------
+
+The review of the first attempt found that the packer's FIFO, banks and counts load in cycle 22 without a stage
+name. The script now counts them as stage 22, which measured 588 ps (0.76) on the routed layout.
+
+Third attempt: repair the slowest stages with a setup margin
+------------------------------------------------------------
+
+A layout of the RTL of commit ``ca31a3e`` with a setup margin of 110 ps for the flow's timing repair
+(``make route SETUP_SLACK_MARGIN=110``, in its own build folder) brought the slowest stage down to s17 at 689 ps.
+The thin stages stayed as they were, so s06 (548 ps, 0.80) and s07 (468 ps, 0.68) were still short::
+
+   s06     115     548.0     271.6   0.80  short   u_gap.s05_prediction[2] -> u_context.s06_west_pattern[2]
+   s07      86     468.2     351.4   0.68  short   u_context.s06_prediction[2] -> u_context.s07_bias_row[0]
+   stage balance: slowest s17 at 688.6 ps, every judged stage must reach 550.9 ps (80%), 2 short
+
+The margin was not kept in the flow, because it does not meet the target and costs repair buffers.
+
+Cause
+-----
+
+From the prediction at the end of cycle 5 to the store reads in cycle 10, the critical chain (texture compares,
+texture index, bias address) holds about three stages of logic in four slots, and the energy chain runs beside it.
+No placement or repair setting fills a slot that has no logic, and logic added only to fill it would serve no
+function. The remaining fix changes the pipeline: one stage fewer between the prediction and the store reads, so
+that the reads move to cycle 9 and the interval update to cycle 17.

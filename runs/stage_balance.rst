@@ -13,15 +13,33 @@ On the placed layout of commit ``079777d`` the slowest stage was s14 (the range 
 emission's cut steps, one to a stage, were short: s20 at 550 ps (0.67) and s22 at 587 ps (0.71). The RTL was then
 changed in steps, each measured at placement on a layout of its own:
 
-========  ====================================================================================  ==========  =====
-step      change                                                                                slowest     short
-========  ====================================================================================  ==========  =====
-before    .                                                                                     s14 802 ps  4
-A         emission state in a six-entry bank, two cut stages, packer writes the FIFO in 22        s19 822 ps  2
-B         chunk placed by one shift, first-pixel choice of the range moved to cycle 19           s14 792 ps  1
-C         window edge rules and four gradient terms in cycle 1                                  s13 819 ps  1
-F         NW and NE texture compares in cycle 7 (commit ``ca31a3e``)                           s13 793 ps  0
-========  ====================================================================================  ==========  =====
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - slowest
+     - short
+   * - before
+     - .
+     - s14 802 ps
+     - 4
+   * - A
+     - emission state in a six-entry bank, two cut stages, packer writes the FIFO in 22
+     - s19 822 ps
+     - 2
+   * - B
+     - chunk placed by one shift, first-pixel choice of the range moved to cycle 19
+     - s14 792 ps
+     - 1
+   * - C
+     - window edge rules and four gradient terms in cycle 1
+     - s13 819 ps
+     - 1
+   * - F
+     - NW and NE texture compares in cycle 7 (commit ``ca31a3e``)
+     - s13 793 ps
+     - 0
 
 The placed table passed at step F, the lightest judged stage at 0.86. The routed layout of the same RTL did not:
 after the clock tree, cloning and repair, s06 (601 ps, 0.78), s07 (592 ps, 0.77), s10 (587 ps, 0.76) and s20

@@ -17,9 +17,9 @@ PLACED = $(BUILD)/layout/lic_engine_placed
 
 all: place
 
-# Lock, design, bench and mutants checks of the sign-off command
+# Lock, design, bench, coverage and mutant checks of the sign-off command
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 # Netlist of the placed design, with the scan chains stitched
 placed-netlist: $(PLACED).v

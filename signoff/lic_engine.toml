@@ -41,6 +41,28 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Clock-domain crossings: only the crossing unit passes between core_clk and apb_clk
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+reason = "each reset pin is synchronized in its own domain before it resets anything"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_request", "u_cdc.config_acknowledge", "u_cdc.status_request", "u_cdc.status_acknowledge"]
+reason = "the toggles of the configuration and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_hold_*", "u_cdc.status_hold_*"]
+reason = "holding registers that change only while their handshake is open and are copied only after the synchronized acknowledge or request closes it"
+
+# Register bits above 15 hold no field
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field above bit 15, and the interface specification has writes to other bits ignored"
+
 # Scan is added by the layout flow and is tested by the project's own scan shift simulation
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -51,3 +73,6 @@ reason = "the layout flow swaps in scan flops and stitches the chains to these p
 [power]
 mode = "func"
 workload = "+case=workload +workload"
+# Bumps of the chip on the M9 straps, written by scripts/bump_sources.py from the routed DEF
+sources.VDD = [["M9", 20.516, 14.660], ["M9", 9.636, 14.660], ["M9", 20.516, 64.660], ["M9", 9.636, 64.660], ["M9", 20.516, 114.660], ["M9", 9.636, 114.660], ["M9", 20.516, 164.660], ["M9", 9.636, 164.660], ["M9", 20.516, 214.660], ["M9", 9.636, 214.660], ["M9", 64.036, 14.660], ["M9", 64.036, 64.660], ["M9", 64.036, 114.660], ["M9", 64.036, 164.660], ["M9", 64.036, 214.660], ["M9", 118.436, 14.660], ["M9", 107.556, 14.660], ["M9", 118.436, 64.660], ["M9", 107.556, 64.660], ["M9", 118.436, 114.660], ["M9", 107.556, 114.660], ["M9", 118.436, 164.660], ["M9", 107.556, 164.660], ["M9", 107.556, 214.660], ["M9", 161.956, 14.660], ["M9", 161.956, 64.660], ["M9", 161.956, 114.660], ["M9", 161.956, 164.660]]
+sources.VSS = [["M9", 36.836, 39.660], ["M9", 36.836, 89.660], ["M9", 36.836, 139.660], ["M9", 36.836, 189.660], ["M9", 36.836, 239.660], ["M9", 91.236, 39.660], ["M9", 91.236, 89.660], ["M9", 91.236, 139.660], ["M9", 91.236, 189.660], ["M9", 91.236, 239.660], ["M9", 145.636, 39.660], ["M9", 134.756, 39.660], ["M9", 145.636, 89.660], ["M9", 134.756, 89.660], ["M9", 145.636, 139.660], ["M9", 134.756, 139.660], ["M9", 145.636, 189.660], ["M9", 134.756, 189.660]]

@@ -137,23 +137,23 @@ module lic_engine #(
   logic [3:0] s07_context;
 
   // Front to coder and bias loop
-  logic        fc_s09_valid;
-  logic        fc_s09_flush;
-  logic        fc_s09_first;
-  logic [2:0]  fc_s09_stripe;
-  logic        fc_s09_binary;
-  logic [2:0]  fc_s09_energy;
-  logic [3:0]  fc_s09_bctx;
-  logic [7:0]  fc_s09_tag;
-  logic [4:0]  fc_s09_depth;
-  logic [10:0] s09_bias_address;
-  logic [15:0] s09_prediction;
-  logic [15:0] s09_pixel;
-  logic [1:0]  s09_ternary;
-  logic [15:0] s09_magnitude;
-  logic [15:0] s13_magnitude;
-  logic [15:0] fc_s12_remap;
-  logic [1:0]  fc_s12_ternary;
+  logic        fc_s08_valid;
+  logic        fc_s08_flush;
+  logic        fc_s08_first;
+  logic [2:0]  fc_s08_stripe;
+  logic        fc_s08_binary;
+  logic [2:0]  fc_s08_energy;
+  logic [3:0]  fc_s08_bctx;
+  logic [7:0]  fc_s08_tag;
+  logic [4:0]  fc_s08_depth;
+  logic [10:0] s08_bias_address;
+  logic [15:0] s08_prediction;
+  logic [15:0] s08_pixel;
+  logic [1:0]  s08_ternary;
+  logic [15:0] s08_last_error;
+  logic [15:0] s12_last_error;
+  logic [15:0] fc_s11_remap;
+  logic [1:0]  fc_s11_ternary;
 
   // Ingest
   lic_ingest #(
@@ -361,21 +361,21 @@ module lic_engine #(
     .s07_binary       (s07_binary),
     .s07_ternary      (s07_ternary),
     .s07_context      (s07_context),
-    .s13_magnitude    (s13_magnitude),
-    .fc_s09_valid     (fc_s09_valid),
-    .fc_s09_flush     (fc_s09_flush),
-    .fc_s09_first     (fc_s09_first),
-    .fc_s09_stripe    (fc_s09_stripe),
-    .fc_s09_binary    (fc_s09_binary),
-    .fc_s09_energy    (fc_s09_energy),
-    .fc_s09_bctx      (fc_s09_bctx),
-    .fc_s09_tag       (fc_s09_tag),
-    .fc_s09_depth     (fc_s09_depth),
-    .s09_bias_address (s09_bias_address),
-    .s09_prediction   (s09_prediction),
-    .s09_pixel        (s09_pixel),
-    .s09_ternary      (s09_ternary),
-    .s09_magnitude    (s09_magnitude)
+    .s12_last_error   (s12_last_error),
+    .fc_s08_valid     (fc_s08_valid),
+    .fc_s08_flush     (fc_s08_flush),
+    .fc_s08_first     (fc_s08_first),
+    .fc_s08_stripe    (fc_s08_stripe),
+    .fc_s08_binary    (fc_s08_binary),
+    .fc_s08_energy    (fc_s08_energy),
+    .fc_s08_bctx      (fc_s08_bctx),
+    .fc_s08_tag       (fc_s08_tag),
+    .fc_s08_depth     (fc_s08_depth),
+    .s08_bias_address (s08_bias_address),
+    .s08_prediction   (s08_prediction),
+    .s08_pixel        (s08_pixel),
+    .s08_ternary      (s08_ternary),
+    .s08_last_error   (s08_last_error)
   );
 
   // Bias correction
@@ -385,54 +385,54 @@ module lic_engine #(
     .advance_next     (advance_next),
     .clr_active       (clr_active),
     .clr_index        (clr_index),
-    .fc_s09_valid     (fc_s09_valid),
-    .s09_bank         (fc_s09_stripe[0]),
-    .fc_s09_tag       (fc_s09_tag),
-    .fc_s09_depth     (fc_s09_depth),
-    .s09_bias_address (s09_bias_address),
-    .s09_prediction   (s09_prediction),
-    .s09_pixel        (s09_pixel),
-    .s09_ternary      (s09_ternary),
-    .s09_magnitude    (s09_magnitude),
-    .fc_s12_remap     (fc_s12_remap),
-    .fc_s12_ternary   (fc_s12_ternary),
-    .s13_magnitude    (s13_magnitude)
+    .fc_s08_valid     (fc_s08_valid),
+    .s08_bank         (fc_s08_stripe[0]),
+    .fc_s08_tag       (fc_s08_tag),
+    .fc_s08_depth     (fc_s08_depth),
+    .s08_bias_address (s08_bias_address),
+    .s08_prediction   (s08_prediction),
+    .s08_pixel        (s08_pixel),
+    .s08_ternary      (s08_ternary),
+    .s08_last_error   (s08_last_error),
+    .fc_s11_remap     (fc_s11_remap),
+    .fc_s11_ternary   (fc_s11_ternary),
+    .s12_last_error   (s12_last_error)
   );
 
   // Coder
   logic [15:1]      symbol_mask;
+  logic             cdf_s11_valid;
+  logic             cdf_s11_flush;
+  logic             cdf_s11_first;
+  logic             cdf_s11_binary;
+  logic [4:0]       cdf_s11_depth;
   logic             cdf_s12_valid;
   logic             cdf_s12_flush;
   logic             cdf_s12_first;
-  logic             cdf_s12_binary;
-  logic [4:0]       cdf_s12_depth;
-  logic             cdf_s13_valid;
-  logic             cdf_s13_flush;
-  logic             cdf_s13_first;
-  logic [2:0]       cdf_s13_stripe;
-  logic [14:0]      cdf_s13_low;
-  logic [15:0]      cdf_s13_high;
-  logic [4:0]       bucket_s13_raw_count;
-  logic [15:0]      bucket_s13_raw_value;
-  logic [4:0][7:0]  coder_s21_bytes;
-  logic [2:0]       coder_s21_byte_count;
-  logic [2:0]       coder_s21_stripe;
-  logic             coder_s21_flush;
-  logic             coder_s21_first;
+  logic [2:0]       cdf_s12_stripe;
+  logic [14:0]      cdf_s12_low;
+  logic [15:0]      cdf_s12_high;
+  logic [4:0]       bucket_s12_raw_count;
+  logic [15:0]      bucket_s12_raw_value;
+  logic [4:0][7:0]  coder_s20_bytes;
+  logic [2:0]       coder_s20_byte_count;
+  logic [2:0]       coder_s20_stripe;
+  logic             coder_s20_flush;
+  logic             coder_s20_first;
 
   lic_bucket u_bucket (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .advance_next   (advance_next),
-    .fc_s12_remap   (fc_s12_remap),
-    .fc_s12_ternary (fc_s12_ternary),
-    .s12_valid      (cdf_s12_valid),
-    .s12_flush      (cdf_s12_flush),
-    .s12_binary     (cdf_s12_binary),
-    .s12_depth      (cdf_s12_depth),
+    .fc_s11_remap   (fc_s11_remap),
+    .fc_s11_ternary (fc_s11_ternary),
+    .s11_valid      (cdf_s11_valid),
+    .s11_flush      (cdf_s11_flush),
+    .s11_binary     (cdf_s11_binary),
+    .s11_depth      (cdf_s11_depth),
     .symbol_mask    (symbol_mask),
-    .s13_raw_count  (bucket_s13_raw_count),
-    .s13_raw_value  (bucket_s13_raw_value)
+    .s12_raw_count  (bucket_s12_raw_count),
+    .s12_raw_value  (bucket_s12_raw_value)
   );
 
   lic_cdf #(
@@ -441,29 +441,29 @@ module lic_engine #(
     .core_clk      (core_clk),
     .core_rst      (core_rst),
     .advance_next  (advance_next),
-    .fc_s09_valid  (fc_s09_valid),
-    .fc_s09_flush  (fc_s09_flush),
-    .fc_s09_first  (fc_s09_first),
-    .fc_s09_stripe (fc_s09_stripe),
-    .fc_s09_binary (fc_s09_binary),
-    .fc_s09_energy (fc_s09_energy),
-    .fc_s09_bctx   (fc_s09_bctx),
-    .fc_s09_tag    (fc_s09_tag),
-    .fc_s09_depth  (fc_s09_depth),
+    .fc_s08_valid  (fc_s08_valid),
+    .fc_s08_flush  (fc_s08_flush),
+    .fc_s08_first  (fc_s08_first),
+    .fc_s08_stripe (fc_s08_stripe),
+    .fc_s08_binary (fc_s08_binary),
+    .fc_s08_energy (fc_s08_energy),
+    .fc_s08_bctx   (fc_s08_bctx),
+    .fc_s08_tag    (fc_s08_tag),
+    .fc_s08_depth  (fc_s08_depth),
     .clr_active    (clr_active),
     .clr_index     (clr_index),
     .symbol_mask   (symbol_mask),
+    .s11_valid     (cdf_s11_valid),
+    .s11_flush     (cdf_s11_flush),
+    .s11_first     (cdf_s11_first),
+    .s11_binary    (cdf_s11_binary),
+    .s11_depth     (cdf_s11_depth),
     .s12_valid     (cdf_s12_valid),
     .s12_flush     (cdf_s12_flush),
     .s12_first     (cdf_s12_first),
-    .s12_binary    (cdf_s12_binary),
-    .s12_depth     (cdf_s12_depth),
-    .s13_valid     (cdf_s13_valid),
-    .s13_flush     (cdf_s13_flush),
-    .s13_first     (cdf_s13_first),
-    .s13_stripe    (cdf_s13_stripe),
-    .s13_low       (cdf_s13_low),
-    .s13_high      (cdf_s13_high)
+    .s12_stripe    (cdf_s12_stripe),
+    .s12_low       (cdf_s12_low),
+    .s12_high      (cdf_s12_high)
   );
 
   lic_range_coder #(
@@ -472,20 +472,20 @@ module lic_engine #(
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .advance_next   (advance_next),
+    .s11_first      (cdf_s11_first),
+    .s12_valid      (cdf_s12_valid),
+    .s12_flush      (cdf_s12_flush),
     .s12_first      (cdf_s12_first),
-    .s13_valid      (cdf_s13_valid),
-    .s13_flush      (cdf_s13_flush),
-    .s13_first      (cdf_s13_first),
-    .s13_stripe     (cdf_s13_stripe),
-    .s13_low        (cdf_s13_low),
-    .s13_high       (cdf_s13_high),
-    .s13_raw_count  (bucket_s13_raw_count),
-    .s13_raw_value  (bucket_s13_raw_value),
-    .s21_bytes      (coder_s21_bytes),
-    .s21_byte_count (coder_s21_byte_count),
-    .s21_stripe     (coder_s21_stripe),
-    .s21_flush      (coder_s21_flush),
-    .s21_first      (coder_s21_first)
+    .s12_stripe     (cdf_s12_stripe),
+    .s12_low        (cdf_s12_low),
+    .s12_high       (cdf_s12_high),
+    .s12_raw_count  (bucket_s12_raw_count),
+    .s12_raw_value  (bucket_s12_raw_value),
+    .s20_bytes      (coder_s20_bytes),
+    .s20_byte_count (coder_s20_byte_count),
+    .s20_stripe     (coder_s20_stripe),
+    .s20_flush      (coder_s20_flush),
+    .s20_first      (coder_s20_first)
   );
 
   lic_packer #(
@@ -494,11 +494,11 @@ module lic_engine #(
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .core_port_rst  (core_port_rst),
-    .s21_bytes      (coder_s21_bytes),
-    .s21_byte_count (coder_s21_byte_count),
-    .s21_stripe     (coder_s21_stripe),
-    .s21_flush      (coder_s21_flush),
-    .s21_first      (coder_s21_first),
+    .s20_bytes      (coder_s20_bytes),
+    .s20_byte_count (coder_s20_byte_count),
+    .s20_stripe     (coder_s20_stripe),
+    .s20_flush      (coder_s20_flush),
+    .s20_first      (coder_s20_first),
     .advance_next   (advance_next),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tkeep   (m_axis_tkeep),

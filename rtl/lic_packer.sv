@@ -7,11 +7,11 @@ module lic_packer #(
   input  logic                              core_rst,
   input  logic                              core_port_rst,
 
-  input  logic [4:0][7:0]                   s21_bytes,
-  input  logic [2:0]                        s21_byte_count,
-  input  logic [2:0]                        s21_stripe,
-  input  logic                              s21_flush,
-  input  logic                              s21_first,
+  input  logic [4:0][7:0]                   s20_bytes,
+  input  logic [2:0]                        s20_byte_count,
+  input  logic [2:0]                        s20_stripe,
+  input  logic                              s20_flush,
+  input  logic                              s20_first,
 
   output logic                              advance_next,
 
@@ -74,14 +74,14 @@ module lic_packer #(
   // One pass writes at most two words, and advance reaches the pipeline one cycle late.
   assign advance_next = fill <= 5'(FIFO_WORDS - 4);
 
-  // Join the waiting bytes and the pass's bytes in cycle 22
-  assign waiting_bytes = bank_bytes[s21_stripe];
-  assign waiting_count = bank_count[s21_stripe];
-  assign total = 4'(waiting_count) + 4'(s21_byte_count);
+  // Join the waiting bytes and the pass's bytes in cycle 21
+  assign waiting_bytes = bank_bytes[s20_stripe];
+  assign waiting_count = bank_count[s20_stripe];
+  assign total = 4'(waiting_count) + 4'(s20_byte_count);
 
   // Only passes that move bytes touch the banks and the FIFO. This also keeps a stripe number that is still
   // unknown after reset away from the banks in four-state simulation.
-  assign live = s21_flush | (s21_byte_count != 3'd0);
+  assign live = s20_flush | (s20_byte_count != 3'd0);
 
   // Bytes past the total read as 0, so a partial last word is padded with zeros.
   always_comb begin
@@ -89,15 +89,15 @@ module lic_packer #(
     for (int j = 0; j < 8; j++) begin
       if (j < 32'(waiting_count)) begin
         combined[j] = waiting_bytes[j];
-      end else if (j - 32'(waiting_count) < 32'(s21_byte_count)) begin
-        combined[j] = s21_bytes[j - 32'(waiting_count)];
+      end else if (j - 32'(waiting_count) < 32'(s20_byte_count)) begin
+        combined[j] = s20_bytes[j - 32'(waiting_count)];
       end
     end
   end
 
   // A flush sends every byte, the last word partly filled.
   always_comb begin
-    if (s21_flush) begin
+    if (s20_flush) begin
       word_count = total > 4'd4 ? 2'd2 : 2'd1;
       leftover_count = 2'd0;
       case (total[1:0])
@@ -116,7 +116,7 @@ module lic_packer #(
 
   always_ff @(posedge core_clk) begin
     if (advance_q & live) begin
-      bank_bytes[s21_stripe] <= leftover_bytes;
+      bank_bytes[s20_stripe] <= leftover_bytes;
     end
   end
 
@@ -126,7 +126,7 @@ module lic_packer #(
         bank_count[s] <= '0;
       end
     end else if (advance_q & live) begin
-      bank_count[s21_stripe] <= leftover_count;
+      bank_count[s20_stripe] <= leftover_count;
     end
   end
 
@@ -134,12 +134,12 @@ module lic_packer #(
   always_comb begin
     word0.data = combined[3:0];
     word0.keep = word_count == 2'd1 ? last_keep : 4'b1111;
-    word0.id = s21_stripe;
-    word0.last = s21_flush & (word_count == 2'd1);
+    word0.id = s20_stripe;
+    word0.last = s20_flush & (word_count == 2'd1);
     word1.data = combined[7:4];
     word1.keep = last_keep;
-    word1.id = s21_stripe;
-    word1.last = s21_flush;
+    word1.id = s20_stripe;
+    word1.last = s20_flush;
   end
 
   // Write the words into the FIFO in the same cycle
@@ -157,14 +157,14 @@ module lic_packer #(
   end
 
   // Count the bytes of each stream
-  assign bytes_before = s21_first ? 32'd0 : st_bytes[s21_stripe];
-  assign byte_total = s21_flush ? total : {total[3:2], 2'b00};
+  assign bytes_before = s20_first ? 32'd0 : st_bytes[s20_stripe];
+  assign byte_total = s20_flush ? total : {total[3:2], 2'b00};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       st_bytes <= '0;
-    end else if (advance_q & (live | s21_first)) begin
-      st_bytes[s21_stripe] <= bytes_before + 32'(byte_total);
+    end else if (advance_q & (live | s20_first)) begin
+      st_bytes[s20_stripe] <= bytes_before + 32'(byte_total);
     end
   end
 

@@ -54,7 +54,7 @@ own-checks:
 $(CHECKS_DIR):
 	mkdir -p $@
 
-# Latency from acceptance to the interval registers of cycle 18, with the output always ready and with
+# Latency from acceptance to the interval registers of cycle 17, with the output always ready and with
 # back-pressure that holds the pipeline
 LATENCY_RUNS = "+case=workload" "+case=binary" "+case=noise +ready_pct=30 +seed=2"
 

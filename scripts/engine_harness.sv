@@ -223,7 +223,7 @@ module engine_harness;
     m_axis_tready = chance(ready_pct);
   end
 
-  // Latency from the coded entry of a pixel to the range coder's registers of cycle 18
+  // Latency from the coded entry of a pixel to the range coder's registers of cycle 17
   // A pixel is timed from its transfer, or from its release if the ingest held it. Cycles are counted at every
   // core_clk edge and, separately, at every edge that advances the pipeline.
   typedef struct {
@@ -268,15 +268,15 @@ module engine_harness;
     end
 
     // Carry the coding mode from the CDF store to the coder
-    if (dut.u_range_coder.advance_q === 1'b1 && dut.u_range_coder.s13_valid === 1'b1) begin
-      binary_mode.push_back(dut.u_cdf.s13_binary);
+    if (dut.u_range_coder.advance_q === 1'b1 && dut.u_range_coder.s12_valid === 1'b1) begin
+      binary_mode.push_back(dut.u_cdf.s12_binary);
     end
 
-    // Time each pixel that the interval registers of cycle 18 take
-    if (dut.u_range_coder.advance_q === 1'b1 && dut.u_range_coder.s17_live === 1'b1 &&
-        dut.u_range_coder.s17_flush !== 1'b1) begin
+    // Time each pixel that the interval registers of cycle 17 take
+    if (dut.u_range_coder.advance_q === 1'b1 && dut.u_range_coder.s16_live === 1'b1 &&
+        dut.u_range_coder.s16_flush !== 1'b1) begin
       if (entered.size() == 0 || binary_mode.size() == 0) begin
-        $fatal(1, "%s: cycle 18 took a pixel that was never stamped (cycle %0d)", case_name, core_cycle);
+        $fatal(1, "%s: cycle 17 took a pixel that was never stamped (cycle %0d)", case_name, core_cycle);
       end
       start = entered.pop_front();
       binary = binary_mode.pop_front();
@@ -287,7 +287,7 @@ module engine_harness;
       advancing_min = advancing_latency < advancing_min ? advancing_latency : advancing_min;
       advancing_max = advancing_latency > advancing_max ? advancing_latency : advancing_max;
       timed++;
-      timed_first += dut.u_range_coder.s17_first === 1'b1;
+      timed_first += dut.u_range_coder.s16_first === 1'b1;
       timed_binary += binary;
     end
   end
@@ -356,7 +356,7 @@ module engine_harness;
              core_min, core_max, advancing_min, advancing_max, LATENCY_LIMIT);
     miss = 1'b0;
     if (timed == 0 || timed != pixels_offered || entered.size() != 0) begin
-      $display("%s: %0d pixels sent, %0d timed, %0d never reached cycle 18", case_name, pixels_offered, timed,
+      $display("%s: %0d pixels sent, %0d timed, %0d never reached cycle 17", case_name, pixels_offered, timed,
                entered.size());
       miss = 1'b1;
     end

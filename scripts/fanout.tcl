@@ -8,15 +8,15 @@ set block [ord::get_db_block]
 set limit 32
 
 # Registers by name, with their clones
-# advance_q is the registered copy of advance in every unit and slot_q the ingest's slot counter. s17_stripe and
-# s20_stripe read and write the range coder's emission bank, and s21_stripe selects the packer's per-stripe byte
+# advance_q is the registered copy of advance in every unit and slot_q the ingest's slot counter. s16_stripe and
+# s19_stripe read and write the range coder's emission bank, and s20_stripe selects the packer's per-stripe byte
 # banks and byte counts.
 set patterns {
   *.advance_q*
   u_ingest.slot_q*
-  u_range_coder.s17_stripe*
+  u_range_coder.s16_stripe*
+  u_range_coder.s19_stripe*
   u_range_coder.s20_stripe*
-  u_range_coder.s21_stripe*
 }
 
 # Count the sinks on each output of each register

@@ -30,12 +30,12 @@ if {$routed} {
 set aside [dict create \
   00 "port: the input register takes the pixel pins, 355 ps after the edge" \
   02 "SRAM read: line-buffer data read in cycle 1" \
-  11 "SRAM read: bias and CDF data read in cycle 10"]
+  10 "SRAM read: bias and CDF data read in cycle 9"]
 
 # Group the registers by the stage in their name (sNN_...)
-# The packer's FIFO, its byte banks and counts, and the write pointer load in cycle 22 without a stage name, so
-# they are counted as stage 22.
-set unnamed_stages [dict create 22 {u_packer.fifo* u_packer.bank_* u_packer.st_bytes* u_packer.write_pointer*}]
+# The packer's FIFO, its byte banks and counts, and the write pointer load in cycle 21 without a stage name, so
+# they are counted as stage 21.
+set unnamed_stages [dict create 21 {u_packer.fifo* u_packer.bank_* u_packer.st_bytes* u_packer.write_pointer*}]
 set stages [dict create]
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]

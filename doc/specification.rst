@@ -369,7 +369,7 @@ Bias store
 ^^^^^^^^^^
 
 Stripes 0, 2 and 4 use the even macro and stripes 1, 3 and 5 the odd one. A pixel reads its bias context in cycle
-10 and writes it back in cycle 13. The write meets the read of the pixel three slots behind, whose stripe has the
+9 and writes it back in cycle 12. The write meets the read of the pixel three slots behind, whose stripe has the
 other parity, so each macro takes one access per cycle.
 
 Pipeline
@@ -387,24 +387,24 @@ cycle      work
            ``NW`` and ``NN`` and their four gradient terms
 2          edge rules for ``NE`` and ``NNE`` from the line-buffer data
 3 to 5     the other gradient terms, thresholds and prediction. Two-valued test in parallel
-6 to 7     texture pattern and index, ``dh + dv``, binary context and ternary symbol
-8          error energy with the stripe's previous error
-9          bias address and CDF address
-10         bias read and CDF read
-11         corrected prediction, error and reduced error. The error goes to the stripe's next pixel
-12 to 13   bias update and write-back in cycle 13. Remapping, bucket or ternary symbol, raw bits
-13 to 15   CDF adaptation and write-back by cycle 15
-14 to 18   range coder. The interval update of the pixel is complete at the end of cycle 18
-18 to 21   byte emission. The stripe's emission state is read in 18, the new bits are added in 19, two cuts
-           are made in 20 and three in 21, and the state is written back in 21
-22 onward  packing into the output FIFO, output register
+6          texture comparisons and their codes, binary context and ternary symbol
+7          texture index, and ``dh + dv + 2*|e_prev|`` with the stripe's previous error
+8          error energy, bias address and CDF address
+9          bias read and CDF read
+10         corrected prediction, error and reduced error. The error goes to the stripe's next pixel
+11 to 12   bias update and write-back in cycle 12. Remapping, bucket or ternary symbol, raw bits
+12 to 14   CDF adaptation and write-back by cycle 14
+13 to 17   range coder. The interval update of the pixel is complete at the end of cycle 17
+17 to 20   byte emission. The stripe's emission state is read in 17, the new bits are added in 18, two cuts
+           are made in 19 and three in 20, and the state is written back in 20
+21 onward  packing into the output FIFO, output register
 =========  ======================================================================================================
 
-Four loops close in six cycles: the bias loop (read in 10, write in 13, the next pixel's energy in 14 and its
-read in 16), the CDF loop (read in 10, write by 15, next read in 16), the range loop (range used in 14, next
-use in 20) and the emission loop (state read in 18, written in 21, next read in 24). The range circulates with
+Four loops close in six cycles: the bias loop (read in 9, write in 12, the next pixel's activity in 13 and its
+read in 15), the CDF loop (read in 9, write by 14, next read in 15), the range loop (range used in 13, next
+use in 19) and the emission loop (state read in 17, written in 20, next read in 23). The range circulates with
 its stripe through the range coder's stage registers, and the emission state waits in a six-entry bank addressed
-by the stripe. The interval update comes 18 cycles after acceptance in every mode, which meets the limit of 19.
+by the stripe. The interval update comes 17 cycles after acceptance in every mode, which meets the limit of 19.
 Apart from the memory-read and port stages, each stage carries enough logic that its routed worst path is within
 20% of the slowest stage's.
 

@@ -448,8 +448,8 @@ simulator's command lines come from the tools' make include (``sim_four_state``,
 =============  ============================================================================================
 check          what it measures and the target
 =============  ============================================================================================
-latency        cycles from a pixel's coded entry to the range coder's interval registers of cycle 18
-               (``s18_range``, ``s18_window``, ``s18_chunk``, ``s18_shift``), at most 19 and the same for
+latency        cycles from a pixel's coded entry to the range coder's interval registers of cycle 17
+               (``s17_range``, ``s17_window``, ``s17_chunk``), at most 19 and the same for
                every pixel
 stage-balance  worst path into the registers of each stage ``sNN`` at the slow corner, at least 80% of the
                slowest stage's
@@ -466,7 +466,7 @@ Latency
 
 ``scripts/engine_harness.sv`` replays a case's stimulus without checking words and reaches into the design. It
 stamps each pixel in the cycle in which the ingest codes it, which is its transfer, or its release if the ingest
-held it. It times the pixel when the range coder's ``advance_q`` loads ``s18_*`` from a live token of cycle 17
+held it. It times the pixel when the range coder's ``advance_q`` loads ``s17_*`` from a live token of cycle 16
 that is not a flush, and pairs the two in order. Latency is counted in core cycles and in cycles that advance the
 pipeline (``u_ingest.advance_q``), and the check judges the second. The runs are ``workload`` and ``binary`` with
 the output always ready, where both counts must agree, and ``noise`` with ``+ready_pct=30``, which holds the
@@ -486,7 +486,7 @@ stage  reason
 =====  ==========================================================================
 s00    port stage, which takes the pixel pins 355 ps after the edge
 s02    line-buffer read data of cycle 1
-s11    bias and CDF read data of cycle 10
+s10    bias and CDF read data of cycle 9
 =====  ==========================================================================
 
 Fanout
@@ -500,9 +500,9 @@ pattern                        registers
 =============================  ========================================================
 ``*.advance_q*``               the registered ``advance`` of every unit and its copies
 ``u_ingest.slot_q*``           the slot counter
-``u_range_coder.s17_stripe*``  reads the stripe's emission state
-``u_range_coder.s20_stripe*``  writes the stripe's emission state
-``u_range_coder.s21_stripe*``  selects the packer's waiting bytes and byte count of the stripe
+``u_range_coder.s16_stripe*``  reads the stripe's emission state
+``u_range_coder.s19_stripe*``  writes the stripe's emission state
+``u_range_coder.s20_stripe*``  selects the packer's waiting bytes and byte count of the stripe
 =============================  ========================================================
 
 A pattern that matches no register fails the check.

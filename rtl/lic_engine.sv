@@ -414,8 +414,10 @@ module lic_engine #(
   logic [15:0]      cdf_s12_high;
   logic [4:0]       bucket_s12_raw_count;
   logic [15:0]      bucket_s12_raw_value;
-  logic [4:0][7:0]  coder_s20_bytes;
-  logic [2:0]       coder_s20_byte_count;
+  logic [1:0][7:0]  coder_s20_early_bytes;
+  logic [1:0]       coder_s20_early_count;
+  logic [2:0][7:0]  coder_s20_late_bytes;
+  logic [1:0]       coder_s20_late_count;
   logic [2:0]       coder_s20_stripe;
   logic             coder_s20_flush;
   logic             coder_s20_first;
@@ -469,44 +471,48 @@ module lic_engine #(
   lic_range_coder #(
     .STRIPE_SLOTS (STRIPE_SLOTS)
   ) u_range_coder (
-    .core_clk       (core_clk),
-    .core_rst       (core_rst),
-    .advance_next   (advance_next),
-    .s11_first      (cdf_s11_first),
-    .s12_valid      (cdf_s12_valid),
-    .s12_flush      (cdf_s12_flush),
-    .s12_first      (cdf_s12_first),
-    .s12_stripe     (cdf_s12_stripe),
-    .s12_low        (cdf_s12_low),
-    .s12_high       (cdf_s12_high),
-    .s12_raw_count  (bucket_s12_raw_count),
-    .s12_raw_value  (bucket_s12_raw_value),
-    .s20_bytes      (coder_s20_bytes),
-    .s20_byte_count (coder_s20_byte_count),
-    .s20_stripe     (coder_s20_stripe),
-    .s20_flush      (coder_s20_flush),
-    .s20_first      (coder_s20_first)
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .advance_next    (advance_next),
+    .s11_first       (cdf_s11_first),
+    .s12_valid       (cdf_s12_valid),
+    .s12_flush       (cdf_s12_flush),
+    .s12_first       (cdf_s12_first),
+    .s12_stripe      (cdf_s12_stripe),
+    .s12_low         (cdf_s12_low),
+    .s12_high        (cdf_s12_high),
+    .s12_raw_count   (bucket_s12_raw_count),
+    .s12_raw_value   (bucket_s12_raw_value),
+    .s20_early_bytes (coder_s20_early_bytes),
+    .s20_early_count (coder_s20_early_count),
+    .s20_late_bytes  (coder_s20_late_bytes),
+    .s20_late_count  (coder_s20_late_count),
+    .s20_stripe      (coder_s20_stripe),
+    .s20_flush       (coder_s20_flush),
+    .s20_first       (coder_s20_first)
   );
 
   lic_packer #(
     .STRIPE_SLOTS (STRIPE_SLOTS)
   ) u_packer (
-    .core_clk       (core_clk),
-    .core_rst       (core_rst),
-    .core_port_rst  (core_port_rst),
-    .s20_bytes      (coder_s20_bytes),
-    .s20_byte_count (coder_s20_byte_count),
-    .s20_stripe     (coder_s20_stripe),
-    .s20_flush      (coder_s20_flush),
-    .s20_first      (coder_s20_first),
-    .advance_next   (advance_next),
-    .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tkeep   (m_axis_tkeep),
-    .m_axis_tid     (m_axis_tid),
-    .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tready  (m_axis_tready),
-    .st_bytes       (st_bytes)
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .core_port_rst   (core_port_rst),
+    .s20_early_bytes (coder_s20_early_bytes),
+    .s20_early_count (coder_s20_early_count),
+    .s20_late_bytes  (coder_s20_late_bytes),
+    .s20_late_count  (coder_s20_late_count),
+    .s20_stripe      (coder_s20_stripe),
+    .s20_flush       (coder_s20_flush),
+    .s20_first       (coder_s20_first),
+    .advance_next    (advance_next),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tkeep    (m_axis_tkeep),
+    .m_axis_tid      (m_axis_tid),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready),
+    .st_bytes        (st_bytes)
   );
 
   // Control wires

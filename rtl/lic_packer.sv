@@ -7,8 +7,10 @@ module lic_packer #(
   input  logic                              core_rst,
   input  logic                              core_port_rst,
 
-  input  logic [4:0][7:0]                   s20_bytes,
-  input  logic [2:0]                        s20_byte_count,
+  input  logic [1:0][7:0]                   s20_early_bytes,
+  input  logic [1:0]                        s20_early_count,
+  input  logic [2:0][7:0]                   s20_late_bytes,
+  input  logic [1:0]                        s20_late_count,
   input  logic [2:0]                        s20_stripe,
   input  logic                              s20_flush,
   input  logic                              s20_first,
@@ -41,6 +43,7 @@ module lic_packer #(
   logic [1:0]                    bank_count [STRIPE_SLOTS];
   logic [2:0][7:0]               waiting_bytes;
   logic [1:0]                    waiting_count;
+  logic [2:0]                    pass_count;
   logic [3:0]                    total;
   logic [7:0][7:0]               combined;
   logic [1:0]                    word_count;
@@ -77,20 +80,24 @@ module lic_packer #(
   // Join the waiting bytes and the pass's bytes in cycle 21
   assign waiting_bytes = bank_bytes[s20_stripe];
   assign waiting_count = bank_count[s20_stripe];
-  assign total = 4'(waiting_count) + 4'(s20_byte_count);
+  assign pass_count = 3'(s20_early_count) + 3'(s20_late_count);
+  assign total = 4'(waiting_count) + 4'(pass_count);
 
   // Only passes that move bytes touch the banks and the FIFO. This also keeps a stripe number that is still
   // unknown after reset away from the banks in four-state simulation.
-  assign live = s20_flush | (s20_byte_count != 3'd0);
+  assign live = s20_flush | (pass_count != 3'd0);
 
+  // Append the early and the late bytes of the pass to the waiting bytes
   // Bytes past the total read as 0, so a partial last word is padded with zeros.
   always_comb begin
     combined = '0;
     for (int j = 0; j < 8; j++) begin
       if (j < 32'(waiting_count)) begin
         combined[j] = waiting_bytes[j];
-      end else if (j - 32'(waiting_count) < 32'(s20_byte_count)) begin
-        combined[j] = s20_bytes[j - 32'(waiting_count)];
+      end else if (j - 32'(waiting_count) < 32'(s20_early_count)) begin
+        combined[j] = s20_early_bytes[j - 32'(waiting_count)];
+      end else if (j - 32'(waiting_count) - 32'(s20_early_count) < 32'(s20_late_count)) begin
+        combined[j] = s20_late_bytes[j - 32'(waiting_count) - 32'(s20_early_count)];
       end
     end
   end

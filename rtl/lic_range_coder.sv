@@ -17,8 +17,10 @@ module lic_range_coder #(
   input  logic [4:0]      s12_raw_count,
   input  logic [15:0]     s12_raw_value,
 
-  output logic [4:0][7:0] s20_bytes,
-  output logic [2:0]      s20_byte_count,
+  output logic [1:0][7:0] s20_early_bytes,
+  output logic [1:0]      s20_early_count,
+  output logic [2:0][7:0] s20_late_bytes,
+  output logic [1:0]      s20_late_count,
   output logic [2:0]      s20_stripe,
   output logic            s20_flush,
   output logic            s20_first
@@ -210,8 +212,8 @@ module lic_range_coder #(
   logic        s19_held;
   logic [1:0][7:0] s19_bytes;
   logic [1:0]  s19_byte_count;
-  logic [4:0][7:0] bytes;
-  logic [2:0]  byte_count;
+  logic [2:0][7:0] late_bytes;
+  logic [1:0]  late_count;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -427,37 +429,41 @@ module lic_range_coder #(
     end
   end
 
-  // Append the bytes of the last three steps
+  // Gather the bytes of the last three steps
+  // The packer appends them to the bytes of the first two steps.
   always_comb begin
-    bytes = {24'd0, s19_bytes};
-    byte_count = 3'(s19_byte_count);
+    late_bytes = '0;
+    late_count = 2'd0;
     if (cut3.emit) begin
-      bytes[byte_count] = cut3.byte_out;
+      late_bytes[late_count] = cut3.byte_out;
     end
-    byte_count = byte_count + 3'(cut3.emit);
+    late_count = late_count + 2'(cut3.emit);
     if (cut4.emit) begin
-      bytes[byte_count] = cut4.byte_out;
+      late_bytes[late_count] = cut4.byte_out;
     end
-    byte_count = byte_count + 3'(cut4.emit);
+    late_count = late_count + 2'(cut4.emit);
     if (cut5.emit) begin
-      bytes[byte_count] = cut5.byte_out;
+      late_bytes[late_count] = cut5.byte_out;
     end
-    byte_count = byte_count + 3'(cut5.emit);
+    late_count = late_count + 2'(cut5.emit);
   end
 
   always_ff @(posedge core_clk) begin
     if (advance_q) begin
-      s20_bytes <= bytes;
+      s20_early_bytes <= s19_bytes;
+      s20_late_bytes <= late_bytes;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       s19_byte_count <= '0;
-      s20_byte_count <= '0;
+      s20_early_count <= '0;
+      s20_late_count <= '0;
     end else if (advance_q) begin
       s19_byte_count <= 2'(cut1.emit) + 2'(cut2.emit);
-      s20_byte_count <= byte_count;
+      s20_early_count <= s19_byte_count;
+      s20_late_count <= late_count;
     end
   end
 

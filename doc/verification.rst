@@ -534,8 +534,8 @@ Each check was run once on a bad input, and each failed with a non-zero exit:
 =============  ================================================================  ===================================
 check          bad input                                                         result
 =============  ================================================================  ===================================
-latency        a copy of the RTL in which the range coder's ``advance_q`` drops  19 to 44 cycles, 20 pixels never
-               for one cycle after a first pixel reaches cycle 17                reach cycle 18
+latency        a copy of the RTL in which the range coder's ``advance_q`` drops  18 to 43 cycles, 20 pixels never
+               for one cycle after a first pixel reaches cycle 16                reach cycle 17
 stage-balance  the placed layout                                                 ``s20`` and ``s22`` below 80% of
                                                                                  ``s14``
 fanout         the floorplan DEF, before placement buffers the nets              51 sinks on ``u_binary.advance_q``,
@@ -548,7 +548,7 @@ scan-shift     the chain file without the last flop of chain 3                  
 
 The latency copy was made with::
 
-   sed 's/advance_q <= advance_next;/advance_q <= advance_next \& ~(advance_q \& s16_live \& s16_first);/' \
+   sed 's/advance_q <= advance_next;/advance_q <= advance_next \& ~(advance_q \& s15_live \& s15_first);/' \
        rtl/lic_range_coder.sv
 
 and run with ``CHECK_RTL_DIR`` pointing to the copy. The unknown ``m_axis_tvalid`` comes from the packer. A

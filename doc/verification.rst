@@ -382,7 +382,8 @@ seed  all modules  control logic
 2     28 of 30     20 of 20
 ====  ===========  =============
 
-No test that keeps to the specifications can catch the six survivors:
+No test that keeps to the specifications can catch the six survivors. The runs were made before one front stage
+was removed, so ``s11_depth`` and ``fc_s09_depth`` are now ``s10_depth`` and ``fc_s08_depth``:
 
 ====  ==========================================  ===============================================================
 seed  mutant                                      reason
@@ -536,12 +537,12 @@ check          bad input                                                        
 =============  ================================================================  ===================================
 latency        a copy of the RTL in which the range coder's ``advance_q`` drops  18 to 43 cycles, 20 pixels never
                for one cycle after a first pixel reaches cycle 16                reach cycle 17
-stage-balance  the placed layout                                                 ``s20`` and ``s22`` below 80% of
+stage-balance  the placed layout of commit ``079777d``                           ``s20`` and ``s22`` below 80% of
                                                                                  ``s14``
 fanout         the floorplan DEF, before placement buffers the nets              51 sinks on ``u_binary.advance_q``,
                                                                                  4 registers over 32
 vt             the synthesized netlist with every RVT cell renamed to SLVT       85.7% SLVT
-xprop          the RTL                                                           ``m_axis_tvalid`` unknown from
+xprop          the RTL before commit ``b83478e``                                 ``m_axis_tvalid`` unknown from
                                                                                  99.5 ns on
 scan-shift     the chain file without the last flop of chain 3                   147 of 259 bits wrong on chain 3
 =============  ================================================================  ===================================

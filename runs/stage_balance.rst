@@ -3,8 +3,8 @@ Stage balance
 
 The specification asks that, apart from SRAM-read and port stages, each pipeline stage's routed worst path is
 within 20% of the slowest stage's. The stage-balance script (``make check-stage-balance``) times the layout at the
-slow corner and takes, for each stage, the worst path into the registers named after it. Three attempts were
-made, and the routed layout still misses.
+slow corner and takes, for each stage, the worst path into the registers named after it. The first three attempts
+missed on the routed layout, and the fourth, which removed one stage, met the limit.
 
 First attempt: rebalance the RTL
 --------------------------------
@@ -74,3 +74,33 @@ texture index, bias address) holds about three stages of logic in four slots, an
 No placement or repair setting fills a slot that has no logic, and logic added only to fill it would serve no
 function. The remaining fix changes the pipeline: one stage fewer between the prediction and the store reads, so
 that the reads move to cycle 9 and the interval update to cycle 17.
+
+Fourth attempt: one stage fewer
+-------------------------------
+
+Commit ``9472916`` removed one stage between the prediction and the store reads. Cycle 6 maps each texture triple
+to its code, cycle 7 forms the texture index, the bias row and ``dh + dv + 2*|e_prev|``, and cycle 8 the energy and
+both store addresses. The reads move to cycle 9, and every later stage one cycle earlier, so the interval update
+is complete at the end of cycle 17. The loops still close in six cycles. A first routed layout had one stage
+short, the packer at 574 ps (0.74 of 771 ps). Commit ``8da9cc6`` then registers the bytes of the first two and of
+the last three cut steps as two groups, which the packer appends to the stripe's waiting bytes. The routed layout
+of that RTL (``make route`` with six threads, the slow corner, parasitics extracted) then met the limit:
+
+======  =======  ======  ==============  =======  ======
+stage   ps       ratio   stage           ps       ratio
+======  =======  ======  ==============  =======  ======
+s01     743.0    0.97    s12             758.8    0.99
+s03     716.3    0.94    s13             765.4    1.00
+s04     759.5    0.99    s14             746.6    0.98
+s05     703.8    0.92    s15             708.6    0.93
+s06     632.1    0.83    s16             764.4    1.00
+s07     709.5    0.93    s17             719.6    0.94
+s08     689.1    0.90    s18             701.8    0.92
+s09     675.2    0.88    s19             672.2    0.88
+s11     711.6    0.93    s20             638.5    0.83
+.       .        .       s21 (packer)    636.9    0.83
+======  =======  ======  ==============  =======  ======
+
+Stages s00 (port, 0.82), s02 (line-buffer read data, 0.66) and s10 (bias and CDF read data, 0.94) are set aside.
+The sign-off command's slack and electrical checks passed on that layout, with +28.7 ps of setup and +4.7 ps of
+hold, and the latency script measured 17 cycles for every pixel.

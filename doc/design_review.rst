@@ -121,8 +121,7 @@ from a second review of the plan and the requirements.
      - The emission state waits in a six-entry bank addressed by the stripe (read in cycle 18, written back in
        21, next read in 24), the cuts take two stages, and the packer writes the FIFO in cycle 22. The edge rules
        of ``W``, ``WW``, ``N``, ``NW`` and ``NN`` and four gradient terms move into cycle 1. The loops still close
-       in six cycles and the interval update stays at cycle 18. The routed stage balance is still listed as open
-       where it misses.
+       in six cycles and the interval update stays at cycle 18. The cycles given here are those before S6.
      - The stage-balance script on the placed and routed layouts, the latency script, and every bench run bit
        for bit.
    * - S5
@@ -131,5 +130,21 @@ from a second review of the plan and the requirements.
        carry no stage name, so the stage-balance script did not judge that stage, whose routed worst path was at
        76% of the slowest.
      - serious
-     - The stage-balance script counts those registers as stage 22. The stage stays listed while it misses.
+     - The stage-balance script counts those registers as the packer's stage. The stage met the limit after S6.
      - The stage-balance script on the routed layout.
+   * - S6
+     - The routed layout after S4 still had the context former's stages at 76% to 80% of the slowest, because from
+       the prediction at the end of cycle 5 to the store reads in cycle 10 the critical chain held about three
+       stages of logic in four slots. Repair with a setup margin brought the slowest stage down but left s07 at
+       68%.
+     - serious
+     - One stage fewer between the prediction and the store reads: texture codes in cycle 6, the texture index,
+       bias row and ``dh + dv + 2*|e_prev|`` in 7, the energy and both addresses in 8, the reads in 9, and every
+       later stage one cycle earlier, so that the interval update is complete at the end of cycle 17. The packer
+       appends the cut bytes in two groups. A review of the change worked the four loops, first pixels and
+       flushes, stalls, the packer's byte groups and FIFO room, the latency and the clear's wait through the RTL,
+       and found them sound. It found the binary context's cycle misstated in the schedule, which was corrected,
+       and the range coder's emission bank not judged by the stage-balance script, which now counts it as stage
+       20.
+     - The stage-balance script on the routed layout (every judged stage at 83% or more), the latency script
+       (17 cycles), and every bench run bit for bit.

@@ -387,7 +387,7 @@ cycle      work
            ``NW`` and ``NN`` and their four gradient terms
 2          edge rules for ``NE`` and ``NNE`` from the line-buffer data
 3 to 5     the other gradient terms, thresholds and prediction. Two-valued test in parallel
-6          texture comparisons and their codes, binary context and ternary symbol
+6          texture comparisons and their codes. Binary context and ternary symbol, formed from cycle 3 on
 7          texture index, and ``dh + dv + 2*|e_prev|`` with the stripe's previous error
 8          error energy, bias address and CDF address
 9          bias read and CDF read

@@ -33,9 +33,10 @@ set aside [dict create \
   10 "SRAM read: bias and CDF data read in cycle 9"]
 
 # Group the registers by the stage in their name (sNN_...)
-# The packer's FIFO, its byte banks and counts, and the write pointer load in cycle 21 without a stage name, so
-# they are counted as stage 21.
-set unnamed_stages [dict create 21 {u_packer.fifo* u_packer.bank_* u_packer.st_bytes* u_packer.write_pointer*}]
+# Registers that load in a stage without a stage name are counted with it: the range coder's emission bank in
+# cycle 20, and the packer's FIFO, byte banks, counts and write pointer in cycle 21.
+set unnamed_stages [dict create 20 {u_range_coder.bank_*} \
+  21 {u_packer.fifo* u_packer.bank_* u_packer.st_bytes* u_packer.write_pointer*}]
 set stages [dict create]
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]

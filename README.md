@@ -27,7 +27,7 @@ needs a reason from a report, a review or a failing test.
 | interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, in every mode | `make check-latency`, signoff_1 |
 | stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 83% or more (slowest s13, 765 ps, routed) | `make check-stage-balance`, signoff_1 |
 | select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_1 |
-| SLVT share | at most 32% of cells | under 32% on the synthesized and routed netlists | `make check-vt`, signoff_1 |
+| SLVT share | at most 32% of cells | 13.9% synthesized, 6.8% routed | `make check-vt`, signoff_1 |
 | static IR drop per rail, fed at the bumps | at most 3% | **3.81% VDD, 5.32% VSS (open)** | signoff_1, `e452994` |
 | utilization | 53% at the start | 52.5% of the L at the floorplan; 52.2% of the bounding box routed (sign-off's figure) | [synthesis](runs/synthesis.rst), signoff_1 |
 | routing | signals on M1 to M7, clean | no overflow, 0 router violations, DRC and LVS pass | signoff_1 |

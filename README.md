@@ -34,7 +34,10 @@ needs a reason from a report, a review or a failing test.
 | cells | planned about 50,000, at most 100,000 | 30,498 synthesized, 34,125 placed | signoff_1 |
 | coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 99.6%, 99.2%; 28 of 30, 20 of 20 | signoff_1 |
 
-The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
+Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and IR drop
+rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each register
+file): those figures are estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each
+run that decided something, and the known limits of the tests in [doc/verification.rst](doc/verification.rst).
 
 ## Documents
 

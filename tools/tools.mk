@@ -49,8 +49,8 @@ EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_NAME ?= $(if $(EQUIV_SCAN),layout,synth)
 EQUIV_WALL ?= 3600
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(PIN) $(PYTHON) tools/eqcheck/prove.py --design $(DESIGN_JSON) --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) \
 	    --work $(BUILD)/eqcheck/$(EQUIV_NAME) $(addprefix --lib ,$(LIBERTY)) $(if $(EQUIV_SCAN),--scan --via $(SYNTH_NETLIST)) \
 	    --threads $(THREADS) --wall $(EQUIV_WALL) --synth $(SYNTH) --equiv $(EQUIV)

@@ -29,7 +29,7 @@ $(PLACED).v: $(LAYOUT_STAMPS)/place.done flow/write_netlist.tcl
 
 # Equivalence of the placed netlist with the RTL
 equivalence-placed: $(PLACED).v
-	$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(PLACED).v EQUIV_SCAN=1
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(PLACED).v EQUIV_SCAN=1
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(LAYOUT_STAMPS)/place.done

@@ -436,7 +436,7 @@ stall       0.38     0.31
 Long holds come from ``holds``. With ``+ready_pct=15`` and bursts of up to 64 cycles the sink takes far fewer
 words than the images send, and in its run a word waited for ``m_axis_tready`` in 23,938 of the 30,270 cycles.
 
-The project's own equivalence job (``make eqcheck``) proves the synthesized netlist and the placed netlist, whose
+The project's own equivalence job (``make equivalence``) proves the synthesized netlist and the placed netlist, whose
 chains are stitched, against the RTL. On the routed netlist it gives no answer, because the registers cloned after
 placement have no partner in the RTL, so the routed netlist rests on the sign-off command's ``equiv`` and ``rtl``
 checks, which passed in ``signoff_1``.

@@ -56,7 +56,7 @@ the sign-off command were not run on this layout.
 Cloning and equivalence
 -----------------------
 
-The project's equivalence check (``make eqcheck EQUIV_SCAN=1``) of the routed netlist against the synthesized
+The project's equivalence check (``make equivalence EQUIV_SCAN=1``) of the routed netlist against the synthesized
 one ended without an answer::
 
    diagnosis: registers without partner (none found): candidate u_bias.advance_q_copy0$_DFF_P_, ... and 252 more

@@ -15,7 +15,7 @@ division-free range coder described here. Every rule below is exact: the referen
 it, and the RTL must produce the same bytes.
 
 This document is the plan of record for the block. Ports, registers and what is seen at them are specified in
-the interface specification (``doc/interface.rst`` is its source). The review of the plan is kept in the design
+the interface specification. The review of the plan is kept in the design
 review record.
 
 Notation

@@ -2,8 +2,10 @@
 """Feed points of the chip's bumps on the block's M9 straps, for the sign-off drop analysis.
 
 Each rail has 16 um bumps on a 50 um grid inside the L, the VSS grid offset by half a pitch from the VDD grid
-(the block specification's "Floorplan"). A bump feeds every M9 strap of its net that runs under it, at the bump's
-centre along the strap. The output is the [power] sources table of the sign-off configuration.
+(the block specification's "Floorplan"). A bump feeds every M9 strap of its net that lies under it across the strap's
+whole width, at the bump's centre along the strap. Sign-off feeds a square as wide as the strap there, so a strap
+that the bump only partly covered would be fed beyond the bump. The output is the [power] sources table of the
+sign-off configuration.
 """
 
 import re
@@ -29,7 +31,7 @@ def read_def(path):
         for width, x0, y0, x1, y1 in re.findall(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", net_text):
             x1 = x0 if x1 == "*" else x1
             y1 = y0 if y1 == "*" else y1
-            straps.setdefault(net, []).append(tuple(int(v) / units for v in (x0, y0, x1, y1)))
+            straps.setdefault(net, []).append(tuple(int(v) / units for v in (width, x0, y0, x1, y1)))
     return area, core, straps
 
 
@@ -48,10 +50,11 @@ def main():
             y = y0 + SHIFT[net] * PITCH
             while y < y1:
                 if x < notch_x or y < notch_y:
-                    for sx0, sy0, sx1, sy1 in straps.get(net, []):
-                        if sx0 == sx1 and abs(sx0 - x) <= SIZE / 2 and min(sy0, sy1) <= y <= max(sy0, sy1):
+                    for width, sx0, sy0, sx1, sy1 in straps.get(net, []):
+                        reach = SIZE / 2 - width / 2 + 0.001
+                        if sx0 == sx1 and abs(sx0 - x) <= reach and min(sy0, sy1) <= y <= max(sy0, sy1):
                             points.append((sx0, y))
-                        elif sy0 == sy1 and abs(sy0 - y) <= SIZE / 2 and min(sx0, sx1) <= x <= max(sx0, sx1):
+                        elif sy0 == sy1 and abs(sy0 - y) <= reach and min(sx0, sx1) <= x <= max(sx0, sx1):
                             points.append((x, sy0))
                 y += PITCH
             x += PITCH

@@ -74,5 +74,5 @@ reason = "the layout flow swaps in scan flops and stitches the chains to these p
 mode = "func"
 workload = "+case=workload +workload"
 # Bumps of the chip on the M9 straps, written by scripts/bump_sources.py from the routed DEF
-sources.VDD = [["M9", 20.516, 14.660], ["M9", 9.636, 14.660], ["M9", 20.516, 64.660], ["M9", 9.636, 64.660], ["M9", 20.516, 114.660], ["M9", 9.636, 114.660], ["M9", 20.516, 164.660], ["M9", 9.636, 164.660], ["M9", 20.516, 214.660], ["M9", 9.636, 214.660], ["M9", 64.036, 14.660], ["M9", 64.036, 64.660], ["M9", 64.036, 114.660], ["M9", 64.036, 164.660], ["M9", 64.036, 214.660], ["M9", 118.436, 14.660], ["M9", 107.556, 14.660], ["M9", 118.436, 64.660], ["M9", 107.556, 64.660], ["M9", 118.436, 114.660], ["M9", 107.556, 114.660], ["M9", 118.436, 164.660], ["M9", 107.556, 164.660], ["M9", 107.556, 214.660], ["M9", 161.956, 14.660], ["M9", 161.956, 64.660], ["M9", 161.956, 114.660], ["M9", 161.956, 164.660]]
-sources.VSS = [["M9", 36.836, 39.660], ["M9", 36.836, 89.660], ["M9", 36.836, 139.660], ["M9", 36.836, 189.660], ["M9", 36.836, 239.660], ["M9", 91.236, 39.660], ["M9", 91.236, 89.660], ["M9", 91.236, 139.660], ["M9", 91.236, 189.660], ["M9", 91.236, 239.660], ["M9", 145.636, 39.660], ["M9", 134.756, 39.660], ["M9", 145.636, 89.660], ["M9", 134.756, 89.660], ["M9", 145.636, 139.660], ["M9", 134.756, 139.660], ["M9", 145.636, 189.660], ["M9", 134.756, 189.660]]
+sources.VDD = [["M9", 14.660, 14.660], ["M9", 14.660, 64.660], ["M9", 14.660, 114.660], ["M9", 14.660, 164.660], ["M9", 14.660, 214.660], ["M9", 64.660, 14.660], ["M9", 64.660, 64.660], ["M9", 64.660, 114.660], ["M9", 64.660, 164.660], ["M9", 64.660, 214.660], ["M9", 114.660, 14.660], ["M9", 114.660, 64.660], ["M9", 114.660, 114.660], ["M9", 114.660, 164.660], ["M9", 110.640, 214.660]]
+sources.VSS = [["M9", 39.660, 39.660], ["M9", 39.660, 89.660], ["M9", 39.660, 139.660], ["M9", 39.660, 189.660], ["M9", 39.660, 239.660], ["M9", 89.660, 39.660], ["M9", 89.660, 89.660], ["M9", 89.660, 139.660], ["M9", 89.660, 189.660], ["M9", 89.660, 239.660], ["M9", 139.660, 39.660], ["M9", 139.660, 89.660], ["M9", 139.660, 139.660], ["M9", 139.660, 189.660]]

@@ -41,8 +41,9 @@ The bump sources now count a strap only where the bump covers its whole width, b
 wide as the strap. The flow's check at placement takes the sign-off resistances, the workload's macro power and the
 same feed points.
 
-The steps were compared with the sign-off solver's own script, run again on the routed database of ``e452994`` with
-the grid rebuilt and the workload's power of every instance:
+Each step was judged by the static drop analysis of the layout tool on the routed database of ``e452994`` with the
+grid rebuilt, the same feed points and the workload's power of every instance, before the sign-off command judged
+the final grid:
 
 =================================================  ========  ========
 grid                                               VDD       VSS

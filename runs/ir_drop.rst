@@ -41,9 +41,9 @@ The bump sources now count a strap only where the bump covers its whole width, b
 wide as the strap. The flow's check at placement takes the sign-off resistances, the workload's macro power and the
 same feed points.
 
-Each step was judged by the static drop analysis of the layout tool on the routed database of ``e452994`` with the
-grid rebuilt, the same feed points and the workload's power of every instance, before the sign-off command judged
-the final grid:
+Each step was judged by repeating the sign-off command's drop analysis, from the command file that it leaves beside
+its log, on the routed database of ``e452994`` with the grid rebuilt, the same feed points and the workload's power
+of every instance. The sign-off command itself then judged the final grid:
 
 =================================================  ========  ========
 grid                                               VDD       VSS

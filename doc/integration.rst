@@ -35,9 +35,10 @@ abuts, and APB, clocks, resets and scan are on the south edge. Signals use M1 to
 Power
 -----
 
-The block's supply pins are its M8 and M9 straps, which join the chip grid. The static drop of each rail stays
-within 3% when the chip feeds it from bumps on a 50 um grid, 16 um wide, with the VSS bumps offset by half a
-pitch from the VDD bumps. If the chip's bumps differ, rerun the drop analysis with them, because the limit is
+The block's supply pins are its M8 and M9 straps, which join the chip grid. Three 2 um M9 straps of each rail run
+under every column of the chip's bumps, and VDD has one more strap between the columns. The static drop of each
+rail stays within 3% when the chip feeds it from bumps on a 50 um grid, 16 um wide, with the VSS bumps offset by
+half a pitch from the VDD bumps. If the chip's bumps differ, rerun the drop analysis with them, because the limit is
 shared between the chip's grid and the block's.
 
 Clocks and resets

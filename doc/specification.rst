@@ -455,7 +455,8 @@ context loop packed against those pins. The CDF register files, range coder and 
 notch, and the compressed-stream pins are on the notch's two inner edges. APB, clocks, resets and scan pins are on
 the south edge. Signals use M1 to M7. The block's grid runs rails on M1 and M2 and straps on M5, M6 and M7, and the chip grid
 uses M8 and M9, which are the block's supply pins. The chip feeds each rail from bumps on a 50 um grid, 16 um wide,
-with the two rails' bumps offset by half a pitch. Static IR drop stays within 3% on each rail, with 2.5 mW for
+with the two rails' bumps offset by half a pitch, and three M9 straps of the rail run under every column of its
+bumps. Static IR drop stays within 3% on each rail, with 2.5 mW for
 each 2048x39 macro and 1.2 mW for each register file.
 
 Budgets

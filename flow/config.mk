@@ -93,9 +93,6 @@ export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -max_skew 30
 # Repair setup to 60 ps of slack, so that the slowest stages come down towards the others: the specification
 # holds every stage's routed worst path within 20% of the slowest stage's (runs/signoff_2.rst, 78% without it)
 export SETUP_SLACK_MARGIN = 60
-# Keep repair from removing buffers: with the margin it took out the buffer of an input port, which the
-# specification's port driver rule needs (runs/signoff_3.rst)
-export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 5
 
 # Routing

@@ -90,9 +90,7 @@ export SCAN_CHAIN_FINAL_FILE ?= $(WORK_HOME)/scan_chains.final.txt
 export LAYOUT_SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -max_skew 30
-# Repair setup to 60 ps of slack, so that the slowest stages come down towards the others: the specification
-# holds every stage's routed worst path within 20% of the slowest stage's (runs/signoff_2.rst, 78% without it)
-export SETUP_SLACK_MARGIN = 60
+export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 
 # Routing

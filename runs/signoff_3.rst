@@ -13,4 +13,15 @@ The whole sign-off of that commit was stopped after its electrical check failed:
    PASS  slack        36 of 36 items passed
 
 With the margin, the repair had removed the buffer behind ``s_axis_tdata[7]`` to gain time on its path. Commit
-``01b8755`` keeps the repair from removing buffers (``SKIP_BUFFER_REMOVAL``), and the next whole sign-off ran on it.
+``01b8755`` then kept the repair from removing buffers (``SKIP_BUFFER_REMOVAL``). In the next build the placement's
+own checks stopped the flow, because a scan chain no longer reached its output::
+
+   FAIL chain 4 forks or stops after 433 flops:
+   FAIL core_clk chains unbalanced: 433 to 888 flops
+   FAIL 6246 of 6700 scan flops are in the eight chains
+
+There was no time left in this pass to find which repair step cut the chain, so the repair settings went back to
+those of ``signoff_2`` (no margin, buffer removal allowed), whose layout, constraints, RTL and sign-off
+configuration are those of the commits since. The stage balance stays listed as open with the figure of
+``signoff_2``: s19 at 78% of the slowest stage. The margin is the next step, with a port buffer restored by the ECO
+stage or the scan nets kept out of the repair.

@@ -4,7 +4,10 @@ Stage balance
 The specification asks that, apart from SRAM-read and port stages, each pipeline stage's routed worst path is
 within 20% of the slowest stage's. The stage-balance script (``make check-stage-balance``) times the layout at the
 slow corner and takes, for each stage, the worst path into the registers named after it. The first three attempts
-missed on the routed layout, and the fourth, which removed one stage, met the limit.
+missed on the routed layout, and the fourth, which removed one stage, met the limit. The grid that the static drop
+then needed (`ir_drop <ir_drop.rst>`_) moved the routing, and in ``signoff_2`` the first cut stage fell to 78% of
+the slowest. A setup margin for the repair met the limit again but cost a port buffer (`signoff_3
+<signoff_3.rst>`_), so the item is open.
 
 First attempt: rebalance the RTL
 --------------------------------

@@ -9,30 +9,32 @@ out flat on ASAP7 in an L-shaped outline of 165 um by 245 um, with about 34,000 
 
 ![Routed layout](runs/lic_engine_routed.png)
 
-**The block is not signed off.** The last whole sign-off, [signoff_1](runs/signoff_1.rst) on commit `e452994`,
-passed 27 checks and failed one: the static IR drop when the grid is fed at the chip's bumps. The open items are
-listed in [signoff/pending](signoff/pending). The RTL is frozen at commit `e452994`: from there on an RTL change
-needs a reason from a report, a review or a failing test.
+**The block is not signed off.** The last whole sign-off, [signoff_2](runs/signoff_2.rst) on commit `5b72dff`,
+gave SIGNOFF PASS in both modes at every corner, and five of the project's six own checks passed. The stage-balance
+check missed by one stage: the first cut stage's routed worst path is at 78% of the slowest stage's, against 80%.
+It is listed in [signoff/pending](signoff/pending), with its attempts in [runs/stage_balance.rst](runs/stage_balance.rst).
+The RTL is frozen at commit `e452994`: from there on an RTL change needs a reason from a report, a review or a
+failing test. The layout, constraints and sign-off configuration of the current commit are those of signoff_2.
 
 ## Targets and results
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953 | bench workload run, signoff_1, `e452994` |
-| bit-exact coding | every word of every bench run | 12 of 12 runs, RTL and both netlists | signoff_1 (bench, gatesim), `e452994` |
-| setup at SS (0.63 V, 100 C), 888.8 ps | slack at least 0 | +28.7 ps (TT +200.6, FF +259.2) | signoff_1, `e452994` |
-| hold at FF and SS | slack at least 0 | +4.7 ps (FF), +21.6 ps (SS) | signoff_1, `e452994` |
-| scan shift at 100 MHz | slack at least 0 | setup +5.63 ns, hold +4.7 ps | signoff_1, `e452994` |
-| port budgets (355, 315 ps, APB 2.5 ns) | met, registers within 5% of the mean arrival | met, port skew 7 ps | signoff_1 (slack, clocks, sdc) |
-| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, in every mode | `make check-latency`, signoff_1 |
-| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 83% or more (slowest s13, 765 ps, routed) | `make check-stage-balance`, signoff_1 |
-| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_1 |
-| SLVT share | at most 32% of cells | 13.9% synthesized, 6.8% routed | `make check-vt`, signoff_1 |
-| static IR drop per rail, fed at the bumps | at most 3% | **3.81% VDD, 5.32% VSS (open)** | signoff_1, `e452994` |
-| utilization | 53% at the start | 52.5% of the L at the floorplan; 52.2% of the bounding box routed (sign-off's figure) | [synthesis](runs/synthesis.rst), signoff_1 |
-| routing | signals on M1 to M7, clean | no overflow, 0 router violations, DRC and LVS pass | signoff_1 |
-| cells | planned about 50,000, at most 100,000 | 30,498 synthesized, 34,125 placed | signoff_1 |
-| coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 99.6%, 99.2%; 28 of 30, 20 of 20 | signoff_1 |
+| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953 | bench workload run, signoff_2, `5b72dff` |
+| bit-exact coding | every word of every bench run | 12 of 12 runs, on the RTL and both netlists | signoff_2 (bench, gatesim) |
+| setup at SS (0.63 V, 100 C), 888.8 ps | slack at least 0 | +19.5 ps (TT +191.6, FF +251.8) | signoff_2 |
+| hold at FF and SS | slack at least 0 | +6.1 ps (FF), +23.2 ps (SS) | signoff_2 |
+| scan shift at 100 MHz | slack at least 0 | setup +5.65 ns, hold +6.1 ps | signoff_2 |
+| port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 9 ps | signoff_2 (slack, clocks, sdc) |
+| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, in every mode | `make check-latency`, signoff_2 |
+| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | **s19 at 78% of s16 (780 ps), one stage short (open)** | `make check-stage-balance`, signoff_2 |
+| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_2 |
+| SLVT share | at most 32% of cells | 13.9% synthesized, 6.9% routed | `make check-vt`, signoff_2 |
+| static IR drop per rail, fed at the bumps | at most 3% | 2.13% VDD, 1.21% VSS | signoff_2, [ir_drop](runs/ir_drop.rst) |
+| utilization | 53% at the start | 52.5% of the L at the floorplan, 52.2% of the bounding box routed (sign-off's figure) | [synthesis](runs/synthesis.rst), signoff_2 |
+| routing | signals on M1 to M7, clean | no overflow, 0 router violations, DRC and LVS pass | signoff_2 |
+| cells | planned about 50,000, at most 100,000 | 30,498 synthesized, 34,156 placed | signoff_2 |
+| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.6% and 99.2%, 28 of 30 and 20 of 20 | signoff_2 |
 
 Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and IR drop
 rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each register

@@ -34,14 +34,21 @@ stage_report = STAGE_ODB=$(1).odb STAGE_SDC=$(1).sdc STAGE_PARASITICS=$(2) \
 grt_overflow = STAGE_CONGESTION=$(LAYOUT_REPORTS)/congestion_post_recover_power.rpt
 
 # A stage runs when the checksums of its inputs change: its sources, the
-# settings, and the files that the stage before it wrote. Its stamp is
-# rewritten only then, and its marker is touched when the stage passes.
+# settings of both make files, and the files that the stage before it wrote.
+# Its stamp is rewritten only then, and its marker is touched when the stage
+# passes.
 define layout_stage
-$(LAYOUT_STAMPS)/$(1).sum: $(2) flow/config.mk FORCE
+$(LAYOUT_STAMPS)/$(1).sum: $(2) flow/config.mk flow/flow.mk FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE %.done,$$^) $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $(1) has new inputs"; fi
 endef
+
+# Timing repair after the clock tree and at global routing aims at 60 ps of setup slack, so that the slowest stages
+# come down towards the others (the specification holds every stage's routed worst path within 20% of the slowest
+# stage's), and removes no buffer, since with the margin it took out an input port's buffer (runs/signoff_3.rst).
+# Placement keeps the flow's own settings.
+REPAIR_SETTINGS = SETUP_SLACK_MARGIN=60 SKIP_BUFFER_REMOVAL=1
 
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -90,7 +97,7 @@ $(eval $(call layout_stage,cts,$(LAYOUT_STAMPS)/place.done flow/clone.tcl flow/s
   flow/report_stage.tcl,\
   $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_HOME)/scan_chains.txt))
 $(LAYOUT_STAMPS)/cts.done: $(LAYOUT_STAMPS)/cts.sum
-	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
+	$(LAYOUT_FLOW) do-4_1_cts do-4_cts $(REPAIR_SETTINGS)
 	$(call write_defs,4_cts)
 	$(call layout_session,flow/report_stage.tcl,4_2_report_cts,$(call stage_report,4_cts,placement))
 	touch $@
@@ -99,7 +106,7 @@ $(LAYOUT_STAMPS)/cts.done: $(LAYOUT_STAMPS)/cts.sum
 $(eval $(call layout_stage,grt,$(LAYOUT_STAMPS)/cts.done flow/grt_pre.tcl flow/report_stage.tcl,$(LAYOUT_RESULTS)/4_cts.odb))
 $(LAYOUT_STAMPS)/grt.done: $(LAYOUT_STAMPS)/grt.sum
 	rm -f $(LAYOUT_REPORTS)/congestion*.rpt
-	$(LAYOUT_FLOW) do-5_1_grt
+	$(LAYOUT_FLOW) do-5_1_grt $(REPAIR_SETTINGS)
 	$(call write_defs,5_1_grt)
 	$(call layout_session,flow/report_stage.tcl,5_1_report_grt,$(call stage_report,5_1_grt,global_routing) $(grt_overflow))
 	touch $@

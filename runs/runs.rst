@@ -21,6 +21,7 @@ placed                        placement   +5.9    0   -1.4  0         --   4,994
 `signoff_1 <signoff_1.rst>`_  sign-off   +28.7    0   +4.7  0         0    5,278  ``e452994``
 `signoff_2 <signoff_2.rst>`_  sign-off   +19.5    0   +6.1  0         0    5,283  ``5b72dff``
 `signoff_3 <signoff_3.rst>`_  stopped       --   --     --  --        --   --     ``3dcf4e5``
+`signoff_4 <signoff_4.rst>`_  sign-off   +100     0   +6.5  0         0    5,312  ``765fc02``
 ============================  =========  =====  ===  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -29,6 +30,7 @@ own, on its extraction, because it was a test of the ECO stage with raised margi
 
 ``signoff_1`` is the first whole sign-off, on the RTL with one front stage fewer, from a clean checkout, and
 ``signoff_2`` the first that passed, with the grid of `ir_drop <ir_drop.rst>`_. ``signoff_3`` tried a setup margin
-in the repair and was stopped. The
+in the repair and was stopped, and ``signoff_4``, with the margin after the clock tree alone, signed the block off.
+The
 attempts on the stage balance are recorded in `stage_balance <stage_balance.rst>`_, and the first synthesis in
 `synthesis <synthesis.rst>`_. The routed layout is drawn in ``lic_engine_routed.png``.

@@ -23,5 +23,5 @@ own checks stopped the flow, because a scan chain no longer reached its output::
 There was no time left in this pass to find which repair step cut the chain, so the repair settings went back to
 those of ``signoff_2`` (no margin, buffer removal allowed), whose layout, constraints, RTL and sign-off
 configuration are those of the commits since. The stage balance stays listed as open with the figure of
-``signoff_2``: s19 at 78% of the slowest stage. The margin is the next step, with a port buffer restored by the ECO
-stage or the scan nets kept out of the repair.
+``signoff_2``: s19 at 78% of the slowest stage. Commit ``765fc02`` then applied the margin, and the rule against removing
+buffers, only to the repair after the clock tree and at global routing, and `signoff_4 <signoff_4.rst>`_ passed.

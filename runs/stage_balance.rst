@@ -6,8 +6,9 @@ within 20% of the slowest stage's. The stage-balance script (``make check-stage-
 slow corner and takes, for each stage, the worst path into the registers named after it. The first three attempts
 missed on the routed layout, and the fourth, which removed one stage, met the limit. The grid that the static drop
 then needed (`ir_drop <ir_drop.rst>`_) moved the routing, and in ``signoff_2`` the first cut stage fell to 78% of
-the slowest. A setup margin for the repair met the limit again but cost a port buffer (`signoff_3
-<signoff_3.rst>`_), so the item is open.
+the slowest. A setup margin for the repair met the limit again but first cost a port buffer (`signoff_3
+<signoff_3.rst>`_). With the margin applied after the clock tree alone, `signoff_4 <signoff_4.rst>`_ met it, the
+lightest stage at 81% of the slowest.
 
 First attempt: rebalance the RTL
 --------------------------------

@@ -5,36 +5,34 @@
 interleaved vertical stripes, predicts each pixel with the gradient-adjusted predictor, corrects the prediction by
 one of 576 bias contexts per stripe, and codes the remapped error with a division-free multi-symbol range coder
 over adaptive 15-bit CDFs. Each stripe leaves as its own byte stream on a 32-bit AXI4-Stream port. The block is laid
-out flat on ASAP7 in an L-shaped outline of 165 um by 245 um, with about 34,000 cells and nine SRAM macros.
+out flat on ASAP7 in an L-shaped outline of 165 um by 245 um, with about 34,500 cells and nine SRAM macros.
 
 ![Routed layout](runs/lic_engine_routed.png)
 
-**The block is not signed off.** The last whole sign-off, [signoff_2](runs/signoff_2.rst) on commit `5b72dff`,
-gave SIGNOFF PASS in both modes at every corner, and five of the project's six own checks passed. The stage-balance
-check missed by one stage: the first cut stage's routed worst path is at 78% of the slowest stage's, against 80%.
-It is listed in [signoff/pending](signoff/pending), with its attempts in [runs/stage_balance.rst](runs/stage_balance.rst).
-The RTL is frozen at commit `e452994`: from there on an RTL change needs a reason from a report, a review or a
-failing test. The layout, constraints and sign-off configuration of the current commit are those of signoff_2.
+**The block is signed off.** The whole sign-off [signoff_4](runs/signoff_4.rst), run from a clean checkout of
+commit `765fc02`, gave SIGNOFF PASS in both modes at every corner, and the project's six own checks passed. The RTL
+is frozen at commit `e452994`: from there on an RTL change needs a reason from a report, a review or a failing
+test. No item is open in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953 | bench workload run, signoff_2, `5b72dff` |
-| bit-exact coding | every word of every bench run | 12 of 12 runs, on the RTL and both netlists | signoff_2 (bench, gatesim) |
-| setup at SS (0.63 V, 100 C), 888.8 ps | slack at least 0 | +19.5 ps (TT +191.6, FF +251.8) | signoff_2 |
-| hold at FF and SS | slack at least 0 | +6.1 ps (FF), +23.2 ps (SS) | signoff_2 |
-| scan shift at 100 MHz | slack at least 0 | setup +5.65 ns, hold +6.1 ps | signoff_2 |
-| port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 9 ps | signoff_2 (slack, clocks, sdc) |
-| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, in every mode | `make check-latency`, signoff_2 |
-| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | **s19 at 78% of s16 (780 ps), one stage short (open)** | `make check-stage-balance`, signoff_2 |
-| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_2 |
-| SLVT share | at most 32% of cells | 13.9% synthesized, 6.9% routed | `make check-vt`, signoff_2 |
-| static IR drop per rail, fed at the bumps | at most 3% | 2.13% VDD, 1.21% VSS | signoff_2, [ir_drop](runs/ir_drop.rst) |
-| utilization | 53% at the start | 52.5% of the L at the floorplan, 52.2% of the bounding box routed (sign-off's figure) | [synthesis](runs/synthesis.rst), signoff_2 |
-| routing | signals on M1 to M7, clean | no overflow, 0 router violations, DRC and LVS pass | signoff_2 |
-| cells | planned about 50,000, at most 100,000 | 30,498 synthesized, 34,156 placed | signoff_2 |
-| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.6% and 99.2%, 28 of 30 and 20 of 20 | signoff_2 |
+| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953 | bench workload run, signoff_4, `765fc02` |
+| bit-exact coding | every word of every bench run | 12 of 12 runs, on the RTL and both netlists | signoff_4 (bench, gatesim) |
+| setup at SS (0.63 V, 100 C), 888.8 ps | slack at least 0 | +100.0 ps (TT +227.3, FF +281.0) | signoff_4 |
+| hold at FF and SS | slack at least 0 | +6.5 ps (FF), +23.4 ps (SS) | signoff_4 |
+| scan shift at 100 MHz | slack at least 0 | setup +5.68 ns, hold +6.5 ps | signoff_4 |
+| port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 10 ps | signoff_4 (slack, clocks, sdc) |
+| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, in every mode | `make check-latency`, signoff_4 |
+| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 81% or more of the slowest (s04, 704 ps) | `make check-stage-balance`, signoff_4 |
+| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_4 |
+| SLVT share | at most 32% of cells | 13.9% synthesized, 10.8% routed | `make check-vt`, signoff_4 |
+| static IR drop per rail, fed at the bumps | at most 3% | 2.13% VDD, 1.21% VSS | signoff_4, [ir_drop](runs/ir_drop.rst) |
+| utilization | 53% at the start | 52.5% of the L at the floorplan, 52.2% of the bounding box routed (sign-off's figure) | [synthesis](runs/synthesis.rst), signoff_4 |
+| routing | signals on M1 to M7, clean | no overflow, 0 router violations, DRC and LVS pass | signoff_4 |
+| cells | planned about 50,000, at most 100,000 | 30,498 synthesized, 34,478 placed | signoff_4 |
+| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.6% and 99.2%, 28 of 30 and 20 of 20 | signoff_4 |
 
 Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and IR drop
 rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each register

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 50,000 cells; ceiling twice that
-cells = 100000
+# Planned size: about 32,000 cells, from the first synthesis at six stripes in
+# flight (31,514 cells), the top of the accepted range; the setting is twice that.
+cells = 64000
 
 [limits]
 ir_drop_pct = 3.0
@@ -68,3 +69,12 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 0.999
+
+# Frozen L outline: the cell and macro area of the frozen netlist (4,376.9 and
+# 14,765.1 um2) at the starting utilization of 53% over the L gives 36,117 um2 of
+# L, a core box of about 160.0 x 240.1 um less its northeast notch of 30% x 20%,
+# and with 2.16 um of margin on each edge a die box of 40,170 um2. The bound
+# allows for rounding to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 40250

@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 PLACED = $(BUILD)/layout/lic_engine_placed
 
-.PHONY: all function early placed-netlist equivalence-placed ci handoff signoff
+.PHONY: all function early placed-netlist equivalence-placed ci handoff signoff bump-sources signoff-paths
 
 all: place
 
@@ -68,9 +68,28 @@ handoff: $(LAYOUT_STAMPS)/final.done flow/handoff.tcl flow/handoff_view.tcl flow
 	cp $(CHECKS_DIR)/stage-balance.log $(HANDOFF)/stage_balance.txt
 	ls -l $(HANDOFF)
 
+# Feed points of the chip's bumps on the routed grid, which the sign-off configuration must hold
+BUMP_SOURCES = $(BUILD)/layout/bump_sources.toml
+
+bump-sources: $(LAYOUT_STAMPS)/final.done scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/layout/lic_engine.final.def > $(BUMP_SOURCES)
+	@grep '^sources\.' $(BUMP_SOURCES) > $(BUMP_SOURCES).new
+	@grep '^sources\.' $(SIGNOFF_CONFIG) > $(BUMP_SOURCES).old || true
+	@if cmp -s $(BUMP_SOURCES).new $(BUMP_SOURCES).old; then \
+	  echo "bump sources: $(SIGNOFF_CONFIG) holds the feed points of the routed grid"; \
+	else \
+	  echo "bump sources: $(SIGNOFF_CONFIG) differs from $(BUMP_SOURCES); copy its sources lines into [power]"; \
+	  exit 1; \
+	fi
+
+# Worst setup, hold and shift paths of the last whole sign-off, for its run record
+signoff-paths:
+	$(PYTHON) scripts/signoff_paths.py $(BUILD)/signoff/lic_engine | tee $(BUILD)/signoff/paths.rst
+
 # Whole sign-off from a clean checkout: the routed layout, the sign-off command and the project's own checks
-signoff: $(LAYOUT_STAMPS)/final.done
+signoff: $(LAYOUT_STAMPS)/final.done bump-sources
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=routed || status=1; \
+	$(MAKE) --no-print-directory signoff-paths || status=1; \
 	exit $$status

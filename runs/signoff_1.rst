@@ -49,3 +49,41 @@ The only miss is the static drop. This was the first run that fed the grid at th
 50 um grid of 16 um bumps) instead of over every M9 strap, which the earlier runs did and passed. Both rails drop
 most at the CDF register files under the notch, the farthest corner of the L from the bumps' full grid, and the
 VSS bumps meet only one M9 strap each. The grid is the next work.
+
+Worst paths
+-----------
+
+Excerpt of the sign-off's timing data (``make signoff-paths``, read from the run's own folder), slacks in ps:
+
+Five worst setup paths, func mode, SS:
+
+========  =====  ============================================  ==================================================
+slack ps  stage  start                                         end
+========  =====  ============================================  ==================================================
++28.7     s13    u_cdf.s12_low[8]$_DFFE_PP_/QN                 u_range_coder.s13_low_product_msb[22]$_DFFE_PP_/D
++30.9     s16    u_range_coder.s15_raw_value[1]$_DFFE_PP_/QN   u_range_coder.s16_product_lsb[22]$_DFFE_PP_/D
++30.9     s04    u_gap.s03_vertical_northeast[1]$_DFFE_PP_/QN  u_gap.s04_difference[18]$_DFFE_PP_/D
++32.5     s04    u_gap.s03_horizontal_north[1]$_DFFE_PP_/QN    u_gap.s04_gradient[14]$_DFFE_PP_/D
++34.0     s13    u_cdf.s12_high[9]$_DFFE_PP_/QN                u_range_coder.s13_high_product_msb[21]$_DFFE_PP_/D
+========  =====  ============================================  ==================================================
+
+Five worst hold paths, func mode, FF:
+
+========  ========  ====================================  =========================================
+slack ps  stage     start                                 end
+========  ========  ====================================  =========================================
++4.7      s03       scan_in[2]                            u_gap.s03_horizontal_west[2]$_DFFE_PP_/SI
++6.0      u_packer  u_context.s06_first$_DFFE_PP_/QN      u_packer.bank_bytes[0][13]$_DFFE_PP_/SI
++7.1      control   u_window.advance_q_copy51$_DFF_P_/QN  u_window.advance_q_copy52$_DFF_P_/SI
++7.1      control   u_range_coder.advance_q$_DFF_P_/QN    u_range_coder.advance_q_copy0$_DFF_P_/SI
++7.2      control   u_window.advance_q_copy54$_DFF_P_/QN  u_window.advance_q_copy55$_DFF_P_/SI
+========  ========  ====================================  =========================================
+
+Worst shift paths, setup at SS and hold at FF:
+
+========  =====  ===============================================  =========================================
+slack ps  stage  start                                            end
+========  =====  ===============================================  =========================================
++5633.9   port   u_range_coder.bank_held_byte[1][0]$_DFFE_PP_/QN  scan_out[3]
++4.7      s03    scan_in[2]                                       u_gap.s03_horizontal_west[2]$_DFFE_PP_/SI
+========  =====  ===============================================  =========================================

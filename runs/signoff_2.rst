@@ -41,3 +41,41 @@ to 78% of the slowest stage::
    s16     112     780.1      49.4   1.00  ok      u_range_coder.s15_raw_value[4] -> u_range_coder.s16_product_lsb[22]
    s19      63     611.4     208.4   0.78  short   u_range_coder.s18_held_byte[1] -> u_range_coder.s19_byte_count[0]
    stage balance: slowest s16 at 780.1 ps, every judged stage must reach 624.1 ps (80%), 1 short
+
+Worst paths
+-----------
+
+Excerpt of the sign-off's timing data (``make signoff-paths``, read from the run's own folder), slacks in ps:
+
+Five worst setup paths, func mode, SS:
+
+========  =====  ===========================================  ==================================================
+slack ps  stage  start                                        end
+========  =====  ===========================================  ==================================================
++19.5     s13    u_cdf.s12_high[2]$_DFFE_PP_/QN               u_range_coder.s13_high_product_lsb[23]$_DFFE_PP_/D
++20.5     s16    u_range_coder.s15_raw_value[4]$_DFFE_PP_/QN  u_range_coder.s16_product_lsb[22]$_DFFE_PP_/D
++20.7     s16    u_range_coder.s15_raw_value[8]$_DFFE_PP_/QN  u_range_coder.s16_product_msb[20]$_DFFE_PP_/D
++20.8     s16    u_range_coder.s15_raw_value[8]$_DFFE_PP_/QN  u_range_coder.s16_product_msb[16]$_DFFE_PP_/D
++21.2     s16    u_range_coder.s15_raw_value[4]$_DFFE_PP_/QN  u_range_coder.s16_product_lsb[16]$_DFFE_PP_/D
+========  =====  ===========================================  ==================================================
+
+Five worst hold paths, func mode, FF:
+
+========  =======  =================================================  ==================================================
+slack ps  stage    start                                              end
+========  =======  =================================================  ==================================================
++6.1      control  u_bias.advance_q_copy12$_DFF_P_/QN                 u_bias.advance_q_copy13$_DFF_P_/SI
++6.5      control  u_window.advance_q_copy50$_DFF_P_/QN               u_window.advance_q_copy51$_DFF_P_/SI
++6.7      s13      u_range_coder.s13_low_product_msb[2]$_DFFE_PP_/QN  u_range_coder.s13_low_product_lsb[11]$_DFFE_PP_/SI
++6.7      control  u_window.advance_q_copy54$_DFF_P_/QN               u_window.advance_q_copy55$_DFF_P_/SI
++6.8      control  u_gap.advance_q_copy34$_DFF_P_/QN                  u_gap.advance_q_copy35$_DFF_P_/SI
+========  =======  =================================================  ==================================================
+
+Worst shift paths, setup at SS and hold at FF:
+
+========  =======  ===============================================  ==================================
+slack ps  stage    start                                            end
+========  =======  ===============================================  ==================================
++5652.3   port     u_range_coder.bank_held_byte[1][0]$_DFFE_PP_/QN  scan_out[3]
++6.1      control  u_bias.advance_q_copy12$_DFF_P_/QN               u_bias.advance_q_copy13$_DFF_P_/SI
+========  =======  ===============================================  ==================================

@@ -43,3 +43,41 @@ bench pixels per cycle                 0.99953
 
 The lightest stages are the packer (81%) and the emission's cut stages (85% and 86%), so the margin to the limit of
 80% is small there.
+
+Worst paths
+-----------
+
+Excerpt of the sign-off's timing data (``make signoff-paths``, read from the run's own folder), slacks in ps:
+
+Five worst setup paths, func mode, SS:
+
+========  =====  =============================================  =========================================
+slack ps  stage  start                                          end
+========  =====  =============================================  =========================================
++100.0    s08    u_context.s07_depth[0]$_DFFE_PP_/QN            u_context.fc_s08_energy[1]$_DFFE_PP_/D
++100.0    s08    u_context.s07_depth[0]$_DFFE_PP_/QN            u_context.s08_bias_address[0]$_DFFE_PP_/D
++101.5    s04    u_gap.s03_horizontal_north[1]$_DFFE_PP_/QN     u_gap.s04_gradient[17]$_DFFE_PP_/D
++102.5    s17    u_range_coder.s16_low_shifted[0]$_DFFE_PP_/QN  u_range_coder.s17_chunk[12]$_DFFE_PP_/D
++103.7    s07    u_bias.s12_last_error[0]$_DFFE_PP_/QN          u_context.s07_activity[17]$_DFFE_PP_/D
+========  =====  =============================================  =========================================
+
+Five worst hold paths, func mode, FF:
+
+========  =======  =================================================  ==================================================
+slack ps  stage    start                                              end
+========  =======  =================================================  ==================================================
++6.5      control  u_bias.advance_q_copy22$_DFF_P_/QN                 u_bias.advance_q_copy23$_DFF_P_/SI
++6.7      control  u_range_coder.advance_q_copy21$_DFF_P_/QN          u_range_coder.advance_q_copy22$_DFF_P_/SI
++7.0      control  u_gap.advance_q_copy53$_DFF_P_/QN                  u_gap.advance_q_copy54$_DFF_P_/SI
++7.2      s13      u_range_coder.s13_low_product_msb[2]$_DFFE_PP_/QN  u_range_coder.s13_low_product_lsb[11]$_DFFE_PP_/SI
++7.2      control  u_window.advance_q_copy50$_DFF_P_/QN               u_window.advance_q_copy51$_DFF_P_/SI
+========  =======  =================================================  ==================================================
+
+Worst shift paths, setup at SS and hold at FF:
+
+========  =======  ===============================================  ==================================
+slack ps  stage    start                                            end
+========  =======  ===============================================  ==================================
++5675.1   port     u_range_coder.bank_held_byte[1][0]$_DFFE_PP_/QN  scan_out[3]
++6.5      control  u_bias.advance_q_copy22$_DFF_P_/QN               u_bias.advance_q_copy23$_DFF_P_/SI
+========  =======  ===============================================  ==================================

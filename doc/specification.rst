@@ -459,6 +459,32 @@ with the two rails' bumps offset by half a pitch, and three M9 straps of the rai
 bumps. Static IR drop stays within 3% on each rail, with 2.5 mW for
 each 2048x39 macro and 1.2 mW for each register file.
 
+The outline was frozen with the RTL, from the frozen netlist's area at a starting utilization of 53% over the L,
+and is handed to integration as it is. Later netlists, with scan, the clock tree and repair, fill it further but
+never move it. A box of width ``W`` and height ``1.5 W`` less a notch of ``0.3 W`` by ``0.2 H`` covers
+``0.94 W H``, so the L of 36,117 um2 gives ``W = sqrt(36,117 / 1.41) = 160.05 um``. The width and the notch width are
+rounded to whole sites (0.054 um), the height and the notch height to whole rows (0.27 um), and the die adds a
+margin of 2.16 um on every edge.
+
+=====================================  =========================================
+figure                                 value
+=====================================  =========================================
+frozen netlist, standard cells         30,498 cells, 4,376.9 um2 (synthesized)
+macros (LEF outlines)                  14,765.1 um2
+L at 53%                               36,117 um2
+core box, rounded                      160.056 x 240.030 um (2,964 sites, 889 rows)
+notch, rounded                         48.006 x 48.060 um (889 sites, 178 rows)
+L, rounded                             36,111 um2, 53.01% filled by the frozen netlist
+die box                                164.376 x 244.350 um, 40,165 um2 (at most 40,250)
+die polygon (um)                       (0, 0) (164.376, 0) (164.376, 196.290) (116.370, 196.290)
+                                       (116.370, 244.350) (0, 244.350)
+=====================================  =========================================
+
+The planned size is about 32,000 synthesized cells, corrected from the plan's first estimate by the first
+synthesis at six stripes in flight (31,514 cells), which is the top of the accepted range. The sign-off's cell
+setting is twice that, 64,000, and its size limit is 1.5 times the setting (96,000). Nothing is added to reach a
+size or cut to stay under it.
+
 Budgets
 -------
 

@@ -27,18 +27,24 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Outline
 #
-# The core is an L: a box of width W and height 1.5 W less a northeast notch of
-# 0.3 W by 0.2 H, so the L covers 0.94 W H. Cells and macros fill 53% of it:
-#   synthesized cells  4,535 um2 (31,505 cells)
-#   macros            14,765 um2 (4 x 20.33 x 166.6, 4 x 8.36 x 28, 8.36 x 33.6)
-#   L = 19,300 / 0.53 = 36,415 um2, W = sqrt(36,415 / 1.41) = 160.7 um
+# The outline is frozen at the RTL freeze and handed to integration as it is,
+# whatever later netlists measure. The core is an L: a box of width W and
+# height 1.5 W less a northeast notch of 0.3 W by 0.2 H, so the L covers
+# 0.94 W H. The frozen netlist fills 53% of it:
+#   synthesized cells  4,376.9 um2 (30,498 cells)
+#   macros            14,765.1 um2 (LEF outlines of the nine macros)
+#   L = 19,142.0 / 0.53 = 36,117 um2, W = sqrt(36,117 / 1.41) = 160.05 um
 # W and the notch width are rounded to whole sites (0.054 um), H and the notch
-# height to whole rows (0.27 um). The die adds CORE_MARGIN on every edge, also
-# along the notch.
-CORE_WIDTH = 160.704
-CORE_HEIGHT = 241.110
-NOTCH_WIDTH = 48.222
-NOTCH_HEIGHT = 48.330
+# height to whole rows (0.27 um): W = 2,964 sites, H = 889 rows, notch 889
+# sites by 178 rows. The L is then 36,111 um2 and the frozen netlist fills
+# 53.01% of it. The die adds CORE_MARGIN on every edge, also along the notch,
+# and its box is 164.376 x 244.350 um (40,165 um2).
+FROZEN_CELL_AREA = 4376.9
+FROZEN_MACRO_AREA = 14765.1
+CORE_WIDTH = 160.056
+CORE_HEIGHT = 240.030
+NOTCH_WIDTH = 48.006
+NOTCH_HEIGHT = 48.060
 CORE_MARGIN = 2.160
 
 # The die is a polygon, so the notch has no rows, no grid and no routing.
@@ -54,6 +60,7 @@ export DIE_AREA = 0 0 $(die_x1) 0 $(die_x1) $(die_yn) $(die_xn) $(die_yn) $(die_
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(core_x1) $(CORE_MARGIN) $(core_x1) $(core_yn) $(core_xn) $(core_yn) \
                    $(core_xn) $(core_y1) $(CORE_MARGIN) $(core_y1)
 export TARGET_UTILIZATION = 53
+export FROZEN_CELL_AREA FROZEN_MACRO_AREA
 
 # Floorplan
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
@@ -82,8 +89,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 #
 # The tree is built of BUFx12f in SLVT and may spend at most 30 ps of skew,
-# the skew that the stage budget allows. Hold is repaired to 5 ps at the fast
-# corner, so that routing can lose a little without a miss.
+# the skew that the stage budget allows. Hold is repaired to 20 ps at the fast
+# corner: routing took about 6 ps of it (runs/route_6.rst), and a block's hold
+# reads 4 to 6 ps worse in the chip's flat timing than alone.
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_post.tcl
 export SCAN_CHAIN_FINAL_FILE ?= $(WORK_HOME)/scan_chains.final.txt
@@ -91,7 +99,7 @@ export LAYOUT_SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -max_skew 30
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -101,4 +109,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/grt_pre.tcl
 # Routed repair: the ECO stage repairs on extracted wires when the worst
 # setup or hold slack falls below these margins
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_MARGIN = 8

@@ -40,6 +40,9 @@ proc macro_height {inst} {
 # Place a macro with its lower left corner on the grid, rounding y down or up
 proc place_on_grid {inst x y orientation {round_y down}} {
   set x [expr {$::core_x0 + floor(($x - $::core_x0) / $::site_width + 1e-6) * $::site_width}]
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set x [off_track $x]
+  }
   set rows [expr {($y - $::core_y0) / $::step_y}]
   set rows [expr {$round_y eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
   set y [expr {$::core_y0 + $rows * $::step_y}]
@@ -48,6 +51,23 @@ proc place_on_grid {inst x y orientation {round_y down}} {
   $inst setPlacementStatus FIRM
   utl::info FLW 301 [format "%-34s %-18s %-2s at %7.3f %7.3f" [$inst getName] \
     [[$inst getMaster] getName] $orientation $x $y]
+}
+
+# Step a west-facing macro to the west by whole sites until an M5 track
+# (0.048 um pitch, 0.012 offset) runs 36 nm inside its west edge, between its
+# 24 nm pins and its supply stripes, as in the layouts that routed clean. The
+# ternary CDF's supply stripes start 48 nm in from that edge, and access vias
+# dropped on a track over the pins broke the stripes' end-of-line keep-out on
+# M4 (runs/route_6.rst).
+proc off_track {x} {
+  for {set step 0} {$step < 8} {incr step} {
+    set phase [expr {round(($x - 0.012) * 1000) % 48}]
+    if {$phase == 12} {
+      return $x
+    }
+    set x [expr {$x - $::site_width}]
+  }
+  utl::error FLW 304 "No site within 8 puts an M5 track 36 nm inside the macro."
 }
 
 # Find the macros by master and path

@@ -57,8 +57,7 @@ if {$aspect > 1.4 && $aspect < 1.6 && abs($notch_width - 0.3) < 0.01 && abs($not
   fail $outline
 }
 
-# Utilization over the L. The outline is derived for the synthesized cells;
-# scan flops and repair buffers then add a few points.
+# Utilization over the L
 set l_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]
   - [um [expr {$core_x1 - $core_xn}]] * [um [expr {$core_y1 - $core_yn}]]}]
 set cell_area 0.0
@@ -79,9 +78,31 @@ foreach inst [$block getInsts] {
   }
 }
 set target $::env(TARGET_UTILIZATION)
+
+# Hold the frozen outline to the target. Rounding the box and the notch to
+# whole sites and rows moves the L by at most 36 um2 (0.1%), so the frozen
+# netlist's share may differ from the target by 0.1 points at most.
+set frozen_cells $::env(FROZEN_CELL_AREA)
+set frozen_macros $::env(FROZEN_MACRO_AREA)
+if {abs($macro_area - $frozen_macros) < 0.5} {
+  pass [format "macro area %.1f um2 is the frozen netlist's %.1f um2" $macro_area $frozen_macros]
+} else {
+  fail [format "macro area %.1f um2 differs from the frozen netlist's %.1f um2" $macro_area $frozen_macros]
+}
+set frozen [expr {100 * ($frozen_cells + $frozen_macros) / $l_area}]
+set summary [format "frozen outline: %.2f%% over the L of %.0f um2 (cells %.1f um2, macros %.1f um2, target %s%% +/- 0.1)" \
+  $frozen $l_area $frozen_cells $frozen_macros $target]
+if {abs($frozen - $target) <= 0.1} {
+  pass $summary
+} else {
+  fail $summary
+}
+
+# Bound the placed design's share. Scan flops, taps and repair buffers add a
+# few points to the frozen netlist's.
 set utilization [expr {100 * ($cell_area + $macro_area) / $l_area}]
-set summary [format "utilization %.1f%% over the L of %.0f um2 (cells %.0f um2, macros %.0f um2, target %s%%)" \
-  $utilization $l_area $cell_area $macro_area $target]
+set summary [format "placed: %.1f%% over the L (cells %.0f um2, macros %.0f um2, at most %d%%)" \
+  $utilization $cell_area $macro_area [expr {$target + 12}]]
 if {$utilization >= $target - 1 && $utilization <= $target + 12} {
   pass $summary
 } else {

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who were given only the
 requirements and the plan. Each row below is a fault that they showed with a failing case, the change made to the
 plan, and the test or run that covers it. Rows R1 to R9 come from the first review of the plan, and rows S1 to S3
-from a second review of the plan and the requirements.
+from a second review of the plan and the requirements. Rows C1 to C5, at the end, come from a review of the
+implementation after the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +149,60 @@ from a second review of the plan and the requirements.
        20.
      - The stage-balance script on the routed layout (every judged stage at 83% or more), the latency script
        (17 cycles), and every bench run bit for bit.
+
+Review of the implementation
+----------------------------
+
+After the first full pass was signed off, the README, run records, constraints, layout settings and scripts, the
+stage-balance script, the verification limits and the routed picture were reviewed in the same way, without
+running a flow. Rows C1 to C5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The die box was 165.024 x 245.43 um (40,502 um2), sized from the first synthesis (4,535 um2 of cells), so the
+       frozen netlist (4,376.9 um2 of cells, 14,765.1 um2 of macros) filled 52.5% of the L, not the starting 53%.
+     - serious
+     - The outline is derived from the frozen netlist at 53% over the L, rounded to sites and rows (core box
+       160.056 x 240.030 um, notch 48.006 x 48.060 um, die box 164.376 x 244.350 um, 40,165 um2) and stays fixed
+       from then on. The specification's limits carry a die-area goal of at most 40,250 um2.
+     - The floorplan check in CI (the frozen netlist at 53% +/- 0.1 over the L, notch 30% x 20%, box 1.5:1) and
+       the whole sign-off's goals check on ``die_area_um2``: CLOSING_RUN.
+   * - C2
+     - The FIFO and the advance test are sized for a pass of five new bytes and three waiting (S3), but no case
+       reached a five-byte flush, so a fault in the third FIFO word or in the advance test's word count passed
+       every run.
+     - serious
+     - None in the design. A case found with the model makes a stripe's last pixel leave the held byte at 0xFE
+       with seven pending bits and a carry, and a bench run drives its flush with the output stalled.
+     - C2_COVER
+   * - C3
+     - 30,498 synthesized cells against a planned 50,000, with six stripes in flight, the top of the accepted
+       range. The function is complete.
+     - minor
+     - The plan is corrected to about 32,000 synthesized cells, the cell setting to 64,000 (size limit 96,000).
+       Nothing is added or cut.
+     - The sign-off's size check: CLOSING_RUN.
+   * - C4
+     - The interface specification lets an error event within 16 ``apb_clk`` cycles after an APB reset ends leave
+       its ``ERRORS`` bit clear, so a marker error in the tail of the image in progress can go unreported.
+     - minor
+     - None yet. It stays a known limit of the interface specification, stated there and in the integration
+       notes. The planned change, after release 1.0, keeps error events pending in the core domain until the
+       status snapshot has carried them.
+     - No test covers it yet. The bench's ``apb_reset`` run raises no error in that window.
+   * - C5
+     - The run records gave slacks but no paths, so a reader could not see which stage limits the clock or where
+       hold is thin (+6.5 ps at FF in ``signoff_4``).
+     - minor
+     - Each sign-off record gives the five worst setup paths at SS and the five worst hold paths at FF in the
+       func mode (start, end, stage, slack) and the worst shift paths, excerpted from the sign-off's timing data
+       by ``make signoff-paths``. The hand-off's stage-balance report names each stage's worst path.
+     - The run records from ``signoff_4`` on.

@@ -487,9 +487,11 @@ Stage balance
 ^^^^^^^^^^^^^
 
 ``scripts/stage_balance.tcl`` reads the layout with the slow Liberty files and the functional constraints. It
-estimates the parasitics of a placed layout and extracts those of a routed one. Clocks are ideal, so each figure
-is the data path from the launching edge to a register input, clock-to-output included. Registers are grouped by
-the ``sNN_`` in their names. Three stages are printed but not judged:
+estimates the parasitics of a placed layout and extracts those of a routed one. The extraction is written to
+``build/checks/stage-balance.spef`` and read back, because the timer does not see an extraction before that.
+Clocks are ideal, so each figure is the data path from the launching edge to a register input, clock-to-output
+included. Registers are grouped by the ``sNN_`` in their names. The layout reading and the grouping are in
+``scripts/stage_timing.tcl``. Three stages are printed but not judged:
 
 =====  ==========================================================================
 stage  reason
@@ -498,6 +500,11 @@ s00    port stage, which takes the pixel pins 355 ps after the edge
 s02    line-buffer read data of cycle 1
 s10    bias and CDF read data of cycle 9
 =====  ==========================================================================
+
+Before the SPEF was read back, the routed figures held no wire parasitics, although the log said that they were
+extracted, so the routed stage-balance figures of the run records up to ``signoff_4`` are without wires. The run
+record of the stage balance (section Wire parasitics) gives that layout's figures both ways. With the wires it
+still passes, the lightest judged stage at 0.90 of the slowest.
 
 Fanout
 ^^^^^^

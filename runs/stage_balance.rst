@@ -108,3 +108,43 @@ s11     711.6    0.93    s20             638.5    0.83
 Stages s00 (port, 0.82), s02 (line-buffer read data, 0.66) and s10 (bias and CDF read data, 0.94) are set aside.
 The sign-off command's slack and electrical checks passed on that layout, with +28.7 ps of setup and +4.7 ps of
 hold, and the latency script measured 17 cycles for every pixel.
+
+Wire parasitics
+---------------
+
+The routed figures above, and those of the sign-off records up to ``signoff_4``, were taken without wire
+parasitics. The script extracted the routed layout, but the timer sees an extraction only once it is read back as
+SPEF, so it timed the routed cells without their wires. The script now writes the extraction to SPEF and reads it
+back. On the routed layout of ``signoff_4`` (``make check-stage-balance CHECK_LAYOUT=routed``, shares of the
+slowest judged stage in parentheses):
+
+===========  =================  ==============
+stage        without wires, ps  with wires, ps
+===========  =================  ==============
+s00 (aside)  605.4 (0.86)       683.5 (0.93)
+s01          669.2 (0.95)       732.4 (1.00)
+s02 (aside)  507.3 (0.72)       568.2 (0.78)
+s03          662.1 (0.94)       715.0 (0.98)
+s04          704.1 (1.00)       732.1 (1.00)
+s05          649.2 (0.92)       699.9 (0.96)
+s06          612.9 (0.87)       701.0 (0.96)
+s07          673.9 (0.96)       701.5 (0.96)
+s08          662.5 (0.94)       725.3 (0.99)
+s09          630.6 (0.90)       685.2 (0.94)
+s10 (aside)  664.3 (0.94)       720.5 (0.98)
+s11          668.8 (0.95)       712.8 (0.97)
+s12          687.2 (0.98)       731.9 (1.00)
+s13          690.3 (0.98)       717.7 (0.98)
+s14          663.6 (0.94)       703.4 (0.96)
+s15          687.3 (0.98)       720.5 (0.98)
+s16          679.3 (0.96)       712.4 (0.97)
+s17          695.4 (0.99)       726.7 (0.99)
+s18          611.8 (0.87)       662.6 (0.90)
+s19          603.5 (0.86)       665.7 (0.91)
+s20          600.4 (0.85)       657.2 (0.90)
+s21          573.7 (0.81)       679.5 (0.93)
+===========  =================  ==============
+
+The wires add 28 to 106 ps to a stage's worst path, most of it to the lighter stages. The slowest judged stage is
+now s01 at 732.4 ps and the lightest s20 at 0.90, so the limit is met with more room than the records showed. The
+sign-off command's slack check extracts its own parasitics, so its setup and hold figures stand.

@@ -69,7 +69,8 @@ check-latency: | $(CHECKS_DIR)
 # Worst path into each stage's registers at the slow corner
 check-stage-balance: | $(CHECKS_DIR)
 	@$(call require_file,$(CHECK_DEF),stage-balance)
-	@$(call layout_check,scripts/stage_balance.tcl,stage-balance,DEF_FILE=$(CHECK_DEF) SDC_FILE=$(CHECK_SDC))
+	@$(call layout_check,scripts/stage_balance.tcl,stage-balance,DEF_FILE=$(CHECK_DEF) SDC_FILE=$(CHECK_SDC) \
+	  SPEF_FILE=$(CHECKS_DIR)/stage-balance.spef)
 
 # Sinks of the stripe-select and advance registers
 check-fanout: | $(CHECKS_DIR)

@@ -460,7 +460,7 @@ check          what it measures and the target
 =============  ============================================================================================
 latency        cycles from a pixel's coded entry to the range coder's interval registers of cycle 17
                (``s17_range``, ``s17_window``, ``s17_chunk``), at most 19 and the same for
-               every pixel
+               every pixel, reported by pixel kind and mode
 stage-balance  worst path into the registers of each stage ``sNN`` at the slow corner, at least 80% of the
                slowest stage's
 fanout         sinks of every ``advance_q`` copy, the slot counter and the stripe registers that select the
@@ -476,12 +476,51 @@ Latency
 
 ``scripts/engine_harness.sv`` replays a case's stimulus without checking words and reaches into the design. It
 stamps each pixel in the cycle in which the ingest codes it, which is its transfer, or its release if the ingest
-held it. It times the pixel when the range coder's ``advance_q`` loads ``s17_*`` from a live token of cycle 16
-that is not a flush, and pairs the two in order. Latency is counted in core cycles and in cycles that advance the
-pipeline (``u_ingest.advance_q``), and the check judges the second. The runs are ``workload`` and ``binary`` with
-the output always ready, where both counts must agree, and ``noise`` with ``+ready_pct=30``, which holds the
-pipeline in about a fifth of its cycles. Registers start at 0, because the check times pixels and does not judge
-unknown states. The harness takes only APB writes and pixels, so it runs only cases without other ops.
+held it, and notes the pixel's kinds from the ingest's line and column counters. It times the pixel when the range
+coder's ``advance_q`` loads ``s17_*`` from a live token of cycle 16 that is not a flush, pairs the two in order,
+and takes the pixel's mode from the CDF store's ``s12_binary`` and the image's bit depth. Latency is counted in
+core cycles and in cycles that advance the pipeline (``u_ingest.advance_q``), and the check judges the second.
+With the output always ready both counts must agree. Registers start at 0, because the check times pixels and
+does not judge unknown states.
+
+The harness takes APB writes, pixels, waits for images, APB reads, which it makes without comparing, and idle
+cycles, so it runs every case without resets or dropped pixels. ``+scan_mode`` holds ``scan_mode`` high with
+``scan_en`` low. The runs:
+
+==============================================  =================================================================
+run                                             what it adds
+==============================================  =================================================================
+``workload``                                    8-bit images, the output always ready
+``binary``                                      every pixel in binary mode
+``noise +ready_pct=30 +seed=2``                 16-bit images, the pipeline held in about a fifth of its cycles
+``wide``                                        12-bit, 4,096 columns in six unequal stripes
+``stripes +ready_pct=60 +seed=3``               8, 12 and 16 bits, stripes one column wide, images back to back
+``stall +valid_pct=70 +ready_pct=50 +seed=10``  input gaps and back-pressure
+``holds +ready_pct=15 +seed=5``                 early closes, whose held pixels count from their release, and
+                                                long holds
+``tagwrap``                                     a store clear between images
+``stripes +scan_mode``                          ``scan_mode`` high
+==============================================  =================================================================
+
+At the end of a run the harness prints the pixel count and the latency range for each kind and mode that it saw.
+A pixel counts under each of its kinds:
+
+=================  ==========================================================================================
+kind               pixels
+=================  ==========================================================================================
+``stream-start``   line 0, column 0 of a stripe, where the coder starts from its initial state
+``first-line``     line 0
+``second-line``    line 1
+``first-column``   column 0, which the line buffer keeps in registers
+``second-column``  column 1
+``last-column``    the last column of the stripe, which reads no line-buffer column
+``released``       a pixel that closed an image early, held and released as the next image's first pixel
+``regular``        none of the above
+=================  ==========================================================================================
+
+The modes are ``8-bit``, ``9-to-15-bit`` and ``16-bit`` for continuous-tone pixels by the image's bit depth, and
+``binary``. The first line, with each stream's first pixel and every released pixel, is always in binary mode,
+because its neighbours hold at most the two values ``W`` and ``WW``.
 
 Stage balance
 ^^^^^^^^^^^^^

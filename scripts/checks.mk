@@ -55,14 +55,18 @@ $(CHECKS_DIR):
 	mkdir -p $@
 
 # Latency from acceptance to the interval registers of cycle 17, with the output always ready and with
-# back-pressure that holds the pipeline
-LATENCY_RUNS = "+case=workload" "+case=binary" "+case=noise +ready_pct=30 +seed=2"
+# back-pressure that holds the pipeline, at every bit depth, in binary mode, with early closes and with scan_mode
+# high
+LATENCY_RUNS = "+case=workload" "+case=binary" "+case=noise +ready_pct=30 +seed=2" "+case=wide" \
+  "+case=stripes +ready_pct=60 +seed=3" "+case=stall +valid_pct=70 +ready_pct=50 +seed=10" \
+  "+case=holds +ready_pct=15 +seed=5" "+case=tagwrap" "+case=stripes +scan_mode"
 
 check-latency: | $(CHECKS_DIR)
 	@$(call require_hook,sim_zero_start,latency)
 	@printf '%s\n' $(CHECK_RTL_FILES) $(MACRO_MODELS) $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  scripts/engine_harness.sv > $(CHECKS_DIR)/latency.f
 	@set -o pipefail; for run in $(LATENCY_RUNS); do \
+	  echo "latency run: $$run"; \
 	  $(CHECK_PIN) $(call sim_zero_start,$(CHECKS_DIR)/latency.f,engine_harness) $$run +check=latency || exit 1; \
 	done 2>&1 | tee $(CHECKS_DIR)/latency.log
 

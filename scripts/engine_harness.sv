@@ -21,6 +21,10 @@ module engine_harness;
   localparam logic [3:0] OP_END = 4'd0;
   localparam logic [3:0] OP_APB_WRITE = 4'd1;
   localparam logic [3:0] OP_PIXEL = 4'd2;
+  localparam logic [3:0] OP_WAIT_IMAGES = 4'd3;
+  localparam logic [3:0] OP_APB_READ = 4'd7;
+  localparam logic [3:0] OP_IDLE = 4'd8;
+  localparam int IMAGE_SETTLE = 40;
 
   // Registers read in the background of the unknown-state run, one of them unmapped
   localparam logic [11:0] READ_ADDRESSES [4] = '{12'h000, 12'h040, 12'h050, 12'h0F0};
@@ -31,6 +35,7 @@ module engine_harness;
   int ready_pct = 100;
   int valid_pct = 100;
   int seed = 1;
+  bit scan_mode = 1'b0;
 
   // Ports
   logic core_clk = 1'b0;
@@ -81,7 +86,7 @@ module engine_harness;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (8'd0),
     .scan_out      (scan_out)
   );
@@ -102,6 +107,7 @@ module engine_harness;
 
   // Stimulus
   logic [63:0] stim [0:STIM_DEPTH-1];
+  logic [63:0] expected [0:STIM_DEPTH-1];
   int stim_count;
   int words_expected;
   int words_received = 0;
@@ -110,26 +116,6 @@ module engine_harness;
   int last_transfer_cycle = 0;
   bit apb_busy = 1'b0;
   bit run_done = 1'b0;
-
-  // Read the word count at the head of a vector file
-  function automatic int read_count(input string path);
-    int file;
-    string line;
-    logic [63:0] count;
-
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      return -1;
-    end
-    while ($fgets(line, file) != 0) begin
-      if (line.substr(0, 1) != "//" && $sscanf(line, "%h", count) == 1) begin
-        $fclose(file);
-        return int'(count);
-      end
-    end
-    $fclose(file);
-    return -1;
-  endfunction
 
   function automatic bit chance(input int pct);
     return $urandom_range(99) < pct;
@@ -186,6 +172,25 @@ module engine_harness;
     end
   endtask
 
+  // Wait for every expected word of the first images, counted in file order
+  task automatic wait_images(input int images);
+    int words;
+
+    words = 0;
+    for (int index = 1; index <= words_expected; index++) begin
+      words += (int'(expected[index][63:48]) < images);
+    end
+    while (words_received < words) begin
+      @(posedge core_clk);
+      if (core_cycle - last_transfer_cycle > IDLE_LIMIT) begin
+        $fatal(1, "%s: no word for %0d cycles while waiting for %0d images", case_name, IDLE_LIMIT, images);
+      end
+    end
+    repeat (IMAGE_SETTLE) @(posedge apb_clk);
+    @(posedge core_clk);
+    #(DRIVE_NS);
+  endtask
+
   task automatic run_stimulus();
     logic [3:0] op;
     bit after_write;
@@ -204,6 +209,14 @@ module engine_harness;
           after_write = 1'b0;
         end
         offer_pixel(stim[index][17:16], stim[index][15:0]);
+      end else if (op == OP_WAIT_IMAGES) begin
+        wait_images(int'(stim[index][31:0]));
+      end else if (op == OP_APB_READ) begin
+        // Read without comparing, because this harness times pixels only
+        apb_access(1'b0, stim[index][43:32], '0);
+      end else if (op == OP_IDLE) begin
+        repeat (int'(stim[index][31:0])) @(posedge core_clk);
+        #(DRIVE_NS);
       end else if (op == OP_END) begin
         break;
       end else begin
@@ -226,13 +239,42 @@ module engine_harness;
   // Latency from the coded entry of a pixel to the range coder's registers of cycle 17
   // A pixel is timed from its transfer, or from its release if the ingest held it. Cycles are counted at every
   // core_clk edge and, separately, at every edge that advances the pipeline.
+  localparam int KINDS = 8;
+  localparam int MODES = 4;
+  localparam string KIND_NAMES [KINDS] = '{"stream-start", "first-line", "second-line", "first-column",
+                                           "second-column", "last-column", "released", "regular"};
+  localparam string MODE_NAMES [MODES] = '{"8-bit", "9-to-15-bit", "16-bit", "binary"};
+  localparam int KIND_STREAM_START = 0;
+  localparam int KIND_FIRST_LINE = 1;
+  localparam int KIND_SECOND_LINE = 2;
+  localparam int KIND_FIRST_COLUMN = 3;
+  localparam int KIND_SECOND_COLUMN = 4;
+  localparam int KIND_LAST_COLUMN = 5;
+  localparam int KIND_RELEASED = 6;
+  localparam int KIND_REGULAR = 7;
+  localparam int MODE_8_BIT = 0;
+  localparam int MODE_MIDDLE_DEPTH = 1;
+  localparam int MODE_16_BIT = 2;
+  localparam int MODE_BINARY = 3;
+
   typedef struct {
     int core;
     int advancing;
+    bit [KINDS-1:0] kinds;
+    int depth;
   } stamp_t;
+
+  typedef struct {
+    int count;
+    int core_min;
+    int core_max;
+    int advancing_min;
+    int advancing_max;
+  } tally_t;
 
   stamp_t entered [$];
   bit binary_mode [$];
+  tally_t tallies [KINDS][MODES];
   int advancing_edges = 0;
   int held_edges = 0;
   int timed = 0;
@@ -244,10 +286,60 @@ module engine_harness;
   int advancing_min = 1 << 30;
   int advancing_max = 0;
 
+  initial begin
+    foreach (tallies[kind, mode]) begin
+      tallies[kind][mode] = '{0, 1 << 30, 0, 1 << 30, 0};
+    end
+  end
+
+  // Name the pixel's position in its stripe from the ingest counters, before the edge that codes it
+  function automatic bit [KINDS-1:0] pixel_kinds();
+    bit [KINDS-1:0] kinds;
+    bit first_line;
+    bit first_column;
+
+    first_line = (dut.u_ingest.row_q == 2'd0);
+    first_column = (dut.u_ingest.column_q == 12'd0);
+    kinds = '0;
+    kinds[KIND_STREAM_START] = first_line && first_column;
+    kinds[KIND_FIRST_LINE] = first_line;
+    kinds[KIND_SECOND_LINE] = (dut.u_ingest.row_q == 2'd1);
+    kinds[KIND_FIRST_COLUMN] = first_column;
+    kinds[KIND_SECOND_COLUMN] = (dut.u_ingest.column_q == 12'd1);
+    kinds[KIND_LAST_COLUMN] = (dut.u_ingest.alive_next_q[dut.u_ingest.slot_q] === 1'b0);
+    kinds[KIND_RELEASED] = (dut.u_ingest.release_held === 1'b1);
+    kinds[KIND_REGULAR] = (kinds[KIND_RELEASED:KIND_STREAM_START] == '0);
+    return kinds;
+  endfunction
+
+  function automatic int pixel_mode(input int depth, input bit binary);
+    if (binary) begin
+      return MODE_BINARY;
+    end
+    if (depth == 8) begin
+      return MODE_8_BIT;
+    end
+    if (depth == 16) begin
+      return MODE_16_BIT;
+    end
+    return MODE_MIDDLE_DEPTH;
+  endfunction
+
+  function automatic tally_t add_latency(input tally_t tally, input int core_latency,
+                                         input int advancing_latency);
+    tally.count++;
+    tally.core_min = core_latency < tally.core_min ? core_latency : tally.core_min;
+    tally.core_max = core_latency > tally.core_max ? core_latency : tally.core_max;
+    tally.advancing_min = advancing_latency < tally.advancing_min ? advancing_latency : tally.advancing_min;
+    tally.advancing_max = advancing_latency > tally.advancing_max ? advancing_latency : tally.advancing_max;
+    return tally;
+  endfunction
+
   always @(posedge core_clk) begin
     stamp_t now;
     stamp_t start;
     bit binary;
+    int mode;
     int core_latency;
     int advancing_latency;
 
@@ -258,12 +350,16 @@ module engine_harness;
     end
     now.core = core_cycle;
     now.advancing = advancing_edges;
+    now.kinds = '0;
+    now.depth = 0;
 
     // Stamp each pixel as it enters
     if (s_axis_tvalid && s_axis_tready === 1'b1 && dut.u_ingest.after.coded !== 1'b1) begin
       not_coded++;
     end
     if (dut.u_ingest.advance_q === 1'b1 && dut.u_ingest.after.coded === 1'b1) begin
+      now.kinds = pixel_kinds();
+      now.depth = int'(dut.u_ingest.image_depth_q);
       entered.push_back(now);
     end
 
@@ -289,6 +385,14 @@ module engine_harness;
       timed++;
       timed_first += dut.u_range_coder.s16_first === 1'b1;
       timed_binary += binary;
+
+      // Count the pixel under each of its kinds
+      mode = pixel_mode(start.depth, binary);
+      for (int kind = 0; kind < KINDS; kind++) begin
+        if (start.kinds[kind]) begin
+          tallies[kind][mode] = add_latency(tallies[kind][mode], core_latency, advancing_latency);
+        end
+      end
     end
   end
 
@@ -348,12 +452,24 @@ module engine_harness;
   // Judge the run
   task automatic report_latency();
     bit miss;
+    tally_t tally;
 
     $display("%s: %0d pixels timed (%0d first of a stripe, %0d in binary mode), %0d transfers not coded at once",
              case_name, timed, timed_first, timed_binary, not_coded);
     $display("%s: pipeline held in %0d of %0d cycles after the reset pin rose", case_name, held_edges, core_cycle);
     $display("%s: latency %0d to %0d core cycles, %0d to %0d advancing cycles (limit %0d, fixed)", case_name,
              core_min, core_max, advancing_min, advancing_max, LATENCY_LIMIT);
+    $display("%s: scan_mode %0d", case_name, scan_mode);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int mode = 0; mode < MODES; mode++) begin
+        tally = tallies[kind][mode];
+        if (tally.count > 0) begin
+          $display("%s: kind %s mode %s pixels %0d core %0d %0d advancing %0d %0d", case_name, KIND_NAMES[kind],
+                   MODE_NAMES[mode], tally.count, tally.core_min, tally.core_max, tally.advancing_min,
+                   tally.advancing_max);
+        end
+      end
+    end
     miss = 1'b0;
     if (timed == 0 || timed != pixels_offered || entered.size() != 0) begin
       $display("%s: %0d pixels sent, %0d timed, %0d never reached cycle 17", case_name, pixels_offered, timed,
@@ -388,16 +504,19 @@ module engine_harness;
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("valid_pct=%d", valid_pct));
     void'($value$plusargs("seed=%d", seed));
+    scan_mode = $test$plusargs("scan_mode");
     void'($urandom(seed));
 
     // Load the case
     stim[0] = 'x;
+    expected[0] = 'x;
     $readmemh({"tests/cases/", case_name, "/stim.hex"}, stim);
-    words_expected = read_count({"tests/cases/", case_name, "/expect.hex"});
-    if ($isunknown(stim[0]) || stim[0] >= STIM_DEPTH || words_expected < 0) begin
+    $readmemh({"tests/cases/", case_name, "/expect.hex"}, expected);
+    if ($isunknown(stim[0]) || stim[0] >= STIM_DEPTH || $isunknown(expected[0]) || expected[0] >= STIM_DEPTH) begin
       $fatal(1, "%s: cannot read tests/cases/%s", case_name, case_name);
     end
     stim_count = int'(stim[0]);
+    words_expected = int'(expected[0]);
     $display("%s: %s check, %0d stimulus entries, %0d words expected, output ready %0d%%, input valid %0d%%",
              case_name, check, stim_count, words_expected, ready_pct, valid_pct);
 

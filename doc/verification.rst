@@ -530,7 +530,7 @@ estimates the parasitics of a placed layout and extracts those of a routed one. 
 ``build/checks/stage-balance.spef`` and read back, because the timer does not see an extraction before that.
 Clocks are ideal, so each figure is the data path from the launching edge to a register input, clock-to-output
 included. Registers are grouped by the ``sNN_`` in their names. The layout reading and the grouping are in
-``scripts/stage_timing.tcl``. Three stages are printed but not judged:
+``scripts/stage_timing.tcl``, which the stage report shares. Three stages are printed but not judged:
 
 =====  ==========================================================================
 stage  reason
@@ -582,10 +582,78 @@ models. The kit models only its RVT cells, so the LVT and SLVT models are rename
 comes from the chain file. A random pattern of the longest chain's length plus 256 bits goes into every chain,
 and every bit that has passed a chain is compared at ``scan_out``, inverted when the chain's length is odd.
 
+Latency and stage-balance report
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make stage-report`` writes ``build/checks/stage_report.txt``, the latency and stage-balance report of the
+hand-off. It is a report, not one of the six own checks. It runs the latency check, then
+``scripts/stage_report.tcl`` in the layout tool on the routed layout ``build/layout/lic_engine.final.def``
+(``REPORT_DEF``, whatever ``CHECK_LAYOUT`` says), and ``scripts/stage_report.py`` joins the two parts. The report
+holds no date, host or folder, so two runs on one layout give the same bytes. Its first line is its title. It has
+three sections.
+
+The first gives each latency run, and the pixels and latency of each kind in each mode over all runs. Every kind
+must occur in every mode, except the stream start, the first line and the released pixels, which must occur in
+binary mode and nowhere else. Both settings of ``scan_mode`` must be run.
+
+The second gives the stage table as the stage-balance check judges it, then the stages that the check sets aside,
+each against its budget from the block specification (section Budgets):
+
+=====================  ===================================================  ================================
+stages                 timed                                                budget
+=====================  ===================================================  ================================
+after a macro read     worst path from each store's macros, less the        520 ps
+                       arrival at the macro's output (the read)
+into a macro input     worst path to each store's macro inputs, less the    600 ps
+                       launching register's clock-to-output
+ports                  worst path from each group of inputs, or to each     the period less the interface
+                       group of outputs, inside the block                   specification's outside delay,
+                                                                            the uncertainty and, at a
+                                                                            register, its setup
+=====================  ===================================================  ================================
+
+The third gives the six-cycle loops of the block specification (section Pipeline). ``scripts/stage_report.tcl``
+names their registers in one table, by the cycle that loads them and with the registers that launch each step:
+
+========  ========  ==============================================================================================
+loop      cycles    registers loaded
+========  ========  ==============================================================================================
+bias      9 to 14   the bias macros' read address (9), ``s10_*`` state and error (10), ``s11_word`` and
+                    ``s11_last_error`` (11), the write-back and ``s12_last_error`` (12), the next pixel's
+                    ``s07_activity`` (13), its ``s08_bias_address`` and ``fc_s08_energy`` (14)
+CDF       9 to 14   the register files' read address (9), ``s10_cum`` (10), ``s11_cum`` (11), the adaptation with
+                    the pixel's symbol into ``s12_cum`` (12), the write-back (13), the next pixel's
+                    ``fc_s08_energy`` (14)
+range     13 to 18  the products ``s13_*`` (13), the offsets ``s14_*`` (14), ``s15_range1``, ``s15_zeros`` and
+                    ``s15_low_sum`` (15), ``s16_range`` and the raw-bit products (16), ``s17_range`` and
+                    ``s17_window`` (17), ``s18_range`` and ``s18_window`` (18)
+emission  17 to 22  the stripe's bank into ``s17_*`` (17), ``s18_pending`` (18), ``s19_pending`` (19), the bank
+                    (20). The state waits in the bank in cycles 21 and 22.
+========  ========  ==============================================================================================
+
+A step's worst path runs from its launching registers to the data inputs of its loaded registers, scan pins left
+out. The loop's slack is the sum of its six steps' slacks, that is six periods less the steps' arrivals, setups
+and uncertainty, and a cycle in which the state waits adds a whole period. The clocks are ideal. Around a loop
+the skews of its steps largely cancel, so the sum needs little correction for them. The report also sets the sum
+of the steps' logic (arrivals less clock-to-output or read) against the loop budget of 3.9 ns.
+
+The target fails, and leaves no report, when a latency run fails, a kind or mode is missing, the latency is not
+the same for every pixel or passes 19 cycles, the layout has no routing, a macro belongs to no store, a store,
+port group or loop register matches nothing, or a step, store or port group has no constrained path. Note these
+limits:
+
+* The budgets are compared at ideal clocks. The specification's budgets already allow about 30 ps of skew.
+* Paths at the macros rest on the macros' typical-only timing views, derated by 10%, so they are estimates.
+* A loop step is timed only from its launching registers. A path that enters the loop's registers from elsewhere,
+  such as the gradient into ``s07_activity``, shows in the stage table and not in the loop.
+* Into a macro input, the worst path of both CDF stores starts at the ingest's state register, which selects the
+  store clear's write data.
+* The latency runs take only cases without resets, so no pixel that meets a reset is timed.
+
 Seen to fail
 ^^^^^^^^^^^^
 
-Each check was run once on a bad input, and each failed with a non-zero exit:
+Each check, and the stage report, was run once on a bad input, and each failed with a non-zero exit:
 
 =============  ================================================================  ===================================
 check          bad input                                                         result
@@ -600,7 +668,20 @@ vt             the synthesized netlist with every RVT cell renamed to SLVT      
 xprop          the RTL before commit ``b83478e``                                 ``m_axis_tvalid`` unknown from
                                                                                  99.5 ns on
 scan-shift     the chain file without the last flop of chain 3                   147 of 259 bits wrong on chain 3
+stage-report   a copy of ``scripts/stage_report.tcl`` whose loop table names     no register matches
+               ``u_bias.s11_bias_word*`` in place of ``u_bias.s11_word*``        ``u_bias.s11_bias_word*``
+stage-report   ``REPORT_DEF=build/layout/lic_engine_placed.def``                 the layout has no routing
+stage-report   ``LATENCY_RUNS`` of ``workload``, ``binary``, ``noise`` and       no run drives a released pixel
+               ``stripes +scan_mode`` only                                       in binary mode
 =============  ================================================================  ===================================
+
+No report was left by the three failed runs of the stage report. Its copy was made with::
+
+   mkdir -p build/checks/bad
+   cp scripts/stage_timing.tcl build/checks/bad/
+   sed 's/u_bias.s11_word\* u_bias.s11_last_error\*}$/u_bias.s11_bias_word* u_bias.s11_last_error*}/' \
+       scripts/stage_report.tcl > build/checks/bad/stage_report.tcl
+   make stage-report REPORT_SCRIPT=build/checks/bad/stage_report.tcl
 
 The latency copy was made with::
 

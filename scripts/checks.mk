@@ -76,6 +76,21 @@ check-stage-balance: | $(CHECKS_DIR)
 	@$(call layout_check,scripts/stage_balance.tcl,stage-balance,DEF_FILE=$(CHECK_DEF) SDC_FILE=$(CHECK_SDC) \
 	  SPEF_FILE=$(CHECKS_DIR)/stage-balance.spef)
 
+# Latency and stage-balance report of the routed layout for the hand-off
+REPORT_DEF ?= $(BUILD)/layout/lic_engine.final.def
+REPORT_SCRIPT ?= scripts/stage_report.tcl
+STAGE_REPORT = $(CHECKS_DIR)/stage_report.txt
+
+.PHONY: stage-report
+stage-report: | $(CHECKS_DIR)
+	@rm -f $(STAGE_REPORT) $(CHECKS_DIR)/stage-report.timing.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-latency
+	@$(call require_file,$(REPORT_DEF),stage-report)
+	@$(call layout_check,$(REPORT_SCRIPT),stage-report,DEF_FILE=$(REPORT_DEF) SDC_FILE=$(CHECK_SDC) \
+	  SPEF_FILE=$(CHECKS_DIR)/stage-report.spef REPORT_PART=$(CHECKS_DIR)/stage-report.timing.txt)
+	@$(PYTHON) scripts/stage_report.py --latency $(CHECKS_DIR)/latency.log \
+	  --timing $(CHECKS_DIR)/stage-report.timing.txt --out $(STAGE_REPORT)
+
 # Sinks of the stripe-select and advance registers
 check-fanout: | $(CHECKS_DIR)
 	@$(call require_file,$(CHECK_DEF),fanout)

@@ -62,6 +62,7 @@ platform, Verilator, Python 3, and the sign-off command `signoff`, which judges 
 | `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks |
 | `make handoff` | the hand-off views in `build/handoff/` |
 | `make own-checks` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift) |
+| `make stage-report` | the latency and stage-balance report of the routed layout, `build/checks/stage_report.txt` |
 | `make cases`, `make model-test` | regenerate the bench vectors, and round-trip them through the model's decoder |
 
 `build/` can be a link to a cache folder. Every result is rebuilt from the committed files.

@@ -460,7 +460,7 @@ check          what it measures and the target
 =============  ============================================================================================
 latency        cycles from a pixel's coded entry to the range coder's interval registers of cycle 17
                (``s17_range``, ``s17_window``, ``s17_chunk``), at most 19 and the same for
-               every pixel
+               every pixel, reported by pixel kind and mode
 stage-balance  worst path into the registers of each stage ``sNN`` at the slow corner, at least 80% of the
                slowest stage's
 fanout         sinks of every ``advance_q`` copy, the slot counter and the stripe registers that select the
@@ -476,20 +476,61 @@ Latency
 
 ``scripts/engine_harness.sv`` replays a case's stimulus without checking words and reaches into the design. It
 stamps each pixel in the cycle in which the ingest codes it, which is its transfer, or its release if the ingest
-held it. It times the pixel when the range coder's ``advance_q`` loads ``s17_*`` from a live token of cycle 16
-that is not a flush, and pairs the two in order. Latency is counted in core cycles and in cycles that advance the
-pipeline (``u_ingest.advance_q``), and the check judges the second. The runs are ``workload`` and ``binary`` with
-the output always ready, where both counts must agree, and ``noise`` with ``+ready_pct=30``, which holds the
-pipeline in about a fifth of its cycles. Registers start at 0, because the check times pixels and does not judge
-unknown states. The harness takes only APB writes and pixels, so it runs only cases without other ops.
+held it, and notes the pixel's kinds from the ingest's line and column counters. It times the pixel when the range
+coder's ``advance_q`` loads ``s17_*`` from a live token of cycle 16 that is not a flush, pairs the two in order,
+and takes the pixel's mode from the CDF store's ``s12_binary`` and the image's bit depth. Latency is counted in
+core cycles and in cycles that advance the pipeline (``u_ingest.advance_q``), and the check judges the second.
+With the output always ready both counts must agree. Registers start at 0, because the check times pixels and
+does not judge unknown states.
+
+The harness takes APB writes, pixels, waits for images, APB reads, which it makes without comparing, and idle
+cycles, so it runs every case without resets or dropped pixels. ``+scan_mode`` holds ``scan_mode`` high with
+``scan_en`` low. The runs:
+
+==============================================  =================================================================
+run                                             what it adds
+==============================================  =================================================================
+``workload``                                    8-bit images, the output always ready
+``binary``                                      every pixel in binary mode
+``noise +ready_pct=30 +seed=2``                 16-bit images, the pipeline held in about a fifth of its cycles
+``wide``                                        12-bit, 4,096 columns in six unequal stripes
+``stripes +ready_pct=60 +seed=3``               8, 12 and 16 bits, stripes one column wide, images back to back
+``stall +valid_pct=70 +ready_pct=50 +seed=10``  input gaps and back-pressure
+``holds +ready_pct=15 +seed=5``                 early closes, whose held pixels count from their release, and
+                                                long holds
+``tagwrap``                                     a store clear between images
+``stripes +scan_mode``                          ``scan_mode`` high
+==============================================  =================================================================
+
+At the end of a run the harness prints the pixel count and the latency range for each kind and mode that it saw.
+A pixel counts under each of its kinds:
+
+=================  ==========================================================================================
+kind               pixels
+=================  ==========================================================================================
+``stream-start``   line 0, column 0 of a stripe, where the coder starts from its initial state
+``first-line``     line 0
+``second-line``    line 1
+``first-column``   column 0, which the line buffer keeps in registers
+``second-column``  column 1
+``last-column``    the last column of the stripe, which reads no line-buffer column
+``released``       a pixel that closed an image early, held and released as the next image's first pixel
+``regular``        none of the above
+=================  ==========================================================================================
+
+The modes are ``8-bit``, ``9-to-15-bit`` and ``16-bit`` for continuous-tone pixels by the image's bit depth, and
+``binary``. The first line, with each stream's first pixel and every released pixel, is always in binary mode,
+because its neighbours hold at most the two values ``W`` and ``WW``.
 
 Stage balance
 ^^^^^^^^^^^^^
 
 ``scripts/stage_balance.tcl`` reads the layout with the slow Liberty files and the functional constraints. It
-estimates the parasitics of a placed layout and extracts those of a routed one. Clocks are ideal, so each figure
-is the data path from the launching edge to a register input, clock-to-output included. Registers are grouped by
-the ``sNN_`` in their names. Three stages are printed but not judged:
+estimates the parasitics of a placed layout and extracts those of a routed one. The extraction is written to
+``build/checks/stage-balance.spef`` and read back, because the timer does not see an extraction before that.
+Clocks are ideal, so each figure is the data path from the launching edge to a register input, clock-to-output
+included. Registers are grouped by the ``sNN_`` in their names. The layout reading and the grouping are in
+``scripts/stage_timing.tcl``, which the stage report shares. Three stages are printed but not judged:
 
 =====  ==========================================================================
 stage  reason
@@ -498,6 +539,11 @@ s00    port stage, which takes the pixel pins 355 ps after the edge
 s02    line-buffer read data of cycle 1
 s10    bias and CDF read data of cycle 9
 =====  ==========================================================================
+
+Before the SPEF was read back, the routed figures held no wire parasitics, although the log said that they were
+extracted, so the routed stage-balance figures of the run records up to ``signoff_4`` are without wires. The run
+record of the stage balance (section Wire parasitics) gives that layout's figures both ways. With the wires it
+still passes, the lightest judged stage at 0.90 of the slowest.
 
 Fanout
 ^^^^^^
@@ -536,10 +582,78 @@ models. The kit models only its RVT cells, so the LVT and SLVT models are rename
 comes from the chain file. A random pattern of the longest chain's length plus 256 bits goes into every chain,
 and every bit that has passed a chain is compared at ``scan_out``, inverted when the chain's length is odd.
 
+Latency and stage-balance report
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make stage-report`` writes ``build/checks/stage_report.txt``, the latency and stage-balance report of the
+hand-off. It is a report, not one of the six own checks. It runs the latency check, then
+``scripts/stage_report.tcl`` in the layout tool on the routed layout ``build/layout/lic_engine.final.def``
+(``REPORT_DEF``, whatever ``CHECK_LAYOUT`` says), and ``scripts/stage_report.py`` joins the two parts. The report
+holds no date, host or folder, so two runs on one layout give the same bytes. Its first line is its title. It has
+three sections.
+
+The first gives each latency run, and the pixels and latency of each kind in each mode over all runs. Every kind
+must occur in every mode, except the stream start, the first line and the released pixels, which must occur in
+binary mode and nowhere else. Both settings of ``scan_mode`` must be run.
+
+The second gives the stage table as the stage-balance check judges it, then the stages that the check sets aside,
+each against its budget from the block specification (section Budgets):
+
+=====================  ===================================================  ================================
+stages                 timed                                                budget
+=====================  ===================================================  ================================
+after a macro read     worst path from each store's macros, less the        520 ps
+                       arrival at the macro's output (the read)
+into a macro input     worst path to each store's macro inputs, less the    600 ps
+                       launching register's clock-to-output
+ports                  worst path from each group of inputs, or to each     the period less the interface
+                       group of outputs, inside the block                   specification's outside delay,
+                                                                            the uncertainty and, at a
+                                                                            register, its setup
+=====================  ===================================================  ================================
+
+The third gives the six-cycle loops of the block specification (section Pipeline). ``scripts/stage_report.tcl``
+names their registers in one table, by the cycle that loads them and with the registers that launch each step:
+
+========  ========  ==============================================================================================
+loop      cycles    registers loaded
+========  ========  ==============================================================================================
+bias      9 to 14   the bias macros' read address (9), ``s10_*`` state and error (10), ``s11_word`` and
+                    ``s11_last_error`` (11), the write-back and ``s12_last_error`` (12), the next pixel's
+                    ``s07_activity`` (13), its ``s08_bias_address`` and ``fc_s08_energy`` (14)
+CDF       9 to 14   the register files' read address (9), ``s10_cum`` (10), ``s11_cum`` (11), the adaptation with
+                    the pixel's symbol into ``s12_cum`` (12), the write-back (13), the next pixel's
+                    ``fc_s08_energy`` (14)
+range     13 to 18  the products ``s13_*`` (13), the offsets ``s14_*`` (14), ``s15_range1``, ``s15_zeros`` and
+                    ``s15_low_sum`` (15), ``s16_range`` and the raw-bit products (16), ``s17_range`` and
+                    ``s17_window`` (17), ``s18_range`` and ``s18_window`` (18)
+emission  17 to 22  the stripe's bank into ``s17_*`` (17), ``s18_pending`` (18), ``s19_pending`` (19), the bank
+                    (20). The state waits in the bank in cycles 21 and 22.
+========  ========  ==============================================================================================
+
+A step's worst path runs from its launching registers to the data inputs of its loaded registers, scan pins left
+out. The loop's slack is the sum of its six steps' slacks, that is six periods less the steps' arrivals, setups
+and uncertainty, and a cycle in which the state waits adds a whole period. The clocks are ideal. Around a loop
+the skews of its steps largely cancel, so the sum needs little correction for them. The report also sets the sum
+of the steps' logic (arrivals less clock-to-output or read) against the loop budget of 3.9 ns.
+
+The target fails, and leaves no report, when a latency run fails, a kind or mode is missing, the latency is not
+the same for every pixel or passes 19 cycles, the layout has no routing, a macro belongs to no store, a store,
+port group or loop register matches nothing, or a step, store or port group has no constrained path. Note these
+limits:
+
+* The budgets are compared at ideal clocks. The specification's budgets already allow about 30 ps of skew.
+* Paths at the macros rest on the macros' typical-only timing views, derated by 10%, so they are estimates.
+* A loop step is timed only from its launching registers. A path that enters the loop's registers from elsewhere,
+  such as the gradient into ``s07_activity``, shows in the stage table and not in the loop.
+* Into a macro input, the worst path of both CDF stores starts at the ingest's state register, which selects the
+  store clear's write data.
+* The latency runs take only cases without resets, so no pixel that meets a reset is timed.
+
 Seen to fail
 ^^^^^^^^^^^^
 
-Each check was run once on a bad input, and each failed with a non-zero exit:
+Each check, and the stage report, was run once on a bad input, and each failed with a non-zero exit:
 
 =============  ================================================================  ===================================
 check          bad input                                                         result
@@ -554,7 +668,20 @@ vt             the synthesized netlist with every RVT cell renamed to SLVT      
 xprop          the RTL before commit ``b83478e``                                 ``m_axis_tvalid`` unknown from
                                                                                  99.5 ns on
 scan-shift     the chain file without the last flop of chain 3                   147 of 259 bits wrong on chain 3
+stage-report   a copy of ``scripts/stage_report.tcl`` whose loop table names     no register matches
+               ``u_bias.s11_bias_word*`` in place of ``u_bias.s11_word*``        ``u_bias.s11_bias_word*``
+stage-report   ``REPORT_DEF=build/layout/lic_engine_placed.def``                 the layout has no routing
+stage-report   ``LATENCY_RUNS`` of ``workload``, ``binary``, ``noise`` and       no run drives a released pixel
+               ``stripes +scan_mode`` only                                       in binary mode
 =============  ================================================================  ===================================
+
+No report was left by the three failed runs of the stage report. Its copy was made with::
+
+   mkdir -p build/checks/bad
+   cp scripts/stage_timing.tcl build/checks/bad/
+   sed 's/u_bias.s11_word\* u_bias.s11_last_error\*}$/u_bias.s11_bias_word* u_bias.s11_last_error*}/' \
+       scripts/stage_report.tcl > build/checks/bad/stage_report.tcl
+   make stage-report REPORT_SCRIPT=build/checks/bad/stage_report.tcl
 
 The latency copy was made with::
 

@@ -55,21 +55,41 @@ $(CHECKS_DIR):
 	mkdir -p $@
 
 # Latency from acceptance to the interval registers of cycle 17, with the output always ready and with
-# back-pressure that holds the pipeline
-LATENCY_RUNS = "+case=workload" "+case=binary" "+case=noise +ready_pct=30 +seed=2"
+# back-pressure that holds the pipeline, at every bit depth, in binary mode, with early closes and with scan_mode
+# high
+LATENCY_RUNS = "+case=workload" "+case=binary" "+case=noise +ready_pct=30 +seed=2" "+case=wide" \
+  "+case=stripes +ready_pct=60 +seed=3" "+case=stall +valid_pct=70 +ready_pct=50 +seed=10" \
+  "+case=holds +ready_pct=15 +seed=5" "+case=tagwrap" "+case=stripes +scan_mode"
 
 check-latency: | $(CHECKS_DIR)
 	@$(call require_hook,sim_zero_start,latency)
 	@printf '%s\n' $(CHECK_RTL_FILES) $(MACRO_MODELS) $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  scripts/engine_harness.sv > $(CHECKS_DIR)/latency.f
 	@set -o pipefail; for run in $(LATENCY_RUNS); do \
+	  echo "latency run: $$run"; \
 	  $(CHECK_PIN) $(call sim_zero_start,$(CHECKS_DIR)/latency.f,engine_harness) $$run +check=latency || exit 1; \
 	done 2>&1 | tee $(CHECKS_DIR)/latency.log
 
 # Worst path into each stage's registers at the slow corner
 check-stage-balance: | $(CHECKS_DIR)
 	@$(call require_file,$(CHECK_DEF),stage-balance)
-	@$(call layout_check,scripts/stage_balance.tcl,stage-balance,DEF_FILE=$(CHECK_DEF) SDC_FILE=$(CHECK_SDC))
+	@$(call layout_check,scripts/stage_balance.tcl,stage-balance,DEF_FILE=$(CHECK_DEF) SDC_FILE=$(CHECK_SDC) \
+	  SPEF_FILE=$(CHECKS_DIR)/stage-balance.spef)
+
+# Latency and stage-balance report of the routed layout for the hand-off
+REPORT_DEF ?= $(BUILD)/layout/lic_engine.final.def
+REPORT_SCRIPT ?= scripts/stage_report.tcl
+STAGE_REPORT = $(CHECKS_DIR)/stage_report.txt
+
+.PHONY: stage-report
+stage-report: | $(CHECKS_DIR)
+	@rm -f $(STAGE_REPORT) $(CHECKS_DIR)/stage-report.timing.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-latency
+	@$(call require_file,$(REPORT_DEF),stage-report)
+	@$(call layout_check,$(REPORT_SCRIPT),stage-report,DEF_FILE=$(REPORT_DEF) SDC_FILE=$(CHECK_SDC) \
+	  SPEF_FILE=$(CHECKS_DIR)/stage-report.spef REPORT_PART=$(CHECKS_DIR)/stage-report.timing.txt)
+	@$(PYTHON) scripts/stage_report.py --latency $(CHECKS_DIR)/latency.log \
+	  --timing $(CHECKS_DIR)/stage-report.timing.txt --out $(STAGE_REPORT)
 
 # Sinks of the stripe-select and advance registers
 check-fanout: | $(CHECKS_DIR)

@@ -14,6 +14,8 @@ def stage_of(pin):
         return match.group(1)
     if "/" not in pin:
         return "port"
+    if register.endswith("u_macro"):
+        return "macro in"
     if "advance_q" in register or "select" in register:
         return "control"
     return register.split(".", 1)[0]

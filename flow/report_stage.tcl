@@ -61,14 +61,21 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 # Fail on the overflow that global routing left, which its last congestion
-# report lists
-if {[info exists ::env(STAGE_CONGESTION)] && [file exists $::env(STAGE_CONGESTION)]} {
-  set channel [open $::env(STAGE_CONGESTION)]
-  set overflow [regexp -all -line {^violation type} [read $channel]]
-  close $channel
+# report lists. The router writes that report only when gcells stay over
+# capacity, so a missing report means none.
+if {[info exists ::env(STAGE_CONGESTION)]} {
+  if {[file exists $::env(STAGE_CONGESTION)]} {
+    set channel [open $::env(STAGE_CONGESTION)]
+    set overflow [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  } else {
+    set overflow 0
+  }
   if {$overflow > 0} {
     puts "FAIL global routing left $overflow gcells over capacity, listed in $::env(STAGE_CONGESTION)"
     incr failures
+  } else {
+    puts "ok   global routing left no gcell over capacity"
   }
 }
 

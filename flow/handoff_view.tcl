@@ -4,6 +4,10 @@ read_db $::env(ODB_FILE)
 foreach library $::env(VIEW_LIB_FILES) {
   read_liberty $library
 }
+
+# Time the routed clock tree: the constraints propagate the clocks once the tree is built, and the view's arcs
+# then carry the tree's latency.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(HANDOFF_DIR)/lic_engine.spef
 

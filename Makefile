@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 PLACED = $(BUILD)/layout/lic_engine_placed
 
-.PHONY: all function early placed-netlist equivalence-placed ci handoff signoff
+.PHONY: all function early placed-netlist equivalence-placed ci handoff views signoff
 
 all: place
 
@@ -43,34 +43,58 @@ ci: tools-check
 	$(MAKE) --no-print-directory equivalence-placed
 	$(MAKE) --no-print-directory early
 
-# Hand-off views of the routed design: GDS, abstract, netlist, parasitics, constraints and one timing view for each
-# corner. The views' constraints leave out the input driving cells, which the timing model would count into every
-# arc.
+# Hand-off views of the routed design: GDS, abstract, netlist, parasitics, the constraints of each mode, one timing
+# view for each corner, the scan chains, and the latency and stage-balance report. The timing views are written from
+# constraints without the input driving cells, which the timing model would count into every arc.
 HANDOFF = $(BUILD)/handoff
-handoff_session = bash -c 'set -eo pipefail; . $(LAYOUT_VARS); $(1) $(PNR) -exit $(2) 2>&1 | tee $(HANDOFF)/$(3).log'
+handoff_session = bash -c 'set -eo pipefail; . $(LAYOUT_VARS); $(1) $(PIN) $(PNR) -exit $(2) 2>&1 | tee $(HANDOFF)/$(3).log'
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_view.tcl flow/handoff_lef.py flow/handoff_header.py \
+  scripts/scan_definition.py scripts/view_files.py
 
-handoff: $(LAYOUT_STAMPS)/final.done flow/handoff.tcl flow/handoff_view.tcl flow/handoff_lef.py
+# Views that integration reads first, committed in views/
+VIEW_FILES = lic_engine.lef lic_engine_slow.lib lic_engine_fast.lib lic_engine.func.sdc lic_engine.shift.sdc \
+  lic_engine.scan.toml lic_engine.stages.txt
+
+handoff: $(LAYOUT_STAMPS)/final.done $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/layout/lic_engine.final.gds $(HANDOFF)/lic_engine.gds
-	cp constraints/lic_engine.func.sdc $(HANDOFF)/lic_engine.sdc
+	cp constraints/lic_engine.func.sdc $(HANDOFF)/lic_engine.func.sdc
 	cp constraints/lic_engine.shift.sdc $(HANDOFF)/lic_engine.shift.sdc
 	grep -v set_driving_cell constraints/lic_engine.func.sdc > $(HANDOFF)/view.sdc
 	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF),flow/handoff.tcl,abstract)
-	$(PYTHON) flow/handoff_lef.py $(HANDOFF)/lic_engine.lef $(BUILD)/layout/lic_engine.final.def
+	bash -c 'set -e; . $(LAYOUT_VARS); $(PYTHON) flow/handoff_lef.py $(HANDOFF)/lic_engine.lef \
+	  $(BUILD)/layout/lic_engine.final.def $$MAX_ROUTING_LAYER'
 	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=slow \
 	  VIEW_LIB_FILES="$$SLOW_LIB_FILES" VIEW_SDC=$(HANDOFF)/view.sdc,flow/handoff_view.tcl,view_slow)
 	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=fast \
 	  VIEW_LIB_FILES="$$FAST_LIB_FILES" VIEW_SDC=$(HANDOFF)/view.sdc,flow/handoff_view.tcl,view_fast)
 	rm $(HANDOFF)/view.sdc
+	$(PIN) $(PYTHON) scripts/scan_definition.py --chains $(BUILD)/layout/scan_chains.final.txt \
+	  --netlist $(HANDOFF)/lic_engine.v --shift-sdc constraints/lic_engine.shift.sdc \
+	  --func-sdc constraints/lic_engine.func.sdc --out $(HANDOFF)/lic_engine.scan.toml $(LIBERTY)
 	$(MAKE) --no-print-directory check-latency check-stage-balance CHECK_LAYOUT=routed
-	cp $(CHECKS_DIR)/latency.log $(HANDOFF)/latency.txt
-	cp $(CHECKS_DIR)/stage-balance.log $(HANDOFF)/stage_balance.txt
+	{ grep -E '^(latency |[a-z_]+: )' $(CHECKS_DIR)/latency.log; echo; \
+	  sed -n -e '/^stage balance: /p' -e '/^stage  *flops/,/^stage balance: /{/^stage balance: /!p;}' \
+	  $(CHECKS_DIR)/stage-balance.log; } > $(HANDOFF)/lic_engine.stages.txt
+	$(PYTHON) flow/handoff_header.py --written $(HANDOFF)/lic_engine.lef $(HANDOFF)/lic_engine_slow.lib \
+	  $(HANDOFF)/lic_engine_fast.lib
+	$(PYTHON) flow/handoff_header.py $(HANDOFF)/lic_engine.func.sdc $(HANDOFF)/lic_engine.shift.sdc \
+	  $(HANDOFF)/lic_engine.scan.toml $(HANDOFF)/lic_engine.stages.txt
+	cd $(HANDOFF) && for view in lic_engine.gds lic_engine.v lic_engine.spef; do \
+	  echo "# $$view: $$(stat -c %s $$view) bytes"; sha256sum $$view; \
+	done > SHA256SUMS
 	ls -l $(HANDOFF)
 
-# Whole sign-off from a clean checkout: the routed layout, the sign-off command and the project's own checks
+# Copy the views that integration reads first into views/
+views: handoff
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
+
+# Whole sign-off from a clean checkout: the routed layout, the hand-off views, whose copies in views/ the sign-off
+# compares with them, the sign-off command and the project's own checks
 signoff: $(LAYOUT_STAMPS)/final.done
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=routed || status=1; \
 	exit $$status

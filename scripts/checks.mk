@@ -25,7 +25,7 @@ CHECK_SDC ?= constraints/lic_engine.func.sdc
 KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = tb/models/fakeram7_2048x39.v tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v
 
-OWN_CHECKS = latency stage-balance fanout vt xprop scan-shift
+OWN_CHECKS = latency stage-balance fanout vt xprop scan-shift views
 
 # Stop a check whose tool hook or input is missing
 require_hook = test -n '$(value $(1))' || { echo "$(2): tools/tools.mk defines no $(1)"; exit 1; }
@@ -110,3 +110,21 @@ check-scan-shift: $(CELL_MODELS) | $(CHECKS_DIR)
 	  > $(CHECKS_DIR)/scan.f
 	@set -o pipefail; $(CHECK_PIN) $(call sim_gates,$(CHECKS_DIR)/scan.f,scan_harness) +chains=$(CHECK_SCAN_CHAINS) \
 	  2>&1 | tee $(CHECKS_DIR)/scan-shift.log
+
+# Hand-off views as integration reads them: the abstract against the flow's outline, pin and layer settings and the
+# routed straps, both timing views against the port budgets, the scan chains against the netlist, and the netlist's
+# link against the kit's and the macros' views
+VIEWS_DIR ?= $(BUILD)/handoff
+VIEWS_NEEDED = lic_engine.lef lic_engine_slow.lib lic_engine_fast.lib lic_engine.v lic_engine.scan.toml
+
+check-views: | $(CHECKS_DIR)
+	@for view in $(VIEWS_NEEDED); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views: $(VIEWS_DIR)/$$view is missing, run make handoff first"; exit 1; }; \
+	done
+	@$(call require_file,$(BUILD)/layout/lic_engine.final.def,views)
+	@status=0; \
+	$(call layout_check,scripts/check_views_link.tcl,views-link,NETLIST_FILE=$(VIEWS_DIR)/lic_engine.v) || status=1; \
+	bash -c '. $(CHECK_LAYOUT_VARS) && $(CHECK_PIN) $(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) \
+	  --def $(BUILD)/layout/lic_engine.final.def --tech-lef $$TECH_LEF --sdc constraints/lic_engine.func.sdc \
+	  $(LIBERTY)' 2>&1 | tee $(CHECKS_DIR)/views.log || status=1; \
+	exit $$status

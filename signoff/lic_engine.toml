@@ -63,6 +63,35 @@ what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a field above bit 15, and the interface specification has writes to other bits ignored"
 
+# Hand-off views in views/, which make handoff rebuilds from the routed layout before the sign-off
+[[rebuilt]]
+committed = "views/lic_engine.lef"
+built = "build/handoff/lic_engine.lef"
+
+[[rebuilt]]
+committed = "views/lic_engine_slow.lib"
+built = "build/handoff/lic_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/lic_engine_fast.lib"
+built = "build/handoff/lic_engine_fast.lib"
+
+[[rebuilt]]
+committed = "views/lic_engine.func.sdc"
+built = "build/handoff/lic_engine.func.sdc"
+
+[[rebuilt]]
+committed = "views/lic_engine.shift.sdc"
+built = "build/handoff/lic_engine.shift.sdc"
+
+[[rebuilt]]
+committed = "views/lic_engine.scan.toml"
+built = "build/handoff/lic_engine.scan.toml"
+
+[[rebuilt]]
+committed = "views/lic_engine.stages.txt"
+built = "build/handoff/lic_engine.stages.txt"
+
 # Scan is added by the layout flow and is tested by the project's own scan shift simulation
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -448,10 +448,11 @@ rejects such a stimulus.
 Own checks
 ----------
 
-Six short checks cover the targets that the sign-off command does not measure. ``make own-checks`` runs them in
+Seven short checks cover the targets that the sign-off command does not measure. ``make own-checks`` runs them in
 ``build/checks`` and closes with ``N passed, N failed``, and ``make check-NAME`` runs one of them. They check the
 placed layout and its chain file (``build/layout/lic_engine_placed.def``, ``scan_chains.txt``) unless you set
 ``CHECK_LAYOUT=routed``, which takes the routed layout and the chain file written after register cloning. The
+views check always reads the hand-off views in ``build/handoff`` and the routed layout. The
 simulator's command lines come from the tools' make include (``sim_four_state``, ``sim_zero_start`` and
 ``sim_gates``), and a check whose tool hook or input is missing fails.
 
@@ -469,6 +470,9 @@ vt             SLVT cells among the logic cells of the synthesized netlist and o
 xprop          control outputs from an unknown start, through reset and a whole case, never unknown
 scan-shift     a random pattern shifted through all eight chains of the layout's netlist, arriving at
                ``scan_out`` after exactly the chain's length and in the chain's polarity
+views          the hand-off views as a parent reads them: the abstract's L outline, free notch, pins, pin
+               access, obstructions and supply pins, every port and the port budgets in both timing views,
+               the scan chain definition against the netlist, and the netlist's link
 =============  ============================================================================================
 
 Latency
@@ -536,6 +540,63 @@ models. The kit models only its RVT cells, so the LVT and SLVT models are rename
 comes from the chain file. A random pattern of the longest chain's length plus 256 bits goes into every chain,
 and every bit that has passed a chain is compared at ``scan_out``, inverted when the chain's length is odd.
 
+Hand-off views
+^^^^^^^^^^^^^^
+
+``scripts/check_views.py`` reads the views in ``build/handoff``, or in the folder that ``VIEWS_DIR`` names, and
+prints one line for each item with its figure. ``scripts/check_views_link.tcl`` links the netlist in the layout
+tool against the kit's cell LEF and Liberty files and the macros' views, and then reads the abstract and both
+timing views. A missing view fails the check, so you must run ``make handoff`` first. The outline (``DIE_AREA``),
+the pin layers and the top signal layer come from the layout settings, and the supply straps from the routed DEF.
+
+============  ===============================================================================================
+item          passes when
+============  ===============================================================================================
+outline       the abstract's size is the bounding box of ``DIE_AREA``, an L with its notch in the northeast
+notch         no pin or obstruction lies in the notch or outside the die
+pins          every port of the netlist is a pin with its direction, the pixel pins on the west edge on
+              ``IO_PLACER_H``, the stream pins on the notch's west edge (``IO_PLACER_H``) and south edge
+              (``IO_PLACER_V``), using both, and the APB, clock, reset and scan pins on the south edge on
+              ``IO_PLACER_V``
+access        no obstruction on a notch pin's layer lies between the pin and the notch edge that it faces
+obstruction   the obstructions of every signal layer up to ``MAX_ROUTING_LAYER`` cover the L, open only
+              beside the notch pins, and no layer above it has one
+supply        the ``VDD`` and ``VSS`` pins are exactly the routed layout's straps above the signal layers
+ports         each timing view has every port of the netlist with its direction
+budgets       each timing view leaves the parent at least the outside time of the interface specification
+              (pixel 355 ps, stream 315 ps, APB 2.5 ns) at every budgeted port, against the right clock
+scan          the definition has the eight chains of the block specification, the shift, capture and
+              functional levels, a 10 ns shift period, and every scan flop once, and each chain's order,
+              parity and clock equal a new trace of the netlist
+============  ===============================================================================================
+
+A timing view gives each input a setup arc and each output a clock-to-output arc, both counted from the clock
+edge at the block's clock pin and both including the routed clock tree, whose latency the view gives as an early
+and a late clock tree path. The interface specification counts each port's outside time from the mean clock
+arrival at the block's registers, which lies between the two tree paths. The check therefore reads:
+
+========  =========================================================================================
+port      outside time
+========  =========================================================================================
+input     period less the largest setup arc less the late clock tree path
+output    period plus the early clock tree path less the largest clock-to-output arc at 4 fF
+========  =========================================================================================
+
+The arcs are read at clock and data transitions up to 80 ps, and the tree paths at the rising clock edge. The
+reading is pessimistic by up to the spread of the tree paths (48.6 ps for ``core_clk`` at the slow corner). The
+setup arcs include the block's setup uncertainty and derates. An input without an arc (``apb_pwdata[31:16]``,
+which no register reads) leaves the parent its whole period. A view whose clock tree paths are 0 fails, because
+it leaves out the routed tree. On the routed layout of commit ``765fc02``, ``make check-views`` passed all
+eleven items and the link:
+
+====================  ==========  ==========
+least outside time    slow view   fast view
+====================  ==========  ==========
+pixel (355 ps)        478.1 ps    642.0 ps
+stream (315 ps)       454.7 ps    635.5 ps
+APB (2,500 ps)        4,010.1 ps  4,522.7 ps
+====================  ==========  ==========
+
 Seen to fail
 ^^^^^^^^^^^^
 
@@ -554,6 +615,10 @@ vt             the synthesized netlist with every RVT cell renamed to SLVT      
 xprop          the RTL before commit ``b83478e``                                 ``m_axis_tvalid`` unknown from
                                                                                  99.5 ns on
 scan-shift     the chain file without the last flop of chain 3                   147 of 259 bits wrong on chain 3
+views          a copy of the views with four faults, made as shown below         pins, slow budgets and scan fail,
+                                                                                 and the netlist does not link
+views          the views that ``make handoff`` wrote at commit ``1be2887``       access, obstruction, supply and
+                                                                                 both budgets fail
 =============  ================================================================  ===================================
 
 The latency copy was made with::
@@ -561,7 +626,28 @@ The latency copy was made with::
    sed 's/advance_q <= advance_next;/advance_q <= advance_next \& ~(advance_q \& s15_live \& s15_first);/' \
        rtl/lic_range_coder.sv
 
-and run with ``CHECK_RTL_DIR`` pointing to the copy. The unknown ``m_axis_tvalid`` comes from the packer. A
+and run with ``CHECK_RTL_DIR`` pointing to the copy.
+
+The faulty views were copies in ``build/views_bad`` of the views in ``build/handoff``, the others linked. One pin
+was moved to the south edge, the setup arc of ``s_axis_tvalid`` was raised by 300 ps, one flop's parity was
+flipped, and one cell was given a name that the kit lacks::
+
+   sed '/PIN s_axis_tdata\[3\]$/,/END s_axis_tdata\[3\]/s/RECT .*;/RECT  40.008 0 40.032 0.25 ;/' \
+       build/handoff/lic_engine.lef > build/views_bad/lic_engine.lef
+   perl -0pe 's/(pin\("s_axis_tvalid"\).*?setup_rising;.*?values\()([^;]*)/my ($head, $table) = ($1, $2);
+       $head . ($table =~ s{-?\d+(?:\.\d+)?}{$& + 300}ger)/se' \
+       build/handoff/lic_engine_slow.lib > build/views_bad/lic_engine_slow.lib
+   sed '0,/, 1\],$/s//, 0],/' build/handoff/lic_engine.scan.toml > build/views_bad/lic_engine.scan.toml
+   sed 's/^ NAND2x1_ASAP7_75t_R _32019_ / NAND2x1_ASAP7_75t_X _32019_ /' \
+       build/handoff/lic_engine.v > build/views_bad/lic_engine.v
+   make check-views VIEWS_DIR=build/views_bad
+
+It printed ``s_axis_tdata[3] on south M4, wanted west M4``, ``s_axis_tvalid leaves 190.1 ps, under 355``,
+``chain 0 departs from the netlist's order or parity at flop 1`` and that the netlist does not link, and closed
+with ``8 passed, 3 failed``. The views of commit ``1be2887`` were written again from the same routed layout
+with that commit's scripts. Their abstract kept its obstructions on M8, M9 and the pad layer and 0.096 um of
+obstruction between every notch pin and the notch, and had only the M9 straps as supply pins. Their timing views
+had been written with ideal clocks, so their clock tree paths were 0. The unknown ``m_axis_tvalid`` comes from the packer. A
 bubble token leaves reset with an unknown stripe, so the waiting count that it selects is unknown, and so are
 the pass's word count and the FIFO fill. With the word count forced to 0 for a pass without bytes, in a copy of
 the RTL, the same run passes with all 953 words.

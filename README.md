@@ -60,8 +60,8 @@ platform, Verilator, Python 3, and the sign-off command `signoff`, which judges 
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place`, `make route` | layout to placement, or to the routed DEF and GDS, in `build/layout/` |
 | `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks |
-| `make handoff` | the hand-off views in `build/handoff/` |
-| `make own-checks` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift) |
+| `make handoff` | the hand-off views in `build/handoff/`, and `make views` copies the small ones into [views/](views) |
+| `make own-checks` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift, hand-off views) |
 | `make cases`, `make model-test` | regenerate the bench vectors, and round-trip them through the model's decoder |
 
 `build/` can be a link to a cache folder. Every result is rebuilt from the committed files.

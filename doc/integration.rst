@@ -1,67 +1,354 @@
 Integration notes
 =================
 
-This page is for you if you place ``lic_engine`` in the accelerator. The ports and registers are specified in the
+``lic_engine`` comes to you as a hard block on ASAP7, an L-shaped outline with nine SRAM macros and its own
+power grid up to M9. The ingest DMA abuts its west edge, the output staging buffer sits in its northeast notch,
+and APB, clocks, resets and scan enter from the south edge. The ports and registers are specified in the
 interface specification, and the coding in the block specification.
+
+Figures that come from a layout or a sign-off run name the run beside them. ``r8`` is the routed layout of the
+release candidate (``build/layout/lic_engine.final.def`` and its chain file ``scan_chains.final.txt``) and the
+sign-off of that layout by ``signoff run signoff/lic_engine.toml --only slack,electrical,clocks,ir``, in which
+every check passed. The other checks of the sign-off were not part of ``r8``.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into ``build/handoff/``:
+``make handoff`` writes every view from the routed database into ``build/handoff/``, and ``make views`` copies
+the small ones into ``views/``. Each view in ``views/`` begins with a header that names the commit of the
+layout that it was written from.
 
-============================  ============================================================================
-view                          contents
-============================  ============================================================================
-``lic_engine.gds``            layout, the kit's cells as instances
-``lic_engine.lef``            abstract: the L outline, pins, and obstructions on M1 to M7
-``lic_engine_slow.lib``,      timing views at the slow and fast corners, each written in a session of its own
-``lic_engine_fast.lib``       with one corner loaded
-``lic_engine.v``              final netlist with the scan chains
-``lic_engine.spef``           parasitics of the routed design
-``lic_engine.sdc``            constraints of the functional mode, and ``lic_engine.shift.sdc`` for scan shift
-``latency.txt``,              the latency of every pixel from acceptance to its interval update, and the
-``stage_balance.txt``         worst routed path of each pipeline stage at the slow corner
-============================  ============================================================================
+=================================  =====================================================================
+view                               use
+=================================  =====================================================================
+``views/lic_engine.lef``           abstract for your floorplan and router, with the L as obstructions on
+                                   M1 to M7, the signal pins, and every M8 and M9 strap as a supply pin
+``views/lic_engine_slow.lib``      timing at SS (0.63 V, 100 C) for your setup checks
+``views/lic_engine_fast.lib``      timing at FF (0.77 V, 0 C) for your hold checks
+``views/lic_engine.func.sdc``      the block's constraints of the functional mode, for flat timing with the
+                                   netlist and the SPEF
+``views/lic_engine.shift.sdc``     the same for the scan shift mode
+``views/lic_engine.scan.toml``     scan chain definition, with the levels of the test ports in each mode
+                                   and each chain's ports, clock, length, flop order and polarity
+``views/lic_engine.stages.txt``    latency and stage-balance report, with the latency from acceptance to
+                                   the interval update and the routed worst path of each stage at SS
+``build/handoff/lic_engine.gds``   layout for your GDS merge, with the kit's cells merged in
+``build/handoff/lic_engine.v``     final netlist with the scan chains, for flat timing, simulation and LVS
+``build/handoff/lic_engine.spef``  parasitics of the routed layout, for flat timing with the netlist
+=================================  =====================================================================
 
-Outline and pins
-----------------
+The GDS, the netlist and the SPEF are build products and are not committed. ``make handoff`` writes their sizes
+and SHA-256 sums to ``build/handoff/SHA256SUMS``, and the release notes repeat them, so that you can check the
+files that you receive.
 
-The block is an L. Its bounding box is about 165 um wide and 245 um tall, and the northeast notch, 30% of the
-width and 20% of the height, is left free for the output staging buffer. Nothing of the block is placed or routed
-in the notch. The compressed-stream pins stand on the notch's two inner edges, set back 0.096 um from the notch
-edge so that the router keeps its spacing to the notch. The pixel pins are on the west edge, where the ingest DMA
-abuts, and APB, clocks, resets and scan are on the south edge. Signals use M1 to M7.
+The timing views count every arc from the block's clock pins and include the routed clock tree, whose latency
+they also give, so a timer that reads them needs no latency of its own for the block.
 
-Power
------
+Outline and keep-out
+--------------------
 
-The block's supply pins are its M8 and M9 straps, which join the chip grid. Three 2 um M9 straps of each rail run
-under every column of the chip's bumps, and VDD has one more strap between the columns. The static drop of each
-rail stays within 3% when the chip feeds it from bumps on a 50 um grid, 16 um wide, with the VSS bumps offset by
-half a pitch from the VDD bumps. If the chip's bumps differ, rerun the drop analysis with them, because the limit is
-shared between the chip's grid and the block's.
+The block is an L, a box about 1.5 times taller than wide less a notch in its northeast corner. The outline was
+frozen with the RTL (block specification, section Floorplan) and stays the same in every later layout. The
+routed DEF's ``DIEAREA`` holds the same polygon. Coordinates are in um from the die's southwest corner.
 
-Clocks and resets
------------------
+==============  =============================================================================================
+item            value
+==============  =============================================================================================
+die polygon     (0, 0) (164.376, 0) (164.376, 196.290) (116.370, 196.290) (116.370, 244.350) (0, 244.350)
+die box         164.376 x 244.350 um (40,165 um2), the abstract's ``SIZE``
+die L           37,858 um2
+notch           x 116.370 to 164.376, y 196.290 to 244.350 (48.006 x 48.060 um)
+core polygon    (2.160, 2.160) (162.216, 2.160) (162.216, 194.130) (114.210, 194.130) (114.210, 242.190)
+                (2.160, 242.190)
+core box        160.056 x 240.030 um (2,964 sites by 889 rows), an L of 36,111 um2
+margin          2.160 um between the die edge and the core on every edge, along the notch too
+==============  =============================================================================================
 
-``core_clk`` (888.8 ps) and ``apb_clk`` (5 ns) are asynchronous. Only the crossing unit passes between them. Each
-reset is synchronized inside the block, so you can drive ``core_rst_n`` and ``apb_rst_n`` from any domain, and
-each must be held low for at least three cycles of its clock.
+No cell of the block stands in the margins. They hold its pins, the wires to them and the ends of its supply
+straps.
 
-When the core resets, every stripe stream that is open on the compressed port ends without ``m_axis_tlast``. The
-output staging buffer must discard the open streams of all six stripe IDs when ``core_rst_n`` falls. After the
-reset, the engine drops pixels until a start-of-image marker comes, so the ingest DMA can keep sending.
+The notch is yours. The block has no cell, wire, strap or obstruction in it on any layer, so you can place the
+output staging buffer there and route to it on M1 to M9. Keep your shapes out of the L with the usual spacing to
+its edge. The compressed-stream pins face the notch from its two inner edges, and the abstract keeps the gap
+between each of them and the notch edge free of obstructions, so your router reaches them from the notch.
+
+Over the L you place nothing. M1 to M7 carry the block's signals and are obstructed over the whole L. M8 and M9
+carry the chip grid, whose straps over the block are the block's supply pins, so connect your grid and bumps to
+them (see `Power`_) and route no signal over the block.
+
+Pins
+----
+
+The table gives the pins of the routed DEF of ``r8`` (section ``PINS``), as the span of the pin centres along
+each edge. Pins on the outer edges reach 0.084 um into the die and are 0.024 um wide. The notch pins are 0.25 um
+deep and 0.024 um wide, and stand 0.096 um back from the notch edge, which keeps the router's spacing to the
+notch. The notch pins are placed by coordinates, about 1.81 um apart on the notch's west edge and 1.31 um apart
+on its south edge. The pins of the outer edges are placed by the pin placer within their edge ranges, so their
+positions can change from one layout to the next.
+
+=========================================  ===========  =====  =====  ==============================
+ports                                      edge         layer  count  pin centres (um)
+=========================================  ===========  =====  =====  ==============================
+``s_axis_tdata``, ``s_axis_tuser``,        west         M4     20     y 178.764 to 180.588
+``s_axis_tvalid``, ``s_axis_tready``
+``m_axis_tdata[20:0]``                     notch west   M4     21     y 202.188 to 238.428
+``m_axis_tdata[31:21]``, ``m_axis_tid``,   notch south  M5     21     x 122.028 to 148.188
+``m_axis_tkeep``, ``m_axis_tlast``,
+``m_axis_tvalid``, ``m_axis_tready``
+``apb_p*``                                 south        M5     81     x 69.420 to 100.044
+``core_clk``                               south        M5     1      x 79.788
+``apb_clk``                                south        M5     1      x 81.420
+``core_rst_n``                             south        M5     1      x 73.548
+``apb_rst_n``                              south        M5     1      x 74.220
+``scan_in``, ``scan_out``, ``scan_en``,    south        M5     18     x 64.044 to 100.332
+``scan_mode``
+``VDD``, ``VSS``                           top          M8,    .      every strap, see `Power`_
+                                                        M9
+=========================================  ===========  =====  =====  ==============================
+
+The APB, clock, reset and scan pins share the south edge between the two pairs of tall macros and are
+interleaved.
+
+Clocks
+------
+
+==========  ========  ===========================================  ===================================
+clock       period    registers (``r8``)                           relation
+==========  ========  ===========================================  ===================================
+core_clk    888.8 ps  6,561 flops and the nine SRAM macros         asynchronous to apb_clk
+apb_clk     5 ns      490 flops                                    asynchronous to core_clk
+==========  ========  ===========================================  ===================================
+
+You need not relate the two clocks in phase or frequency. Only the crossing unit passes between them, through
+two-flop synchronizers and data held by its handshakes. The block's constraints bound those paths to one core
+period and check no hold between the clocks, so keep those exceptions if you time the block flat. The block
+takes 27 ps of setup uncertainty and 10 ps of hold uncertainty on both clocks. Each clock pin drives one
+``BUFx12f_ASAP7_75t_SL``, the root of the block's own tree. For scan shift both clocks run at 10 ns (100 MHz).
 
 Port timing
 -----------
 
-The pixel port has 355 ps outside the block, the compressed port 315 ps and APB 2.5 ns, counted from the mean
-clock arrival at the block's registers. The block's inputs are taken as driven by ``BUFx4_ASAP7_75t_R`` and its
-outputs as driving 4 fF. ``s_axis_tready``, ``m_axis_tvalid`` and the APB response come straight from registers.
+The interface specification gives each interface a share of its clock period outside the block:
+
+==========  =============================================================  ========  =======
+interface   ports                                                          clock     outside
+==========  =============================================================  ========  =======
+pixel       inputs ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``,  core_clk  355 ps
+            output ``s_axis_tready``
+compressed  outputs ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tid``,    core_clk  315 ps
+            ``m_axis_tlast``, ``m_axis_tvalid``, input ``m_axis_tready``
+APB         inputs ``apb_paddr``, ``apb_psel``, ``apb_penable``,           apb_clk   2.5 ns
+            ``apb_pwrite``, ``apb_pwdata``, outputs ``apb_prdata``,
+            ``apb_pready``, ``apb_pslverr``
+==========  =============================================================  ========  =======
+
+The share is counted from the mean arrival of the clock at the block's registers, at each corner. For an input
+it runs from that edge to the block's pin, and for an output from the block's pin to the next edge. Hold is
+checked with no delay outside, so an input may change at the edge, and an output changes no earlier than the
+edge. Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as driving 4 fF. Drive the inputs
+at least as strongly and load the outputs no more, or time those ports flat with your own driver and load. The
+sign-off's electrical check found no port that meets logic without a buffer in between (``r8``).
+
+The compressed outputs, ``s_axis_tready`` and the APB response come straight from registers. To give your side
+the whole share, clock your registers on these interfaces at the block's mean arrival, which comes this long
+after the edge at the block's clock pin:
+
+==========  ======  ============  =================  ==============  =========
+clock       corner  mean arrival  all flops          port registers  port skew
+==========  ======  ============  =================  ==============  =========
+core_clk    SS      168.2 ps      163.6 to 177.6 ps  244             8.7 ps
+core_clk    TT      131.4 ps      123.1 to 139.9 ps  244             8.0 ps
+core_clk    FF      112.3 ps      101.4 to 120.9 ps  244             8.3 ps
+apb_clk     SS      144.1 ps      141.7 to 145.9 ps  152             1.8 ps
+apb_clk     TT      109.4 ps      106.3 to 114.2 ps  152             4.8 ps
+apb_clk     FF      91.2 ps       87.7 to 97.9 ps    152             6.7 ps
+==========  ======  ============  =================  ==============  =========
+
+The mean arrival and the port skew come from the clocks check of ``r8``, and the range over all flops from the
+timing data of that run, all in the func mode with extracted parasitics. The port skew is the largest distance
+of a port register's clock from the mean. The check allows 5% of the period (44.4 ps for core_clk, 250 ps for
+apb_clk).
+
+Inside the block the ports keep this worst slack, with the shares above outside (``r8``, timing data of the func
+mode):
+
+===================================  ============  ===========
+ports                                setup at SS   hold at FF
+===================================  ============  ===========
+pixel inputs                         +110.0 ps     +17.3 ps
+``s_axis_tready``                    +249.8 ps     +99.9 ps
+compressed outputs                   +250.0 ps     +73.5 ps
+``m_axis_tready``                    +115.4 ps     +18.9 ps
+APB inputs                           +1,548.4 ps   +28.4 ps
+APB outputs                          +2,180.1 ps   +70.2 ps
+===================================  ============  ===========
+
+A block's hold reads 4 to 6 ps worse in a chip's flat timing than alone, so the layout repairs hold to 20 ps at
+FF. In ``r8`` the worst hold slack of the block was +15.9 ps, on a path into a bias macro's address pin.
+
+Resets
+------
+
+Each reset pin is asynchronous, so you can drive ``core_rst_n`` and ``apb_rst_n`` from any domain. Each is
+synchronized in its own domain and acts as a synchronous reset, so its clock must run while the pin is low. The
+ports of a domain are cleared one cycle before its logic enters reset and released one cycle after its logic
+leaves reset, so no port takes a transfer while the logic behind it is in reset. The interface specification,
+section Resets, counts these steps in clock edges.
+
+=============================  ==============================================  =========================================
+case                           ``core_rst_n`` alone                            ``apb_rst_n`` alone
+=============================  ==============================================  =========================================
+hold low for at least          3 cycles of core_clk (2.67 ns)                  3 cycles of apb_clk (15 ns)
+ports held low                 ``s_axis_tready``, ``m_axis_tvalid``            ``apb_pready``, ``apb_prdata``,
+                                                                               ``apb_pslverr``
+state                          pipeline, stores and packer cleared. The APB    registers return to their reset values,
+                               registers keep their values, ``ERRORS`` keeps   so ``CTRL.ENABLE`` is 0
+                               its bits, and ``IMAGES`` and ``BYTESn`` read 0
+                               from the next snapshot
+the other domain               APB accesses complete as usual                  the core finishes the image in progress
+                                                                               with its own copy of the configuration,
+                                                                               then takes no further pixel
+after the release              the stores are cleared (1,728 cycles, starting  ``apb_pready`` can rise from the fifth
+                               16 cycles after the logic leaves reset) with    ``apb_clk`` edge after the pin rises
+                               ``s_axis_tready`` low. Then pixels are dropped
+                               in slot-0 cycles until a start-of-image marker
+first cycle after the release  a pixel offered then waits until the clear      an APB access then completes after three
+                               ends. An APB access takes no wait state         wait states. An access that met the reset
+                                                                               waits and then completes once
+=============================  ==============================================  =========================================
+
+When ``core_rst_n`` falls, every stripe stream that is open on the compressed port ends without
+``m_axis_tlast``. The output staging buffer must discard the open streams of all six stripe IDs when the core
+resets, including any word that it took between the fall of the pin and the clearing of ``m_axis_tvalid``. A
+pixel that the DMA transferred in that time is lost too. The DMA may keep offering pixels through the reset.
+The engine drops them silently until a start-of-image marker, so to code the interrupted image, send it again
+from its first pixel.
+
+Both resets together, as at power-up, combine the two columns. The registers take their defaults, so the engine
+takes no pixel until you write a valid configuration and set ``CTRL.ENABLE``, and the core clears its stores
+after its own reset ends. You can release the two pins in either order. The core starts an image only with a copy
+of the configuration made after its own reset, and a write applies to every image whose first pixel is accepted
+16 ``apb_clk`` cycles or more after the write completes (interface specification, section Configuration).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its own grid runs rails on M1 and M2 and straps on M5 to M7, and
+the chip grid over the block runs on M8 and M9, where every strap is a supply pin of the abstract. In the routed
+DEF of ``r8`` these are:
+
+=====  ==========  =====  ============================================================================  ========
+layer  direction   width  placement (x in um from the die's west edge)                                  straps
+=====  ==========  =====  ============================================================================  ========
+M9     vertical    2 um   three straps of a rail 6.4 um apart under each of its bump columns, centred   VDD 17,
+                          at x = 14.66 + 50k for VDD and 39.66 + 50k for VSS. VDD also has a strap at   VSS 9
+                          x = 2.16 + 25k
+M8     horizontal  2 um   VDD and VSS alternate 3.28 um apart, each rail every 6.56 um                  VDD 36,
+                                                                                                        VSS 37
+=====  ==========  =====  ============================================================================  ========
+
+The M8 straps above the notch's south edge end west of x = 113, and the M9 straps from x = 114.66 east end at
+y = 195.29, so the grid stays out of the notch. The other M9 straps run from y = 2.15 to 242.20.
+
+The static drop is analysed with the chip's bumps that the block specification assumes (section Floorplan). Each
+rail is fed from 16 um bumps on a 50 um grid, the VDD bumps centred at (14.66 + 50i, 14.66 + 50j) and the VSS
+bumps half a pitch away in both directions, at (39.66 + 50i, 39.66 + 50j), each over the three M9 straps of its
+rail. Over the L this makes 15 VDD bumps, one of them partly over the notch and feeding a single strap, and 14
+VSS bumps. The sign-off feeds
+each bump as an ideal supply at one point on every strap that it covers across the strap's whole width, 43 points
+on VDD and 42 on VSS in ``r8``.
+
+The drop analysis takes the power of the testbench's sustained workload at TT (0.7 V, 25 C). The macros' typical
+Liberty views give them a power of their own, and the specification's assumed macro power is added to it:
+
+=================================  =====  ===============  ===============================================
+instances                          count  specification    ``r8`` drop analysis
+=================================  =====  ===============  ===============================================
+``fakeram7_2048x39``               4      2.5 mW each      5.66 to 5.69 mW each, that is 3.16 to 3.19 mW
+                                                           from Liberty plus 2.5 mW
+``fakeregfile_64x64``,             5      1.2 mW each      7.39 to 7.42 mW each, that is 6.19 to 6.22 mW
+``fakeregfile_128x64``                                     from Liberty plus 1.2 mW
+whole block                        .      .                80.0 mW, of which 64.0 mW from Liberty (cells
+                                                           20.3 mW, macros 43.7 mW)
+=================================  =====  ===============  ===============================================
+
+=====  ======================  =========================================================================  =====
+rail   worst drop (``r8``)     where                                                                      limit
+=====  ======================  =========================================================================  =====
+VDD    2.31% (16.2 mV)         CDF register file ``u_cdf.g_quarter[1]`` at (93.874, 227.76), in the       3%
+                               north arm west of the notch
+VSS    1.21% (8.5 mV)          the same macro                                                             3%
+=====  ======================  =========================================================================  =====
+
+These drops are measured from ideal supplies at the bumps, so they are the block's share. Your package, bumps
+and grid drop on top of them, and the limit of 3% per rail is shared between the two levels. With the figures of
+``r8``, your side may drop at most 0.69% (4.8 mV) on VDD and 1.79% (12.5 mV) on VSS up to the bumps. If your bumps
+differ in pitch, size or position from the assumed ones, the block's drop must be analysed again with your feed
+points, because its share depends on them.
 
 Scan
 ----
 
-Eight chains shift at 100 MHz with ``scan_mode`` and ``scan_en`` high: chains 0 to 6 hold ``core_clk`` registers
-and chain 7 the ``apb_clk`` registers. ``scan_in[k]`` and ``scan_out[k]`` are chain ``k``. The scan flops have
-only an inverted output, so a chain may invert the pattern. The chain order is written with the netlist.
+Scan shifts at 100 MHz through eight chains. Hold ``scan_mode`` high for the whole test, and switch between shift
+and capture with ``scan_en``:
+
+==========  =============  ===========  =================================  =========================================
+mode        ``scan_mode``  ``scan_en``  clocks                             notes
+==========  =============  ===========  =================================  =========================================
+functional  0              0            core_clk 888.8 ps, apb_clk 5 ns    resets through their synchronizers
+shift       1              1            both 10 ns (100 MHz)               every flop loads its scan input, and every
+                                                                           clock gate is held open. Hold both reset
+                                                                           pins steady
+capture     1              0            not timed, see `Known limits`_     the block works as in functional use,
+                                                                           except that a reset pin acts on its
+                                                                           domain at once, without its synchronizer
+==========  =============  ===========  =================================  =========================================
+
+In shift, the scan ports have 40% of the 10 ns period outside the block. ``scan_in[k]`` and ``scan_out[k]`` are
+chain ``k``:
+
+=====  ========  ===========  ==================
+chain  clock     length       ``scan_out``
+=====  ========  ===========  ==================
+0      core_clk  887          inverted
+1      core_clk  890          true
+2      core_clk  1,056        true
+3      core_clk  923          inverted
+4      core_clk  916          true
+5      core_clk  1,001        inverted
+6      core_clk  888          true
+7      apb_clk   490          true
+=====  ========  ===========  ==================
+
+The lengths are those of the ``r8`` chain file, 7,051 flops in all, so a whole load takes 1,056 shift cycles. The
+scan flops (``SDFHx1`` to ``SDFHx3``) have only the inverted output ``QN``, so a bit is inverted at every flop,
+and a chain of odd length gives at ``scan_out`` the complement of what went into ``scan_in``. Repair put
+inverters on the chains as well, always in pairs, so in ``r8`` the polarity follows the length, as the script
+that writes the scan chain definition traced it through the netlist of ``r8``. The chains are stitched
+by placement and reordered after register cloning, so their lengths and order change from one layout to the
+next. Take them, with each flop's traced polarity, from the scan chain definition of the release,
+``views/lic_engine.scan.toml``.
+
+Known limits
+------------
+
+* An error event in the core within 16 ``apb_clk`` cycles after an APB reset ends may leave its bit in
+  ``ERRORS`` clear, so a marker error in the tail of the image in progress can go unreported (interface
+  specification, section Resets, and design review, row C4). No test drives an event into that window. The
+  planned change, after release 1.0, keeps error events pending in the core until the status snapshot has
+  carried them.
+* The SRAM macros have only typical timing views, which the sign-off and the timing views derate by 10% at SS
+  and FF. Every figure on a path through a macro is therefore an estimate, the worst hold slack of ``r8`` among
+  them.
+* The macro powers of the specification and the chip's bumps are assumptions, so the drop figures are estimates.
+* The nine macros are empty cells in the GDS, because the kit has no layout for them, so treat them as black boxes
+  in DRC and LVS at your level.
+* The constraints source the sign-off command's SDC helper, which sets the port delays against the mean clock
+  arrival, so read them where that command is installed.
+* The timing views cover SS and FF only, and no capture mode is timed. The sign-off times only the functional
+  mode (``scan_mode`` 0) and the shift mode.
+* The verification document, section Limits, lists what the tests leave out. A flush of five bytes, and with it
+  the packer's pass of eight bytes, is driven by no case (design review, row C2). The routed netlist's
+  equivalence with the RTL rests on the sign-off command's checks, because the project's own check proves only
+  the synthesized and placed netlists. The latency runs take no case with resets. The scan shift simulation runs
+  the LVT and SLVT cells on copies of the RVT models, since the kit models only its RVT cells.

@@ -48,7 +48,7 @@ ci: tools-check
 # constraints without the input driving cells, which the timing model would count into every arc.
 HANDOFF = $(BUILD)/handoff
 handoff_session = bash -c 'set -eo pipefail; . $(LAYOUT_VARS); $(1) $(PIN) $(PNR) -exit $(2) 2>&1 | tee $(HANDOFF)/$(3).log'
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_view.tcl flow/handoff_lef.py flow/handoff_header.py \
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_view.tcl flow/handoff_lef.py flow/handoff_header.py \
   scripts/scan_definition.py scripts/view_files.py
 
 # Views that integration reads first, committed in views/
@@ -59,12 +59,14 @@ handoff: $(LAYOUT_STAMPS)/final.done $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/layout/lic_engine.final.gds $(HANDOFF)/lic_engine.gds
-	cp constraints/lic_engine.func.sdc $(HANDOFF)/lic_engine.func.sdc
-	cp constraints/lic_engine.shift.sdc $(HANDOFF)/lic_engine.shift.sdc
 	grep -v set_driving_cell constraints/lic_engine.func.sdc > $(HANDOFF)/view.sdc
 	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF),flow/handoff.tcl,abstract)
 	bash -c 'set -e; . $(LAYOUT_VARS); $(PYTHON) flow/handoff_lef.py $(HANDOFF)/lic_engine.lef \
 	  $(BUILD)/layout/lic_engine.final.def $$MAX_ROUTING_LAYER'
+	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
+	  MODE_SDC=constraints/lic_engine.func.sdc HANDOFF_SDC=$(HANDOFF)/lic_engine.func.sdc,flow/handoff_sdc.tcl,sdc_func)
+	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
+	  MODE_SDC=constraints/lic_engine.shift.sdc HANDOFF_SDC=$(HANDOFF)/lic_engine.shift.sdc,flow/handoff_sdc.tcl,sdc_shift)
 	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=slow \
 	  VIEW_LIB_FILES="$$SLOW_LIB_FILES" VIEW_SDC=$(HANDOFF)/view.sdc,flow/handoff_view.tcl,view_slow)
 	$(call handoff_session,ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=fast \

@@ -26,7 +26,8 @@ view                               use
 ``views/lic_engine_slow.lib``      timing at SS (0.63 V, 100 C) for your setup checks
 ``views/lic_engine_fast.lib``      timing at FF (0.77 V, 0 C) for your hold checks
 ``views/lic_engine.func.sdc``      the block's constraints of the functional mode, for flat timing with the
-                                   netlist and the SPEF
+                                   netlist and the SPEF. The port budgets name the register whose clock pin
+                                   they count from, the one nearest the routed tree's mean arrival
 ``views/lic_engine.shift.sdc``     the same for the scan shift mode
 ``views/lic_engine.scan.toml``     scan chain definition, with the levels of the test ports in each mode
                                    and each chain's ports, clock, length, flop order and polarity
@@ -343,8 +344,6 @@ Known limits
 * The macro powers of the specification and the chip's bumps are assumptions, so the drop figures are estimates.
 * The nine macros are empty cells in the GDS, because the kit has no layout for them, so treat them as black boxes
   in DRC and LVS at your level.
-* The constraints source the sign-off command's SDC helper, which sets the port delays against the mean clock
-  arrival, so read them where that command is installed.
 * The timing views cover SS and FF only, and no capture mode is timed. The sign-off times only the functional
   mode (``scan_mode`` 0) and the shift mode.
 * The verification document, section Limits, lists what the tests leave out. A flush of five bytes, and with it

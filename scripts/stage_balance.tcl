@@ -9,21 +9,7 @@ lassign [slowest_stage $worst] slowest_stage slowest
 set floor [expr {0.8 * $slowest}]
 
 # Print the table and judge each stage
-puts [format "%-5s %5s %9s %9s %6s  %-7s %s" stage flops "path ps" "slack ps" ratio verdict "worst path"]
-set misses 0
-dict for {stage figures} $worst {
-  lassign $figures arrival slack start end
-  if {[dict exists $aside $stage]} {
-    set verdict aside
-  } elseif {$arrival >= $floor} {
-    set verdict ok
-  } else {
-    set verdict short
-    incr misses
-  }
-  puts [format "s%-4s %5d %9.1f %9.1f %6.2f  %-7s %s -> %s" $stage [llength [dict get $stages $stage]] \
-    $arrival $slack [expr {$arrival / $slowest}] $verdict $start $end]
-}
+set misses [stage_table puts $stages $worst $slowest $floor ratio]
 puts ""
 puts "Set aside:"
 dict for {stage reason} $aside {

@@ -100,3 +100,25 @@ proc slowest_stage {worst} {
   }
   return [list $slowest_stage $slowest]
 }
+
+# Print the stage table through a command such as puts and return the count of
+# judged stages under the floor
+proc stage_table {print stages worst slowest floor ratio_heading} {
+  {*}$print [format "%-5s %5s %9s %9s %6s  %-7s %s" stage flops "path ps" "slack ps" $ratio_heading verdict \
+    "worst path"]
+  set misses 0
+  dict for {stage figures} $worst {
+    lassign $figures arrival slack start end
+    if {[dict exists $::aside $stage]} {
+      set verdict aside
+    } elseif {$arrival >= $floor} {
+      set verdict ok
+    } else {
+      set verdict short
+      incr misses
+    }
+    {*}$print [format "s%-4s %5d %9.1f %9.1f %6.2f  %-7s %s -> %s" $stage [llength [dict get $stages $stage]] \
+      $arrival $slack [expr {$arrival / $slowest}] $verdict $start $end]
+  }
+  return $misses
+}

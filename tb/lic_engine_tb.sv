@@ -42,6 +42,12 @@ module lic_engine_tb;
   localparam logic [3:0] OP_APB_RESET = 4'd6;
   localparam logic [3:0] OP_APB_READ = 4'd7;
   localparam logic [3:0] OP_IDLE = 4'd8;
+  localparam logic [3:0] OP_STALL_OUTPUT = 4'd9;
+
+  // The packer writes a pass into its FIFO in cycle 21 after the pixel's acceptance, and a flush enters in its
+  // stripe's slot of the round after the image's last pixel.
+  localparam int PACK_CYCLE = 21;
+  localparam int SLOT_COUNT = 6;
 
   // Register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -171,7 +177,28 @@ module lic_engine_tb;
   int apb_probes = 0;
   int apb_reads = 0;
   int apb_writes = 0;
+  int start_markers_taken = 0;
   logic [31:0] shadow [0:9];
+
+  // Output stall around a pass of eight bytes
+  int stall_left = 0;
+  bit stall_active = 1'b0;
+  bit stall_was_active = 1'b0;
+  int limit_ops = 0;
+  int limit_driven = 0;
+  bit limit_armed = 1'b0;
+  bit limit_follower = 1'b0;
+  bit limit_held = 1'b0;
+  int limit_image = 0;
+  int limit_stripe = 0;
+  int limit_waiting = 0;
+  int limit_new = 0;
+  int limit_taken = 0;
+  int limit_waited = 0;
+  longint limit_stall_from = 0;
+  longint limit_held_from = 0;
+  longint limit_held_to = 0;
+  longint limit_resumed = -1;
 
   // Clear monitor state
   int low_run = 0;
@@ -214,6 +241,7 @@ module lic_engine_tb;
              core_resets, first_cycle_pixels, apb_resets, apb_probes, apb_writes, apb_reads);
     $display("summary: %0d clears seen (%0d judged), longest other run of s_axis_tready low %0d cycles",
              clears_seen, clears_judged, longest_other_gap);
+    $display("summary: %0d of %0d output stalls drove their pass of eight bytes", limit_driven, limit_ops);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
@@ -295,6 +323,9 @@ module lic_engine_tb;
     end
     else
       stim_count = int'(stim[0]);
+    for (int index = 1; index <= stim_count; index++)
+      if (stim[index][63:60] == OP_STALL_OUTPUT)
+        limit_ops++;
     if ($isunknown(reference[0]) || reference[0] >= REFERENCE_DEPTH) begin
       fail($sformatf("%s/expect.hex is missing or has a bad count (%h)", folder, reference[0]));
       reference_count = 0;
@@ -578,7 +609,12 @@ module lic_engine_tb;
     forever begin
       @(posedge core_clk);
       #(drive_ns);
-      if (burst_left > 0) begin
+      stall_active = stall_left > 0;
+      if (stall_active) begin
+        stall_left--;
+        m_axis_tready = 1'b0;
+      end
+      else if (burst_left > 0) begin
         burst_left--;
         m_axis_tready = 1'b0;
       end
@@ -589,6 +625,26 @@ module lic_engine_tb;
       else
         m_axis_tready = percent(ready_random) < ready_pct;
     end
+  endtask
+
+  // Stall the output for a pass of eight bytes (op 9)
+  task automatic stall_output(input logic [63:0] entry);
+    if (limit_armed)
+      fail("an output stall starts before the last one was judged");
+    limit_armed = 1'b1;
+    limit_follower = 1'b0;
+    limit_held = 1'b0;
+    limit_image = int'(entry[47:32]);
+    limit_stripe = int'(entry[18:16]);
+    limit_waiting = int'(entry[23:20]);
+    limit_new = int'(entry[27:24]);
+    limit_taken = 0;
+    limit_waited = 0;
+    limit_resumed = -1;
+    limit_stall_from = core_cycle + 1;
+    stall_left = int'(entry[15:0]);
+    $display("output stalled for %0d cycles for the flush of stripe %0d of image %0d, %0d bytes waiting and %0d new (%s)",
+             stall_left, limit_stripe, limit_image, limit_waiting, limit_new, now());
   endtask
 
   task automatic idle_pixels(input int cycles);
@@ -753,6 +809,7 @@ module lic_engine_tb;
         OP_APB_RESET: start_apb_reset(int'(entry[31:0]));
         OP_APB_READ: apb_read_check(entry[43:32], entry[31:0], entry[59:56]);
         OP_IDLE: idle_pixels(int'(entry[31:0]));
+        OP_STALL_OUTPUT: stall_output(entry);
         default: fail($sformatf("stimulus entry %0d has unknown op %0d", op_index, op));
       endcase
       progress();
@@ -774,6 +831,7 @@ module lic_engine_tb;
     logic [63:0] word;
     int index;
     int tid;
+    bit match;
 
     // Protocol rules hold for every word
     if ($isunknown(m_axis_tid) || $isunknown(m_axis_tkeep) || $isunknown(m_axis_tlast) ||
@@ -803,14 +861,17 @@ module lic_engine_tb;
       return;
     end
     word = reference[index];
-    if (m_axis_tlast !== word[39] || m_axis_tkeep !== word[35:32] ||
-        (m_axis_tdata & keep_bits(word[35:32])) !== (word[31:0] & keep_bits(word[35:32])))
+    match = m_axis_tlast === word[39] && m_axis_tkeep === word[35:32] &&
+            (m_axis_tdata & keep_bits(word[35:32])) === (word[31:0] & keep_bits(word[35:32]));
+    if (!match)
       fail($sformatf("m_axis mismatch tid %0d word %0d (image %0d, reference line %0d): got data 0x%08h keep 0x%0h last %0d, expected data 0x%08h keep 0x%0h last %0d",
                      tid, tid_checked[tid], int'(word[63:48]), index, m_axis_tdata, m_axis_tkeep, m_axis_tlast,
                      word[31:0], word[35:32], word[39]));
     tid_cursor[tid] = reference_next[index];
     tid_checked[tid]++;
     words_checked++;
+    if (limit_armed && int'(word[63:48]) == limit_image && tid == limit_stripe && word[39])
+      limit_words_out(match);
     image_left[word[63:48]]--;
     if (image_left[word[63:48]] == 0) begin
       images_done++;
@@ -891,6 +952,71 @@ module lic_engine_tb;
     window_loose = 1'b0;
   endfunction
 
+  // Pass of eight bytes at the packer
+  // The image after the stalled one follows without a gap, so the pixels of it that the engine takes before the
+  // pipeline holds tell which pass waits at the packer. The flush of stripe s enters s cycles after the flush round
+  // begins and reaches the packer PACK_CYCLE advancing cycles later, when the next image has sent
+  // s + PACK_CYCLE - SLOT_COUNT pixels. A pixel that waits longer than one round of slots shows the hold.
+  function automatic void watch_limit_pass();
+    bit transfer;
+
+    transfer = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    if (transfer && s_axis_tuser[1] === 1'b1 && start_markers_taken == limit_image + 1)
+      limit_follower = 1'b1;
+    if (stall_active) begin
+      if (!limit_follower)
+        limit_waited = 0;
+      else if (transfer) begin
+        limit_taken++;
+        limit_waited = 0;
+      end
+      else if (s_axis_tvalid === 1'b1)
+        limit_waited++;
+      else
+        limit_waited = 0;
+    end
+    else if (stall_was_active)
+      judge_limit_hold();
+    else if (limit_held && transfer && limit_resumed < 0)
+      limit_resumed = core_cycle;
+  endfunction
+
+  function automatic void judge_limit_hold();
+    int expected;
+
+    expected = limit_stripe + PACK_CYCLE - SLOT_COUNT;
+    limit_held_to = core_cycle - 1;
+    if (!limit_follower)
+      fail($sformatf("the output stall ended before image %0d started, so no pass waited at the packer", limit_image + 1));
+    else if (limit_waited <= SLOT_COUNT)
+      fail($sformatf("the pipeline did not hold in the output stall: %0d pixels of image %0d taken, the last pixel waited %0d cycles",
+                     limit_taken, limit_image + 1, limit_waited));
+    else if (limit_taken != expected)
+      fail($sformatf("the pipeline held after %0d pixels of image %0d, not with the flush of stripe %0d at the packer (after %0d)",
+                     limit_taken, limit_image + 1, limit_stripe, expected));
+    else begin
+      limit_held = 1'b1;
+      limit_held_from = core_cycle - limit_waited;
+    end
+    if (!limit_held)
+      limit_armed = 1'b0;
+  endfunction
+
+  function automatic void limit_words_out(input bit match);
+    limit_armed = 1'b0;
+    if (!match)
+      return;
+    if (!limit_held || limit_resumed < 0) begin
+      fail($sformatf("the last word of stripe %0d of image %0d left before the held pipeline resumed", limit_stripe,
+                     limit_image));
+      return;
+    end
+    limit_driven++;
+    $display("eight-byte pass driven: stripe %0d of image %0d, %0d bytes waiting and %0d new, held at the packer in core cycles %0d to %0d with m_axis_tready low from cycle %0d, taken in core cycle %0d, last word out in core cycle %0d",
+             limit_stripe, limit_image, limit_waiting, limit_new, limit_held_from, limit_held_to, limit_stall_from,
+             limit_resumed, core_cycle);
+  endfunction
+
   // Core-side monitors
   bit axis_held = 1'b0;
   logic [31:0] held_tdata;
@@ -931,10 +1057,15 @@ module lic_engine_tb;
 
       // Pixel transfers
       watch_clears();
+      if (limit_armed)
+        watch_limit_pass();
+      stall_was_active = stall_active;
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
         if (core_rst_n === 1'b1)
           judge_clear_window(s_axis_tuser[1] === 1'b1);
         pixels_accepted++;
+        if (s_axis_tuser[1] === 1'b1)
+          start_markers_taken++;
         if (first_pixel_cycle < 0)
           first_pixel_cycle = core_cycle;
         last_pixel_cycle = core_cycle;
@@ -1075,6 +1206,8 @@ module lic_engine_tb;
   end
 
   function automatic void report_outstanding_at_end();
+    if (limit_driven != limit_ops)
+      fail($sformatf("%0d of %0d output stalls drove their pass of eight bytes", limit_driven, limit_ops));
     for (int t = 0; t < 8; t++)
       if (tid_cursor[t] >= 0) begin
         fail($sformatf("tid %0d: only %0d of %0d words arrived", t, tid_checked[t], tid_total[t]));

@@ -42,6 +42,7 @@ OP_IGNORE = 5
 OP_APB_RESET = 6
 OP_READ = 7
 OP_IDLE = 8
+OP_STALL = 9
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -646,6 +647,7 @@ class Engine:
         self.pixels_lost = 0
         self.sequence = 0
         self.reads = []
+        self.stalled_passes = {}
 
     def log(self, text):
         if self.trace is not None:
@@ -785,9 +787,16 @@ class Engine:
             encoder = coder.encoder
             state = "U=%x ct=%d held=%d Bh=%02x" % (encoder.low, encoder.pending,
                                                     int(encoder.held), encoder.byte)
+            waiting = len(coder.encoder.output) % 4
             emitted = coder.flush()
             self.log("flush img=%d s=%d %s bytes=%s" % (image.index, stripe, state,
                                                        format_bytes(emitted)))
+            if (image.index, stripe) in self.stalled_passes:
+                expected = self.stalled_passes.pop((image.index, stripe))
+                check((waiting, len(emitted)) == expected,
+                      "image %d stripe %d: the stalled pass has %d bytes waiting and %d new, "
+                      "the stimulus gives %d and %d" % ((image.index, stripe, waiting, len(emitted))
+                                                          + expected))
             data = coder.encoder.output
             image.streams[stripe] = list(data)
             self.byte_counts[stripe] = len(data)
@@ -901,9 +910,19 @@ class Engine:
             return value
         elif kind == OP_IDLE:
             pass
+        elif kind == OP_STALL:
+            image, stripe, waiting, new = operation[2:]
+            check(image == self.images_started and self.image is None,
+                  "an output stall names image %d, the next image to start is %d"
+                  % (image, self.images_started))
+            self.stalled_passes[(image, stripe)] = (waiting, new)
+            self.log("output stall %d cycles, image %d stripe %d, %d bytes waiting and %d new"
+                     % operation[1:])
         elif kind == OP_END:
             check(self.image is None or self.ignoring, "stimulus ends inside image %d"
                   % (self.image.index if self.image else -1))
+            check(not self.stalled_passes, "the stalled pass of image %d stripe %d never came"
+                  % (min(self.stalled_passes) if self.stalled_passes else (-1, -1)))
         else:
             raise ModelError("unknown op %d" % kind)
         return None
@@ -936,6 +955,9 @@ def encode_operation(operation):
         return OP_IGNORE << 60
     if kind == OP_READ:
         return (OP_READ << 60) | (operation[3] << 56) | (operation[1] << 32) | operation[2]
+    if kind == OP_STALL:
+        return ((OP_STALL << 60) | (operation[2] << 32) | (operation[5] << 24) | (operation[4] << 20)
+                | (operation[3] << 16) | operation[1])
     if kind == OP_END:
         return 0
     raise ModelError("unknown op %d" % kind)
@@ -953,6 +975,9 @@ def decode_operation(word):
         return (OP_IGNORE,)
     if kind == OP_READ:
         return (OP_READ, (word >> 32) & 0xFFF, word & 0xFFFFFFFF, (word >> 56) & 0xF)
+    if kind == OP_STALL:
+        return (OP_STALL, word & 0xFFFF, (word >> 32) & 0xFFFF, (word >> 16) & 7, (word >> 20) & 0xF,
+                (word >> 24) & 0xF)
     if kind == OP_END:
         return (OP_END,)
     raise ModelError("unknown op %d" % kind)
@@ -1009,7 +1034,7 @@ Trace lines (--trace), one per event in the order in which the engine takes pixe
           bias state written back. With --cdf also the CDF's count and its entries
           cum[1..n-1] after adaptation.
   flush   a stripe's closing flush: coder state before it and the bytes it emits (hex).
-  image, drop, apb, core reset: protocol events.
+  image, drop, apb, core reset, output stall: protocol events.
 All values are decimal unless marked hex above.
 """
 

@@ -7,11 +7,11 @@ import os
 import random
 import sys
 
-from lic_model import (CASES, OP_CORE_RESET, OP_END, OP_IDLE, OP_IGNORE, OP_APB_RESET, OP_PIXEL,
-                       OP_READ, OP_WAIT, OP_WRITE, REGISTER_BYTES0, REGISTER_CTRL, REGISTER_DEPTH,
-                       REGISTER_ERRORS, REGISTER_HEIGHT, REGISTER_IMAGES, REGISTER_STATUS,
+from lic_model import (CASES, MAX_STRIPES, OP_CORE_RESET, OP_END, OP_IDLE, OP_IGNORE, OP_APB_RESET,
+                       OP_PIXEL, OP_READ, OP_STALL, OP_WAIT, OP_WRITE, REGISTER_BYTES0, REGISTER_CTRL,
+                       REGISTER_DEPTH, REGISTER_ERRORS, REGISTER_HEIGHT, REGISTER_IMAGES, REGISTER_STATUS,
                        REGISTER_STRIPES, REGISTER_WIDTH0, Configuration, ContextStores, Counter,
-                       Engine, ModelError, StripeCoder, encode_operation, magnitude_value,
+                       Engine, ModelError, StripeCoder, check, encode_operation, magnitude_value,
                        raw_bits, unmap,
                        unpack_expect_word)
 
@@ -240,6 +240,198 @@ def score(coder, info, x, objective, last):
             + run // 4 + (trial.pending + 8 * len(emitted)) // 2)
 
 
+# Packer at its limit
+
+FIFO_WORDS = 16
+FIFO_ROOM = 4
+LIMIT_STRIPE = 1
+LIMIT_STALL_CYCLES = 320
+SMALL_ERRORS = 800
+
+
+def stripe_coder(values, width, depth):
+    stores = ContextStores()
+    coder = StripeCoder(0, width, depth)
+    for x in values:
+        coder.code(stores, 1, x)
+    return coder, stores
+
+
+def trial_pixel(coder, info, x):
+    """Coder state after one more pixel, and the bytes that it emits, leaving the coder as it was."""
+    _, _, _, symbol, size, raw = coder.symbol(info, x)
+    trial = coder.encoder.copy()
+    trial.update(info.cumulative[symbol], info.cumulative[symbol + 1], raw, size)
+    return trial, trial.emit()
+
+
+def five_byte_flush(width, height, depth, seed):
+    """Pixels of one stripe whose flush emits five bytes after a stream of 3 bytes modulo 4, the
+    last byte not 0, so that the loss of the pass's eighth byte shows.
+
+    The flush gives five bytes only when the last pixel leaves the held byte at 0xFE and seven
+    pending bits with a carry above them, and the window's top byte at 0xFF. Its last byte is then
+    0x80 times the window's lowest bit. A cut clears the carry, so the last pixel must not cut: the
+    pixel before it leaves 0xFE with no pending bits, and the last pixel adds exactly 7 bits. The
+    lowest bit can be 1 only with odd raw bits and an odd range, which needs a symbol interval of
+    at least half the range, so the stripe first codes errors of bucket 8 until that symbol holds
+    over half of its CDF."""
+    rng = random.Random(seed)
+    top = (1 << depth) - 1
+    count = width * height
+    symbol = 8
+    low = 1 << (symbol - 1)
+    attempts = 0
+    while True:
+        attempts += 1
+        check_attempts(attempts, "a flush of five bytes")
+
+        # errors of bucket 8, then one pixel of small error
+        coder, stores = stripe_coder([], width, depth)
+        values = []
+        for _ in range(count - 3):
+            info = coder.analyse(stores, 1)
+            x = (info.corrected + unmap(rng.randrange(low, 2 * low))) & top
+            coder.code(stores, 1, x)
+            values.append(x)
+        info = coder.analyse(stores, 1)
+        choices = [(info.corrected + unmap(remapped)) & top
+                   for remapped in rng.sample(range(SMALL_ERRORS), 48)]
+
+        for third in choices:
+            # the pixel before the last: held byte 0xFE, no pending bits, 3 bytes modulo 4
+            coder, stores = stripe_coder(values + [third], width, depth)
+            info = coder.analyse(stores, 1)
+            emitted_before = len(coder.encoder.output)
+            for remapped in range(SMALL_ERRORS):
+                before = (info.corrected + unmap(remapped)) & top
+                trial, emitted = trial_pixel(coder, info, before)
+                if not (trial.held and trial.byte == 0xFE and trial.pending == 0
+                        and (emitted_before + len(emitted)) % 4 == 3):
+                    continue
+
+                # the last pixel: 7 bits and a carry, no cut, odd raw bits
+                last_coder, last_stores = stripe_coder(values + [third, before], width, depth)
+                last_info = last_coder.analyse(last_stores, 1)
+                for raw in range(1, low, 2):
+                    x = (last_info.corrected + unmap(low + raw)) & top
+                    trial, emitted = trial_pixel(last_coder, last_info, x)
+                    if emitted or trial.pending != 7 or not trial.low >> 23:
+                        continue
+                    flushed = trial.flush()
+                    if len(flushed) == 5 and flushed[-1]:
+                        return values + [third, before, x]
+
+
+def check_attempts(attempts, goal):
+    if attempts > 2000:
+        raise ModelError("no image found for %s" % goal)
+
+
+def stripe_lengths(values, width, depth):
+    """Bytes that a stripe's pixels emit, and the bytes of its flush."""
+    coder, _ = stripe_coder(values, width, depth)
+    return len(coder.encoder.output), len(coder.flush())
+
+
+def packer_passes(configuration, image):
+    """Words that each pass of an image writes into the output FIFO, in the order of the passes:
+    the pixels in the order of the DMA, then the flush round."""
+    depth = configuration.depth
+    stores = ContextStores()
+    coders = [StripeCoder(s, w, depth) for s, w in enumerate(configuration.widths)]
+    waiting = [0] * configuration.stripes
+    passes = []
+    bases = stripe_bases(configuration)
+    for line in range(configuration.height):
+        for stripe, column in configuration.line_order():
+            emitted = coders[stripe].code(stores, 1, image[line][bases[stripe] + column])
+            total = waiting[stripe] + len(emitted)
+            passes.append(("pixel", stripe, total // 4))
+            waiting[stripe] = total % 4
+    for stripe, coder in enumerate(coders):
+        total = waiting[stripe] + len(coder.flush())
+        passes.append(("flush", stripe, (total + 3) // 4))
+    return passes
+
+
+def packer_hold(passes):
+    """The pass at which the pipeline holds when the output takes nothing, from an empty FIFO and
+    output register. A pass is written when the FIFO held at most FIFO_WORDS - FIFO_ROOM words
+    one cycle earlier, and the first word moves on into the output register. Returns the index
+    of the held pass, the fill in the cycle before it and the words of the pass before it."""
+    fill = 0
+    fill_before = 0
+    output_full = False
+    for index, (_, _, words) in enumerate(passes):
+        if fill_before > FIFO_WORDS - FIFO_ROOM:
+            return index, fill_before, passes[index - 1][2]
+        pop = fill > 0 and not output_full
+        output_full = output_full or pop
+        fill_before = fill
+        fill += words - int(pop)
+        check(fill <= FIFO_WORDS, "the FIFO overflows at pass %d" % index)
+    return None, fill_before, 0
+
+
+def packer_limit(configuration, seed, target):
+    """An image whose flush of stripe target has three bytes waiting and five new, and which fills
+    the FIFO so that, with the output stalled, the pipeline holds with that flush at the packer.
+    The flush before it writes two words into a FIFO of FIFO_WORDS - FIFO_ROOM + 1 words, the first
+    fill at which the advance test must stop the pipeline."""
+    rng = random.Random(seed)
+    width = configuration.widths[0]
+    height = configuration.height
+    depth = configuration.depth
+    check(configuration.stripes == MAX_STRIPES and len(set(configuration.widths)) == 1,
+          "the packer limit needs six stripes of one width")
+    columns = {target: five_byte_flush(width, height, depth, seed)}
+    crafted_bytes, _ = stripe_lengths(columns[target], width, depth)
+
+    # Each flush before the target's writes two words, and the output register takes the first
+    # word, so the pixels must write this many words before the flush round.
+    words = FIFO_WORDS - FIFO_ROOM + 1 - 2 * (target - 1) + 1 - crafted_bytes // 4
+    others = [s for s in range(configuration.stripes) if s != target]
+    attempts = 0
+    while True:
+        attempts += 1
+        check_attempts(attempts, "the other stripes of the packer limit")
+        words_left = words
+        for position, stripe in enumerate(others):
+            goal = words_left // (len(others) - position)
+            columns[stripe] = quiet_stripe(width, height, depth, goal, stripe < target, rng)
+            words_left -= goal
+
+        image = [[0] * sum(configuration.widths) for _ in range(height)]
+        for stripe, base in enumerate(stripe_bases(configuration)):
+            for position, value in enumerate(columns[stripe]):
+                image[position // width][base + position % width] = value
+        passes = packer_passes(configuration, image)
+        index, fill_before, words_before = packer_hold(passes)
+        if (index is not None and passes[index] == ("flush", target, 2)
+                and fill_before == FIFO_WORDS - FIFO_ROOM + 1 and words_before == 2):
+            return image
+
+
+def quiet_stripe(width, height, depth, goal, two_word_flush, rng):
+    """Pixels of one stripe that write goal words before the flush, and a flush of two words when
+    asked: a flat stripe with a few steps, the last pixel among them now and then."""
+    count = width * height
+    attempts = 0
+    while True:
+        attempts += 1
+        check_attempts(attempts, "a stripe of %d words" % goal)
+        values = [rng.getrandbits(depth)] * count
+        steps = rng.sample(range(1, count), rng.randrange(0, 4))
+        if rng.random() < 0.3:
+            steps.append(count - 1)
+        for position in steps:
+            values[position] = clamp(values[position] + rng.randrange(-4096, 4097), depth)
+        emitted, flushed = stripe_lengths(values, width, depth)
+        if emitted // 4 == goal and (not two_word_flush or emitted % 4 + flushed > 4):
+            return values
+
+
 # Stimulus
 
 class Stimulus:
@@ -286,6 +478,9 @@ class Stimulus:
 
     def idle(self, cycles):
         self.operations.append((OP_IDLE, cycles))
+
+    def stall_output(self, cycles, image, stripe, waiting, new):
+        self.operations.append((OP_STALL, cycles, image, stripe, waiting, new))
 
     def end(self):
         self.operations.append((OP_END,))
@@ -357,7 +552,8 @@ def case_wide():
 
 
 def case_stripes():
-    case = Case("stripes", "back-to-back images with 1 to 5 stripes, configuration rewritten",
+    case = Case("stripes", "back-to-back images with 1 to 6 stripes, configuration rewritten, "
+                "and a flush of five bytes at the packer's limit",
                 "+ready_pct=60")
     stimulus = case.stimulus
     plan = [
@@ -397,6 +593,18 @@ def case_stripes():
         if rewrite[index] == "after":
             stimulus.configure(plan[index + 1])
     stimulus.wait(len(plan))
+
+    # The output stalls from the start of image 8 until the pipeline has held with the flush of
+    # stripe 1, three bytes waiting and five new, at the packer. Image 9 follows without a gap,
+    # so that the ports show where the pipeline held.
+    limit = Configuration(6, [8] * 6, 4, 16)
+    stimulus.configure(limit)
+    stimulus.comment("image 8 %s, a flush of five bytes after three waiting" % limit.describe())
+    stimulus.stall_output(LIMIT_STALL_CYCLES, len(plan), LIMIT_STRIPE, 3, 5)
+    stimulus.pixels(dma_order(packer_limit(limit, 1, LIMIT_STRIPE), limit))
+    stimulus.comment("image 9 %s" % limit.describe())
+    stimulus.pixels(dma_order(gradient(48, 4, 16, 39), limit))
+    stimulus.wait(len(plan) + 2)
     stimulus.end()
     return case
 

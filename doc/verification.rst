@@ -104,6 +104,9 @@ op   name                 fields and action
 6    APB reset            31:0 ``apb_clk`` cycles with ``apb_rst_n`` low, while pixels go on
 7    APB read check       address 43:32, expected data 31:0, byte mask 59:56 (bit k compares byte k)
 8    idle                 31:0 ``core_clk`` cycles without a pixel
+9    output stall         ``m_axis_tready`` low for 15:0 ``core_clk`` cycles from here. The flush of stripe 18:16 of
+                          image 47:32, with 23:20 bytes waiting and 27:24 new, must be held at the packer in the
+                          stall and then sent (see Eight-byte pass).
 0    end                  wait for every expected word, then finish
 ===  ===================  ==========================================================================================
 
@@ -129,6 +132,12 @@ A stimulus keeps to these rules, and the model checks them:
   every image started so far, so that the snapshot has settled.
 * An image voided by a core reset starts after an op 5, and an op 3 for every earlier image comes before that op 5.
 * A pixel that starts or closes an image is never among the first eight pixels after an op 4.
+* An op 9 names the next image to start, and that image's flush of the named stripe has the named bytes waiting
+  and new.
+
+An op 9 also needs what the model does not check. It comes after an op 3 for every earlier image, so that the
+output FIFO is empty. Its image and the next one have six stripes of one width and follow each other without
+another op, and the run offers pixels without gaps and without resets.
 
 Testbench
 ---------
@@ -136,7 +145,7 @@ Testbench
 ``tb/lic_engine_tb.sv`` replays one case in each run. It drives ``apb_clk`` at 5 ns and ``core_clk`` at the run's
 period, releases both resets after eight cycles while an APB read meets the APB reset, and then plays the
 stimulus. Inputs change a fifth of a period after the clock edge. A run ends with a summary of pixels, words,
-resets, APB accesses and clears, and then ``BENCH PASS`` or ``BENCH FAIL``.
+resets, APB accesses, clears and output stalls, and then ``BENCH PASS`` or ``BENCH FAIL``.
 
 ==================  ========  ==========================================================================
 plusarg             default   effect
@@ -180,6 +189,9 @@ unknown states    ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are kn
                   run on.
 watchdog          The run fails after 20,000 ``core_clk`` cycles in which nothing moves, or after 4,000,000
                   cycles in all.
+eight-byte pass   After an op 9 the pipeline holds in the stall with the named flush at the packer, and the
+                  stripe's last word then arrives as expected (see below). A run fails when an op 9 of its
+                  stimulus did not drive its pass.
 ================  ==========================================================================================
 
 Resets in traffic
@@ -216,6 +228,39 @@ every run without scan mode   after the first reset                           1,
 The clear after the first reset is only checked for its presence, because the configuration is not yet
 enabled.
 
+Eight-byte pass
+^^^^^^^^^^^^^^^
+
+The packer's FIFO and advance test are sized for its largest pass, a flush of five bytes joined to three bytes
+that wait from the stripe's last pixel. That pass writes two words, and ``advance`` must already have kept four
+words free, two for the pass in flight and two for this one. Image 8 of ``stripes`` drives that pass with the
+FIFO at the limit of the advance test.
+
+The bench cannot see the FIFO, so it judges the hold at the pixel port. Op 9 holds ``m_axis_tready`` low from the
+start of image 8, and image 9 follows at once. A flush enters the pipeline in its stripe's slot of the round
+after the image's last pixel and reaches the packer in cycle 21. When the pipeline holds with the flush of stripe
+``s`` at the packer, the engine has therefore taken exactly ``s + 15`` pixels of the next image. The bench counts
+them, takes a pixel that waits more than six cycles in the stall as the hold, and checks the stripe's last word
+bit for bit like every other word. The run prints::
+
+   eight-byte pass driven: stripe 1 of image 8, 3 bytes waiting and 5 new, held at the packer in core cycles
+   15989 to 16093 with m_axis_tready low from cycle 15774, taken in core cycle 16102, last word out in core
+   cycle 16130
+
+The FIFO fill comes from the case generator, which replays the specification's advance rule over the words of
+every pass (``packer_hold`` in ``model/make_cases.py``). The output register takes the first word of image 8,
+and its pixels leave 13 words in the FIFO, the last written by stripe 5's last pixel while the FIFO held 12. The
+flush of stripe 0 is still taken, because the advance test saw 12 words one cycle earlier, and fills the FIFO to
+15. The flush of stripe 1 then waits at the packer until the stall ends and the FIFO has drained to 12 words. An
+advance test one word short takes the flush of stripe 1 at once and overflows the FIFO.
+
+Stripe 1's flush emits five bytes only because its last pixel leaves the held byte at 0xFE and seven pending bits
+with a carry, and the top byte of the low window at 0xFF. That pixel must not cut a byte, because a cut clears
+the carry. The fifth byte is 0x80 rather than 0 only when the pixel's lowest code bit is 1, which needs a symbol
+interval of at least half the range, so the stripe first codes 29 errors of magnitude bucket 8 until that symbol
+holds over half of its CDF. The generator searches for such a stripe with a fixed seed (``five_byte_flush``), and
+then for quiet contents of the other stripes that give the FIFO fill above.
+
 Cases
 -----
 
@@ -229,7 +274,7 @@ case        plusargs                                   images  pixels  coded   w
 ==========  =========================================  ======  ======  ======  ======  ======
 workload    ``+workload``                              4       38,400  38,400  5,729   38,424
 wide        .                                          1       12,288  12,288  3,614   12,300
-stripes     ``+ready_pct=60 +seed=3``                  8       3,870   3,870   1,857   12,096
+stripes     ``+ready_pct=60 +seed=3``                  10      4,254   4,254   1,974   12,492
 binary      .                                          2       4,320   4,320   46      9,228
 noise       .                                          2       4,608   4,608   1,998   4,812
 core_reset  . and ``+scan_mode``                       5       1,960   1,487   239     2,238
@@ -257,7 +302,9 @@ stripes
    bits above ``B``, which the engine must ignore. One image pauses for 50 cycles in its middle. The last image
    has two stripes of width 1 and 1,300 lines stepping by +1,100 and -1,100 modulo 2^16, which drives the bias
    correction to both limits (1,023 and -1,024). Three images are crafted by the model, two for the most code
-   bits per pixel and one for carries and 0xFF runs.
+   bits per pixel and one for carries and 0xFF runs. When these eight images have drained, image 8 (six stripes
+   of 8 columns and 4 lines, 16 bits) drives the packer's pass of eight bytes under an output stall (op 9), and
+   image 9, a gradient of the same configuration, follows without a gap.
 
 binary
    A two-valued 8-bit text image and a flat image in three stripes. Every pixel is in binary mode. Escapes occur
@@ -330,13 +377,14 @@ Every case except ``binary`` hits all seven GAP branches and all eight energy le
 ================================  ========  ====  =======  ======  =====  =======  =====  =====
 event                             workload  wide  stripes  binary  noise  tagwrap  stall  holds
 ================================  ========  ====  =======  ======  =====  =======  =====  =====
-carry into the held byte          2,897     701   130      24      631    150      261    501
-carry that makes the held 0xFF    9         2     8        0       17     75       0      0
-cut of 7 bits after 0xFF          79        48    179      1       632    50       6      66
+carry into the held byte          2,897     701   151      24      631    150      261    501
+carry that makes the held 0xFF    9         2     9        0       17     75       0      0
+cut of 7 bits after 0xFF          79        48    182      1       632    50       6      66
 carry after 0xFF                  9         3     43       0       25     0        0      2
 pixel pass of four bytes          0         0     0        0       2      0        0      0
 flush with a final cut of 7 bits  0         0     1        0       3      17       0      0
-flush of four bytes               17        3     23       6       10     136      17     232
+flush of four bytes               17        3     30       6       10     136      17     232
+flush of five bytes               0         0     1        0       0      0        0      0
 ================================  ========  ====  =======  ======  =====  =======  =====  =====
 
 Round trip
@@ -409,15 +457,47 @@ seed  mutant                                      reason
                                                   ``snap_events`` requires.
 ====  ==========================================  ===============================================================
 
+Planted faults
+--------------
+
+The sign-off configuration plants two faults of the packer in a copy of the design, each a patch in
+``tests/faults``, and the bench must fail on each. ``signoff run signoff/lic_engine.toml --only faults`` caught
+both:
+
+==========================  ==============================================  ==========================================
+patch                       fault                                           caught by
+==========================  ==============================================  ==========================================
+``advance_one_word_short``  ``advance`` set while three FIFO words are      ``stripes``: the pipeline held after 17
+                            free                                            pixels of image 9, not 16, and the FIFO
+                                                                            overflowed. ``holds`` also fails.
+``eighth_byte_lost``        the packer joins only seven bytes of a pass     ``stripes`` alone: the last word of stripe
+                                                                            1 of image 8 reads 0x0001ff31, not
+                                                                            0x8001ff31
+==========================  ==============================================  ==========================================
+
+``holds`` also catches the first fault on its own, in the flush round of its third image, which is closed
+early. No run but ``stripes`` catches the second.
+
+The bench's check of op 9 and the model's check of the stalled pass were each seen to fail on a bad input. A
+copy of ``stripes`` whose op 9 entry ``9000000805310140`` was changed to ``9000000805310064``, a stall of 100
+cycles that ends before image 9 starts, failed its run with ``the output stall ended before image 9 started``
+and ``0 of 1 output stalls drove their pass of eight bytes``. A copy that names 4 new bytes
+(``9000000804310140``) stopped ``python3 model/lic_model.py --check`` with ``image 8 stripe 1: the stalled pass
+has 3 bytes waiting and 5 new, the stimulus gives 3 and 4`` and exit status 1. Both planted faults also end
+their run with ``0 of 1 output stalls drove their pass of eight bytes``.
+
 Limits
 ------
 
 A pixel pass of five bytes cannot occur, although the specification allows it. Five cuts need at least 37 pending
 bits, because a cut of 7 bits is followed by one of 8 unless it carried. A pixel adds at most 28 bits (a middle
 magnitude symbol whose interval has shrunk to one count, with 13 raw bits) or 25 (symbol 15 or the escape, whose
-interval never falls below 64 counts, with 16 raw bits) to at most 7 pending bits. A flush of five bytes can
-occur, but only after a pixel that leaves ``Bh`` at 0xFE, seven pending bits and a carry. No case reaches it, so
-the packer's pass of eight bytes (three waiting and five new) is not driven by these cases.
+interval never falls below 64 counts, with 16 raw bits) to at most 7 pending bits. A flush of five bytes occurs
+only after a pixel that leaves ``Bh`` at 0xFE, seven pending bits and a carry, and only image 8 of ``stripes``
+reaches it. That one flush is the bench's only pass of eight bytes, and the bench sees the FIFO around it only
+through the point at which the pipeline held. The other side of the advance test, a pass taken when the FIFO
+held 12 words one cycle earlier, is met there too, by the flush of stripe 0 and by the held flush when the stall
+ends.
 
 The pipeline is held only when the words come faster than the sink takes them. The table gives the highest and
 the mean output rate of the cases' images in words per pixel cycle. With ``+ready_pct=60`` in ``stripes`` and
@@ -432,6 +512,9 @@ stripes     0.46     0.17
 noise       0.50     0.42
 stall       0.38     0.31
 ==========  =======  ====
+
+The figures for ``stripes`` cover its images 0 to 7. Image 8 runs under its own output stall (op 9), and image 9
+sends 91 words in 192 pixel cycles (0.47), by the model's words in ``expect.hex``.
 
 Long holds come from ``holds``. With ``+ready_pct=15`` and bursts of up to 64 cycles the sink takes far fewer
 words than the images send, and in its run a word waited for ``m_axis_tready`` in 23,938 of the 30,270 cycles.

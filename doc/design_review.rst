@@ -180,9 +180,14 @@ running a flow. Rows C1 to C5 are its findings.
        reached a five-byte flush, so a fault in the third FIFO word or in the advance test's word count passed
        every run.
      - serious
-     - None in the design. A case found with the model makes a stripe's last pixel leave the held byte at 0xFE
-       with seven pending bits and a carry, and a bench run drives its flush with the output stalled.
-     - C2_COVER
+     - None in the design, which the case showed sound. A case found with the model (image 8 of ``stripes``) makes
+       stripe 1's last pixel leave the held byte at 0xFE with seven pending bits and a carry, so that its flush
+       emits five bytes behind three waiting, and the bench stalls the output until that eight-byte pass waits at
+       the packer. The case showed that such a pass writes two FIFO words, not three, and that the advance test
+       one word short was already caught by ``holds``. What no run had reached was the packer's eighth byte.
+     - Bench run ``stripes``, which prints that the pass was driven and fails if it was not, and two planted faults
+       of the sign-off's faults check: the advance test one FIFO word short (caught by ``stripes`` and ``holds``)
+       and a packer that drops the eighth byte of a pass (caught by ``stripes`` alone).
    * - C3
      - 30,498 synthesized cells against a planned 50,000, with six stripes in flight, the top of the accepted
        range. The function is complete.

@@ -24,6 +24,7 @@ module engine_harness;
   localparam logic [3:0] OP_WAIT_IMAGES = 4'd3;
   localparam logic [3:0] OP_APB_READ = 4'd7;
   localparam logic [3:0] OP_IDLE = 4'd8;
+  localparam logic [3:0] OP_STALL_OUTPUT = 4'd9;
   localparam int IMAGE_SETTLE = 40;
 
   // Registers read in the background of the unknown-state run, one of them unmapped
@@ -33,6 +34,7 @@ module engine_harness;
   string case_name = "workload";
   string check = "latency";
   int ready_pct = 100;
+  int stall_left = 0;
   int valid_pct = 100;
   int seed = 1;
   bit scan_mode = 1'b0;
@@ -214,6 +216,9 @@ module engine_harness;
       end else if (op == OP_APB_READ) begin
         // Read without comparing, because this harness times pixels only
         apb_access(1'b0, stim[index][43:32], '0);
+      end else if (op == OP_STALL_OUTPUT) begin
+        // Hold the output for the stall's cycles, while the pixels go on
+        stall_left = int'(stim[index][15:0]);
       end else if (op == OP_IDLE) begin
         repeat (int'(stim[index][31:0])) @(posedge core_clk);
         #(DRIVE_NS);
@@ -233,7 +238,12 @@ module engine_harness;
       last_transfer_cycle <= core_cycle;
     end
     #(DRIVE_NS);
-    m_axis_tready = chance(ready_pct);
+    if (stall_left > 0) begin
+      m_axis_tready = 1'b0;
+      stall_left--;
+    end else begin
+      m_axis_tready = chance(ready_pct);
+    end
   end
 
   // Latency from the coded entry of a pixel to the range coder's registers of cycle 17

@@ -836,7 +836,10 @@ The latency copy was made with::
    sed 's/advance_q <= advance_next;/advance_q <= advance_next \& ~(advance_q \& s15_live \& s15_first);/' \
        rtl/lic_range_coder.sv
 
-and run with ``CHECK_RTL_DIR`` pointing to the copy.
+and run with ``CHECK_RTL_DIR`` pointing to the copy. The unknown ``m_axis_tvalid`` comes from the packer. A
+bubble token leaves reset with an unknown stripe, so the waiting count that it selects is unknown, and so are
+the pass's word count and the FIFO fill. With the word count forced to 0 for a pass without bytes, in a copy of
+the RTL, the same run passes with all 953 words.
 
 The faulty views were copies in ``build/views_bad`` of the views in ``build/handoff``, the others linked. One pin
 was moved to the south edge, the setup arc of ``s_axis_tvalid`` was raised by 300 ps, one flop's parity was
@@ -857,7 +860,37 @@ It printed ``s_axis_tdata[3] on south M4, wanted west M4``, ``s_axis_tvalid leav
 with ``8 passed, 3 failed``. The views of commit ``1be2887`` were written again from the same routed layout
 with that commit's scripts. Their abstract kept its obstructions on M8, M9 and the pad layer and 0.096 um of
 obstruction between every notch pin and the notch, and had only the M9 straps as supply pins. Their timing views
-had been written with ideal clocks, so their clock tree paths were 0. The unknown ``m_axis_tvalid`` comes from the packer. A
-bubble token leaves reset with an unknown stripe, so the waiting count that it selects is unknown, and so are
-the pass's word count and the FIFO fill. With the word count forced to 0 for a pass without bytes, in a copy of
-the RTL, the same run passes with all 953 words.
+had been written with ideal clocks, so their clock tree paths were 0.
+
+Checks of the layout flow
+-------------------------
+
+Three scripts of the flow hold the layout to its settings. They run with the flow, not with ``make own-checks``.
+
+=================  ===========================================================================================
+check              what it holds
+=================  ===========================================================================================
+floorplan          ``scripts/check_floorplan.tcl`` on the placed DEF, in CI: the die is the L of the settings,
+                   the core box about 1.5 times taller than wide with its notch at 30% x 20%, the macro area
+                   equal to the frozen netlist's, the frozen netlist's cells and macros at 53% of the L within
+                   0.1 points (rounding the box and the notch to sites and rows moves the L by at most 36 um2,
+                   0.1%), the placed design at most 12 points above that, and the keep-outs, pin sides, macro
+                   orientations, scan chains and routing layers
+global routing     the stage report after global routing fails on any gcell that the router's congestion report
+                   lists. The router writes that report only when gcells stay over capacity
+bump sources       ``make bump-sources``, before a whole sign-off: the ``[power]`` feed points of the sign-off
+                   configuration equal those that ``scripts/bump_sources.py`` finds on the routed grid
+=================  ===========================================================================================
+
+Each failed once on a bad input:
+
+=============  ================================================================  ===================================
+check          bad input                                                         result
+=============  ================================================================  ===================================
+floorplan      ``FROZEN_CELL_AREA=4535``, the first synthesis's cell area        frozen outline at 53.45%
+floorplan      ``CORE_AREA`` of the outline before the freeze (160.704 x         frozen outline at 52.43%, no bias
+               242.19 um)                                                        macro flush with the core edge
+bump sources   the configuration's feed points of the outline before the         the configuration differs from
+               freeze, against the routed grid of the frozen outline             the routed grid
+=============  ================================================================  ===================================
+

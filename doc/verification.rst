@@ -890,6 +890,8 @@ check          bad input                                                        
 floorplan      ``FROZEN_CELL_AREA=4535``, the first synthesis's cell area        frozen outline at 53.45%
 floorplan      ``CORE_AREA`` of the outline before the freeze (160.704 x         frozen outline at 52.43%, no bias
                242.19 um)                                                        macro flush with the core edge
+global         the stage report of the routed layout's global route with a       1 gcell over capacity
+routing        congestion report that lists one gcell
 bump sources   the configuration's feed points of the outline before the         the configuration differs from
                freeze, against the routed grid of the frozen outline             the routed grid
 =============  ================================================================  ===================================

@@ -174,7 +174,7 @@ running a flow. Rows C1 to C5 are its findings.
        160.056 x 240.030 um, notch 48.006 x 48.060 um, die box 164.376 x 244.350 um, 40,165 um2) and stays fixed
        from then on. The specification's limits carry a die-area goal of at most 40,250 um2.
      - The floorplan check in CI (the frozen netlist at 53% +/- 0.1 over the L, notch 30% x 20%, box 1.5:1) and
-       the whole sign-off's goals check on ``die_area_um2``: CLOSING_RUN.
+       the whole sign-off's goals check on ``die_area_um2`` (40,165 um2 in ``signoff_5``).
    * - C2
      - The FIFO and the advance test are sized for a pass of five new bytes and three waiting (S3), but no case
        reached a five-byte flush, so a fault in the third FIFO word or in the advance test's word count passed
@@ -194,7 +194,7 @@ running a flow. Rows C1 to C5 are its findings.
      - minor
      - The plan is corrected to about 32,000 synthesized cells, the cell setting to 64,000 (size limit 96,000).
        Nothing is added or cut.
-     - The sign-off's size check: CLOSING_RUN.
+     - The sign-off's size check (30,488 cells against at most 96,000 in ``signoff_5``).
    * - C4
      - The interface specification lets an error event within 16 ``apb_clk`` cycles after an APB reset ends leave
        its ``ERRORS`` bit clear, so a marker error in the tail of the image in progress can go unreported.

@@ -6,10 +6,10 @@ power grid up to M9. The ingest DMA abuts its west edge, the output staging buff
 and APB, clocks, resets and scan enter from the south edge. The ports and registers are specified in the
 interface specification, and the coding in the block specification.
 
-Figures that come from a layout or a sign-off run name the run beside them. ``r8`` is the routed layout of the
-release candidate (``build/layout/lic_engine.final.def`` and its chain file ``scan_chains.final.txt``) and the
-sign-off of that layout by ``signoff run signoff/lic_engine.toml --only slack,electrical,clocks,ir``, in which
-every check passed. The other checks of the sign-off were not part of ``r8``.
+Figures that come from a layout or a sign-off run name the run beside them. ``signoff_5`` is the whole sign-off
+of the routed layout in the frozen outline (``make signoff`` from a clean checkout of commit ``228dfa5``, SIGNOFF
+PASS), and its layout is the one that the hand-off views were written from (``build/layout/lic_engine.final.def``
+and its chain file ``scan_chains.final.txt``).
 
 Hand-off views
 --------------
@@ -80,7 +80,7 @@ them (see `Power`_) and route no signal over the block.
 Pins
 ----
 
-The table gives the pins of the routed DEF of ``r8`` (section ``PINS``), as the span of the pin centres along
+The table gives the pins of the routed DEF of ``signoff_5`` (section ``PINS``), as the span of the pin centres along
 each edge. Pins on the outer edges reach 0.084 um into the die and are 0.024 um wide. The notch pins are 0.25 um
 deep and 0.024 um wide, and stand 0.096 um back from the notch edge, which keeps the router's spacing to the
 notch. The notch pins are placed by coordinates, about 1.81 um apart on the notch's west edge and 1.31 um apart
@@ -114,7 +114,7 @@ Clocks
 ------
 
 ==========  ========  ===========================================  ===================================
-clock       period    registers (``r8``)                           relation
+clock       period    registers (``signoff_5``)                    relation
 ==========  ========  ===========================================  ===================================
 core_clk    888.8 ps  6,561 flops and the nine SRAM macros         asynchronous to apb_clk
 apb_clk     5 ns      490 flops                                    asynchronous to core_clk
@@ -148,7 +148,7 @@ it runs from that edge to the block's pin, and for an output from the block's pi
 checked with no delay outside, so an input may change at the edge, and an output changes no earlier than the
 edge. Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as driving 4 fF. Drive the inputs
 at least as strongly and load the outputs no more, or time those ports flat with your own driver and load. The
-sign-off's electrical check found no port that meets logic without a buffer in between (``r8``).
+sign-off's electrical check found no port that meets logic without a buffer in between (``signoff_5``).
 
 The compressed outputs, ``s_axis_tready`` and the APB response come straight from registers. To give your side
 the whole share, clock your registers on these interfaces at the block's mean arrival, which comes this long
@@ -165,12 +165,12 @@ apb_clk     TT      109.4 ps      106.3 to 114.2 ps  152             4.8 ps
 apb_clk     FF      91.2 ps       87.7 to 97.9 ps    152             6.7 ps
 ==========  ======  ============  =================  ==============  =========
 
-The mean arrival and the port skew come from the clocks check of ``r8``, and the range over all flops from the
+The mean arrival and the port skew come from the clocks check of ``signoff_5``, and the range over all flops from the
 timing data of that run, all in the func mode with extracted parasitics. The port skew is the largest distance
 of a port register's clock from the mean. The check allows 5% of the period (44.4 ps for core_clk, 250 ps for
 apb_clk).
 
-Inside the block the ports keep this worst slack, with the shares above outside (``r8``, timing data of the func
+Inside the block the ports keep this worst slack, with the shares above outside (``signoff_5``, timing data of the func
 mode):
 
 ===================================  ============  ===========
@@ -185,7 +185,7 @@ APB outputs                          +2,180.1 ps   +70.2 ps
 ===================================  ============  ===========
 
 A block's hold reads 4 to 6 ps worse in a chip's flat timing than alone, so the layout repairs hold to 20 ps at
-FF. In ``r8`` the worst hold slack of the block was +15.9 ps, on a path into a bias macro's address pin.
+FF. In ``signoff_5`` the worst hold slack of the block was +15.9 ps, on a path into a bias macro's address pin.
 
 Resets
 ------
@@ -236,7 +236,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Its own grid runs rails on M1 and M2 and straps on M5 to M7, and
 the chip grid over the block runs on M8 and M9, where every strap is a supply pin of the abstract. In the routed
-DEF of ``r8`` these are:
+DEF of ``signoff_5`` these are:
 
 =====  ==========  =====  ============================================================================  ========
 layer  direction   width  placement (x in um from the die's west edge)                                  straps
@@ -257,13 +257,13 @@ bumps half a pitch away in both directions, at (39.66 + 50i, 39.66 + 50j), each 
 rail. Over the L this makes 15 VDD bumps, one of them partly over the notch and feeding a single strap, and 14
 VSS bumps. The sign-off feeds
 each bump as an ideal supply at one point on every strap that it covers across the strap's whole width, 43 points
-on VDD and 42 on VSS in ``r8``.
+on VDD and 42 on VSS in ``signoff_5``.
 
 The drop analysis takes the power of the testbench's sustained workload at TT (0.7 V, 25 C). The macros' typical
 Liberty views give them a power of their own, and the specification's assumed macro power is added to it:
 
 =================================  =====  ===============  ===============================================
-instances                          count  specification    ``r8`` drop analysis
+instances                          count  specification    ``signoff_5`` drop analysis
 =================================  =====  ===============  ===============================================
 ``fakeram7_2048x39``               4      2.5 mW each      5.66 to 5.69 mW each, that is 3.16 to 3.19 mW
                                                            from Liberty plus 2.5 mW
@@ -273,17 +273,17 @@ whole block                        .      .                80.0 mW, of which 64.
                                                            20.3 mW, macros 43.7 mW)
 =================================  =====  ===============  ===============================================
 
-=====  ======================  =========================================================================  =====
-rail   worst drop (``r8``)     where                                                                      limit
-=====  ======================  =========================================================================  =====
-VDD    2.31% (16.2 mV)         CDF register file ``u_cdf.g_quarter[1]`` at (93.874, 227.76), in the       3%
-                               north arm west of the notch
-VSS    1.21% (8.5 mV)          the same macro                                                             3%
-=====  ======================  =========================================================================  =====
+=====  ==========================  =========================================================================  =====
+rail   worst drop (``signoff_5``)  where                                                                      limit
+=====  ==========================  =========================================================================  =====
+VDD    2.31% (16.2 mV)             CDF register file ``u_cdf.g_quarter[1]`` at (93.874, 227.76), in the       3%
+                                   north arm west of the notch
+VSS    1.21% (8.5 mV)              the same macro                                                             3%
+=====  ==========================  =========================================================================  =====
 
 These drops are measured from ideal supplies at the bumps, so they are the block's share. Your package, bumps
 and grid drop on top of them, and the limit of 3% per rail is shared between the two levels. With the figures of
-``r8``, your side may drop at most 0.69% (4.8 mV) on VDD and 1.79% (12.5 mV) on VSS up to the bumps. If your bumps
+``signoff_5``, your side may drop at most 0.69% (4.8 mV) on VDD and 1.79% (12.5 mV) on VSS up to the bumps. If your bumps
 differ in pitch, size or position from the assumed ones, the block's drop must be analysed again with your feed
 points, because its share depends on them.
 
@@ -321,11 +321,11 @@ chain  clock     length       ``scan_out``
 7      apb_clk   490          true
 =====  ========  ===========  ==================
 
-The lengths are those of the ``r8`` chain file, 7,051 flops in all, so a whole load takes 1,056 shift cycles. The
+The lengths are those of the ``signoff_5`` chain file, 7,051 flops in all, so a whole load takes 1,056 shift cycles. The
 scan flops (``SDFHx1`` to ``SDFHx3``) have only the inverted output ``QN``, so a bit is inverted at every flop,
 and a chain of odd length gives at ``scan_out`` the complement of what went into ``scan_in``. Repair put
-inverters on the chains as well, always in pairs, so in ``r8`` the polarity follows the length, as the script
-that writes the scan chain definition traced it through the netlist of ``r8``. The chains are stitched
+inverters on the chains as well, always in pairs, so in ``signoff_5`` the polarity follows the length, as the script
+that writes the scan chain definition traced it through the netlist of ``signoff_5``. The chains are stitched
 by placement and reordered after register cloning, so their lengths and order change from one layout to the
 next. Take them, with each flop's traced polarity, from the scan chain definition of the release,
 ``views/lic_engine.scan.toml``.
@@ -339,7 +339,7 @@ Known limits
   planned change, after release 1.0, keeps error events pending in the core until the status snapshot has
   carried them.
 * The SRAM macros have only typical timing views, which the sign-off and the timing views derate by 10% at SS
-  and FF. Every figure on a path through a macro is therefore an estimate, the worst hold slack of ``r8`` among
+  and FF. Every figure on a path through a macro is therefore an estimate, the worst hold slack of ``signoff_5`` among
   them.
 * The macro powers of the specification and the chip's bumps are assumptions, so the drop figures are estimates.
 * The nine macros are empty cells in the GDS, because the kit has no layout for them, so treat them as black boxes

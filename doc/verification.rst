@@ -686,7 +686,7 @@ binary mode and nowhere else. Both settings of ``scan_mode`` must be run.
 The second gives the stage table as the stage-balance check judges it, then the stages that the check sets aside,
 each against its budget from the block specification (section Budgets):
 
-=====================  ===================================================  =========================
+=====================  ===================================================  ================================
 stages                 timed                                                budget
 =====================  ===================================================  ================================
 after a macro read     worst path from each store's macros, less the        520 ps
@@ -736,7 +736,7 @@ limits:
 * Into a macro input, the worst path of both CDF stores starts at the ingest's state register, which selects the
   store clear's write data.
 * The latency runs take only cases without resets, so no pixel that meets a reset is timed.
-=======
+
 Hand-off views
 ^^^^^^^^^^^^^^
 
@@ -783,15 +783,15 @@ The arcs are read at clock and data transitions up to 80 ps, and the tree paths 
 reading is pessimistic by up to the spread of the tree paths (48.6 ps for ``core_clk`` at the slow corner). The
 setup arcs include the block's setup uncertainty and derates. An input without an arc (``apb_pwdata[31:16]``,
 which no register reads) leaves the parent its whole period. A view whose clock tree paths are 0 fails, because
-it leaves out the routed tree. On the routed layout of commit ``765fc02``, ``make check-views`` passed all
+it leaves out the routed tree. In ``signoff_5`` (commit ``228dfa5``), ``make check-views`` passed all
 eleven items and the link:
 
 ====================  ==========  ==========
 least outside time    slow view   fast view
 ====================  ==========  ==========
-pixel (355 ps)        478.1 ps    642.0 ps
-stream (315 ps)       454.7 ps    635.5 ps
-APB (2,500 ps)        4,010.1 ps  4,522.7 ps
+pixel (355 ps)        454.9 ps    641.7 ps
+stream (315 ps)       414.4 ps    632.5 ps
+APB (2,500 ps)        4,036.2 ps  4,524.7 ps
 ====================  ==========  ==========
 
 Seen to fail

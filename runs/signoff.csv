@@ -1,16 +1,16 @@
 name,figure,value
 lic_engine,bench_cycles,40411
 lic_engine,bench_pixels_per_cycle,0.999531
-lic_engine,cell_area_um2,5311.6
-lic_engine,core_area_um2,38747.3
-lic_engine,die_area_um2,40501.8
+lic_engine,cell_area_um2,5463.59
+lic_engine,core_area_um2,38418.2
+lic_engine,die_area_um2,40165.3
 lic_engine,excepted_endpoints,3656
 lic_engine,exceptions,22
-lic_engine,hold_slack_ns,0.006494
+lic_engine,hold_slack_ns,0.015885
 lic_engine,max_delays_ns,15.8888
 lic_engine,period_ns,0.8888
-lic_engine,power_mw,79.6051
-lic_engine,setup_slack_ns,0.099971
+lic_engine,power_mw,79.9826
+lic_engine,setup_slack_ns,0.080033
 lic_engine,synth_cells,30498
 lic_engine,timed_endpoints,29403
-lic_engine,wire_length_um,198764
+lic_engine,wire_length_um,203736

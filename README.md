@@ -5,34 +5,39 @@
 interleaved vertical stripes, predicts each pixel with the gradient-adjusted predictor, corrects the prediction by
 one of 576 bias contexts per stripe, and codes the remapped error with a division-free multi-symbol range coder
 over adaptive 15-bit CDFs. Each stripe leaves as its own byte stream on a 32-bit AXI4-Stream port. The block is laid
-out flat on ASAP7 in an L-shaped outline of 165 um by 245 um, with about 34,500 cells and nine SRAM macros.
+out flat on ASAP7 in an L-shaped outline of 164.376 um by 244.350 um, frozen at 53% of the L for the frozen
+netlist, with about 36,500 cells and nine SRAM macros.
 
 ![Routed layout](runs/lic_engine_routed.png)
 
-**The block is signed off.** The whole sign-off [signoff_4](runs/signoff_4.rst), run from a clean checkout of
-commit `765fc02`, gave SIGNOFF PASS in both modes at every corner, and the project's six own checks passed. The RTL
-is frozen at commit `e452994`: from there on an RTL change needs a reason from a report, a review or a failing
-test. No item is open in [signoff/pending](signoff/pending).
+**The block is signed off in its frozen outline.** The whole sign-off [signoff_5](runs/signoff_5.rst), run with
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `228dfa5`, gave SIGNOFF PASS in both modes at
+every corner, with the goals on the die area and the throughput met, and the project's seven own checks passed.
+The RTL is frozen at commit `e452994`, and the outline with it (block specification, section Floorplan). No item
+is open in [signoff/pending](signoff/pending). The hand-off views that integration reads first are in
+[views/](views), and the [integration notes](doc/integration.rst) say how to use them.
 
 ## Targets and results
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953 | bench workload run, signoff_4, `765fc02` |
-| bit-exact coding | every word of every bench run | 12 of 12 runs, on the RTL and both netlists | signoff_4 (bench, gatesim) |
-| setup at SS (0.63 V, 100 C), 888.8 ps | slack at least 0 | +100.0 ps (TT +227.3, FF +281.0) | signoff_4 |
-| hold at FF and SS | slack at least 0 | +6.5 ps (FF), +23.4 ps (SS) | signoff_4 |
-| scan shift at 100 MHz | slack at least 0 | setup +5.68 ns, hold +6.5 ps | signoff_4 |
-| port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 10 ps | signoff_4 (slack, clocks, sdc) |
-| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, in every mode | `make check-latency`, signoff_4 |
-| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 81% or more of the slowest (s04, 704 ps) | `make check-stage-balance`, signoff_4 |
-| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_4 |
-| SLVT share | at most 32% of cells | 13.9% synthesized, 10.8% routed | `make check-vt`, signoff_4 |
-| static IR drop per rail, fed at the bumps | at most 3% | 2.13% VDD, 1.21% VSS | signoff_4, [ir_drop](runs/ir_drop.rst) |
-| utilization | 53% at the start | 52.5% of the L at the floorplan, 52.2% of the bounding box routed (sign-off's figure) | [synthesis](runs/synthesis.rst), signoff_4 |
-| routing | signals on M1 to M7, clean | no overflow, 0 router violations, DRC and LVS pass | signoff_4 |
-| cells | planned about 50,000, at most 100,000 | 30,498 synthesized, 34,478 placed | signoff_4 |
-| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.6% and 99.2%, 28 of 30 and 20 of 20 | signoff_4 |
+| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953 | bench workload run, signoff_5, `228dfa5` |
+| bit-exact coding | every word of every bench run | 12 of 12 runs, on the RTL and both netlists | signoff_5 (bench, gatesim) |
+| setup at SS (0.63 V, 100 C), 888.8 ps | slack at least 0 | +80.0 ps (TT +223.8, FF +281.6) | signoff_5 |
+| hold at FF and SS | slack at least 0 | +15.9 ps (FF), +41.1 ps (SS) | signoff_5 |
+| scan shift at 100 MHz | slack at least 0 | setup +5.67 ns, hold +15.9 ps | signoff_5 |
+| port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 9 ps; the timing views leave the parent at least 455 ps, 414 ps and 4.0 ns | signoff_5 (slack, clocks, sdc), `make check-views` |
+| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for each of 80,432 pixels, every kind and mode | `make check-latency`, signoff_5 |
+| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 88% or more of the slowest (s14, 748.8 ps) | `make check-stage-balance`, signoff_5 |
+| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_5 |
+| SLVT share | at most 32% of cells | 13.9% synthesized, 8.7% routed | `make check-vt`, signoff_5 |
+| static IR drop per rail, fed at the bumps | at most 3% | 2.31% VDD, 1.21% VSS | signoff_5, [ir_drop](runs/ir_drop.rst) |
+| die area (frozen outline) | at most 40,250 um2 | 40,165 um2 (164.376 x 244.350 um box) | signoff_5 (goals) |
+| utilization | 53% of the L at the start | 53.01% of the L for the frozen netlist, 53.1% of the bounding box routed (sign-off's figure) | floorplan check in the build of signoff_5, signoff_5 |
+| routing | signals on M1 to M7, clean | no overflow, 0 router violations, DRC and LVS pass | signoff_5 |
+| cells | planned about 32,000 synthesized, setting 64,000, at most 96,000 | 30,498 synthesized, 36,541 placed | signoff_5 (size) |
+| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 28 of 30 and 20 of 20 | signoff_5 |
+| hand-off views | equal to the ones rebuilt from the layout | 7 of 7 | signoff_5 (rebuilt), `make check-views` |
 
 Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and IR drop
 rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each register

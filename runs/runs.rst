@@ -24,6 +24,7 @@ placed                        placement   +5.9    0   -1.4  0         --   4,994
 `signoff_4 <signoff_4.rst>`_  sign-off   +100     0   +6.5  0         0    5,312  ``765fc02``
 `route_6 <route_6.rst>`_      GDS        +80.0    0  +15.9  0         0    5,464  ``fe15162``
 `signoff_5 <signoff_5.rst>`_  sign-off   +80.0    0  +15.9  0         0    5,464  ``228dfa5``
+`signoff_6 <signoff_6.rst>`_  release    +80.0    0  +15.9  0         0    5,464  ``31baf48``
 ============================  =========  =====  ===  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -35,6 +36,7 @@ own, on its extraction, because it was a test of the ECO stage with raised margi
 in the repair and was stopped, and ``signoff_4``, with the margin after the clock tree alone, signed the block off.
 ``route_6`` moved
 the layout into the outline frozen at 53% of the L, where a macro off its track phase first broke the router, and
-``signoff_5`` signed it off there. The
+``signoff_5`` signed it off there. ``signoff_6`` is the release run of 1.0 on the same layout, and
+`stage_report <stage_report.rst>`_ keeps the main lines of its latency and stage-balance report. The
 attempts on the stage balance are recorded in `stage_balance <stage_balance.rst>`_, and the first synthesis in
 `synthesis <synthesis.rst>`_. The routed layout is drawn in ``lic_engine_routed.png``.

@@ -10,34 +10,36 @@ netlist, with about 36,500 cells and nine SRAM macros.
 
 ![Routed layout](runs/lic_engine_routed.png)
 
-**The block is signed off in its frozen outline.** The whole sign-off [signoff_5](runs/signoff_5.rst), run with
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `228dfa5`, gave SIGNOFF PASS in both modes at
-every corner, with the goals on the die area and the throughput met, and the project's seven own checks passed.
-The RTL is frozen at commit `e452994`, and the outline with it (block specification, section Floorplan). No item
-is open in [signoff/pending](signoff/pending). The hand-off views that integration reads first are in
-[views/](views), and the [integration notes](doc/integration.rst) say how to use them.
+**Release 1.0 is signed off.** The release run [signoff_6](runs/signoff_6.rst), `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit `31baf48` (tag `v1.0`), gave SIGNOFF PASS
+under the release bars with nothing open, and `make handoff` and the project's seven own checks passed. The same
+layout was signed off and recorded by [signoff_5](runs/signoff_5.rst) (commit `228dfa5`), and the two runs agree
+in every figure. The RTL is frozen at commit `e452994`, and the outline with it (block specification, section
+Floorplan). No item is open in [signoff/pending](signoff/pending). The hand-off views that integration reads first
+are in [views/](views), the [integration notes](doc/integration.rst) say how to use them, and the
+[release notes](doc/release_notes.rst) list what 1.0 contains, with the sums of the views.
 
 ## Targets and results
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953 | bench workload run, signoff_5, `228dfa5` |
-| bit-exact coding | every word of every bench run | 12 of 12 runs, on the RTL and both netlists | signoff_5 (bench, gatesim) |
-| setup at SS (0.63 V, 100 C), 888.8 ps | slack at least 0 | +80.0 ps (TT +223.8, FF +281.6) | signoff_5 |
-| hold at FF and SS | slack at least 0 | +15.9 ps (FF), +41.1 ps (SS) | signoff_5 |
-| scan shift at 100 MHz | slack at least 0 | setup +5.67 ns, hold +15.9 ps | signoff_5 |
-| port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 9 ps; the timing views leave the parent at least 455 ps, 414 ps and 4.0 ns | signoff_5 (slack, clocks, sdc), `make check-views` |
-| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for each of 80,432 pixels, every kind and mode | `make check-latency`, signoff_5 |
-| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 88% or more of the slowest (s14, 748.8 ps) | `make check-stage-balance`, signoff_5 |
-| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_5 |
-| SLVT share | at most 32% of cells | 13.9% synthesized, 8.7% routed | `make check-vt`, signoff_5 |
-| static IR drop per rail, fed at the bumps | at most 3% | 2.31% VDD, 1.21% VSS | signoff_5, [ir_drop](runs/ir_drop.rst) |
-| die area (frozen outline) | at most 40,250 um2 | 40,165 um2 (164.376 x 244.350 um box) | signoff_5 (goals) |
-| utilization | 53% of the L at the start | 53.01% of the L for the frozen netlist, 53.1% of the bounding box routed (sign-off's figure) | floorplan check in the build of signoff_5, signoff_5 |
-| routing | signals on M1 to M7, clean | no overflow, 0 router violations, DRC and LVS pass | signoff_5 |
-| cells | planned about 32,000 synthesized, setting 64,000, at most 96,000 | 30,498 synthesized, 36,541 placed | signoff_5 (size) |
-| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 28 of 30 and 20 of 20 | signoff_5 |
-| hand-off views | equal to the ones rebuilt from the layout | 7 of 7 | signoff_5 (rebuilt), `make check-views` |
+| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953 | bench workload run, signoff_6, `31baf48` |
+| bit-exact coding | every word of every bench run | 12 of 12 runs, on the RTL and both netlists | signoff_6 (bench, gatesim) |
+| setup at SS (0.63 V, 100 C), 888.8 ps | slack at least 0 | +80.0 ps (TT +223.8, FF +281.6) | signoff_6 |
+| hold at FF and SS | slack at least 0 | +15.9 ps (FF), +41.1 ps (SS) | signoff_6 |
+| scan shift at 100 MHz | slack at least 0 | setup +5.67 ns, hold +15.9 ps | signoff_6 |
+| port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 9 ps; the timing views leave the parent at least 455 ps, 414 ps and 4.0 ns | signoff_6 (slack, clocks, sdc), `make check-views` |
+| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for each of 80,432 pixels, every kind and mode | `make check-latency`, signoff_6 |
+| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 88% or more of the slowest (s14, 748.8 ps) | `make check-stage-balance`, signoff_6 |
+| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_6 |
+| SLVT share | at most 32% of cells | 13.9% synthesized, 8.7% routed | `make check-vt`, signoff_6 |
+| static IR drop per rail, fed at the bumps | at most 3% | 2.31% VDD, 1.21% VSS | signoff_6, [ir_drop](runs/ir_drop.rst) |
+| die area (frozen outline) | at most 40,250 um2 | 40,165 um2 (164.376 x 244.350 um box) | signoff_6 (goals) |
+| utilization | 53% of the L at the start | 53.01% of the L for the frozen netlist, 53.1% of the bounding box routed (sign-off's figure) | floorplan check in the build of signoff_6, signoff_6 |
+| routing | signals on M1 to M7, clean | no overflow, 0 router violations, DRC and LVS pass | signoff_6 |
+| cells | planned about 32,000 synthesized, setting 64,000, at most 96,000 | 30,498 synthesized, 36,541 placed | signoff_6 (size) |
+| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 28 of 30 and 20 of 20 | signoff_6 |
+| hand-off views | equal to the ones rebuilt from the layout | 7 of 7 | signoff_6 (rebuilt), `make check-views` |
 
 Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and IR drop
 rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each register
@@ -51,6 +53,7 @@ run that decided something, and the known limits of the tests in [doc/verificati
 - [Design review](doc/design_review.rst): the review of the plan and of later changes, each fault with its test
 - [Verification](doc/verification.rst): reference model, bench runs, vector format and the project's own checks
 - [Integration notes](doc/integration.rst): hand-off views, outline, pins, power, clocks and scan
+- [Release notes](doc/release_notes.rst): release 1.0, its signing run, targets, view sums and known limits
 - [Tools](tools/README.rst): the synthesis, layout, simulation and equivalence tools, their versions and steps
 
 ## Building

@@ -6,6 +6,7 @@ BUILD ?= build
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/lic_engine.toml

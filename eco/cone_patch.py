@@ -152,7 +152,7 @@ def verilog_tokens(text):
     return re.findall(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-F_xXzZ]+|\d+|[()\[\]{}.,;:]", text)
 
 
-def read_verilog(path, cells):
+def read_verilog(path):
     netlist = Netlist()
     tokens = verilog_tokens(open(path).read())
     buses = {}
@@ -282,7 +282,7 @@ class Signatures:
             if cell is None:
                 raise SystemExit(f"cone patch: no Liberty cell for {master} ({name})")
             for pin in cell.outputs:
-                for bit, net in enumerate(reversed(pins.get(pin, []))):
+                for net in pins.get(pin, []):
                     self.driver[net] = (name, pin)
             for pin in cell.inputs:
                 for net in pins.get(pin, []):
@@ -406,7 +406,7 @@ def main():
     netlists = {}
     for label, path in (("old", arguments.old), ("new", arguments.new), ("layout", arguments.layout)):
         progress(f"reading the {label} netlist {path}")
-        netlists[label] = read_verilog(path, cells)
+        netlists[label] = read_verilog(path)
         progress(f"  {len(netlists[label].instances)} instances")
 
     # Simulate all three on the same source values
@@ -510,28 +510,35 @@ def main():
         reconnect.append((instance, pin, layout.sinks[sink], target))
         progress(f"  {sink}: {layout.sinks[sink]} -> {target}")
 
-    # Sweep the gates that drive nothing after the reconnection
+    # Sweep the gates that drive nothing after the reconnection. The new cells' pins count as
+    # loads of the nets they reuse, and a load without outputs (an antenna diode) does not.
     loads = {net: list(pins) for net, pins in layout.loads.items()}
-    for instance, pin, old_net, _ in reconnect:
+    for instance, pin, old_net, target in reconnect:
         loads[old_net].remove((instance, pin))
+        loads.setdefault(target, []).append((instance, pin))
+    for instance, master, connections in added_cells:
+        for pin, net in connections.items():
+            if pin in cells[master].inputs:
+                loads.setdefault(net, []).append((instance, pin))
     output_ports = set(layout_netlist.outputs)
     removed_cells = []
     removed_set = set()
+
+    def live_loads(net):
+        return [load for load in loads.get(net, []) if load[0] not in removed_set
+                and (load[0] not in layout_netlist.instances or cells[layout_netlist.instances[load[0]][0]].outputs)]
+
     queue = [old_net for _, _, old_net, _ in reconnect]
     while queue:
         net = queue.pop()
-        live = [load for load in loads.get(net, []) if load[0] not in removed_set
-                and cells[layout_netlist.instances[load[0]][0]].outputs]
-        if live or net in output_ports or net not in layout.driver:
+        if live_loads(net) or net in output_ports or net not in layout.driver:
             continue
         name, _ = layout.driver[net]
         master, pins = layout_netlist.instances[name]
         if instance_kind(master, cells[master]) != "combinational" or name in removed_set:
             continue
-        outputs_dead = all(
-            not [load for load in loads.get(out_net, []) if load[0] not in removed_set
-                 and cells[layout_netlist.instances[load[0]][0]].outputs] and out_net not in output_ports
-            for output in cells[master].outputs for out_net in pins.get(output, []))
+        outputs_dead = all(not live_loads(out_net) and out_net not in output_ports
+                           for output in cells[master].outputs for out_net in pins.get(output, []))
         if not outputs_dead:
             continue
         removed_set.add(name)

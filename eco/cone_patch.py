@@ -12,6 +12,7 @@ import numpy
 SEQUENTIAL_PREFIXES = ("DFF", "SDF", "ICG", "DHL", "DLL")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 CLONE = re.compile(r"^(.*?)_copy[0-9]+(\$.*)?$")
+MAPPING = re.compile(r"\$_[A-Za-z0-9]+_$")
 
 
 def progress(text):
@@ -259,6 +260,7 @@ class Signatures:
         self.driver = {}
         self.loads = defaultdict(list)
         self.sinks = {}
+        self.sink_pins = defaultdict(list)
         self.functions = {}
         self.source_count = 0
         self.build()
@@ -294,7 +296,7 @@ class Signatures:
             for pin in cell.outputs:
                 bits = pins.get(pin, [])
                 for bit, net in enumerate(reversed(bits)):
-                    label = f"{pin}[{bit}]" if len(bits) > 1 or kind == "macro" else pin
+                    label = f"{pin}[{bit}]" if len(bits) > 1 else pin
                     self.source(net, f"{register}/{label}")
             for pin in cell.inputs:
                 if kind in ("register", "gate") and pin in ("CLK", "SI"):
@@ -305,8 +307,9 @@ class Signatures:
                     continue
                 bits = pins.get(pin, [])
                 for bit, net in enumerate(reversed(bits)):
-                    label = f"{pin}[{bit}]" if len(bits) > 1 or kind == "macro" else pin
-                    self.sinks[f"{name}/{label}"] = net
+                    label = f"{pin}[{bit}]" if len(bits) > 1 else pin
+                    self.sinks[f"{register}/{label}"] = net
+                    self.sink_pins[f"{register}/{label}"].append((name, label, net))
 
     def evaluate(self, net):
         stack = [net]
@@ -345,7 +348,12 @@ class Signatures:
         return self.of(net).tobytes()
 
     def sink_keys(self):
-        return {sink: self.key(net) for sink, net in self.sinks.items()}
+        """Value of each sink; a register whose copies see different values gets none."""
+        keys = {}
+        for sink, net in self.sinks.items():
+            values = {self.key(pin_net) for _, _, pin_net in self.sink_pins.get(sink, [])} or {self.key(net)}
+            keys[sink] = values.pop() if len(values) == 1 else None
+        return keys
 
 
 def instance_kind(master, cell):
@@ -359,10 +367,11 @@ def instance_kind(master, cell):
 
 
 def register_name(name):
+    """Names a register as the RTL does: without the mapping suffix, and a clone as its original."""
     match = CLONE.match(name)
     if match:
-        return match.group(1) + (match.group(2) or "")
-    return name
+        name = match.group(1) + (match.group(2) or "")
+    return MAPPING.sub("", name)
 
 
 # DEF component locations
@@ -502,13 +511,14 @@ def main():
                 connections[input_pin] = realize(pins[input_pin][0], near)
         return realized[net]
 
+    # A register's clones take the new cone too
     reconnect = []
     for sink in changed:
-        instance, label = sink.split("/", 1)
-        pin = label.split("[")[0]
+        instance = layout.sink_pins[sink][0][0]
         target = realize(new.sinks[sink], locations.get(instance, (0, 0)))
-        reconnect.append((instance, pin, layout.sinks[sink], target))
-        progress(f"  {sink}: {layout.sinks[sink]} -> {target}")
+        for instance, pin, old_net in layout.sink_pins[sink]:
+            reconnect.append((instance, pin, old_net, target))
+            progress(f"  {instance}/{pin}: {old_net} -> {target}")
 
     # Sweep the gates that drive nothing after the reconnection. The new cells' pins count as
     # loads of the nets they reuse, and a load without outputs (an antenna diode) does not.

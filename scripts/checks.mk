@@ -10,6 +10,7 @@ CHECK_PIN = taskset -c $(CHECK_CPUS)
 CHECK_RTL_DIR ?= rtl
 CHECK_RTL_FILES = $(patsubst rtl/%,$(CHECK_RTL_DIR)/%,$(RTL_FILES))
 CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/lic_engine.v
+CASES_DIR ?= tests/cases
 
 # Layout under check: placed (before cloning) or routed
 CHECK_LAYOUT ?= placed
@@ -67,7 +68,7 @@ check-latency: | $(CHECKS_DIR)
 	  scripts/engine_harness.sv > $(CHECKS_DIR)/latency.f
 	@set -o pipefail; for run in $(LATENCY_RUNS); do \
 	  echo "latency run: $$run"; \
-	  $(CHECK_PIN) $(call sim_zero_start,$(CHECKS_DIR)/latency.f,engine_harness) $$run +check=latency || exit 1; \
+	  $(CHECK_PIN) $(call sim_zero_start,$(CHECKS_DIR)/latency.f,engine_harness) $$run +check=latency +cases=$(CASES_DIR) || exit 1; \
 	done 2>&1 | tee $(CHECKS_DIR)/latency.log
 
 # Worst path into each stage's registers at the slow corner
@@ -106,7 +107,7 @@ check-xprop: | $(CHECKS_DIR)
 	@printf '%s\n' $(CHECK_RTL_FILES) $(MACRO_MODELS) $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  scripts/engine_harness.sv > $(CHECKS_DIR)/xprop.f
 	@set -o pipefail; $(CHECK_PIN) $(call sim_four_state,$(CHECKS_DIR)/xprop.f,engine_harness) \
-	  +case=stall +valid_pct=70 +ready_pct=50 +seed=10 +check=xprop 2>&1 | tee $(CHECKS_DIR)/xprop.log
+	  +case=stall +valid_pct=70 +ready_pct=50 +seed=10 +check=xprop +cases=$(CASES_DIR) 2>&1 | tee $(CHECKS_DIR)/xprop.log
 
 # Scan shift through the stitched chains of the layout's netlist
 # The kit models only the RVT cells. The LVT and SLVT copies are renamed in the build folder, because the
@@ -135,16 +136,17 @@ check-scan-shift: $(CELL_MODELS) | $(CHECKS_DIR)
 # routed straps, both timing views against the port budgets, the scan chains against the netlist, and the netlist's
 # link against the kit's and the macros' views
 VIEWS_DIR ?= $(BUILD)/handoff
+VIEWS_DEF ?= $(BUILD)/layout/lic_engine.final.def
 VIEWS_NEEDED = lic_engine.lef lic_engine_slow.lib lic_engine_fast.lib lic_engine.v lic_engine.scan.toml
 
 check-views: | $(CHECKS_DIR)
 	@for view in $(VIEWS_NEEDED); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "views: $(VIEWS_DIR)/$$view is missing, run make handoff first"; exit 1; }; \
 	done
-	@$(call require_file,$(BUILD)/layout/lic_engine.final.def,views)
+	@$(call require_file,$(VIEWS_DEF),views)
 	@status=0; \
 	$(call layout_check,scripts/check_views_link.tcl,views-link,NETLIST_FILE=$(VIEWS_DIR)/lic_engine.v) || status=1; \
 	bash -c '. $(CHECK_LAYOUT_VARS) && $(CHECK_PIN) $(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) \
-	  --def $(BUILD)/layout/lic_engine.final.def --tech-lef $$TECH_LEF --sdc constraints/lic_engine.func.sdc \
+	  --def $(VIEWS_DEF) --tech-lef $$TECH_LEF --sdc constraints/lic_engine.func.sdc \
 	  $(LIBERTY)' 2>&1 | tee $(CHECKS_DIR)/views.log || status=1; \
 	exit $$status

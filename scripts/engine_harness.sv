@@ -33,6 +33,7 @@ module engine_harness;
   // Options
   string case_name = "workload";
   string check = "latency";
+  string cases = "tests/cases";
   int ready_pct = 100;
   int stall_left = 0;
   int valid_pct = 100;
@@ -511,6 +512,7 @@ module engine_harness;
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("check=%s", check));
+    void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("valid_pct=%d", valid_pct));
     void'($value$plusargs("seed=%d", seed));
@@ -520,10 +522,10 @@ module engine_harness;
     // Load the case
     stim[0] = 'x;
     expected[0] = 'x;
-    $readmemh({"tests/cases/", case_name, "/stim.hex"}, stim);
-    $readmemh({"tests/cases/", case_name, "/expect.hex"}, expected);
+    $readmemh({cases, "/", case_name, "/stim.hex"}, stim);
+    $readmemh({cases, "/", case_name, "/expect.hex"}, expected);
     if ($isunknown(stim[0]) || stim[0] >= STIM_DEPTH || $isunknown(expected[0]) || expected[0] >= STIM_DEPTH) begin
-      $fatal(1, "%s: cannot read tests/cases/%s", case_name, case_name);
+      $fatal(1, "%s: cannot read %s/%s", case_name, cases, case_name);
     end
     stim_count = int'(stim[0]);
     words_expected = int'(expected[0]);

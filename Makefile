@@ -6,6 +6,7 @@ BUILD ?= build
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include tools/eco/warnings.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/lic_engine.toml
@@ -35,11 +36,17 @@ equivalence-placed: $(PLACED).v
 early: $(LAYOUT_STAMPS)/place.done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# The test command of continuous integration
+# The test command of continuous integration: both releases' function checks and model, the synthesis warnings of
+# both against their list, and release 1.0's flow through placement with its checks
 ci: tools-check
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory model-test-1.1
+	$(MAKE) --no-print-directory function-1.1
+	$(MAKE) --no-print-directory synth-1.1
 	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-synth-warnings SYNTH_LOG="$(SYNTH_DIR)/synth.log $(ECO_SYNTH_DIR)/synth.log" \
+	  WARNINGS_SOURCES=$(RELEASE_1_1)
 	$(MAKE) --no-print-directory equivalence-placed
 	$(MAKE) --no-print-directory early
 

@@ -1,7 +1,7 @@
 # Release 1.1 functional ECO on the routed 1.0 layout
 
 # Inputs: the synthesized netlists of both releases and the routed 1.0 layout
-ECO_SYNTH_NETLIST ?= $(BUILD)/eco1/synth/lic_engine.v
+ECO_SYNTH_NETLIST ?= $(ECO_BUILD)/synth/lic_engine.v
 ECO_BASE_NETLIST ?= $(BUILD)/synth/lic_engine.v
 ECO_START_DONE ?= $(LAYOUT_STAMPS)/final.done
 ECO_START = $(LAYOUT_RESULTS)/6_final.odb
@@ -9,13 +9,15 @@ ECO_START_FILES = $(ECO_START) $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_f
   $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_HOME)/lic_engine.final.def $(LAYOUT_HOME)/scan_chains.final.txt
 
 # The ECO's own run of the layout flow, as variant eco1 of the same design
+ECO_BUILD ?= $(BUILD)/eco1
+ECO_LAYOUT ?= $(ECO_BUILD)/layout
 ECO_VARIANT = eco1
-ECO_HOME = $(abspath $(BUILD)/eco1/layout)
+ECO_HOME = $(abspath $(ECO_LAYOUT))
 ECO_RESULTS = $(ECO_HOME)/results/asap7/lic_engine/$(ECO_VARIANT)
 ECO_LOGS = $(ECO_HOME)/logs/asap7/lic_engine/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_HOME)/reports/asap7/lic_engine/$(ECO_VARIANT)
 ECO_VARS = $(ECO_HOME)/objects/asap7/lic_engine/$(ECO_VARIANT)/vars.sh
-ECO_STAMPS = $(abspath $(BUILD)/eco1/stamps)
+ECO_STAMPS = $(abspath $(ECO_BUILD)/stamps)
 ECO_THREADS = $(or $(THREADS),8)
 ECO_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_HOME) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -91,6 +93,8 @@ $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sum
 
 # Final report, GDS, the ECO's outputs and its log with the timing of both layouts
 ECO_OUTPUTS = $(ECO_HOME)/lic_engine.final
+ECO_ODB = $(ECO_OUTPUTS).odb
+ECO_READY = $(ECO_STAMPS)/final.done
 $(eval $(call eco_stage,final,$(ECO_STAMPS)/repair.done eco/timing.tcl eco/eco_log.py,$(ECO_RESULTS)/6_1_fill.odb))
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.sum
 	$(ECO_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

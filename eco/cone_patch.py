@@ -12,7 +12,7 @@ import numpy
 SEQUENTIAL_PREFIXES = ("DFF", "SDF", "ICG", "DHL", "DLL")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 CLONE = re.compile(r"^(.*?)_copy[0-9]+(\$.*)?$")
-MAPPING = re.compile(r"\$_[A-Za-z0-9]+_$")
+MAPPING = re.compile(r"\$_[A-Za-z0-9_]+_$")
 
 
 def progress(text):
@@ -374,6 +374,35 @@ def register_name(name):
     return MAPPING.sub("", name)
 
 
+def clock_sources(netlist, cells):
+    """Names the clock of each register and clock gate: its port or gate, through the tree's repeaters."""
+    driver = {}
+    for name, (master, pins) in netlist.instances.items():
+        for pin in cells[master].outputs:
+            for net in pins.get(pin, []):
+                driver[net] = name
+    inputs = set(netlist.inputs)
+
+    def trace(net):
+        for _ in range(64):
+            if net in inputs:
+                return f"port:{net}"
+            name = driver.get(net)
+            if name is None:
+                return f"net:{net}"
+            master, pins = netlist.instances[name]
+            if not REPEATER.match(master):
+                return f"cell:{register_name(name)}"
+            net = pins[cells[master].inputs[0]][0]
+        raise SystemExit(f"cone patch: no clock source found behind {net}")
+
+    sources = {}
+    for name, (master, pins) in netlist.instances.items():
+        if instance_kind(master, cells[master]) in ("register", "gate") and pins.get("CLK"):
+            sources.setdefault(register_name(name), {})[name] = (trace(pins["CLK"][0]), pins["CLK"][0])
+    return sources
+
+
 # DEF component locations
 
 def read_locations(path):
@@ -450,10 +479,35 @@ def main():
         raise SystemExit(f"cone patch: the layout differs from the old release at {len(unmatched)} sinks")
     progress(f"the layout matches the old release at every one of {len(old_keys) - len(scan_ports)} sinks")
 
+    # Registers whose clock changed take a clock net of the new source from the nearest register on it
+    clocks = {label: clock_sources(netlists[label], cells) for label in netlists}
+    locations = read_locations(arguments.def_file)
+    reclock = []
+    for register, copies in sorted(clocks["new"].items()):
+        new_source = set(source for source, _ in copies.values())
+        old_source = set(source for source, _ in clocks["old"].get(register, {}).values())
+        if new_source == old_source:
+            continue
+        if len(new_source) != 1 or register not in clocks["layout"]:
+            raise SystemExit(f"cone patch: cannot move {register} to clock {' '.join(sorted(new_source))}")
+        source = new_source.pop()
+        candidates = [(name, net) for other, other_copies in clocks["layout"].items() if other != register
+                      for name, (other_source, net) in other_copies.items() if other_source == source]
+        if not candidates:
+            raise SystemExit(f"cone patch: no register of the layout is clocked by {source}")
+        for instance in clocks["layout"][register]:
+            here = locations.get(instance, (0, 0))
+            nearest, net = min(candidates, key=lambda candidate: abs(locations.get(candidate[0], here)[0] - here[0])
+                               + abs(locations.get(candidate[0], here)[1] - here[1]))
+            old_net = clocks["layout"][register][instance][1]
+            reclock.append((instance, "CLK", old_net, net))
+            progress(f"  {instance}/CLK moves from {' '.join(sorted(old_source))} to {source}: {old_net} -> {net}"
+                     f" (clock net of {nearest})")
+    progress(f"{len(reclock)} register pins change their clock")
+
     # Index the layout's nets by value
     layout = signatures["layout"]
     layout_netlist = netlists["layout"]
-    locations = read_locations(arguments.def_file)
     # Input ports are left out, so that new loads hang on the port buffers as the old ones do
     by_value = defaultdict(list)
     for net in layout.driver:
@@ -601,7 +655,7 @@ def main():
             edits.write(f"cell\t{instance}\t{master}\t{x}\t{y}\n")
             for pin, net in connections.items():
                 edits.write(f"connect\t{instance}\t{pin}\t{net}\n")
-        for instance, pin, _, target in reconnect:
+        for instance, pin, _, target in reconnect + reclock:
             edits.write(f"connect\t{instance}\t{pin}\t{target}\n")
         for name, _ in removed_cells:
             edits.write(f"remove\t{name}\n")
@@ -612,6 +666,9 @@ def main():
         report.write(f"Sinks compared: {len(new_keys)}; changed: {len(changed)}\n\n")
         report.write("Changed sinks (pin: old net -> new net)\n")
         for instance, pin, old_net, target in reconnect:
+            report.write(f"  {instance}/{pin}: {old_net} -> {target}\n")
+        report.write(f"\nRegisters moved to another clock (pin: old net -> new net): {len(reclock)}\n")
+        for instance, pin, old_net, target in reclock:
             report.write(f"  {instance}/{pin}: {old_net} -> {target}\n")
         report.write(f"\nCells added: {len(added_cells)}\n")
         for instance, master, connections in added_cells:
@@ -624,7 +681,8 @@ def main():
         report.write(f"\nLayout nets reused as cone inputs: {len(reused)}\n")
         for net in sorted(reused):
             report.write(f"  {net}\n")
-        touched = sorted(set(added_nets) | reused | {old for _, _, old, _ in reconnect})
+        touched = sorted(set(added_nets) | reused | {old for _, _, old, _ in reconnect + reclock}
+                         | {target for _, _, _, target in reclock})
         report.write(f"\nNets touched: {len(touched)}\n")
         for net in touched:
             report.write(f"  {net}\n")

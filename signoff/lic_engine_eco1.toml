@@ -12,7 +12,12 @@ gds = "build/eco1/layout/lic_engine.final.gds"
 [frozen]
 start = "build/layout/lic_engine.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the ERRORS logic of the crossing unit by a functional ECO on the routed 1.0 layout"
+# The gates of the 1.0 cones that nothing reads after the patch (the ECO log lists them), the restart mark of the
+# snapshot, which 1.1 loads at every handshake and so moves from the snapshot's gated clock to apb_clk, and the
+# spare flops, whose clock pins are tied low but which the clock-tree comparison counts as added sinks
+except = ["u_cdc.snap_restarted*", "_51626_", "_51625_", "_51624_", "_51621_", "_51622_", "_51619_", "_51618_", "_51617_", "_51612_", "_51611_",
+          "_51608_", "_51607_", "spare_*_flop"]
+reason = "release 1.1 changes the ERRORS logic of the crossing unit by a functional ECO on the routed 1.0 layout: the patch removes the dead gates of the old cones, moves the snapshot's restart mark to apb_clk, and adds spare flops on no clock"
 
 # Scan ports carry the shift mode's data, timed against a share of its 10 ns period
 [[timing.port]]

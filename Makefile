@@ -87,7 +87,7 @@ handoff: $(HANDOFF_READY) $(HANDOFF_SCRIPTS)
 	rm $(HANDOFF)/view.sdc
 	$(PIN) $(PYTHON) scripts/scan_definition.py --chains $(HANDOFF_LAYOUT)/scan_chains.final.txt \
 	  --netlist $(HANDOFF)/lic_engine.v --shift-sdc constraints/lic_engine.shift.sdc \
-	  --func-sdc constraints/lic_engine.func.sdc --out $(HANDOFF)/lic_engine.scan.toml $(LIBERTY)
+	  --func-sdc constraints/lic_engine.func.sdc --spares 'spare_*' --out $(HANDOFF)/lic_engine.scan.toml $(LIBERTY)
 	$(MAKE) --no-print-directory stage-report CHECK_LAYOUT=routed CHECKS_DIR=$(HANDOFF_CHECKS_DIR) $(HANDOFF_CHECKS)
 	cp $(HANDOFF_CHECKS_DIR)/stage_report.txt $(HANDOFF)/lic_engine.stages.txt
 	$(PYTHON) flow/handoff_header.py --release $(HANDOFF_RELEASE) --written $(HANDOFF)/lic_engine.lef \

@@ -386,15 +386,22 @@ def check_scan(arguments, netlist):
             problems.append(f"chain {index} departs from the netlist's order or parity at flop {first}")
         if parity != chain["scan_out_parity"]:
             problems.append(f"chain {index} gives scan_out parity {parity}, listed {chain['scan_out_parity']}")
-        clocks = {clock_port(netlist, cells, name) for name, _, _ in flops[:1] + flops[-1:]}
+        clocks = {clock_port(netlist, cells, name) for name, _, _ in flops}
         if clocks != {chain["clock"]}:
             problems.append(f"chain {index} is clocked from {sorted(clocks)}")
-    if len(set(listed)) != len(listed) or set(listed) != scan_flops:
+    spares = set(definition.get("spares", {}).get("flops", []))
+    if len(spares) != definition.get("spares", {}).get("count", 0):
+        problems.append(f"{len(spares)} spare flops listed against a count of {definition['spares']['count']}")
+    if not spares <= scan_flops or any(not name.startswith("spare_") for name in spares):
+        problems.append(f"spare flops {sorted(spares - scan_flops)[:3]} are no spare scan flops of the netlist")
+    if spares & set(listed):
+        problems.append(f"spare flops {sorted(spares & set(listed))[:3]} lie in a chain")
+    if len(set(listed)) != len(listed) or set(listed) != scan_flops - spares:
         problems.append(f"{len(listed)} flops listed, {len(set(listed))} different, the netlist has "
-                        f"{len(scan_flops)} scan flops")
+                        f"{len(scan_flops)} scan flops, {len(spares)} of them spares")
     lengths = ", ".join(str(chain["length"]) for chain in sorted(chains, key=lambda chain: chain["index"]))
-    report("scan", not problems, f"{len(chains)} chains of {lengths} flops, {len(listed)} in all, shift at "
-           f"{shift['period_ns']:g} ns" + (f"; {'; '.join(problems[:6])}" if problems
+    report("scan", not problems, f"{len(chains)} chains of {lengths} flops, {len(listed)} in all"
+           + (f" and {len(spares)} spare flops in none" if spares else "") + f", shift at {shift['period_ns']:g} ns" + (f"; {'; '.join(problems[:6])}" if problems
                                            else ", order, clocks and parity as traced in the netlist"))
 
 

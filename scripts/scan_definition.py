@@ -2,6 +2,7 @@
 # Scan chain definition of lic_engine
 
 import argparse
+import fnmatch
 import sys
 
 from view_files import Netlist, ViewError, plain_name, read_cells, read_sdc, trace_back
@@ -77,6 +78,7 @@ def main():
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--func-sdc", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", help="name pattern of spare scan flops, which must lie in no chain")
     parser.add_argument("liberty", nargs="+", help="Liberty files of the kit's cells")
     arguments = parser.parse_args()
 
@@ -92,6 +94,7 @@ def main():
 
         scan_flops = {name for name, (master, _) in netlist.instances.items()
                       if master in cells and scan_pins(cells[master]) is not None}
+        spares = {name for name in scan_flops if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares)}
         periods = {period for period, _ in shift_clocks.values()}
         if len(periods) != 1:
             raise ViewError(f"the shift mode's clocks have periods {sorted(periods)} ps, not one")
@@ -141,8 +144,10 @@ def main():
             chains.append((index, clock, entries, inverters, parity))
             print(f"scan definition: chain {index} on {clock}, {len(entries)} flops, "
                   f"{len(inverters)} inverters besides the flops, scan_out {'inverted' if parity else 'true'}")
-        if seen != scan_flops:
-            raise ViewError(f"{len(scan_flops - seen)} scan flops of the netlist are in no chain")
+        if seen & spares:
+            raise ViewError(f"{len(seen & spares)} spare flops lie in a chain, such as {sorted(seen & spares)[0]}")
+        if seen != scan_flops - spares:
+            raise ViewError(f"{len(scan_flops - spares - seen)} scan flops of the netlist are in no chain")
     except (ViewError, OSError, KeyError) as error:
         print(f"scan definition: FAIL: {error}")
         sys.exit(1)
@@ -184,6 +189,16 @@ def main():
             "flops = [",
         ]
         lines += [f"  [{toml_string(name)}, {bit}]," for name, bit in entries]
+        lines.append("]")
+    if spares:
+        lines += [
+            "",
+            "# Spare scan flops for later fixes, in no chain, with every input tied low",
+            "[spares]",
+            f"count = {len(spares)}",
+            "flops = [",
+        ]
+        lines += [f"  {toml_string(name)}," for name in sorted(spares)]
         lines.append("]")
     with open(arguments.out, "w") as file:
         file.write("\n".join(lines) + "\n")

@@ -112,7 +112,7 @@ reason = "the layout flow swaps in scan flops and stitches the chains to these p
 
 [power]
 mode = "func"
-workload = "+case=workload +workload"
+workload = "+case=workload +workload +cases=build/release_1.1/tests/cases"
 # Bumps of the chip on the M9 straps, written by scripts/bump_sources.py from the routed DEF
 sources.VDD = [["M9", 21.060, 14.660], ["M9", 14.660, 14.660], ["M9", 8.260, 14.660], ["M9", 21.060, 64.660], ["M9", 14.660, 64.660], ["M9", 8.260, 64.660], ["M9", 21.060, 114.660], ["M9", 14.660, 114.660], ["M9", 8.260, 114.660], ["M9", 21.060, 164.660], ["M9", 14.660, 164.660], ["M9", 8.260, 164.660], ["M9", 21.060, 214.660], ["M9", 14.660, 214.660], ["M9", 8.260, 214.660], ["M9", 71.060, 14.660], ["M9", 64.660, 14.660], ["M9", 58.260, 14.660], ["M9", 71.060, 64.660], ["M9", 64.660, 64.660], ["M9", 58.260, 64.660], ["M9", 71.060, 114.660], ["M9", 64.660, 114.660], ["M9", 58.260, 114.660], ["M9", 71.060, 164.660], ["M9", 64.660, 164.660], ["M9", 58.260, 164.660], ["M9", 71.060, 214.660], ["M9", 64.660, 214.660], ["M9", 58.260, 214.660], ["M9", 121.060, 14.660], ["M9", 114.660, 14.660], ["M9", 108.260, 14.660], ["M9", 121.060, 64.660], ["M9", 114.660, 64.660], ["M9", 108.260, 64.660], ["M9", 121.060, 114.660], ["M9", 114.660, 114.660], ["M9", 108.260, 114.660], ["M9", 121.060, 164.660], ["M9", 114.660, 164.660], ["M9", 108.260, 164.660], ["M9", 108.260, 214.660]]
 sources.VSS = [["M9", 46.060, 39.660], ["M9", 39.660, 39.660], ["M9", 33.260, 39.660], ["M9", 46.060, 89.660], ["M9", 39.660, 89.660], ["M9", 33.260, 89.660], ["M9", 46.060, 139.660], ["M9", 39.660, 139.660], ["M9", 33.260, 139.660], ["M9", 46.060, 189.660], ["M9", 39.660, 189.660], ["M9", 33.260, 189.660], ["M9", 46.060, 239.660], ["M9", 39.660, 239.660], ["M9", 33.260, 239.660], ["M9", 96.060, 39.660], ["M9", 89.660, 39.660], ["M9", 83.260, 39.660], ["M9", 96.060, 89.660], ["M9", 89.660, 89.660], ["M9", 83.260, 89.660], ["M9", 96.060, 139.660], ["M9", 89.660, 139.660], ["M9", 83.260, 139.660], ["M9", 96.060, 189.660], ["M9", 89.660, 189.660], ["M9", 83.260, 189.660], ["M9", 96.060, 239.660], ["M9", 89.660, 239.660], ["M9", 83.260, 239.660], ["M9", 146.060, 39.660], ["M9", 139.660, 39.660], ["M9", 133.260, 39.660], ["M9", 146.060, 89.660], ["M9", 139.660, 89.660], ["M9", 133.260, 89.660], ["M9", 146.060, 139.660], ["M9", 139.660, 139.660], ["M9", 133.260, 139.660], ["M9", 146.060, 189.660], ["M9", 139.660, 189.660], ["M9", 133.260, 189.660]]

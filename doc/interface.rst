@@ -2,7 +2,9 @@ lic_engine interface specification
 ==================================
 
 This page specifies what you see at the ports and registers of ``lic_engine``, fully enough to verify the block
-from it. The coding itself is in the block specification.
+from it. The coding itself is in the block specification. It describes release 1.1. The lic_engine release 1.0
+interface specification differs from it only in how ``ERRORS`` and the status snapshot behave around an APB
+reset, and it gives fewer of the status bounds.
 
 Ports
 -----
@@ -159,8 +161,9 @@ Status
 
 ``STATUS.IDLE``, ``IMAGES``, ``BYTES0`` to ``BYTES5`` and the events behind ``ERRORS`` come from the core as a
 snapshot refreshed continuously the same way. An event in the core shows in the registers within 16 ``apb_clk``
-cycles. ``BYTESn`` counts the bytes of stripe ``n``'s stream that the packer has written into its output FIFO
-since the stripe's first pixel of its current image, and after that stream's last word it holds the total.
+cycles, except across an APB reset (see `Error events and resets`_). ``BYTESn`` counts the bytes of stripe
+``n``'s stream that the packer has written into its output FIFO since the stripe's first pixel of its current
+image, and after that stream's last word it holds the total.
 ``IMAGES`` counts images whose every stripe has flushed. An error bit is set when the snapshot shows a new event
 of its kind, and a write of 1 clears it. When a write of 1 and a new event of the same kind meet in one cycle,
 the bit stays set.
@@ -175,6 +178,27 @@ bit         set when
 ``DROP``    a pixel without a start-of-image marker arrives after an image ended normally, and is dropped
 ==========  ==============================================================================================
 
+Snapshot timing
+^^^^^^^^^^^^^^^
+
+An error event enters the crossing at a ``core_clk`` edge, its event edge. For ``SHORT`` and ``DROP`` this is the
+first edge after the ``s_axis`` transfer of the pixel that causes the event. For ``LINE`` it is the second edge,
+one edge later for each cycle in which the pipeline holds in between, and for a pixel that an early start-of-image
+marker held it counts from the edge that releases the pixel.
+
+A snapshot is never fresher than 3 ``apb_clk`` cycles:
+
+* A read returns in ``STATUS.IDLE``, ``IMAGES`` and ``BYTESn`` what the core held at a ``core_clk`` edge more
+  than 3 ``apb_clk`` cycles before the ``apb_clk`` edge that ends the read's setup phase.
+* An error event sets its bit at an ``apb_clk`` edge more than 3 ``apb_clk`` cycles after its event edge. Outside
+  the cases under `Error events and resets`_, that edge comes at most 9 ``apb_clk`` cycles plus 4 ``core_clk``
+  cycles after the event edge. A read whose setup phase ends at a later edge returns the bit set.
+
+These bounds and the windows below hold at any phase of the two clocks when the ``apb_clk`` period is longer than
+four ``core_clk`` periods (3.56 ns), and they allow one extra cycle for each synchronizer whose input changes close
+to an edge. In simulation no synchronizer takes that extra cycle, and a period longer than three ``core_clk``
+periods (2.67 ns) is enough. The block specification derives them in section "Status handshake".
+
 Requests that meet
 ------------------
 
@@ -183,6 +207,14 @@ case                                                       outcome
 =========================================================  ==================================================
 APB write of 1 to an ``ERRORS`` bit and a new event of     the bit stays set
 that kind in the same cycle
+APB write of 1 to an ``ERRORS`` bit that completes at      the bit ends set if the event edge comes 3
+``apb_clk`` edge W, and an event of that kind              ``apb_clk`` cycles or less before W, or after W,
+                                                           and clear if it comes more than 9 ``apb_clk``
+                                                           cycles plus 4 ``core_clk`` cycles before W. Between
+                                                           these, either. For an event that an APB reset
+                                                           delays (see `Error events and resets`_) the bit
+                                                           ends set if W is at or before edge 8 after
+                                                           ``apb_rst_n`` rises, and clear if W is after edge 10
 APB read of a status register while its snapshot changes   either the old or the new snapshot, order free
 Configuration write while an image starts                  the image takes the copy from before or after the
                                                            write, each copy whole
@@ -241,7 +273,55 @@ an APB access that meets the APB reset                     the access waits with
                                                            completes then takes effect
 an APB access in the first cycle after the APB reset ends  it completes at the first edge after ``apb_pready``
                                                            rises at edge 5, after three wait states
-an error event in the core within 16 ``apb_clk`` cycles    it may not set its bit in ``ERRORS``, because the
-after the APB reset ends                                   first status snapshot after the reset only sets the
-                                                           reference that later snapshots are compared with
 =========================================================  ==================================================
+
+Error events and resets
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The outcomes below are the same for ``LINE``, ``SHORT`` and ``DROP``, whose event edges are given under
+`Snapshot timing`_. Edges after a pin change are counted as in the table of reset edges above. The outcome is the
+bit's value after the resets, until a write of 1 or a later event changes it.
+
+=========================================================  ==================================================
+event edge                                                 bit after the resets
+=========================================================  ==================================================
+more than 6 ``apb_clk`` cycles plus 4 ``core_clk`` cycles  clear. The bit was set before the reset as usual,
+before ``apb_rst_n`` falls                                 and the reset clears it
+from 6 ``apb_clk`` cycles plus 4 ``core_clk`` cycles       either clear, or set at an ``apb_clk`` edge from
+before ``apb_rst_n`` falls to 1 ``apb_clk`` cycle after    the 8th to the 10th after ``apb_rst_n`` rises
+it
+from 1 ``apb_clk`` cycle after ``apb_rst_n`` falls until   set, at an ``apb_clk`` edge from the 8th to the
+it rises, while the APB port is held in reset              10th after ``apb_rst_n`` rises
+after ``apb_rst_n`` rises, in the first cycles after the   set, no earlier than edge 8 after the rise, and
+reset or later                                             within the bounds of `Snapshot timing`_ or by edge
+                                                           10, whichever is later
+more than 4 ``apb_clk`` cycles plus 2 ``core_clk`` cycles  set as usual. A core reset alone keeps ``ERRORS``
+before ``core_rst_n`` falls
+later, up to edge 4 after ``core_rst_n`` falls             either, because the core reset clears the event
+                                                           counts that no status answer has carried yet
+before a core reset whose pin falls before ``apb_rst_n``   clear after both resets. The core reset clears the
+rises                                                      counts of the events that the APB reset would
+                                                           report
+before a core reset whose pin falls 5 ``apb_clk`` cycles   as for each reset alone, in the rows above
+plus 2 ``core_clk`` cycles or more after ``apb_rst_n``
+rises
+before a core reset whose pin falls less than 5            either
+``apb_clk`` cycles plus 2 ``core_clk`` cycles after
+``apb_rst_n`` rises
+in an image that starts after a core reset and an APB      set as usual when the event edge comes more than 4
+reset, when the core reset ended first                     ``core_clk`` cycles after edge 9 after ``apb_rst_n``
+                                                           rises, and either if it comes earlier
+=========================================================  ==================================================
+
+Unless a core reset meets it, every event that the last status copy before an APB reset did not carry is
+reported after the reset, because the snapshot registers keep that copy through the reset and the first copy
+after it is compared with it. The first three rows only place the pin edges against that last copy. Until the
+first copy after the reset, taken at an ``apb_clk`` edge from the 7th to the 9th after ``apb_rst_n`` rises,
+``STATUS.IDLE``, ``IMAGES`` and ``BYTESn`` show the last snapshot before the reset, and after power-up they are
+undefined until then.
+
+The rows hold when ``apb_rst_n`` stays high for at least 7 ``apb_clk`` cycles between two APB resets. After a
+shorter pause an event that enters before the second reset may leave its bit clear. No bit is ever set without an
+event of its kind, provided that at power-up you keep ``core_rst_n`` low until ``apb_rst_n`` has been low for four
+``apb_clk`` edges. A core that leaves reset earlier can answer requests that the APB side makes before its reset
+synchronizer has filled, and ``ERRORS`` may then show a bit after the APB reset that no event set.

@@ -443,6 +443,74 @@ registers, so no chain crosses domains. ``scan_mode`` bypasses the reset synchro
 clock gates open. With ``scan_mode`` high and ``scan_en`` low the block works as in functional use, except that
 each reset pin acts on its domain directly, without the synchronizer's delay.
 
+Status handshake
+^^^^^^^^^^^^^^^^
+
+The APB side toggles its status request at an ``apb_clk`` edge A. The core answers at the ``core_clk`` edge S at
+which the request has passed its two-flop synchronizer. There it loads the holding register with its state, the
+byte counts, a 2-bit count of each error kind and a restart mark, and toggles its acknowledge. The APB side copies
+the holding register at the edge A' at which the acknowledge has passed its own synchronizer, toggles the request
+at the same edge, and sets the error bits whose counts moved at the next edge, B = A' + T. A synchronizer passes
+a change after the second edge of its clock that follows it, or after the third when the change comes close to
+the first. With T the ``apb_clk`` period and Tc the ``core_clk`` period, and T > 4 Tc:
+
+===================================  ===================================================
+step                                 bound
+===================================  ===================================================
+answer after the request             A + 2 Tc < S <= A + 4 Tc
+copy after the answer                S + 2 T < A' <= S + 4 T
+handshake                            3 or 4 ``apb_clk`` cycles, because S - A < T
+gap between two answers              at most 4 T + 4 Tc
+===================================  ===================================================
+
+An event whose event edge is E is counted by the first answer at or after E, so E <= S <= E + 4 T + 4 Tc, and
+E + 3 T < B <= E + 9 T + 4 Tc. A read whose setup phase ends at edge R returns a copy taken at some A' < R, whose
+state was sampled at S < A' - 2 T <= R - 3 T. A stale answer is only older. In simulation S - A <= 3 Tc and the
+synchronizers never take the third edge, so the handshake takes exactly 3 cycles whenever T > 3 Tc.
+
+The APB logic runs its last edge before a reset at edge 3 after ``apb_rst_n`` falls (F3) and its first after it
+at edge 4 after the pin rises (R4), and the request is reset to 0. While the APB side is in reset the core answers
+at most twice, once for the last request before the reset and once for the reset's change of the request, and
+neither answer is copied. The first handshake after the reset completes at R4, or at R5 when the last acknowledge
+is still in its synchronizer. It copies no snapshot, because its acknowledge may answer no request, and it toggles
+the request. The core answers within 4 Tc, and the second handshake copies that answer at R7 to R9 and compares
+its counts with the last copy before the reset, which the snapshot registers keep. Error bits are therefore set at
+R8 to R10.
+
+An answer's copy comes before the reset, and the reset clears the bit that it sets, when S comes more than 2 T
+before F1, because the reset synchronizer can also act one edge early. Its copy is lost, and its events are
+reported after the reset, when S comes at or after F1. F1 lies within one ``apb_clk`` cycle after the pin falls,
+and S lies within 4 T + 4 Tc after E. The bit is therefore clear after the reset when E comes more than 6 T + 4 Tc
+before the fall, and set when E comes at least T after it. A write of 1 that completes at edge W leaves the bit
+set when B >= W, so it does when E >= W - 3 T, and it clears the bit when E < W - 9 T - 4 Tc.
+
+A core reset clears the counts and the pending events from edge 4 after ``core_rst_n`` falls, and an answer at
+that edge still carries the old counts. That edge comes more than 2 Tc after the fall even when the synchronizer
+acts one edge early, so an event is reported when E is more than 4 T + 2 Tc before the fall.
+
+The first two answers after a core reset carry the restart mark, and the APB side does not compare the copies
+that carry it, because the counts restart at 0. When an APB reset leaves such answers uncopied, the APB side
+keeps the mark that it sees at its first handshake until the second copy after that reset, so a core reset that
+meets an APB reset never compares new counts with old ones. The events that the core reset cleared are then
+lost. The core logic resets at most 5 Tc after its pin falls, and the first answer after the APB reset comes
+after R4 + 2 Tc, more than 2 T + 2 Tc after ``apb_rst_n`` rises. A core reset whose pin falls before
+``apb_rst_n`` rises therefore always acts before that answer. The answer comes at most at R5 + 4 Tc, no later
+than 5 T + 4 Tc after the rise, so a core reset whose pin falls 5 T + 2 Tc or more after the rise acts after it.
+When the core reset ends first, the first two answers after R4 can carry the mark. The second comes at most 4 Tc
+after the copy at R9, and a later event is reported.
+
+Two compared copies are at most three answers apart: the two that an APB reset leaves uncopied and the answer
+to the first request after it. A count moves by at most one for each answer, so a 2-bit count cannot wrap back
+to the compared value. A second APB reset before the second copy after the first one, at R9 at the latest, adds
+two answers more. A pause of 7 ``apb_clk`` cycles puts F1 of the second reset at R8 or later, so that its last
+normal edge comes at R9 or later even when its synchronizer acts one edge early.
+
+Before the APB reset synchronizer has filled at power-up, the APB side may toggle its request at each of its
+first three edges. A core that is already out of reset answers them, which uses up its restart mark, and the
+snapshot registers hold no copy yet. When ``core_rst_n`` stays low until ``apb_rst_n`` has been low for four
+``apb_clk`` edges, at most the answer to the reset's change of the request follows the core reset before the
+first handshake, and that handshake keeps its mark.
+
 Floorplan
 ---------
 

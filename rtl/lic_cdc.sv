@@ -39,6 +39,8 @@ module lic_cdc #(
   // A reset of the requesting side can leave an old toggle in flight, which may be answered once more. The copy
   // taken then is still whole, because it is taken two to four core cycles after the APB edge that moved the
   // acknowledge or the request, and an APB edge comes only every 5 ns.
+  // The status snapshot registers have no reset either. They keep the last copy through an APB reset, so the
+  // first copy after it reports the events that the reset met.
 
   // Configuration, core side
   logic                          config_request;
@@ -81,6 +83,7 @@ module lic_cdc #(
   logic                          status_request;
   logic                          status_acknowledge_synced;
   logic                          status_done;
+  logic                          snap_load;
   logic [1:0]                    status_loads;
   logic                          status_loaded;
   logic                          snap_clk;
@@ -175,8 +178,9 @@ module lic_cdc #(
   end
 
   // Count events per answer
-  // A count moves by at most one between two answers, so a burst of events can never wrap it back to the value
-  // that the APB side saw last.
+  // A count moves by at most one between two answers, and two compared copies are at most three answers apart
+  // when APB resets are spaced as the interface specification asks. A burst of events therefore cannot wrap a
+  // count back to the value that the APB side compared last.
   assign events_seen = {ev_drop, ev_short, ev_line} | events_pending;
 
   always_comb begin
@@ -227,16 +231,18 @@ module lic_cdc #(
 
   assign status_done = ~apb_rst & (status_acknowledge_synced == status_request);
 
-  // Count snapshots since APB reset
-  // The first snapshot after an APB reset only sets the reference counts, so that events older than the reset
-  // do not set error bits that the reset has just cleared.
+  // Count handshakes since APB reset
+  // The first handshake after an APB reset copies no snapshot, because its acknowledge can be older than the
+  // reset and answer no request. The holding register may then hold a set from before the reset, or nothing
+  // since power-up. The second handshake copies an answer to a request made after the reset, and its counts
+  // are compared with the last copy before the reset.
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
       status_request <= 1'b0;
       status_loads <= 2'd0;
       status_loaded <= 1'b0;
     end else begin
-      status_loaded <= status_done;
+      status_loaded <= snap_load;
       if (status_done) begin
         status_request <= ~status_request;
         if (!status_loads[1]) begin
@@ -246,10 +252,12 @@ module lic_cdc #(
     end
   end
 
+  assign snap_load = status_done & (status_loads != 2'd0);
+
   // Copy the holding register
   lic_clock_gate u_snap_gate (
     .clk       (apb_clk),
-    .enable    (status_done),
+    .enable    (snap_load),
     .scan_en   (scan_en),
     .gated_clk (snap_clk)
   );
@@ -259,14 +267,23 @@ module lic_cdc #(
     snap_images <= status_hold_images;
     snap_bytes <= status_hold_bytes;
     snap_counts <= status_hold_events;
-    snap_restarted <= status_hold_restarted;
     seen_counts <= snap_counts;
+  end
+
+  // Carry the restart mark across an APB reset
+  // The mark is loaded at every handshake, the first after an APB reset included, and keeps a set value until
+  // the second copy after that reset. The answers that an APB reset leaves uncopied can carry the only mark of a
+  // core reset, and the comparison with counts from before that core reset must not run.
+  always_ff @(posedge apb_clk) begin
+    if (status_done) begin
+      snap_restarted <= status_hold_restarted | (snap_restarted & ~status_loads[1]);
+    end
   end
 
   // Report new events
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      snap_events[k] = status_loaded & status_loads[1] & ~snap_restarted & (snap_counts[k] != seen_counts[k]);
+      snap_events[k] = status_loaded & ~snap_restarted & (snap_counts[k] != seen_counts[k]);
     end
   end
 

@@ -32,8 +32,14 @@ The model stops with an error when a rule of the coder is broken or when a stimu
 * a texture pattern 100 or 011 occurs, or a bias state leaves its range
 * a pixel is offered while the engine is disabled or its configuration is invalid (the testbench would hang)
 * a snapshot register is read, or ``ERRORS`` is written, before an op 3 has waited for every image started so far
+* ``ERRORS`` is read while one of its bits may or may not be set after a reset (see below)
 * a core reset voids an image whose words are expected, or an op 3 waits for an image that never ends
 * a start-of-image marker comes among the first eight pixels after a core reset
+
+Around a reset the model keeps both outcomes that the interface specification allows for ``ERRORS``, so the bit
+of an error event since the last op 3 and among the last 64 pixels before an op 4 or op 6, or among the first 8
+pixels after an op 6, stays unknown until a write of 1 clears it. Each pixel takes at least one ``core_clk``
+cycle, so these counts cover the specification's windows at 888.8 ps for ``apb_clk`` periods up to 7 ns.
 
 Commands
 ^^^^^^^^
@@ -524,9 +530,8 @@ chains are stitched, against the RTL. On the routed netlist it gives no answer, 
 placement have no partner in the RTL, so the routed netlist rests on the sign-off command's ``equiv`` and ``rtl``
 checks, which passed in ``signoff_1``.
 
-An error event that comes within 16 ``apb_clk`` cycles after an APB reset ends may not set its bit in
-``ERRORS``, as the interface specification states. No run drives an event into that window, because the model
-rejects such a stimulus.
+No run drives an error event into a window of the interface specification around a reset, where either value of
+its bit is allowed, so the runs check only outcomes that the specification makes exact.
 
 Own checks
 ----------

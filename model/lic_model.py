@@ -15,6 +15,10 @@ ENERGY_THRESHOLDS = (5, 15, 25, 42, 60, 85, 140)
 CLEAR_CYCLES = 1728
 LAST_TAG = 255
 
+# Pixels around a reset whose error events may or may not set their bit, at the bench's clocks
+RESET_WINDOW_BEFORE = 64
+APB_RESET_WINDOW_AFTER = 8
+
 MAGNITUDE_INITIAL = tuple(2048 * i for i in range(17))
 TERNARY_INITIAL = (0, 16384, 30720, CDF_TOTAL)
 BIAS_INITIAL = (0, 0, 1)
@@ -625,6 +629,11 @@ class Engine:
     def __init__(self, trace=None, trace_cdf=False, events=None):
         self.registers = default_registers()
         self.errors = 0
+        self.errors_unknown = 0
+        self.error_since = {}
+        self.recent_errors = []
+        self.apb_window = 0
+        self.in_apb_window = False
         self.stores = ContextStores()
         self.last_tag = 0
         self.state = "reset"
@@ -678,6 +687,10 @@ class Engine:
         if address == REGISTER_ERRORS:
             check(not self.events_pending, "ERRORS cleared while error events may still arrive")
             self.errors &= ~data & 7
+            self.errors_unknown &= ~data & 7
+            for bit in (ERROR_LINE, ERROR_SHORT, ERROR_DROP):
+                if data & bit:
+                    self.error_since.pop(bit, None)
         else:
             self.registers[address] = data & WRITE_MASKS[address]
         self.log("apb write 0x%03x 0x%08x" % (address, data))
@@ -696,6 +709,8 @@ class Engine:
             idle = self.state != "running"
             return int(self.configuration_valid()) | (int(idle) << 1)
         if address == REGISTER_ERRORS:
+            check(not self.errors_unknown & ~self.errors,
+                  "read of ERRORS while a bit may or may not be set after a reset")
             return self.errors
         if address == REGISTER_IMAGES:
             return self.images_completed & 0xFFFF
@@ -705,20 +720,41 @@ class Engine:
         return 0
 
     def apb_reset(self, cycles):
-        check(not self.events_pending, "APB reset while error events may still arrive")
+        # Clear the registers, and leave the bits of events just before the reset open
         self.registers = default_registers()
         self.errors = 0
+        self.errors_unknown = 0
+        for bit in self.recent_error_bits():
+            self.errors_unknown |= bit
+        self.error_since = {}
+        self.apb_window = APB_RESET_WINDOW_AFTER
         self.log("apb reset %d cycles" % cycles)
+
+    def recent_error_bits(self):
+        return [bit for number, bit in self.recent_errors
+                if self.pixels_offered - number < RESET_WINDOW_BEFORE]
 
     # core side
 
     def raise_error(self, bit):
-        self.errors |= bit
         self.events_pending = True
+        self.recent_errors.append((self.pixels_offered, bit))
+        if self.in_apb_window:
+            self.errors_unknown |= bit
+        else:
+            self.errors |= bit
+            self.error_since.setdefault(bit, self.pixels_offered)
         self.events[{ERROR_LINE: "error_line", ERROR_SHORT: "error_short",
                      ERROR_DROP: "error_drop"}[bit]] += 1
 
     def core_reset(self, cycles):
+        # Open the bits of recent events, whose counts the core reset may clear before an answer carries them
+        for bit in (ERROR_LINE, ERROR_SHORT, ERROR_DROP):
+            since = self.error_since.get(bit)
+            if since is not None and self.pixels_offered - since < RESET_WINDOW_BEFORE:
+                self.errors &= ~bit
+                self.errors_unknown |= bit
+                del self.error_since[bit]
         if self.image is not None:
             check(self.ignoring, "core reset voids image %d whose words are expected"
                   % self.image.index)
@@ -811,6 +847,9 @@ class Engine:
     def pixel(self, tdata, tuser):
         self.pixels_offered += 1
         self.settled = False
+        self.in_apb_window = self.apb_window > 0
+        if self.apb_window:
+            self.apb_window -= 1
         if self.reset_window:
             # the reset may take or lose any of these pixels
             check(not tuser & 2, "a start-of-image marker too close to a core reset")
@@ -841,6 +880,7 @@ class Engine:
         check(count <= self.images_started, "wait for image %d, which never starts" % (count - 1))
         for image in self.images[:count]:
             check(image is not self.image, "wait for image %d, which never ends" % image.index)
+        self.recent_errors = []
         if count == self.images_started and self.image is None and not self.clearing:
             self.settled = True
             self.events_pending = False

@@ -498,6 +498,10 @@ module lic_ingest #(
     end
   end
 
+  // Check the slot number
+  a_slot_in_range: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    slot_q < 3'(STRIPE_SLOTS));
+
   // Mask the pixel to the bit depth
   logic [15:0] depth_mask;
 

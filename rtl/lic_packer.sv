@@ -87,6 +87,12 @@ module lic_packer #(
   // unknown after reset away from the banks in four-state simulation.
   assign live = s20_flush | (pass_count != 3'd0);
 
+  // Check the stripe of a pass that moves bytes, and the early byte count
+  a_live_stripe: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    !live || s20_stripe < 3'(STRIPE_SLOTS));
+  a_early_count: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    s20_early_count <= 2'd2);
+
   // Append the early and the late bytes of the pass to the waiting bytes
   // Bytes past the total read as 0, so a partial last word is padded with zeros.
   always_comb begin

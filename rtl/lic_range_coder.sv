@@ -382,6 +382,11 @@ module lic_range_coder #(
     end
   end
 
+  // Check the stripe of a live token at the read
+  // A bubble may carry any stripe number out of reset, but nothing that it reads is used.
+  a_live_stripe: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    !s16_live || s16_stripe < 3'(STRIPE_SLOTS));
+
   // Sum the pending and the new bits, and place the chunk's carry bit at bit 38 less that sum
   assign total = 6'(count_in) + 6'(s16_shift);
 

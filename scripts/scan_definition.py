@@ -110,9 +110,22 @@ def main():
                              min(len(traced), len(names)))
                 raise ViewError(f"chain {index}: the netlist and the chain file part at position {first} "
                                 f"({len(traced)} flops traced, {len(names)} listed)")
-            clocks = {clock_port(netlist, cells, name) for name in traced}
-            if clocks != {clock}:
-                raise ViewError(f"chain {index}: listed on {clock}, clocked from {sorted(clocks)}")
+
+            # Check that one clock shifts the whole chain
+            # Shift hold between the two clocks is not timed, so a flop of the other clock would shift unchecked.
+            if clock not in shift_clocks:
+                raise ViewError(f"chain {index}: listed on {clock}, which the shift constraints do not define")
+            mismatched = []
+            for position, name in enumerate(traced):
+                port = clock_port(netlist, cells, name)
+                if port != clock:
+                    mismatched.append((position, name, port))
+            if mismatched:
+                position, name, port = mismatched[0]
+                ports = sorted({port for _, _, port in mismatched})
+                raise ViewError(f"chain {index} on {clock} holds {len(mismatched)} flops of {', '.join(ports)}, "
+                                f"the first at position {position}: {name}")
+
             parity = 0
             entries = []
             inverters = []

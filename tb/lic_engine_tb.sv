@@ -147,6 +147,9 @@ module lic_engine_tb;
   int image_prefix = 0;
 
   // Clock bookkeeping, updated by the generators ahead of each rising edge
+  // The error window trials change the APB period, and delay one low phase to move apb_clk against core_clk.
+  real apb_period_ns = APB_PERIOD_NS;
+  real apb_delay_ns = 0.0;
   realtime core_edge_time = -1.0;
   realtime apb_edge_time = -1.0;
   longint core_cycle = 0;
@@ -402,9 +405,10 @@ module lic_engine_tb;
       apb_high_edges = apb_rst_n ? apb_high_edges + 1 : 0;
       apb_edge_time = $realtime;
       apb_clk = 1'b1;
-      #(APB_PERIOD_NS / 2.0);
+      #(apb_period_ns / 2.0);
       apb_clk = 1'b0;
-      #(APB_PERIOD_NS / 2.0);
+      #(apb_period_ns / 2.0 + apb_delay_ns);
+      apb_delay_ns = 0.0;
     end
   endtask
 
@@ -424,7 +428,7 @@ module lic_engine_tb;
   endfunction
 
   function automatic realtime apb_offset();
-    return 0.5 + 4.0 * real'(percent(reset_random)) / 100.0;
+    return apb_period_ns * (0.1 + 0.8 * real'(percent(reset_random)) / 100.0);
   endfunction
 
   // Register map of the interface specification
@@ -524,13 +528,18 @@ module lic_engine_tb;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    apb_lock();
+    apb_write_held(address, data);
+    apb_unlock();
+  endtask
+
+  // Write while the caller holds the port
+  task automatic apb_write_held(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] read_data;
     logic slave_error;
     int waits;
 
-    apb_lock();
     apb_transfer(1'b1, address, data, read_data, slave_error, waits);
-    apb_unlock();
     apb_writes++;
     if (address <= 12'h024 && address[1:0] == 2'b00)
       shadow[address >> 2] = data & field_mask(address);

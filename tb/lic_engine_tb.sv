@@ -719,6 +719,9 @@ module lic_engine_tb;
   endtask
 
   // Both resets at the start, with an APB access that meets the reset
+  // At power-up the core must stay in reset until the APB reset has been low for four apb_clk edges, or the
+  // core can answer status requests that the APB side makes before its reset synchronizer has filled.
+  localparam int POWER_UP_APB_EDGES = 4;
   realtime release_time = -1.0;
   bit core_released = 1'b0;
   bit probe_done = 1'b0;
@@ -731,6 +734,8 @@ module lic_engine_tb;
     fork
       begin
         repeat (8) @(posedge core_clk);
+        wait (apb_low_edges >= POWER_UP_APB_EDGES);
+        align_core();
         #(core_offset());
         core_rst_n = 1'b1;
         core_released = 1'b1;

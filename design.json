@@ -19,7 +19,7 @@
                          "+case=binary",
                          "+case=noise",
                          "+case=core_reset",
-                         "+case=apb_reset",
+                         "+case=apb_reset +error_window",
                          "+case=errors",
                          "+case=tagwrap",
                          "+case=stall +valid_pct=70 +ready_pct=50 +seed=10",

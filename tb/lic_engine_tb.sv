@@ -125,6 +125,7 @@ module lic_engine_tb;
   real period_ns = 0.8888;
   real drive_ns = 0.18;
   bit workload = 1'b0;
+  bit error_window = 1'b0;
   int ports_quiet_edge = PORTS_QUIET_EDGE;
 
   // Random streams
@@ -282,6 +283,7 @@ module lic_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     workload = $test$plusargs("workload");
+    error_window = $test$plusargs("error_window");
 
     // Capture mode of the scan test: the reset pins act without their synchronizers
     if ($test$plusargs("scan_mode")) begin
@@ -862,7 +864,7 @@ module lic_engine_tb;
     else if (!m_axis_tlast && m_axis_tkeep != 4'b1111)
       fail($sformatf("m_axis tid %0d: partial tkeep 0x%0h on a word without tlast", tid, m_axis_tkeep));
 
-    if (ignore_output) begin
+    if (ignore_output || trials_running) begin
       words_ignored++;
       return;
     end
@@ -930,6 +932,13 @@ module lic_engine_tb;
     bit expected;
     string place;
 
+    // Skip the error window trials, whose discarded held pixels leave the image count unknown
+    if (trials_running) begin
+      window_clears = 0;
+      window_longest = 0;
+      window_loose = 1'b0;
+      return;
+    end
     expected = window_after_reset ||
                (start_marker && images_since_reset > 0 && images_since_reset % TAG_COUNT == 0);
     place = window_after_reset ? "after the core reset" :
@@ -1191,6 +1200,867 @@ module lic_engine_tb;
     last_slave_active = apb_high_edges >= REGISTERS_ACTIVE_EDGE;
   end
 
+  // Error window trials
+  // Each trial raises one error event and puts an APB reset, a write of 1 to its bit or a core reset at a chosen
+  // distance from it, then reads ERRORS once the snapshot has settled. The trials send images of six stripes of
+  // one column, so that the engine takes a pixel in every cycle and every pixel ends its stripe's line.
+  localparam int KIND_LINE = 0;
+  localparam int KIND_SHORT = 1;
+  localparam int KIND_DROP = 2;
+  localparam int KIND_COUNT = 3;
+  localparam int TRIAL_RESET = 0;
+  localparam int TRIAL_WRITE = 1;
+  localparam int TRIAL_DELAYED = 2;
+  localparam int TRIAL_CORE = 3;
+  localparam int TRIAL_RESTART = 4;
+  localparam int TRIAL_FRESH = 5;
+  localparam int TRIAL_TYPES = 6;
+  localparam int OUTCOME_CLEAR = 0;
+  localparam int OUTCOME_SET = 1;
+  localparam int OUTCOME_EITHER = 2;
+  localparam logic [11:0] ADDR_HEIGHT = 12'h00c;
+  localparam int TRIAL_LINES = 2000;
+  localparam int IMAGE_MARGIN = 3000;
+  localparam int TRIAL_SETTLE = 14;
+  localparam real JUDGE_MARGIN = 2.0;
+  localparam int FAULT_WAIT_LIMIT = 4000;
+  localparam int POLL_LIMIT = 16;
+  localparam int PHASE_STEPS = 2;
+  localparam int PERIOD_COUNT = 4;
+  localparam real TRIAL_PERIODS_NS [0:PERIOD_COUNT-1] = '{5.0, 4.1, 6.3, 3.7};
+
+  // Core reset trials: event edge ahead of core_rst_n, and apb_rst_n falling apart from core_rst_n, in APB periods
+  localparam int CORE_PAIRS = 12;
+  localparam real CORE_AHEAD [0:CORE_PAIRS-1] = '{8.0, 2.0, 20.0, 8.0, 3.0, 6.0, 2.0, 10.0, 2.0, 5.0, 1.0, 12.0};
+  localparam real CORE_APART [0:CORE_PAIRS-1] = '{0.0, 0.0, -12.0, -12.0, -12.0, -4.0, -2.0, 0.0, 0.0, 1.0, 3.0,
+                                                  -6.0};
+  localparam bit CORE_WITH_APB [0:CORE_PAIRS-1] = '{0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+
+  // Bounds of the interface specification, in apb_clk (APB) and core_clk (CORE) cycles
+  localparam real FRESH_APB = 3.0;
+  localparam real LATE_APB = 9.0;
+  localparam real LATE_CORE = 4.0;
+  localparam real FALL_EITHER_APB = 6.0;
+  localparam real FALL_EITHER_CORE = 4.0;
+  localparam real FALL_SET_APB = 1.0;
+  localparam int REPORT_FIRST_EDGE = 8;
+  localparam int REPORT_LAST_EDGE = 10;
+  localparam real WRITE_SET_APB = 3.0;
+  localparam real WRITE_CLEAR_APB = 9.0;
+  localparam real WRITE_CLEAR_CORE = 4.0;
+  localparam int DELAYED_SET_EDGE = 8;
+  localparam int DELAYED_CLEAR_EDGE = 10;
+  localparam real CORE_EITHER_APB = 4.0;
+  localparam real CORE_EITHER_CORE = 2.0;
+  localparam real APART_APB = 5.0;
+  localparam real APART_CORE = 2.0;
+  localparam int RESTART_EDGE = 9;
+  localparam real RESTART_CORE = 4.0;
+
+  bit trials_running = 1'b0;
+  bit stream_image = 1'b0;
+  bit stream_start = 1'b0;
+  bit stream_pause = 1'b0;
+  bit stream_unsure = 1'b0;
+  int stream_index = 0;
+  int stream_lines = 1;
+  int fault_kind = -1;
+  bit fault_pause = 1'b0;
+  realtime fault_from = 0.0;
+  realtime fault_time = -1.0;
+  realtime enabled_at = 0.0;
+  realtime poll_edge [0:POLL_LIMIT-1];
+  logic [2:0] poll_bits [0:POLL_LIMIT-1];
+  int poll_waits = 0;
+
+  // Trial counts by kind, trial type, the outcome that the specification gives and the bit that was read
+  int trial_seen [0:KIND_COUNT-1][0:TRIAL_TYPES-1][0:2][0:1];
+  real fresh_soonest [0:KIND_COUNT-1];
+  int reset_rows [0:KIND_COUNT-1][0:3];
+  int core_rows [0:KIND_COUNT-1][0:3];
+  string kind_names [0:KIND_COUNT-1] = '{"LINE", "SHORT", "DROP"};
+  string trial_names [0:TRIAL_TYPES-1] = '{"APB reset", "write of 1", "write of 1 after an APB reset",
+                                           "core reset", "image after both resets", "snapshot age"};
+
+  function automatic real in_periods(input realtime span);
+    return span / apb_period_ns;
+  endfunction
+
+  // First apb_clk edge at or after a time, while the period stays the same
+  function automatic realtime next_apb_edge(input realtime when);
+    return apb_edge_time + $ceil((when - apb_edge_time) / apb_period_ns) * apb_period_ns;
+  endfunction
+
+  // Edge k after a pin change, where edge 1 is the first edge after it
+  function automatic realtime edge_after(input realtime change, input int k);
+    return next_apb_edge(change) + real'(k - 1) * apb_period_ns;
+  endfunction
+
+  // Place a pin change at least a tenth of a period away from the apb_clk edges
+  function automatic realtime clear_of_edges(input realtime when);
+    realtime last_edge;
+
+    last_edge = next_apb_edge(when) - apb_period_ns;
+    if (when - last_edge < 0.1 * apb_period_ns)
+      return last_edge + 0.1 * apb_period_ns;
+    if (when - last_edge > 0.9 * apb_period_ns)
+      return last_edge + 0.9 * apb_period_ns;
+    return when;
+  endfunction
+
+  // The core_clk edge at which an event enters the crossing
+  function automatic realtime event_edge(input int kind, input realtime transfer);
+    return transfer + (kind == KIND_LINE ? 2.0 : 1.0) * period_ns;
+  endfunction
+
+  // Edge by which an event sets its bit outside the reset rows
+  function automatic realtime latest_set(input realtime edge_time);
+    return edge_time + LATE_APB * apb_period_ns + LATE_CORE * period_ns;
+  endfunction
+
+  function automatic realtime later(input realtime first, input realtime second);
+    return first > second ? first : second;
+  endfunction
+
+  task automatic wait_until(input realtime when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  // Trial pixel stream
+  // A fault goes on the first new pixel offered at or after fault_from, so an offered pixel never changes. LINE
+  // clears the end-of-line marker and SHORT sets a start marker inside an image, and DROP offers a pixel without a
+  // start marker between images.
+  task automatic run_trial_stream();
+    logic [1:0] user;
+    int kind;
+    bit offer;
+
+    forever begin
+      align_core();
+      #(drive_ns);
+      kind = -1;
+      offer = 1'b1;
+      if (fault_kind >= 0 && $realtime >= fault_from &&
+          (fault_kind == KIND_DROP ? !stream_image : stream_image && stream_index > 0)) begin
+        kind = fault_kind;
+        user = kind == KIND_LINE ? 2'b00 : kind == KIND_SHORT ? 2'b11 : 2'b01;
+      end
+      else if (stream_pause)
+        offer = 1'b0;
+      else if (stream_image)
+        user = 2'b01;
+      else if (stream_start)
+        user = 2'b11;
+      else
+        offer = 1'b0;
+      if (!offer) begin
+        s_axis_tvalid = 1'b0;
+        @(posedge core_clk);
+        continue;
+      end
+
+      // Offer until taken
+      s_axis_tdata = 16'(draw(valid_random));
+      s_axis_tuser = user;
+      s_axis_tvalid = 1'b1;
+      do
+        @(posedge core_clk);
+      while (s_axis_tready !== 1'b1);
+
+      // Follow the image as the engine counts it
+      // An image closed early while the core's copy is disabled discards its held pixel, so the stream pauses
+      // after a SHORT fault, and the next trial starts an image again.
+      if (kind == KIND_SHORT) begin
+        stream_image = 1'b0;
+        stream_pause = 1'b1;
+        stream_unsure = 1'b1;
+      end
+      else if (user[1]) begin
+        stream_image = 1'b1;
+        stream_index = 1;
+        stream_start = 1'b0;
+      end
+      else if (kind != KIND_DROP)
+        stream_index++;
+      if (stream_image && stream_index == STRIPE_COUNT * stream_lines)
+        stream_image = 1'b0;
+      if (kind >= 0) begin
+        fault_time = core_edge_time;
+        fault_kind = -1;
+        if (fault_pause)
+          stream_pause = 1'b1;
+      end
+    end
+  endtask
+
+  // Raise a fault pixel at or after a time and wait until it is taken
+  task automatic raise_fault(input int kind, input realtime from);
+    longint waited;
+
+    fault_time = -1.0;
+    fault_from = from;
+    fault_kind = kind;
+    waited = 0;
+    while (fault_time < 0.0 && waited < FAULT_WAIT_LIMIT + longint'((from - $realtime) / period_ns)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (fault_time < 0.0) begin
+      fault_kind = -1;
+      fail($sformatf("the %s fault pixel was not taken within %0d core cycles", kind_names[kind], FAULT_WAIT_LIMIT));
+    end
+  endtask
+
+  task automatic wait_fault();
+    wait (fault_time >= 0.0 || fault_kind < 0);
+  endtask
+
+  // Configure the trial images and wait until the core has the copy
+  task automatic trial_configure(input int kind);
+    stream_lines = kind == KIND_DROP ? 1 : TRIAL_LINES;
+    apb_lock();
+    apb_write_held(ADDR_STRIPES, 32'd6);
+    apb_write_held(12'h008, 32'd8);
+    apb_write_held(ADDR_HEIGHT, 32'(stream_lines));
+    for (int stripe = 0; stripe < STRIPE_COUNT; stripe++)
+      apb_write_held(12'h010 + 12'(4 * stripe), 32'd1);
+    apb_write_held(ADDR_CTRL, 32'd1);
+    repeat (APB_CONFIG_SETTLE) @(posedge apb_clk);
+    apb_unlock();
+  endtask
+
+  // Enable again after an APB reset, whose defaults are six stripes of one column at 8 bits and one line
+  task automatic trial_enable_held(input int kind);
+    if (kind != KIND_DROP)
+      apb_write_held(ADDR_HEIGHT, 32'(TRIAL_LINES));
+    apb_write_held(ADDR_CTRL, 32'd1);
+    enabled_at = apb_edge_time;
+  endtask
+
+  // Bring the engine to the trial's start and clear ERRORS
+  // LINE and SHORT need an image in progress, DROP an image that has ended normally.
+  task automatic trial_prepare(input int kind);
+    logic [31:0] read_data;
+    logic slave_error;
+    int waits;
+
+    stream_pause = 1'b0;
+    if (kind != KIND_DROP && stream_image && STRIPE_COUNT * stream_lines - stream_index < IMAGE_MARGIN)
+      wait (!stream_image);
+
+    // Start an image only once the core has the copy of the last enable. A start marker that closes an image
+    // while the copy is disabled is discarded.
+    wait_until(enabled_at + real'(APB_CONFIG_SETTLE) * apb_period_ns);
+    if (kind == KIND_DROP || !stream_image) begin
+      stream_start = 1'b1;
+      wait (!stream_start);
+    end
+    if (kind == KIND_DROP)
+      wait (!stream_image);
+    apb_lock();
+
+    // Let a SHORT event of the start marker settle, when the last image may still have been open
+    if (stream_unsure) begin
+      repeat (TRIAL_SETTLE) @(posedge apb_clk);
+      stream_unsure = 1'b0;
+    end
+    apb_write_held(ADDR_ERRORS, 32'd7);
+    apb_transfer(1'b0, ADDR_ERRORS, '0, read_data, slave_error, waits);
+    apb_reads++;
+    if (read_data[2:0] != 3'b000)
+      fail($sformatf("ERRORS reads 0x%0h before a trial, after a write of 1 with no event pending", read_data[2:0]));
+    apb_unlock();
+  endtask
+
+  // Read ERRORS back to back
+  // A read returns the register as the edge that ends its setup phase found it, so a bit set at edge e shows in
+  // every read whose setup phase ends after e.
+  task automatic poll_errors(input int count);
+    int waits;
+
+    align_apb();
+    #(APB_DRIVE_NS);
+    apb_paddr = ADDR_ERRORS;
+    apb_pwrite = 1'b0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    for (int index = 0; index < count; index++) begin
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge apb_clk);
+        if (apb_pready === 1'b1)
+          break;
+        waits++;
+      end
+      poll_edge[index] = apb_edge_time - apb_period_ns;
+      poll_bits[index] = apb_prdata[2:0];
+      if (index == 0)
+        poll_waits = waits;
+      apb_reads++;
+      if (apb_pslverr !== 1'b0 || $isunknown(apb_prdata[2:0]))
+        fail($sformatf("ERRORS read with pslverr %b and data %h", apb_pslverr, apb_prdata));
+      #(APB_DRIVE_NS);
+      apb_penable = 1'b0;
+      if (index == count - 1)
+        apb_psel = 1'b0;
+    end
+    progress();
+  endtask
+
+  // Read ERRORS once the snapshot has settled, and count the trial
+  task automatic trial_judge(input int kind, input int trial, input int expected, input realtime settled,
+                             input string place, output bit seen);
+    logic [31:0] read_data;
+    logic slave_error;
+    int waits;
+
+    wait_until(settled);
+    apb_transfer(1'b0, ADDR_ERRORS, '0, read_data, slave_error, waits);
+    apb_reads++;
+    seen = read_data[kind];
+    trial_seen[kind][trial][expected][seen]++;
+    if (expected != OUTCOME_EITHER && seen != expected)
+      fail($sformatf("%s trial, %s: ERRORS.%s reads %0d, the specification gives %0d", trial_names[trial], place,
+                     kind_names[kind], seen, expected));
+    for (int other = 0; other < KIND_COUNT; other++)
+      if (other != kind && read_data[other])
+        fail($sformatf("%s trial, %s: ERRORS.%s is set without an event of its kind", trial_names[trial], place,
+                       kind_names[other]));
+  endtask
+
+  // Outcome of an event against an APB reset alone
+  function automatic int reset_outcome(input realtime edge_time, input realtime fall);
+    if (edge_time < fall - FALL_EITHER_APB * apb_period_ns - FALL_EITHER_CORE * period_ns)
+      return OUTCOME_CLEAR;
+    if (edge_time <= fall + FALL_SET_APB * apb_period_ns)
+      return OUTCOME_EITHER;
+    return OUTCOME_SET;
+  endfunction
+
+  // Outcome of an event against a write of 1 to its bit that completes at edge done
+  function automatic int write_outcome(input realtime edge_time, input realtime done);
+    if (edge_time >= done - WRITE_SET_APB * apb_period_ns)
+      return OUTCOME_SET;
+    if (edge_time < done - WRITE_CLEAR_APB * apb_period_ns - WRITE_CLEAR_CORE * period_ns)
+      return OUTCOME_CLEAR;
+    return OUTCOME_EITHER;
+  endfunction
+
+  // Outcome of an event before a core reset, alone or meeting an APB reset
+  function automatic int core_outcome(input realtime edge_time, input realtime core_fall, input bit apb_reset,
+                                      input realtime apb_fall, input realtime apb_rise);
+    bit core_either;
+    int apb_alone;
+
+    core_either = edge_time >= core_fall - CORE_EITHER_APB * apb_period_ns - CORE_EITHER_CORE * period_ns;
+    if (!apb_reset)
+      return core_either ? OUTCOME_EITHER : OUTCOME_SET;
+    if (core_fall < apb_rise)
+      return OUTCOME_CLEAR;
+    if (core_fall < apb_rise + APART_APB * apb_period_ns + APART_CORE * period_ns)
+      return OUTCOME_EITHER;
+    apb_alone = reset_outcome(edge_time, apb_fall);
+    return core_either ? OUTCOME_EITHER : apb_alone;
+  endfunction
+
+  // Snapshot age of one read of a bit, against the event edge
+  function automatic void check_age(input int kind, input realtime edge_time, input realtime setup_end, input bit shown,
+                                    input string place);
+    real age;
+
+    age = in_periods(setup_end - apb_period_ns - edge_time);
+    if (shown && age <= FRESH_APB)
+      fail($sformatf("%s: ERRORS.%s shows its event at a read whose setup phase ends %0.2f periods after the event edge, so it was set within %0.2f periods, and the specification allows only more than %0.0f",
+                     place, kind_names[kind], age + 1.0, age, FRESH_APB));
+    if (!shown && setup_end > edge_time + LATE_APB * apb_period_ns + LATE_CORE * period_ns)
+      fail($sformatf("%s: ERRORS.%s is clear at a read whose setup phase ends %0.2f periods after the event edge, past the specification's %0.0f periods and %0.0f core cycles",
+                     place, kind_names[kind], age + 1.0, LATE_APB, LATE_CORE));
+    if (shown && age < fresh_soonest[kind])
+      fresh_soonest[kind] = age;
+  endfunction
+
+  // APB reset trial
+  // The event edge comes offset APB periods after apb_rst_n falls. An event before the fall is raised first and
+  // the reset is timed from it; otherwise the reset comes first and the event is timed from the fall. ERRORS is
+  // read back to back from the first cycle after the reset ends, or from edge 5 after it when late_polls is set.
+  task automatic trial_apb_reset(input int kind, input real offset, input int cycles, input bit late_polls);
+    realtime fall;
+    realtime rise;
+    realtime edge_time;
+    realtime report_first;
+    realtime report_last;
+    realtime due;
+    bit seen;
+    int expected;
+    string place;
+
+    trial_prepare(kind);
+    apb_lock();
+    align_apb();
+    if (offset < 0.0) begin
+      raise_fault(kind, $realtime);
+      if (fault_time < 0.0) begin
+        apb_unlock();
+        return;
+      end
+      fall = clear_of_edges(event_edge(kind, fault_time) - offset * apb_period_ns);
+    end
+    else
+      fall = clear_of_edges($realtime + 2.0 * apb_period_ns);
+    wait_until(fall);
+    apb_rst_n = 1'b0;
+    reset_shadow();
+    apb_resets++;
+    if (offset >= 0.0)
+      fork
+        raise_fault(kind, fall + offset * apb_period_ns - (kind == KIND_LINE ? 2.0 : 1.0) * period_ns);
+      join_none
+
+    // Release, then read back to back
+    repeat (cycles) @(posedge apb_clk);
+    #(apb_offset());
+    apb_rst_n = 1'b1;
+    rise = $realtime;
+    @(posedge apb_clk);
+    if (late_polls)
+      repeat (4) @(posedge apb_clk);
+    poll_errors(6);
+    if (!late_polls) begin
+      apb_probes++;
+      if (poll_waits > FIRST_ACCESS_WAITS)
+        fail($sformatf("APB access in the first cycle after the APB reset: %0d wait states, at most %0d allowed",
+                       poll_waits, FIRST_ACCESS_WAITS));
+    end
+    trial_enable_held(kind);
+    wait_fault();
+    if (fault_time < 0.0) begin
+      apb_unlock();
+      return;
+    end
+
+    // Judge the final value, then each read against the edges of the report
+    // Edge times are compared with a margin, because they are sums of real periods.
+    edge_time = event_edge(kind, fault_time);
+    expected = reset_outcome(edge_time, fall);
+    reset_rows[kind][expected == OUTCOME_CLEAR ? 0 : expected == OUTCOME_EITHER ? 1 : edge_time <= rise ? 2 : 3]++;
+    report_first = edge_after(rise, REPORT_FIRST_EDGE);
+    report_last = edge_after(rise, REPORT_LAST_EDGE);
+    due = edge_time > rise ? later(latest_set(edge_time), report_last) : report_last;
+    place = $sformatf("%s event edge %0.2f periods of %0.2f ns from the fall of apb_rst_n, held low %0.2f periods",
+                      kind_names[kind], in_periods(edge_time - fall), apb_period_ns, in_periods(rise - fall));
+    trial_judge(kind, TRIAL_RESET, expected, due + JUDGE_MARGIN * apb_period_ns, place, seen);
+    for (int index = 0; index < 6; index++) begin
+      bit shown;
+
+      shown = poll_bits[index][kind];
+      if (shown && poll_edge[index] < report_first + 0.5 * apb_period_ns)
+        fail($sformatf("APB reset trial, %s: ERRORS.%s shows at a read whose setup phase ends %0.2f periods after apb_rst_n rises, before edge %0d",
+                       place, kind_names[kind], in_periods(poll_edge[index] - rise), REPORT_FIRST_EDGE + 1));
+      else if (poll_edge[index] > due + 0.01 * apb_period_ns && shown != seen)
+        fail($sformatf("APB reset trial, %s: ERRORS.%s reads %0d at a read whose setup phase ends %0.2f periods after apb_rst_n rises, and %0d later",
+                       place, kind_names[kind], shown, in_periods(poll_edge[index] - rise), seen));
+      else if (shown && edge_time > rise)
+        check_age(kind, edge_time, poll_edge[index], shown, {"APB reset trial, ", place});
+    end
+    apb_unlock();
+  endtask
+
+  // Write of 1 trial
+  // The event edge comes offset APB periods after the edge that completes a write of 1 to its bit.
+  task automatic trial_write(input int kind, input real offset);
+    logic [31:0] read_data;
+    logic slave_error;
+    int waits;
+    realtime done;
+    realtime edge_time;
+    bit seen;
+
+    trial_prepare(kind);
+    apb_lock();
+    align_apb();
+    if (offset < 0.0) begin
+      raise_fault(kind, $realtime);
+      if (fault_time < 0.0) begin
+        apb_unlock();
+        return;
+      end
+      while ($realtime + 2.0 * apb_period_ns < event_edge(kind, fault_time) - offset * apb_period_ns)
+        @(posedge apb_clk);
+    end
+    else
+      fork
+        raise_fault(kind, $realtime + (2.0 + offset) * apb_period_ns - (kind == KIND_LINE ? 2.0 : 1.0) * period_ns);
+      join_none
+    apb_transfer(1'b1, ADDR_ERRORS, 32'd1 << kind, read_data, slave_error, waits);
+    apb_writes++;
+    done = apb_edge_time;
+    wait_fault();
+    if (fault_time >= 0.0) begin
+      edge_time = event_edge(kind, fault_time);
+      trial_judge(kind, TRIAL_WRITE, write_outcome(edge_time, done),
+                  later(latest_set(edge_time), done) + JUDGE_MARGIN * apb_period_ns,
+                  $sformatf("%s event edge %0.2f periods of %0.2f ns from the edge that completes the write of 1",
+                            kind_names[kind], in_periods(edge_time - done), apb_period_ns), seen);
+    end
+    apb_unlock();
+  endtask
+
+  // Write of 1 after an APB reset
+  // The event comes while the APB port is held in reset, and a write of 1 to its bit completes at edge done_edge
+  // after apb_rst_n rises. The earliest is edge 6, for a write whose setup phase is the first cycle after the reset.
+  task automatic trial_delayed(input int kind, input int done_edge);
+    logic [31:0] read_data;
+    logic slave_error;
+    int waits;
+    realtime fall;
+    realtime rise;
+    realtime done;
+    realtime edge_time;
+    real slip;
+    int expected;
+    bit seen;
+
+    trial_prepare(kind);
+    apb_lock();
+    align_apb();
+    fall = clear_of_edges($realtime + 2.0 * apb_period_ns);
+    wait_until(fall);
+    apb_rst_n = 1'b0;
+    reset_shadow();
+    apb_resets++;
+    fork
+      raise_fault(kind, fall + 2.5 * apb_period_ns);
+    join_none
+    repeat (6) @(posedge apb_clk);
+    #(apb_offset());
+    apb_rst_n = 1'b1;
+    rise = $realtime;
+    @(posedge apb_clk);
+    if (done_edge > 6) begin
+      wait_until(edge_after(rise, done_edge - 2) - 0.1 * apb_period_ns);
+      @(posedge apb_clk);
+    end
+    apb_transfer(1'b1, ADDR_ERRORS, 32'd1 << kind, read_data, slave_error, waits);
+    apb_writes++;
+    done = apb_edge_time;
+    trial_enable_held(kind);
+    wait_fault();
+    if (fault_time >= 0.0) begin
+      edge_time = event_edge(kind, fault_time);
+      slip = in_periods(done - edge_after(rise, done_edge));
+      if (slip < -0.01 || slip > 0.01)
+        fail($sformatf("the write of 1 completed %0.2f periods after apb_rst_n rose, not at edge %0d",
+                       in_periods(done - rise), done_edge));
+      if (edge_time > fall + FALL_SET_APB * apb_period_ns && edge_time <= rise)
+        expected = done_edge <= DELAYED_SET_EDGE ? OUTCOME_SET :
+                   done_edge > DELAYED_CLEAR_EDGE ? OUTCOME_CLEAR : OUTCOME_EITHER;
+      else
+        expected = write_outcome(edge_time, done);
+      trial_judge(kind, TRIAL_DELAYED, expected,
+                  later(later(latest_set(edge_time), edge_after(rise, REPORT_LAST_EDGE)), done) +
+                  JUDGE_MARGIN * apb_period_ns,
+                  $sformatf("%s event edge %0.2f periods of %0.2f ns after the fall of apb_rst_n, write of 1 done at edge %0d after the rise",
+                            kind_names[kind], in_periods(edge_time - fall), apb_period_ns, done_edge), seen);
+    end
+    apb_unlock();
+  endtask
+
+  // Core reset trial
+  // The event edge comes ahead APB periods before core_rst_n falls, and apb_rst_n falls apart APB periods after
+  // core_rst_n, or before it when apart is negative, unless apb_reset is clear. The stream pauses after the event,
+  // so that no pixel meets the core reset and the engine starts again from a start marker. DROP needs the engine
+  // enabled, so its APB reset never comes before the event.
+  task automatic trial_core_reset(input int kind, input real ahead, input bit apb_reset, input real apart,
+                                  input int cycles);
+    realtime apb_first;
+    realtime core_fall;
+    realtime core_rise;
+    realtime apb_fall;
+    realtime apb_rise;
+    realtime edge_time;
+    realtime settled;
+    bit seen;
+
+    if (kind == KIND_DROP && apart < -ahead)
+      apart = -ahead;
+    trial_prepare(kind);
+    apb_lock();
+    align_apb();
+    apb_first = apb_reset && apart < -ahead ? clear_of_edges($realtime + 2.0 * apb_period_ns) : -1.0;
+    apb_fall = -1.0;
+    apb_rise = -1.0;
+    core_rise = -1.0;
+    fault_pause = 1'b1;
+
+    // Mark the event as pending before the branches start, which run in any order
+    fault_time = -1.0;
+    fault_from = $realtime + 1.0e6;
+    fault_kind = kind;
+    fork
+      begin
+        if (apb_first >= 0.0)
+          raise_fault(kind, apb_first + (-apart - ahead) * apb_period_ns - (kind == KIND_LINE ? 2.0 : 1.0) * period_ns);
+        else
+          raise_fault(kind, $realtime);
+      end
+      begin
+        wait_fault();
+        if (fault_time >= 0.0) begin
+          wait_until(event_edge(kind, fault_time) + ahead * apb_period_ns);
+          align_core();
+          #(core_offset());
+          core_rst_n = 1'b0;
+          core_fall = $realtime;
+          stream_image = 1'b0;
+          core_resets++;
+          repeat (cycles) @(posedge core_clk);
+          #(core_offset());
+          core_rst_n = 1'b1;
+          core_rise = $realtime;
+        end
+      end
+      if (apb_reset) begin
+        if (apb_first >= 0.0)
+          wait_until(apb_first);
+        else begin
+          wait_fault();
+          if (fault_time >= 0.0)
+            wait_until(clear_of_edges(event_edge(kind, fault_time) + (ahead + apart) * apb_period_ns));
+        end
+        if (fault_time >= 0.0 || apb_first >= 0.0) begin
+          apb_rst_n = 1'b0;
+          apb_fall = $realtime;
+          reset_shadow();
+          apb_resets++;
+          repeat (cycles) @(posedge apb_clk);
+          #(apb_offset());
+          apb_rst_n = 1'b1;
+          apb_rise = $realtime;
+          @(posedge apb_clk);
+          apb_probe("APB access in the first cycle after the APB reset", FIRST_ACCESS_WAITS);
+          trial_enable_held(kind);
+        end
+      end
+    join
+    fault_pause = 1'b0;
+    if (fault_time < 0.0 || core_rise < 0.0) begin
+      apb_unlock();
+      return;
+    end
+
+    edge_time = event_edge(kind, fault_time);
+    settled = later(latest_set(edge_time), core_rise);
+    if (!apb_reset)
+      core_rows[kind][0]++;
+    else if (core_fall < apb_rise)
+      core_rows[kind][1]++;
+    else if (core_fall < apb_rise + APART_APB * apb_period_ns + APART_CORE * period_ns)
+      core_rows[kind][2]++;
+    else
+      core_rows[kind][3]++;
+    if (apb_reset)
+      settled = later(settled, edge_after(apb_rise, REPORT_LAST_EDGE));
+    trial_judge(kind, TRIAL_CORE, core_outcome(edge_time, core_fall, apb_reset, apb_fall, apb_rise),
+                settled + JUDGE_MARGIN * apb_period_ns,
+                apb_reset ?
+                  $sformatf("%s event edge %0.2f periods of %0.2f ns before the fall of core_rst_n, apb_rst_n falling %0.2f periods after it, core_rst_n low %0.2f and apb_rst_n low %0.2f periods",
+                            kind_names[kind], in_periods(core_fall - edge_time), apb_period_ns,
+                            in_periods(apb_fall - core_fall), in_periods(core_rise - core_fall),
+                            in_periods(apb_rise - apb_fall)) :
+                  $sformatf("%s event edge %0.2f periods of %0.2f ns before the fall of core_rst_n, without an APB reset",
+                            kind_names[kind], in_periods(core_fall - edge_time), apb_period_ns), seen);
+    apb_unlock();
+  endtask
+
+  // Image after both resets
+  // A core reset ends first, and an APB reset falls a few cycles before the store clear ends, so that the next
+  // image may start while the APB port is held in reset. The event edge comes offset APB periods after apb_rst_n
+  // rises.
+  task automatic trial_restart(input int kind, input real offset, input int cycles);
+    realtime core_rise;
+    realtime fall;
+    realtime rise;
+    realtime edge_time;
+    int expected;
+    bit seen;
+
+    trial_prepare(kind);
+    apb_lock();
+    align_core();
+    stream_pause = 1'b1;
+    #(core_offset());
+    core_rst_n = 1'b0;
+    stream_image = 1'b0;
+    core_resets++;
+    repeat (6) @(posedge core_clk);
+    #(core_offset());
+    core_rst_n = 1'b1;
+    core_rise = $realtime;
+    stream_pause = 1'b0;
+    stream_start = 1'b1;
+
+    // Time the APB reset against the end of the clear
+    fall = clear_of_edges(core_rise + real'(CLEAR_CYCLES) * period_ns - 1.5 * apb_period_ns);
+    rise = clear_of_edges(fall + real'(cycles) * apb_period_ns);
+    wait_until(fall);
+    apb_rst_n = 1'b0;
+    reset_shadow();
+    apb_resets++;
+    fork
+      raise_fault(kind, rise + offset * apb_period_ns - (kind == KIND_LINE ? 2.0 : 1.0) * period_ns);
+    join_none
+    wait_until(rise);
+    apb_rst_n = 1'b1;
+    @(posedge apb_clk);
+    apb_probe("APB access in the first cycle after the APB reset", FIRST_ACCESS_WAITS);
+    trial_enable_held(kind);
+    wait_fault();
+    if (fault_time >= 0.0) begin
+      edge_time = event_edge(kind, fault_time);
+      expected = edge_time > edge_after(rise, RESTART_EDGE) + RESTART_CORE * period_ns ? OUTCOME_SET : OUTCOME_EITHER;
+      trial_judge(kind, TRIAL_RESTART, expected,
+                  later(latest_set(edge_time), edge_after(rise, REPORT_LAST_EDGE)) + JUDGE_MARGIN * apb_period_ns,
+                  $sformatf("%s event edge %0.2f periods of %0.2f ns after the rise of apb_rst_n, after a core reset that ended first",
+                            kind_names[kind], in_periods(edge_time - rise), apb_period_ns), seen);
+    end
+    apb_unlock();
+  endtask
+
+  // Snapshot age trial
+  // ERRORS is read back to back from before the event until its bit has shown for some reads.
+  task automatic trial_fresh(input int kind, input real offset);
+    realtime edge_time;
+    bit shown;
+
+    trial_prepare(kind);
+    apb_lock();
+    align_apb();
+    fork
+      raise_fault(kind, $realtime + (2.0 + offset) * apb_period_ns);
+    join_none
+    poll_errors(POLL_LIMIT);
+    if (fault_time >= 0.0) begin
+      edge_time = event_edge(kind, fault_time);
+      shown = 1'b0;
+      for (int index = 0; index < POLL_LIMIT; index++) begin
+        if (poll_bits[index][kind] && poll_edge[index] - apb_period_ns < edge_time)
+          fail($sformatf("snapshot age trial: ERRORS.%s is set before its event edge", kind_names[kind]));
+        else
+          check_age(kind, edge_time, poll_edge[index], poll_bits[index][kind],
+                    $sformatf("snapshot age trial at %0.2f ns", apb_period_ns));
+        shown |= poll_bits[index][kind];
+      end
+      trial_seen[kind][TRIAL_FRESH][OUTCOME_SET][shown]++;
+      if (!shown)
+        fail($sformatf("snapshot age trial: ERRORS.%s did not show its event within %0d reads", kind_names[kind],
+                       POLL_LIMIT));
+    end
+    apb_unlock();
+  endtask
+
+  // Trials at one period and phase
+  task automatic run_trial_group(input int group, input real fraction);
+    for (int kind = 0; kind < KIND_COUNT; kind++) begin
+      trial_configure(kind);
+      for (int step = -9; step <= 9; step++)
+        trial_apb_reset(kind, real'(step) + fraction, 3 + (step + 16) % 4, step % 2 != 0);
+      for (int step = -12; step <= 2; step++)
+        trial_write(kind, real'(step) + fraction);
+      for (int step = 0; step < 4; step++)
+        trial_delayed(kind, 6 + (group + 2 * step) % 8);
+      for (int step = 0; step < 2; step++)
+        trial_fresh(kind, (real'(step) + fraction) / 2.0);
+      for (int step = 0; step < 2; step++) begin
+        automatic int pair = (2 * group + step + 5 * kind) % CORE_PAIRS;
+
+        trial_core_reset(kind, CORE_AHEAD[pair] + fraction, CORE_WITH_APB[pair], CORE_APART[pair] + fraction,
+                         3 + (group + step) % 4);
+      end
+      if (kind != KIND_DROP)
+        trial_restart(kind, real'((group * 3 + kind * 5) % 14) - 2.0 + fraction, 3 + group % 4);
+    end
+  endtask
+
+  // Sweep of the trials over the APB periods and phases
+  task automatic run_error_window();
+    // Keep the output always ready, because a hold of the pipeline would delay the event edge of LINE
+    if (ready_pct != 100 || ready_burst != 0) begin
+      fail("+error_window needs the output always ready (+ready_pct=100, no +ready_burst)");
+      return;
+    end
+    trials_running = 1'b1;
+    for (int kind = 0; kind < KIND_COUNT; kind++) begin
+      fresh_soonest[kind] = 1.0e6;
+      reset_rows[kind] = '{0, 0, 0, 0};
+      core_rows[kind] = '{0, 0, 0, 0};
+      for (int trial = 0; trial < TRIAL_TYPES; trial++)
+        for (int expected = 0; expected < 3; expected++)
+          trial_seen[kind][trial][expected] = '{0, 0};
+    end
+    $display("error window trials start (%s)", now());
+    fork
+      run_trial_stream();
+    join_none
+    for (int phase = 0; phase < PHASE_STEPS; phase++)
+      for (int period = 0; period < PERIOD_COUNT; period++) begin
+        automatic int group = phase * PERIOD_COUNT + period;
+
+        // Move apb_clk to the next period and phase
+        apb_lock();
+        align_apb();
+        apb_period_ns = TRIAL_PERIODS_NS[period];
+        apb_delay_ns = apb_period_ns * 0.29;
+        repeat (4) @(posedge apb_clk);
+        apb_unlock();
+        run_trial_group(group, real'(group) / real'(PHASE_STEPS * PERIOD_COUNT));
+        $display("error window trials at %0.1f ns, phase step %0d done, %0d errors so far (%s)", apb_period_ns, phase,
+                 errors, now());
+      end
+    stream_pause = 1'b1;
+    stream_start = 1'b0;
+    print_trial_summary();
+  endtask
+
+  task automatic print_trial_summary();
+    int exact [0:1];
+    int window [0:1];
+    int open [0:1];
+    string outcomes;
+
+    for (int kind = 0; kind < KIND_COUNT; kind++) begin
+      open = '{0, 0};
+      for (int trial = 0; trial < TRIAL_TYPES; trial++) begin
+        exact[0] = trial_seen[kind][trial][OUTCOME_CLEAR][0] + trial_seen[kind][trial][OUTCOME_CLEAR][1];
+        exact[1] = trial_seen[kind][trial][OUTCOME_SET][0] + trial_seen[kind][trial][OUTCOME_SET][1];
+        window[0] = trial_seen[kind][trial][OUTCOME_EITHER][0];
+        window[1] = trial_seen[kind][trial][OUTCOME_EITHER][1];
+        open[0] += window[0];
+        open[1] += window[1];
+        $display("summary: %s, %s: %0d trials, %0d expected clear, %0d expected set, %0d inside a window (%0d read clear, %0d set)",
+                 kind_names[kind], trial_names[trial], exact[0] + exact[1] + window[0] + window[1], exact[0], exact[1],
+                 window[0] + window[1], window[0], window[1]);
+      end
+      $display("summary: %s, APB reset: event edges %0d before the window, %0d inside it, %0d while the port is held in reset, %0d after the release",
+               kind_names[kind], reset_rows[kind][0], reset_rows[kind][1], reset_rows[kind][2], reset_rows[kind][3]);
+      $display("summary: %s, core reset: %0d alone, %0d falling before apb_rst_n rises, %0d falling less than 5 periods after, %0d falling later",
+               kind_names[kind], core_rows[kind][0], core_rows[kind][1], core_rows[kind][2], core_rows[kind][3]);
+      if (open[0] > 0 && open[1] > 0)
+        outcomes = "both outcomes";
+      else if (open[1] > 0)
+        outcomes = "only set";
+      else if (open[0] > 0)
+        outcomes = "only clear";
+      else
+        outcomes = "nothing";
+      $display("summary: %s trials inside a window read %s (%0d clear, %0d set); the bit was set %0.2f periods after its event edge at the soonest",
+               kind_names[kind], outcomes, open[0], open[1], fresh_soonest[kind]);
+    end
+  endtask
+
   // Main sequence
   initial begin
     read_options();
@@ -1204,6 +2074,8 @@ module lic_engine_tb;
     progress();
     if (stim_count > 0)
       run_stimulus();
+    if (error_window)
+      run_error_window();
     report_outstanding_at_end();
 
     // Throughput of the sustained workload

@@ -118,6 +118,7 @@ module lic_engine_tb;
 
   // Run options
   string case_name = "";
+  string cases_folder = "tests/cases";
   int valid_pct = 100;
   int ready_pct = 100;
   int ready_burst = 0;
@@ -277,6 +278,7 @@ module lic_engine_tb;
   task automatic read_options();
     if (!$value$plusargs("case=%s", case_name))
       fail("no +case=NAME given");
+    void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("valid_pct=%d", valid_pct));
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("ready_burst=%d", ready_burst));
@@ -311,7 +313,7 @@ module lic_engine_tb;
     int image;
     int tail [0:7];
 
-    folder = {"tests/cases/", case_name};
+    folder = {cases_folder, "/", case_name};
     stim[0] = '0;
     reference[0] = '0;
     for (int image_index = 0; image_index < IMAGE_LIMIT; image_index++) begin

@@ -8,6 +8,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Extract the routed wires and time both corners on them
+# This repeats the extraction of the 1.0 ECO stage, because flow/ stays as release 1.0 was signed.
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

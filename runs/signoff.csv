@@ -14,3 +14,18 @@ lic_engine,setup_slack_ns,0.080033
 lic_engine,synth_cells,30498
 lic_engine,timed_endpoints,29403
 lic_engine,wire_length_um,203736
+lic_engine_eco1,bench_cycles,40423
+lic_engine_eco1,bench_pixels_per_cycle,0.999531
+lic_engine_eco1,cell_area_um2,5508.22
+lic_engine_eco1,core_area_um2,38418.2
+lic_engine_eco1,die_area_um2,40165.3
+lic_engine_eco1,excepted_endpoints,3658
+lic_engine_eco1,exceptions,22
+lic_engine_eco1,hold_slack_ns,0.015448
+lic_engine_eco1,max_delays_ns,15.8888
+lic_engine_eco1,period_ns,0.8888
+lic_engine_eco1,power_mw,79.9232
+lic_engine_eco1,setup_slack_ns,0.080036
+lic_engine_eco1,synth_cells,29969
+lic_engine_eco1,timed_endpoints,29403
+lic_engine_eco1,wire_length_um,204039

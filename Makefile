@@ -141,6 +141,7 @@ ECO_HANDOFF = $(ECO_BUILD)/handoff
 -include eco/eco.mk
 
 .PHONY: release-1.1 synth-1.1 function-1.1 model-test-1.1 handoff-1.1 views-1.1 own-checks-1.1 lef-1.1 signoff-1.0 \
+  route-picture-1.1 \
   signoff-1.1
 
 release-1.1:
@@ -183,6 +184,10 @@ views-1.1: handoff-1.1
 own-checks-1.1:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
 	$(MAKE) --no-print-directory lef-1.1
+
+# Picture of the ECO layout
+route-picture-1.1:
+	$(call draw_layout,$(abspath $(ECO_LAYOUT))/lic_engine.final.def,runs/lic_engine_1.1_routed.png)
 
 # The ECO keeps the outline and the pins, so its abstract equals 1.0's below the header
 lef-1.1:

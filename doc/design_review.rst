@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who were given only the
 requirements and the plan. Each row below is a fault that they showed with a failing case, the change made to the
 plan, and the test or run that covers it. Rows R1 to R9 come from the first review of the plan, and rows S1 to S3
-from a second review of the plan and the requirements. Rows C1 to C5, at the end, come from a review of the
-implementation after the first full pass.
+from a second review of the plan and the requirements. Rows C1 to C5 come from a review of the implementation
+after the first full pass, rows D1 to D3 from a review of release 1.0, and rows E1 to E5, at the end, from a review
+of the plan for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +200,12 @@ running a flow. Rows C1 to C5 are its findings.
      - The interface specification lets an error event within 16 ``apb_clk`` cycles after an APB reset ends leave
        its ``ERRORS`` bit clear, so a marker error in the tail of the image in progress can go unreported.
      - minor
-     - None yet. It stays a known limit of the interface specification, stated there and in the integration
-       notes. The planned change, after release 1.0, keeps error events pending in the core domain until the
-       status snapshot has carried them.
-     - No test covers it yet. The bench's ``apb_reset`` run raises no error in that window.
+     - A known limit of release 1.0, stated in its interface specification. Release 1.1 fixes it on the APB side
+       (rows E1 and E2): the snapshot registers keep the last copy before the reset as the reference, the first
+       handshake after the reset copies nothing, and the restart mark of answers that the reset left uncopied is
+       carried to the next comparison.
+     - Release 1.1's bench run ``apb_reset`` with the window sweep, which passes on 1.1 and fails on the 1.0 RTL
+       (doc/verification.rst, section on the ERRORS window). Release 1.0 keeps the row as its known limit.
    * - C5
      - The run records gave slacks but no paths, so a reader could not see which stage limits the clock or where
        hold is thin (+6.5 ps at FF in ``signoff_4``).
@@ -211,3 +214,82 @@ running a flow. Rows C1 to C5 are its findings.
        func mode (start, end, stage, slack) and the worst shift paths, excerpted from the sign-off's timing data
        by ``make signoff-paths``. The hand-off's stage-balance report names each stage's worst path.
      - The run records from ``signoff_4`` on.
+
+Review of release 1.0 and of the plan for release 1.1
+-----------------------------------------------------
+
+After release 1.0 was signed off, its README, release notes, run records, stage report, constraints, layout
+settings, ECO stage, sign-off configuration, synthesis log and routed picture were reviewed, and one clean
+``make signoff`` was run (rows D1 to D3). The plan for release 1.1, the C4 change as a functional ECO, was then
+reviewed against the crossing unit's RTL, the hand-off header script, the sign-off's frozen, rebuilt and record
+rules and the scan stitching script, without running a flow (rows E1 to E5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - None. A clean ``make signoff`` of the 1.0 sources gave SIGNOFF PASS with the release figures, and the
+       netlist and SPEF sums of the release notes.
+     - none
+     - None needed. The two-release build keeps 1.0 byte for byte.
+     - Every whole ``make signoff``, which rebuilds 1.0 first. The rebuilt check compares its seven views.
+   * - D2
+     - The 1.0 synthesis log holds 14 warnings with no stated reason: 11 reads that can pass an array's end, one
+       index never in range, power-up X at ``apb_pslverr`` and three more outputs, and the dont_use clock gate.
+     - minor
+     - Each warning is listed with its reason in tools/eco/synth_warnings.toml. Where the reason rests on
+       behaviour, an assertion in release 1.1's RTL holds it (slot number below six in the ingest, live stripe
+       numbers in the range coder and the packer, at most two early bytes). No assertion fired, so no warning
+       was real and no logic changed.
+     - ``make check-synth-warnings`` in CI on both releases' synthesis logs, seen to fail on an added, a removed
+       and a changed warning. The bench runs of release 1.1 hold the assertions.
+   * - D3
+     - The layout holds no spare cells, so any fix after release changes the base layers.
+     - minor
+     - The 1.1 ECO places spare cells in free rows over both arms of the L and beside the CDF and range-coder
+       logic, inputs tied, dont_touch, named ``spare_*`` (counts and places in the integration notes).
+     - The 1.1 sign-off (``signoff_8``), whose placement, routing and frozen checks include the spares.
+   * - E1
+     - An event in the window after an APB reset. Keeping events pending in the core changes nothing, because
+       the APB side's first snapshot after its reset only loads the reference.
+     - serious
+     - The change is made on the APB side, and the specification says which events around the reset are
+       reported (all that the last copy before the reset did not carry, unless a core reset meets it).
+     - The 1.1 bench run of the window, which fails on 1.0, and the 1.1 mutant draw.
+   * - E2
+     - An event a few ``apb_clk`` cycles before a write of 1: whether the bit ends set depends on the snapshot's
+       phase, so a bench at one clock phase confirms a specification that silicon can break.
+     - serious
+     - The 1.1 interface specification gives exact outcomes outside stated windows and either outcome inside,
+       with bounds in ``apb_clk`` and ``core_clk`` cycles, derived in the block specification.
+     - The 1.1 bench run, which sweeps event offsets over several phases and ratios of the two clocks.
+   * - E3
+     - Any commit to tools/ or flow/ changes the source commit in the header of every view, which the rebuilt
+       check compares, so the committed 1.0 views fail.
+     - serious
+     - The ECO's files stand in eco/ and tools/eco/, and the header's source list follows the release: 1.0's
+       leaves out tools/eco, and 1.1's adds eco.
+     - The 1.0 sign-off's rebuilt check in every whole ``make signoff`` after the ECO landed.
+   * - E4
+     - A landing that breaks the ECO's patch or the 1.1 bench passes CI, and both hand-offs would write one
+       folder.
+     - serious
+     - The 1.1 function change is one patch (eco/release_1.1.patch) over RTL, bench and model, with its own
+       design description. CI runs the 1.1 configuration's lock, design, bench, coverage and mutant checks and
+       its model, and ``make signoff`` builds and signs both releases into their own folders.
+     - CI and the clean ``make signoff`` (``signoff_8``).
+   * - E5
+     - A new ``core_clk`` flop of the crossing unit stitched into chain 7 (``apb_clk``). Shift hold between the
+       clocks is cut, the sign-off traces no chains, and a zero-delay shift simulation passes.
+     - serious
+     - The ECO stitches a new flop only mid-chain into a chain of its own clock. The scan definition fails on a
+       chain with flops of two clocks, naming the first such flop.
+     - The scan definition in every hand-off, seen to fail on a flop moved into a chain of the other clock, and
+       the scan shift simulation of the ECO layout.
+

@@ -6,17 +6,28 @@ power grid up to M9. The ingest DMA abuts its west edge, the output staging buff
 and APB, clocks, resets and scan enter from the south edge. The ports and registers are specified in the
 interface specification, and the coding in the block specification.
 
+Two releases are handed out. Release 1.1 is the current one: release 1.0's signed layout with one functional
+change made as an ECO, which reports every error event that an APB reset meets (interface specification, Error
+events and resets) and adds spare cells. Its outline, pins, macros, placement of every 1.0 cell, clock tree and
+power grid are those of 1.0, so a floorplan made for 1.0 takes 1.1 unchanged. The release 1.1 ECO document
+describes the change, and the release notes list what each release holds.
+
 Figures that come from a layout or a sign-off run name the run beside them. ``signoff_5`` is the whole sign-off
-of the routed layout in the frozen outline (``make signoff`` from a clean checkout of commit ``228dfa5``, SIGNOFF
-PASS), and its layout is the one that the hand-off views were written from (``build/layout/lic_engine.final.def``
-and its chain file ``scan_chains.final.txt``).
+of the 1.0 layout in the frozen outline (``make signoff`` from a clean checkout of commit ``228dfa5``, SIGNOFF
+PASS), and its layout is the one that the 1.0 views were written from (``build/layout/lic_engine.final.def`` and
+its chain file ``scan_chains.final.txt``). The 1.1 figures come from ``signoff_8``, the release run of both
+releases, and the 1.1 views from the ECO layout (``build/eco1/layout/lic_engine.final.def``). Where this document
+gives a 1.0 figure alone, 1.1 has the same within the rounding shown, because the ECO moved no 1.0 cell and left
+setup and hold slack unchanged at the slow and fast corners.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into ``build/handoff/``, and ``make views`` copies
-the small ones into ``views/``. Each view in ``views/`` begins with a header that names the commit of the
-layout that it was written from.
+``make handoff`` writes every view of release 1.0 from its routed database into ``build/handoff/``, and ``make
+views`` copies the small ones into ``views/``. ``make handoff-1.1`` and ``make views-1.1`` do the same for release
+1.1, into ``build/eco1/handoff/`` and ``views/1.1/``. Each view begins with a header that names the last commit
+of the sources of its release's layout. The table names the 1.0 files; release 1.1's have the same names in its
+folders.
 
 =================================  =====================================================================
 view                               use
@@ -227,7 +238,8 @@ from its first pixel.
 
 Both resets together, as at power-up, combine the two columns. The registers take their defaults, so the engine
 takes no pixel until you write a valid configuration and set ``CTRL.ENABLE``, and the core clears its stores
-after its own reset ends. You can release the two pins in either order. The core starts an image only with a copy
+after its own reset ends. You can release the two pins in either order. With release 1.1, pull ``apb_rst_n`` low
+first, or both together, and keep ``core_rst_n`` low until ``apb_rst_n`` has been low for four ``apb_clk`` edges. The core starts an image only with a copy
 of the configuration made after its own reset, and a write applies to every image whose first pixel is accepted
 16 ``apb_clk`` cycles or more after the write completes (interface specification, section Configuration).
 
@@ -330,14 +342,40 @@ by placement and reordered after register cloning, so their lengths and order ch
 next. Take them, with each flop's traced polarity, from the scan chain definition of the release,
 ``views/lic_engine.scan.toml``.
 
+Changes in release 1.1
+----------------------
+
+=============================  ==================================================================================
+item                           release 1.1 against release 1.0
+=============================  ==================================================================================
+``ERRORS``                     an event that an APB reset meets is reported after the reset, and the outcomes
+                               around a reset or a write of 1 are exact outside stated windows (interface
+                               specification, Snapshot timing and Error events and resets)
+``STATUS.IDLE``, ``IMAGES``,   keep the last snapshot before an APB reset until the first copy after it, at the
+``BYTESn``                     7th to 9th ``apb_clk`` edge after ``apb_rst_n`` rises
+resets                         at power-up, keep ``core_rst_n`` low until ``apb_rst_n`` has been low for four
+                               ``apb_clk`` edges, and keep ``apb_rst_n`` high for at least 7 ``apb_clk`` cycles
+                               between two APB resets. Otherwise a bit may be set without an event, or an event
+                               lost
+netlist                        17 cells of the new cones in, 12 gates of the old cones out, and the restart mark
+                               ``u_cdc.snap_restarted`` clocked by ``apb_clk`` in place of the snapshot's gated
+                               clock. Every other cell, net name and scan position is 1.0's
+spare cells                    369 in 41 groups of nine (NAND2, NOR2, two inverters, buffer, AO21, OA21, AO22,
+                               SDFHx1), with 41 tie cells, named ``spare_*``, inputs tied low, in no scan chain
+                               and on no clock tree: 310 in the west arm, 20 in the east arm south of the notch,
+                               40 among the CDF unit's cells and 40 among the range coder's. The scan definition
+                               lists the 41 spare flops under ``[spares]``
+abstract                       equal to 1.0's below the header (``make lef-1.1`` compares them)
+timing views, SDC, scan and    rewritten from the ECO layout. The port budgets and clock arrivals are those of
+stage report                   1.0 within 0.1 ps
+=============================  ==================================================================================
+
 Known limits
 ------------
 
-* An error event in the core within 16 ``apb_clk`` cycles after an APB reset ends may leave its bit in
-  ``ERRORS`` clear, so a marker error in the tail of the image in progress can go unreported (interface
-  specification, section Resets, and design review, row C4). No test drives an event into that window. The
-  planned change, after release 1.0, keeps error events pending in the core until the status snapshot has
-  carried them.
+* Release 1.0 only: an error event in the core within 16 ``apb_clk`` cycles after an APB reset ends may leave
+  its bit in ``ERRORS`` clear, so a marker error in the tail of the image in progress can go unreported (release
+  1.0 interface specification, section Resets, and design review, row C4). Release 1.1 reports it.
 * The SRAM macros have only typical timing views, which the sign-off and the timing views derate by 10% at SS
   and FF. Every figure on a path through a macro is therefore an estimate, the worst hold slack of ``signoff_5`` among
   them.

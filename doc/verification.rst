@@ -530,8 +530,9 @@ chains are stitched, against the RTL. On the routed netlist it gives no answer, 
 placement have no partner in the RTL, so the routed netlist rests on the sign-off command's ``equiv`` and ``rtl``
 checks, which passed in ``signoff_1``.
 
-No run drives an error event into a window of the interface specification around a reset, where either value of
-its bit is allowed, so the runs check only outcomes that the specification makes exact.
+In release 1.0 no run drives an error event into a window of the interface specification around a reset, where
+either value of its bit is allowed, so its runs check only outcomes that the specification makes exact. Release
+1.1's error window run sweeps those windows (section Release 1.1).
 
 Own checks
 ----------
@@ -901,3 +902,133 @@ bump sources   the configuration's feed points of the outline before the        
                freeze, against the routed grid of the frozen outline             the routed grid
 =============  ================================================================  ===================================
 
+
+Release 1.1
+-----------
+
+Release 1.1 changes the APB side of the crossing unit so that every error event that an APB reset meets is
+reported (interface specification, Error events and resets). Its RTL, testbench and model are release 1.0's with
+the patch ``eco/release_1.1.patch``, which ``make release-1.1`` applies to a copy in ``build/release_1.1``. Its
+sign-off configuration is ``signoff/lic_engine_eco1.toml``, and ``make function-1.1`` runs its lock, design,
+bench, coverage and mutant checks, in CI too.
+
+Error window run
+^^^^^^^^^^^^^^^^
+
+The ``apb_reset`` run takes ``+error_window`` in release 1.1. After its case, the bench sends images of six
+stripes one column wide, so that a pixel enters in every cycle, and raises each error kind against every case of
+the specification: an APB reset with the event before its window, inside it, while the port is held in reset and
+after the release; a write of 1 to the bit; a write of 1 that completes at edges 6 to 13 after an APB reset; a
+core reset alone or meeting an APB reset; and an image after both resets. Event edges and bounds are those of the
+interface specification (Snapshot timing). Each window is swept one cycle at a time, with trials on both sides,
+at APB periods of 5.0, 4.1, 6.3 and 3.7 ns, each at two phases against ``core_clk``. After each APB reset
+``ERRORS`` is read back to back, and every read is held to the bounds on the snapshot's age. The run needs the
+output always ready, because a held pipeline delays the ``LINE`` event edge, and refuses to start otherwise.
+
+======================================  ====  =====  ====
+trials                                  LINE  SHORT  DROP
+======================================  ====  =====  ====
+APB reset                               152   152    152
+write of 1                              120   120    120
+write of 1 after an APB reset           32    32     32
+core reset                              16    16     16
+image after both resets                 8     8      0
+snapshot age                            16    16     16
+======================================  ====  =====  ====
+
+Inside the windows both outcomes were read for every kind (``LINE`` 84 clear and 48 set, ``SHORT`` 94 and 34,
+``DROP`` 95 and 29), except for a write of 1 at edge 9 or 10 after an APB reset, which read only clear. The
+soonest bit was set 3.38 periods after its event edge, against a bound of more than 3. The run takes 1.4 s of
+Verilator, and all twelve runs together 2.1 to 2.5 s.
+
+On the release 1.0 RTL the run fails with 71 errors, which is review row C4's failing case. 69 are APB reset
+trials whose event came while the port was held in reset, for example::
+
+   ERROR (8128.663 ns, core cycle 9144): APB reset trial, LINE event edge 1.24 periods of 5.00 ns from the
+   fall of apb_rst_n, held low 3.30 periods: ERRORS.LINE reads 0, the specification gives 1
+   ERROR (12448.663 ns, core cycle 14003): write of 1 after an APB reset trial, LINE event edge 3.06 periods
+   of 5.00 ns after the fall of apb_rst_n, write of 1 done at edge 8 after the rise: ERRORS.LINE reads 0, the
+   specification gives 1
+
+Release 1.0 keeps C4 as its known limit, stated in its interface specification.
+
+Mutants and coverage of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off's draw on release 1.1 catches 30 of 30 mutants over all modules and 20 of 20 in control logic, with
+99.8% of lines and 99.4% of branches covered (the same range coder lines as in 1.0 stay unreached). Of 1.0's two
+survivors, the clock gate of the status holding register held open is now caught by the error window run, whose
+reads show the bit 1.6 to 2.9 periods after the event edge against the bound of more than 3. The gating of
+``snap_events`` by ``status_loads[1]`` is gone from the RTL, so that mutant is no longer drawn. A draw with
+``--seed 2`` catches 27 of 30 and 20 of 20. Its survivors:
+
+==========================================  =================================================================
+mutant                                      reason
+==========================================  =================================================================
+one bit of ``snap_counts`` inverted         ``seen_counts`` copies the inverted bit too, so the comparison
+                                            never changes
+enable of the configuration copy gate       the core's copy only gets fresher, and the interface
+inverted (``u_config_gate``)                specification gives no lower bound on that copy's age
+depth bit inverted in the sign selection    needs an image whose corrected prediction passes the top of the
+of ``reduce`` (``lic_bias.sv``)             range on a pixel in the upper half below the maximum, which no
+                                            case holds yet
+==========================================  =================================================================
+
+The assertions behind the synthesis warnings (``a_slot_in_range``, ``a_live_stripe`` twice and
+``a_early_count``) hold in every run. Each was seen to fire in a scratch copy of the RTL: a slot counter that
+wraps at 6, stripe 6 forced onto flush tokens at cycle 13 and at cycle 17, and an early byte count of 3.
+
+Checks of release 1.1
+^^^^^^^^^^^^^^^^^^^^^
+
+===================  =============================================================  ===================================
+check                bad input                                                      result
+===================  =============================================================  ===================================
+error window run     the release 1.0 RTL                                            71 errors, see above
+error window run     the status holding register loading every cycle                bits set 1.6 to 2.9 periods after
+                                                                                    the event edge
+error window run     an APB side that copies at the first handshake after a reset   a bit set before edge 8 after the
+                                                                                    release
+error window run     a core that answers one status request in three                a bit clear 10.46 periods after
+                                                                                    the event edge
+error window run     the restart mark carried to no later copy                      a bit set with no event of its
+                                                                                    kind
+cone patch           the 1.1 netlist given as the old release                       the layout differs from the old
+                                                                                    release at 5 sinks
+cone patch           a 1.1 netlist without ``status_loaded``                        a lost sink, exit 1
+cone patch           an edit list that leaves a patched net without a driver        ``Net _27681_ of the patch has 0
+                                                                                    drivers``
+lef-1.1              the 1.1 abstract with ``apb_paddr[0]`` moved by 0.144 um       the abstracts differ in 2 lines
+scan definition      a ``core_clk`` flop moved mid-chain into chain 3, in the       ``chain 3 on core_clk holds 1 flops
+                     netlist and the chain file                                     of apb_clk``, with its name
+scan definition      a chain-7 flop hung on a ``core_clk`` leaf                     ``chain 7 on apb_clk holds 1
+                                                                                    flops of core_clk``
+views                the 1.1 scan definition with a spare count of 40               ``41 spare flops listed against a
+                                                                                    count of 40``
+synthesis warnings   a log with one added, one removed or one changed warning, one  exit 1, naming the warning
+                     that ends early
+===================  =============================================================  ===================================
+
+The view check now traces the clock of every flop of a chain. Before release 1.1 it traced only the first and
+the last, so a flop of the other clock in mid-chain passed it, and only the scan definition caught one.
+
+Limits of the release 1.1 tests
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The trial images of the error window run are not compared word for word, because they have no model vectors.
+  The store-clear monitor is off during the trials, and the snapshot bounds of ``STATUS.IDLE``, ``IMAGES`` and
+  ``BYTESn`` are not checked.
+* ``DROP`` cannot be raised in the first cycles after an APB reset, because the configuration copy is disabled
+  then, and has no trials of an image after both resets. The case of a core reset that falls less than 5 periods
+  after the APB reset rises has one to three trials a kind.
+* When a start-of-image marker closes an image while the configuration copy is disabled, the held pixel is
+  dropped and the pixels after it set ``DROP``. Neither specification states this. The error window run avoids
+  it.
+* The windows allow one extra cycle for each synchronizer, and the torn-copy limit (an ``apb_clk`` period above
+  four ``core_clk`` periods) is derived, not simulated. No run checks the power-up order that the interface
+  specification asks of the resets from a random start of the whole design.
+* From random register starts, the bias unit's assertion ``a_clear_alone`` fails at time 0 in 5 of 100 RTL runs
+  of release 1.0 and 1.1 alike. Netlists have no assertions, and the sign-off's bench starts from all ones.
+* The ECO's cone patch compares functions by 8,192 random patterns, which is no proof. The sign-off's equivalence
+  check proves the ECO netlist equal to the synthesized 1.1 netlist. The patch adds or removes no register, and
+  stops if a release does.

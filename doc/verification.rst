@@ -998,6 +998,8 @@ cone patch           the 1.1 netlist given as the old release                   
 cone patch           a 1.1 netlist without ``status_loaded``                        a lost sink, exit 1
 cone patch           an edit list that leaves a patched net without a driver        ``Net _27681_ of the patch has 0
                                                                                     drivers``
+release-1.1          the patch with one context line of ``rtl/lic_cdc.sv`` changed  ``1 out of 6 hunks FAILED``, make
+                                                                                    stops
 lef-1.1              the 1.1 abstract with ``apb_paddr[0]`` moved by 0.144 um       the abstracts differ in 2 lines
 scan definition      a ``core_clk`` flop moved mid-chain into chain 3, in the       ``chain 3 on core_clk holds 1 flops
                      netlist and the chain file                                     of apb_clk``, with its name

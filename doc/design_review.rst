@@ -205,7 +205,7 @@ running a flow. Rows C1 to C5 are its findings.
        handshake after the reset copies nothing, and the restart mark of answers that the reset left uncopied is
        carried to the next comparison.
      - Release 1.1's bench run ``apb_reset`` with the window sweep, which passes on 1.1 and fails on the 1.0 RTL
-       (doc/verification.rst, section on the ERRORS window). Release 1.0 keeps the row as its known limit.
+       (verification, section Release 1.1). Release 1.0 keeps the row as its known limit.
    * - C5
      - The run records gave slacks but no paths, so a reader could not see which stage limits the clock or where
        hold is thin (+6.5 ps at FF in ``signoff_4``).

@@ -1,12 +1,161 @@
-lic_engine release 1.0
-======================
+lic_engine release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's signed layout with one functional change, made as an ECO on the routed database, and
+with spare cells for later fixes. Integration can take it in place of 1.0 without a change of floorplan: outline,
+pins, macros, power grid, clock tree and the place of every 1.0 cell are those of 1.0.
+
+Change
+^^^^^^
+
+An error event that an APB reset meets is now reported in ``ERRORS``. In 1.0 the first status snapshot after an
+APB reset only loaded the reference, so an event between the last snapshot before the reset and the second one
+after it could leave its bit clear (design review, row C4). In 1.1 the snapshot registers keep the last copy before
+the reset as the reference, the first handshake after the reset copies nothing, and the restart mark of answers
+that the reset left uncopied is carried to the next comparison. The interface specification of 1.1 gives the
+exact outcome of an event around an APB reset, a core reset and a write of 1 outside stated windows, either
+outcome inside them, a lower and an upper bound on the snapshot's age, and two rules for the resets: at power-up,
+keep ``core_rst_n`` low until ``apb_rst_n`` has been low for four ``apb_clk`` edges, and keep ``apb_rst_n`` high
+for at least 7 ``apb_clk`` cycles between two APB resets. The 1.0 text stays as the release 1.0 interface
+specification.
+
+The change is one patch against the 1.0 sources (``eco/release_1.1.patch``: the crossing unit's RTL, four
+assertions behind the synthesis warnings, the testbench's error window run and the model). The release 1.1 ECO
+document describes the ECO stages, and the integration notes list what changed at the block's boundary.
+
+Signing run
+^^^^^^^^^^^
+
+The release commit is ``7683ee1``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt release 1.0 and signed it off again, then built release 1.1 and ran ``signoff run
+signoff/lic_engine_eco1.toml --release`` and the project's own checks on the ECO layout (run `signoff_8
+<../runs/signoff_8.rst>`_)::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 41 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  parasitics   3 of 3 items passed, 144 s
+   PASS  electrical   13 of 13 items passed, 146 s
+   PASS  design       14 of 14 items passed, 147 s
+   PASS  slack        36 of 36 items passed, 149 s
+   PASS  frozen       7 of 7 items passed, 156 s
+   PASS  corners      11 of 11 items passed, 156 s
+   PASS  crossings    5 of 5 items passed, 166 s
+   PASS  coverage     3 of 3 items passed, 180 s
+   PASS  lvs          7 of 7 items passed, 289 s
+   PASS  constrained  19 of 19 items passed, 325 s
+   PASS  clocks       16 of 16 items passed, 325 s
+   PASS  sdc          21 of 21 items passed, 325 s
+   PASS  exceptions   3 of 3 items passed, 325 s
+   PASS  macros       15 of 15 items passed, 360 s
+   PASS  bench        16 of 16 items passed, 361 s
+   PASS  power        4 of 4 items passed, 437 s
+   PASS  ir           2 of 2 items passed, 576 s
+   PASS  routing      6 of 6 items passed, 595 s
+   PASS  gatesim      24 of 24 items passed, 629 s
+   PASS  equiv        6 of 6 items passed, 761 s
+   PASS  drc          3 of 3 items passed, 832 s
+   PASS  mutants      2 of 2 items passed, 853 s
+   PASS  rtl          7 of 7 items passed, 1006 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lic_engine_eco1: 31 passed; not applicable: antenna, levels, faults
+
+   views: 11 passed, 0 failed
+   7 passed, 0 failed
+   lef-1.1: the 1.1 abstract equals the 1.0 abstract below the header
+
+The same run signed release 1.0 off again, under the release bars, with SIGNOFF PASS and nothing open, and its
+routed DEF, netlist and SPEF came out byte for byte as in 1.0's release run. The figures of 1.1 match the record
+of `signoff_7 <../runs/signoff_7.rst>`_. The release commit is tagged ``v1.1``.
+
+ECO figures
+^^^^^^^^^^^
+
+==========================================  ==========================================================================
+figure                                      release 1.1 (``signoff_8``)
+==========================================  ==========================================================================
+registers whose input function changed      6: the three ``ERRORS`` flops, ``status_loaded``, the restart mark and
+                                            the enable of the snapshot's clock gate
+registers moved to another clock            1: the restart mark, from the snapshot's gated clock to ``apb_clk``
+cells added                                 427: 17 of the new cones, 369 spare cells and 41 tie cells
+cells removed, moved, resized               12 (the dead gates of the old cones), 0, 0
+nets rerouted                               130
+setup slack, func, SS                       +80.0 ps, as in 1.0
+hold slack, func, FF                        +15.4 ps (1.0: +15.9 ps), on the restart mark's scan input
+static drop, VDD / VSS                      2.31% / 1.21%, as in 1.0
+power (workload)                            79.9 mW
+==========================================  ==========================================================================
+
+The README's table gives every target of the specification against this run.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+The small views of release 1.1 are committed in ``views/1.1/``, each with a header that names the last commit of
+1.1's layout sources, and the release run's rebuilt check found each equal to the one that it rebuilt. The
+abstract equals 1.0's below its header. The GDS, the netlist and the SPEF are build products of ``make
+handoff-1.1`` (``build/eco1/handoff/``), and the release run wrote them with these sizes and SHA-256 sums:
+
+=====================  ===========  ================================================================
+view                   bytes        SHA-256
+=====================  ===========  ================================================================
+``lic_engine.gds``     64,639,484   ``f2003dadff81931de6988e7129f9409574c24d305af8b99cd957140a496992cb``
+``lic_engine.v``       8,357,822    ``50adeaae27a1d15a99b4a83c5d6f1ab35a4d8a71619a4999b0d84a5cb3cb1bfe``
+``lic_engine.spef``    37,222,172   ``8195928a3cf0132916e9056315c25803a6dcb67e1f572e2ffcbf418d10867822``
+=====================  ===========  ================================================================
+
+The netlist and the SPEF are the same, byte for byte, in every build of the release commit. The GDS sum changes
+with the time stamp in its header.
+
+The committed views:
+
+======================================  ================================================================
+view                                    SHA-256
+======================================  ================================================================
+``views/1.1/lic_engine.lef``            ``27f29f51b5d0815f3fa16712de1fe25aa694ee4987305e81b7a9511f9a9f7ece``
+``views/1.1/lic_engine_slow.lib``       ``d5f675172d3e4228a35d79969f29c4d87ec28d1798ec6c74ce2e21d3382b5b1c``
+``views/1.1/lic_engine_fast.lib``       ``028947a33b1dd8eb6410d923cafe1f535f4a2be8502079c5bff54a1ea888fb67``
+``views/1.1/lic_engine.func.sdc``       ``dd6af5c106dd258990e9bc466f6d873a216d59ecd1c32edc0e9e53590a07bcae``
+``views/1.1/lic_engine.shift.sdc``      ``dba6ebf6c7400cda7a0cdf23c372e8440fbbda5be2dced4fc216b0bc2d1d2fca``
+``views/1.1/lic_engine.scan.toml``      ``e84f9056978f2fba5170ce759437c85e169297322b97be02786aa08e4e61f10a``
+``views/1.1/lic_engine.stages.txt``     ``cef0fd00749a40985335cbb0032229b8b48f0c89b7dd45d25bfd23fc6e0b1bf4``
+======================================  ================================================================
+
+Known limits
+^^^^^^^^^^^^
+
+* The windows of the interface specification allow one extra cycle for each synchronizer, and its bound on the
+  ``apb_clk`` period (above four ``core_clk`` periods) that keeps a copy whole are derived, not simulated. The
+  power-up order of the resets that 1.1 asks is not checked by a run from a random start of the whole design.
+* The error window run does not compare its images word for word and leaves the snapshot bounds of
+  ``STATUS.IDLE``, ``IMAGES`` and ``BYTESn`` unchecked. ``DROP`` has fewer trials than the other kinds
+  (verification, section Release 1.1).
+* A start-of-image marker that closes an image while the configuration copy is disabled drops the held pixel, and
+  the pixels after it set ``DROP``. Neither specification states this.
+* The ECO's cone patch compares functions by random patterns. The sign-off's equivalence check proves the ECO
+  netlist equal to the synthesized 1.1 netlist. The ECO stages add and remove no register.
+* The east arm of the L holds two groups of spare cells only, because the bias macros fill it.
+* The limits of release 1.0 below hold for 1.1 too, except its first.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of ``lic_engine`` to chip integration: the context-modeling lossless image
 coder with six stripes in flight, laid out flat on ASAP7 in the outline frozen at 53% of the L, with the views
 that integration reads and the notes to use them.
 
 Signing run
------------
+^^^^^^^^^^^
 
 The release commit is ``31baf48``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``
 rebuilt the synthesis, the layout and the hand-off, ran ``signoff run signoff/lic_engine.toml --release`` and the
@@ -52,7 +201,7 @@ The release run takes its figures from the record of `signoff_5 <../runs/signoff
 the same layout from commit ``228dfa5``, whose figures it matched. The release commit is tagged ``v1.0``. The RTL was frozen at commit ``e452994``.
 
 Contents
---------
+^^^^^^^^
 
 ==========================  ==========================================================================================
 part                        contents
@@ -69,7 +218,7 @@ documents                   block and interface specifications, design review, v
 ==========================  ==========================================================================================
 
 Targets
--------
+^^^^^^^
 
 ==========================================  ===========================================  ==============================
 target (specification)                      limit                                        release (``signoff_6``)
@@ -95,7 +244,7 @@ power (workload, TT)                        no limit                            
 ==========================================  ===========================================  ==============================
 
 Hand-off views
---------------
+^^^^^^^^^^^^^^
 
 The small views are committed in ``views/``, each with a header that names the layout's commit, and the release
 run's rebuilt check found each equal to the one that it rebuilt. The GDS, the netlist and the SPEF are build
@@ -126,7 +275,7 @@ view                                SHA-256
 ==================================  ================================================================
 
 Known limits
-------------
+^^^^^^^^^^^^
 
 * An error event within 16 ``apb_clk`` cycles after an APB reset ends may leave its ``ERRORS`` bit clear (design
   review, row C4). The change that keeps error events pending is planned after this release.

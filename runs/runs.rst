@@ -25,6 +25,9 @@ placed                        placement   +5.9    0   -1.4  0         --   4,994
 `route_6 <route_6.rst>`_      GDS        +80.0    0  +15.9  0         0    5,464  ``fe15162``
 `signoff_5 <signoff_5.rst>`_  sign-off   +80.0    0  +15.9  0         0    5,464  ``228dfa5``
 `signoff_6 <signoff_6.rst>`_  release    +80.0    0  +15.9  0         0    5,464  ``31baf48``
+`eco1_1 <eco1_1.rst>`_        ECO 1.1    +80.0    0  +15.4  0         0    5,508  ``035185b``
+`signoff_7 <signoff_7.rst>`_  sign-off   +80.0    0  +15.4  0         0    5,508  ``0e412d0``
+`signoff_8 <signoff_8.rst>`_  release    +80.0    0  +15.4  0         0    5,508  ``7683ee1``
 ============================  =========  =====  ===  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -39,4 +42,10 @@ the layout into the outline frozen at 53% of the L, where a macro off its track 
 ``signoff_5`` signed it off there. ``signoff_6`` is the release run of 1.0 on the same layout, and
 `stage_report <stage_report.rst>`_ keeps the main lines of its latency and stage-balance report. The
 attempts on the stage balance are recorded in `stage_balance <stage_balance.rst>`_, and the first synthesis in
-`synthesis <synthesis.rst>`_. The routed layout is drawn in ``lic_engine_routed.png``.
+`synthesis <synthesis.rst>`_. The routed layout of 1.0 is drawn in ``lic_engine_routed.png``.
+
+The last three rows are release 1.1, the ECO on the routed 1.0 layout (``signoff/lic_engine_eco1.toml``), and
+their area includes the spare cells. ``eco1_1`` is the ECO itself, whose slacks come from the sign-off command's
+``--only`` run on its DEF, ``signoff_7`` its whole sign-off with ``--record``, and ``signoff_8`` the release run
+of both releases from a clean checkout, in which 1.0 came out as in ``signoff_6``. The ECO layout is drawn in
+``lic_engine_1.1_routed.png``.

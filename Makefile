@@ -36,8 +36,9 @@ equivalence-placed: $(PLACED).v
 early: $(LAYOUT_STAMPS)/place.done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# The test command of continuous integration: both releases' function checks and model, the synthesis warnings of
-# both against their list, and release 1.0's flow through placement with its checks
+# The test command of continuous integration: the function checks and model of releases 1.0 and 1.1, the synthesis
+# warnings of both against their list, release 1.0's flow through placement with its checks, and the grade's lock,
+# design, constraints, synthesis and placement with its early sign-off
 ci: tools-check
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
@@ -49,6 +50,10 @@ ci: tools-check
 	  WARNINGS_SOURCES=$(RELEASE_1_1)
 	$(MAKE) --no-print-directory equivalence-placed
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-grade-sdc
+	$(MAKE) --no-print-directory design-1.2
+	$(MAKE) --no-print-directory place-1.2
+	$(MAKE) --no-print-directory early-1.2
 
 # Hand-off views of the routed design: GDS, abstract, netlist, parasitics, the constraints of each mode, one timing
 # view for each corner, the scan chains, and the latency and stage-balance report. The timing views are written from
@@ -60,7 +65,9 @@ HANDOFF_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_READY ?= $(LAYOUT_STAMPS)/final.done
 HANDOFF_CHECKS_DIR ?= $(CHECKS_DIR)
 HANDOFF_CHECKS ?=
-handoff_session = bash -c 'set -eo pipefail; . $(LAYOUT_VARS); $(1) $(PIN) $(PNR) -exit $(2) 2>&1 | tee $(HANDOFF)/$(3).log'
+HANDOFF_VARS ?= $(LAYOUT_VARS)
+HANDOFF_FUNC_SDC ?= constraints/lic_engine.func.sdc
+handoff_session = bash -c 'set -eo pipefail; . $(HANDOFF_VARS); $(1) $(PIN) $(PNR) -exit $(2) 2>&1 | tee $(HANDOFF)/$(3).log'
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_view.tcl flow/handoff_lef.py flow/handoff_header.py \
   scripts/scan_definition.py scripts/view_files.py
 
@@ -72,12 +79,12 @@ handoff: $(HANDOFF_READY) $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_LAYOUT)/lic_engine.final.gds $(HANDOFF)/lic_engine.gds
-	grep -v set_driving_cell constraints/lic_engine.func.sdc > $(HANDOFF)/view.sdc
+	grep -v set_driving_cell $(HANDOFF_FUNC_SDC) > $(HANDOFF)/view.sdc
 	$(call handoff_session,ODB_FILE=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF),flow/handoff.tcl,abstract)
-	bash -c 'set -e; . $(LAYOUT_VARS); $(PYTHON) flow/handoff_lef.py $(HANDOFF)/lic_engine.lef \
+	bash -c 'set -e; . $(HANDOFF_VARS); $(PYTHON) flow/handoff_lef.py $(HANDOFF)/lic_engine.lef \
 	  $(HANDOFF_LAYOUT)/lic_engine.final.def $$MAX_ROUTING_LAYER'
 	$(call handoff_session,ODB_FILE=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) \
-	  MODE_SDC=constraints/lic_engine.func.sdc HANDOFF_SDC=$(HANDOFF)/lic_engine.func.sdc,flow/handoff_sdc.tcl,sdc_func)
+	  MODE_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_SDC=$(HANDOFF)/lic_engine.func.sdc,flow/handoff_sdc.tcl,sdc_func)
 	$(call handoff_session,ODB_FILE=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) \
 	  MODE_SDC=constraints/lic_engine.shift.sdc HANDOFF_SDC=$(HANDOFF)/lic_engine.shift.sdc,flow/handoff_sdc.tcl,sdc_shift)
 	$(call handoff_session,ODB_FILE=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=slow \
@@ -87,7 +94,7 @@ handoff: $(HANDOFF_READY) $(HANDOFF_SCRIPTS)
 	rm $(HANDOFF)/view.sdc
 	$(PIN) $(PYTHON) scripts/scan_definition.py --chains $(HANDOFF_LAYOUT)/scan_chains.final.txt \
 	  --netlist $(HANDOFF)/lic_engine.v --shift-sdc constraints/lic_engine.shift.sdc \
-	  --func-sdc constraints/lic_engine.func.sdc --spares 'spare_*' --out $(HANDOFF)/lic_engine.scan.toml $(LIBERTY)
+	  --func-sdc $(HANDOFF_FUNC_SDC) --spares 'spare_*' --out $(HANDOFF)/lic_engine.scan.toml $(LIBERTY)
 	$(MAKE) --no-print-directory stage-report CHECK_LAYOUT=routed CHECKS_DIR=$(HANDOFF_CHECKS_DIR) $(HANDOFF_CHECKS)
 	cp $(HANDOFF_CHECKS_DIR)/stage_report.txt $(HANDOFF)/lic_engine.stages.txt
 	$(PYTHON) flow/handoff_header.py --release $(HANDOFF_RELEASE) --written $(HANDOFF)/lic_engine.lef \
@@ -139,6 +146,7 @@ ECO_CHECKS = $(ECO_BUILD)/checks
 ECO_HANDOFF = $(ECO_BUILD)/handoff
 
 -include eco/eco.mk
+-include grade/grade.mk
 
 .PHONY: release-1.1 synth-1.1 function-1.1 model-test-1.1 handoff-1.1 views-1.1 own-checks-1.1 lef-1.1 signoff-1.0 \
   route-picture-1.1 \
@@ -203,7 +211,7 @@ lef-1.1:
 	  exit 1; \
 	fi
 
-# Whole sign-off of both releases from a clean checkout: each routed layout, its hand-off views, whose committed
+# Whole sign-off of the releases from a clean checkout: each routed layout, its hand-off views, whose committed
 # copies the sign-off compares with them, the sign-off command and the project's own checks
 signoff-1.0: $(LAYOUT_STAMPS)/final.done bump-sources
 	status=0; \
@@ -230,4 +238,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory synth-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	$(PYTHON) scripts/signoff_verdict.py --runs $(BUILD)/signoff --signed lic_engine lic_engine_eco1 \
+	  --open lic_engine_1g25 || status=1; \
 	exit $$status

@@ -137,6 +137,7 @@ check-scan-shift: $(CELL_MODELS) | $(CHECKS_DIR)
 # link against the kit's and the macros' views
 VIEWS_DIR ?= $(BUILD)/handoff
 VIEWS_DEF ?= $(BUILD)/layout/lic_engine.final.def
+VIEWS_SDC ?= constraints/lic_engine.func.sdc
 VIEWS_NEEDED = lic_engine.lef lic_engine_slow.lib lic_engine_fast.lib lic_engine.v lic_engine.scan.toml
 
 check-views: | $(CHECKS_DIR)
@@ -147,6 +148,6 @@ check-views: | $(CHECKS_DIR)
 	@status=0; \
 	$(call layout_check,scripts/check_views_link.tcl,views-link,NETLIST_FILE=$(VIEWS_DIR)/lic_engine.v) || status=1; \
 	bash -c '. $(CHECK_LAYOUT_VARS) && $(CHECK_PIN) $(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) \
-	  --def $(VIEWS_DEF) --tech-lef $$TECH_LEF --sdc constraints/lic_engine.func.sdc \
+	  --def $(VIEWS_DEF) --tech-lef $$TECH_LEF --sdc $(VIEWS_SDC) \
 	  $(LIBERTY)' 2>&1 | tee $(CHECKS_DIR)/views.log || status=1; \
 	exit $$status

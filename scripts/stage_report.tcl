@@ -75,11 +75,15 @@ set loops {
   }
 }
 
-# Budgets of the specification
-set read_budget 520.0
-set macro_input_budget 600.0
-set loop_budget 3900.0
+# Budgets of the specification, from the period
+# A stage's logic moves by the change of the period over the 5% data derate, and a loop's by six times that. The
+# period is rounded to 0.01 ps so that 888.8 ps gives the specification's 520, 600 and 3900 ps exactly.
 set core_period [get_property [get_clocks core_clk] period]
+set stage_shift [expr {(round($core_period * 100.0) / 100.0 - 888.8) / 1.05}]
+set read_budget [expr {520.0 + $stage_shift}]
+set macro_input_budget [expr {600.0 + $stage_shift}]
+set loop_budget [expr {3900.0 + 6.0 * $stage_shift}]
+set loop_budget_ns [string trimright [string trimright [format %.2f [expr {$loop_budget / 1000.0}]] 0] .]
 
 set lines {}
 proc emit {{text ""}} {
@@ -254,7 +258,7 @@ emit ""
 emit "Each step is timed from the registers that launch it to the registers or macros that it loads, and shows its"
 emit "worst path. The loop's slack is the sum of its six steps' slacks, which is six periods less the arrivals,"
 emit "setups and uncertainty of its steps, so a cycle in which the state waits counts one whole period. The logic"
-emit "sum (arrivals less clock-to-output or read) is set against the specification's loop budget of 3.9 ns."
+emit "sum (arrivals less clock-to-output or read) is set against the specification's loop budget of $loop_budget_ns ns."
 foreach {loop title steps} $loops {
   emit ""
   emit "$loop loop: $title"

@@ -8,7 +8,7 @@ import subprocess
 # The layout's sources of each release. The hand-off scripts are left out, because they change no layout, and so
 # are the files that later releases added, which an earlier layout never reads. Release 1.1 is the 1.0 layout
 # changed by the ECO, so its sources add the ECO's. Release 1.2 is a new layout of 1.1's function with the grade's
-# own constraints and settings.
+# own constraints and settings, and leaves out the grade's make targets and its probe of the 1.1 layout.
 SOURCES = {
     "1.0": (["rtl", "constraints", "flow", "tools", "design.json"],
             [":(exclude)flow/handoff*", ":(exclude)tools/eco", ":(exclude)tools/grade"],
@@ -16,8 +16,9 @@ SOURCES = {
     "1.1": (["rtl", "constraints", "flow", "tools", "design.json", "eco"],
             [":(exclude)flow/handoff*", ":(exclude)tools/grade"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco"),
-    "1.2": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade"], [":(exclude)flow/handoff*"],
-            "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade"),
+    "1.2": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade"],
+            [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*"],
+            "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe"),
 }
 
 

@@ -35,8 +35,8 @@ $(LAYOUT_STAMPS)/cts.sum: $(LAYOUT_STAMPS)/place_ir.done
 .PHONY: place-ir
 place-ir: $(LAYOUT_STAMPS)/place_ir.done
 
-# Detailed routing waits for a global route whose slack the routed repair can close: routing took setup up by
-# 9 ps and hold down by 5 ps on the grade's first layout (runs/grade_1.rst)
+# Detailed routing waits for a global route whose slack the routed repair can close. From global routing to sign-off
+# the grade's first layout gained 9 ps of setup and lost 5 ps of hold (runs/grade_1.rst).
 ROUTE_READY_SETUP = -10
 ROUTE_READY_HOLD = 5
 $(eval $(call layout_stage,route_ready,$(LAYOUT_STAMPS)/grt.done grade/layout/route_ready.py $(GRADE_LAYOUT_FILES),\

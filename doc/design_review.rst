@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each row below is a fault that they showed with a failing case, the change made to the
 plan, and the test or run that covers it. Rows R1 to R9 come from the first review of the plan, and rows S1 to S3
 from a second review of the plan and the requirements. Rows C1 to C5 come from a review of the implementation
-after the first full pass, rows D1 to D3 from a review of release 1.0, and rows E1 to E5, at the end, from a review
-of the plan for release 1.1.
+after the first full pass, rows D1 to D3 from a review of release 1.0, rows E1 to E5 from a review of the plan
+for release 1.1, rows F1 to F3 from a review of release 1.1, and rows G1 to G5, at the end, from a review of the
+plan for release 1.2, the 1.25 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -292,4 +293,68 @@ rules and the scan stitching script, without running a flow (rows E1 to E5).
        chain with flops of two clocks, naming the first such flop.
      - The scan definition in every hand-off, seen to fail on a flop moved into a chain of the other clock, and
        the scan shift simulation of the ECO layout.
-
+   * - F1
+     - A fix in the bias or packer logic east of the central column finds the nearest spare group far off, since
+       the east arm of release 1.1 holds 2 of its 41 groups (20 cells).
+     - minor
+     - Release 1.2 designs the spares into its flow: one group for each 24 um square of rows in each arm, so the
+       east arm holds 6 of the 42 groups (54 cells) for 17.7% of the rows, and 4 groups each among the CDF and
+       range-coder logic. The stage stops when a region gets no group. Release 1.1 keeps its spares.
+     - The spare count by region in the grade's layout records and in the integration notes, and the stage seen
+       to stop on a pitch that leaves the east arm empty.
+   * - F2
+     - A start-of-image marker that closes an image while the configuration copy is disabled drops the held
+       pixel, and the pixels after it set DROP. Neither specification states it.
+     - minor
+     - Open. The specification is to state the outcome, and a bench run is to check it, in a later functional
+       change. Release 1.2 keeps release 1.1's function, so it has the same behaviour.
+     - Listed in the release notes of 1.1 and 1.2.
+   * - F3
+     - Release 1.1 closes at 888.8 ps with +80.0 ps at SS and 8.6% SLVT of 32%, so a faster clock would close on
+       the same kind of layout.
+     - observation
+     - The 1.25 GHz grade, release 1.2, in the same outline and pins.
+     - Release 1.2's sign-off.
+   * - G1
+     - The plan gave the loops 4.8 ns and quoted +1,136 ps for the range loop. By the specification's own
+       derivation a stage at 800 ps has about 566 ps of logic and a loop about 3.4 ns, so the range loop
+       (3,387 ps) keeps almost nothing and s14 (748.8 ps) misses by about 9 ps. The stage report's 520, 600 and
+       3,900 ps budgets are fixed numbers.
+     - serious
+     - The grade document derives the budgets at 800 ps (566, 435 and 515 ps, 3,393 ps a loop). The stage report
+       takes them from the period, equal to the specification's at 888.8 ps. The timing probe of release 1.1's
+       layout at 800 ps lists the failing paths by stage and unit, and the range coder heads the plan.
+     - The grade's stage report and sign-off at 800 ps, the 1.0 and 1.1 stage reports rebuilt equal to their
+       views, and the probe's run record.
+   * - G2
+     - IR drop judged with the 1.125 GHz macro powers. At 1.25 GHz they are about 2.78 and 1.33 mW, and the
+       frequency alone takes the worst drop towards 2.6%.
+     - serious
+     - The grade's limits scale the macro powers by 888.8 / 800. The drop at placement, with the workload's macro
+       powers scaled the same way and the cells at 800 ps, must pass before the clock tree and routing.
+     - The grade's ir check, and the placement stage of ``make place-1.2``, seen to fail with the macros' power
+       tripled.
+   * - G3
+     - The locked pending list for the bench accepts any row, so a row for 1.0 or 1.1 would let a plain
+       ``make signoff`` end OPEN, exit 0, on a 1.0 rebuild that no longer matches.
+     - serious
+     - ``make signoff`` ends with a verdict check: releases 1.0 and 1.1 must end in SIGNOFF PASS, the grade in
+       PASS or OPEN, and the lists of open items may hold only the grade's rows.
+     - ``scripts/signoff_verdict.py`` in ``make signoff``, seen to fail on a run that ended PARTIAL and on a
+       pending row of release 1.1.
+   * - G4
+     - The grade's frozen start is release 1.1's ECO layout, which exists only after 1.0's route and the ECO, so a
+       standalone grade sign-off fails its frozen check, and a release run of all three fails while the grade is
+       open.
+     - serious
+     - ``make signoff-1.2`` builds release 1.1's ECO layout before the grade. ``make signoff`` accepts the grade
+       OPEN with only its own rows, and the grade's release run is its own configuration with ``--release``.
+     - ``make signoff-1.2`` and ``signoff run signoff/lic_engine_1g25.toml --release`` from a clean checkout.
+   * - G5
+     - The stage report times ideal clocks and can't see skew, while skew hurts hold at FF, the port registers'
+       window and the paths at macro clock pins.
+     - serious
+     - No useful skew is used: the tree is bounded at 30 ps and no register is skewed on purpose. Sign-off's
+       propagated setup and hold at SS and FF and its port-skew item judge the tree. Should a later layout skew
+       registers, port and macro-side registers stay unskewed and the skewed ones are listed.
+     - The grade's slack and clocks checks.

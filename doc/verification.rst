@@ -1034,3 +1034,63 @@ Limits of the release 1.1 tests
 * The ECO's cone patch compares functions by 8,192 random patterns, which is no proof. The sign-off's equivalence
   check proves the ECO netlist equal to the synthesized 1.1 netlist. The patch adds or removes no register, and
   stops if a release does.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.25 GHz grade of release 1.1. Its RTL, testbench, model and cases are release 1.1's, copied by
+``make release-1.2`` into ``build/release_1.2``, and its design description (``build/release_1.2.json``) states
+``core_clk`` at 0.8 ns, so the bench, the gate simulation and the power run at 800 ps. The grade changes no
+function, so every test of release 1.1 applies unchanged, and no RTL patch of its own was needed. ``make
+function-1.2`` runs the lock, design, bench, coverage and mutant checks of ``signoff/lic_engine_1g25.toml``, and CI
+runs its lock and design checks.
+
+At 800 ps all twelve bench runs pass, the workload gives 0.99953 pixels per cycle as at 888.8 ps, and the draw
+catches 30 of 30 mutants over all modules and 20 of 20 in control logic, with 99.8% of lines and 99.4% of
+branches covered. The sign-off's gate simulation of the grade's netlists passes every run.
+
+Checks of release 1.2
+^^^^^^^^^^^^^^^^^^^^^
+
+===================  =============================================================  ===================================
+check                bad input                                                      result
+===================  =============================================================  ===================================
+check-grade-sdc      the grade's constraints with 20 ps of setup uncertainty        the constraints differ in more
+                                                                                    than the period, exit 1
+drop at placement    the macros' power tripled                                      ``FAIL VDD: worst static drop
+                                                                                    47.33 mV, 7.51%``, exit 1
+route gate           a least setup slack of +80 ps against +70.9 ps                 ``FAIL worst setup slack``,
+                                                                                    exit 1
+route gate           an empty report                                                no slack found, exit 1
+spare cells          a pitch of 90 um, four groups near each unit                   ``No spare group lies in the
+                                                                                    region east arm``, the stage stops
+spare cells          no group among the units, or no pitch                          the stage stops, naming the
+                                                                                    region or the setting
+lef-1.2              the 1.2 abstract with ``apb_clk`` moved by 0.048 um            the abstracts differ in 2 lines
+signoff verdict      a release 1.0 run that ended SIGNOFF PARTIAL                   ``FAIL lic_engine SIGNOFF
+                                                                                    PARTIAL, must be PASS``, exit 1
+signoff verdict      a pending row of release 1.1                                   ``holds lic_engine_eco1:slack``,
+                                                                                    exit 1
+stage report         its reference period set to 888.0 ps                           the 1.1 report differs from its
+                                                                                    view in 14 lines
+timing probe         copies that keep five endpoints, take the period as 888.8 ps   the probe stops on each
+                     or look for a port in place of the clock pin
+===================  =============================================================  ===================================
+
+The stage report's budgets follow the period. Rebuilt at 888.8 ps, the reports of releases 1.0 and 1.1 equal
+their committed views below the header, and at 800 ps they give 435, 515 and 3,393 ps, as the grade document
+derives.
+
+Limits of the release 1.2 tests
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Every limit of release 1.1's tests holds for 1.2, since the function and the bench are the same.
+* The drop at placement prices the cells at the timer's activity at 800 ps, not at the workload's. Its total of
+  112 mW lies above the 88.9 mW that the sign-off's workload gives on the routed layout, so the check errs on the
+  safe side, but its map is not the workload's map.
+* The route gate's thresholds (-10 ps of setup, +5 ps of hold at global routing) rest on two layouts of the grade.
+* The timing probe reads about 9 ps worse than the sign-off on release 1.1's layout, so its figures at 800 ps
+  point at paths and do not judge them.
+* The spare flops are plain ``DFFHQNx1`` cells, so a metal fix that needs a scan flop can't take one from the
+  spares. Each tie cell drives the 21 inputs of its group, beyond what repair allows a net, and repair leaves it
+  because the spares are not to be touched.

@@ -14,7 +14,8 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 PLACED = $(BUILD)/layout/lic_engine_placed
 
-.PHONY: all function early placed-netlist equivalence-placed ci handoff views signoff bump-sources signoff-paths
+.PHONY: all function early placed-netlist equivalence-placed ci handoff views signoff bump-sources signoff-paths \
+  check-reproduced
 
 all: place
 
@@ -233,12 +234,20 @@ signoff-1.1: $(ECO_READY)
 
 SIGNOFF_FLAGS_1_1 ?= $(SIGNOFF_FLAGS)
 
+# The routed DEF, netlist and SPEF of each signed release, which every later build of the releases must give byte
+# for byte: their SHA-256 sums from the release runs, with paths below the build folder
+RELEASE_SUMS = runs/release_sums.sha256
+
+check-reproduced:
+	cd $(BUILD) && sha256sum --strict --check $(abspath $(RELEASE_SUMS))
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory synth-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory check-reproduced || status=1; \
 	$(PYTHON) scripts/signoff_verdict.py --runs $(BUILD)/signoff --signed lic_engine lic_engine_eco1 \
 	  --open lic_engine_1g25 || status=1; \
 	exit $$status

@@ -207,3 +207,7 @@ six-cycle loops at 800 ps                closed                     range loop +
 select and advance registers             at most 32 sinks           at most 29
 SLVT share                               at most 32%                19.1% synthesized, 15.1% routed
 =======================================  =========================  =========================================
+
+The release run ``signoff_10``, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``bf4c918``, built the grade's layout again from its sources, gave SIGNOFF PASS under the release bars with nothing
+open and the same figures, and rebuilt views equal to those of ``views/1.2/``; the own checks passed.

@@ -6,11 +6,14 @@ power grid up to M9. The ingest DMA abuts its west edge, the output staging buff
 and APB, clocks, resets and scan enter from the south edge. The ports and registers are specified in the
 interface specification, and the coding in the block specification.
 
-Two releases are handed out. Release 1.1 is the current one: release 1.0's signed layout with one functional
-change made as an ECO, which reports every error event that an APB reset meets (interface specification, Error
-events and resets) and adds spare cells. Its outline, pins, macros, placement of every 1.0 cell, clock tree and
-power grid are those of 1.0, so a floorplan made for 1.0 takes 1.1 unchanged. The release 1.1 ECO document
-describes the change, and the release notes list what each release holds.
+Three releases are handed out. Release 1.1 is the current 1.125 GHz part: release 1.0's signed layout with one
+functional change made as an ECO, which reports every error event that an APB reset meets (interface
+specification, Error events and resets) and adds spare cells. Its outline, pins, macros, placement of every 1.0
+cell, clock tree and power grid are those of 1.0, so a floorplan made for 1.0 takes 1.1 unchanged. The release 1.1
+ECO document describes the change. Release 1.2 is the 1.25 GHz grade of release 1.1: the same function in a new
+layout closed with ``core_clk`` at 800 ps, in the same outline with the same pins, macro places and M8 and M9
+grid, so a floorplan made for 1.1 takes 1.2 unchanged too. Section Release 1.2, the 1.25 GHz grade, below says
+what differs for a chip that takes it, and the release notes list what each release holds.
 
 Figures that come from a layout or a sign-off run name the run beside them. ``signoff_5`` is the whole sign-off
 of the 1.0 layout in the frozen outline (``make signoff`` from a clean checkout of commit ``228dfa5``, SIGNOFF
@@ -369,6 +372,45 @@ abstract                       equal to 1.0's below the header (``make lef-1.1``
 timing views, SDC, scan and    rewritten from the ECO layout. The port budgets and clock arrivals are those of
 stage report                   1.0 within 0.1 ps
 =============================  ==================================================================================
+
+Release 1.2, the 1.25 GHz grade
+-------------------------------
+
+Release 1.2 has release 1.1's function, registers, reset rules and interface specification, and an abstract equal
+to 1.1's below its header (``make lef-1.2`` compares them). Its views are in ``views/1.2/`` and
+``build/grade/handoff/``, written from ``build/grade/layout/lic_engine.final.def``, and its figures come from
+``signoff_10``, the release run of all three releases. A chip that takes it differs from one that takes 1.1 in
+these items:
+
+=============================  ==================================================================================
+item                           release 1.2 against release 1.1
+=============================  ==================================================================================
+``core_clk``                   800 ps (1.25 GHz). Run ``apb_clk`` at more than four ``core_clk`` periods
+                               (3.2 ns), as the interface specification's windows ask, so 5 ns keeps its margin
+port budgets                   the same absolute shares outside the block: 355 ps on the pixel port, 315 ps on
+                               the compressed stream, 2.5 ns on APB. Inside the block they leave 445 ps and 485 ps
+                               of the 800 ps period
+clock arrival at the flops     core_clk mean arrival 161.7 ps at SS, 125.6 ps at TT, 107.1 ps at FF; apb_clk
+                               115.5, 83.2 and 66.4 ps. Port skew at most 7.0 ps (core_clk, FF) and 6.0 ps
+                               (apb_clk, FF). Balance your interface registers to these arrivals, not to 1.1's
+timing views                   ``views/1.2/lic_engine_slow.lib`` and ``lic_engine_fast.lib`` at 800 ps. They leave
+                               the parent at least 441 ps on the pixel inputs, 440 ps on ``m_axis_tready`` and
+                               3.8 ns on APB at SS
+power and drop                 88.9 mW on the workload at 800 ps (TT), 71.2 pJ a pixel, against 79.9 mW at
+                               888.8 ps. Static drop 2.56% on VDD and 1.33% on VSS, with the macros at 2.78 and
+                               1.33 mW, at the same bump positions
+netlist and scan chains        a new netlist: cell and net names, chain lengths and chain order differ from 1.1.
+                               Take them from ``views/1.2/lic_engine.scan.toml``. Eight chains, seven of
+                               ``core_clk`` and one of ``apb_clk``, shift at 100 MHz as before
+spare cells                    378 in 42 groups of nine, with 42 tie cells, placed by the flow: 252 in the west
+                               arm, 54 in the east arm south of the notch, 36 among the CDF unit's cells and 36
+                               among the range coder's. The group's flop is a plain ``DFFHQNx1``, not a scan
+                               flop, so it needs no chain. Release 1.1's ECO scripts do not apply to 1.2's
+                               netlist
+=============================  ==================================================================================
+
+The macros, the grid and the pins are those of release 1.1, so the tables of this document for outline, pins
+and power grid hold for 1.2. The 1.2 figures of port slack are in the release notes and the grade document.
 
 Known limits
 ------------

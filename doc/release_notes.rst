@@ -1,6 +1,149 @@
 lic_engine release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.25 GHz speed grade of release 1.1: release 1.1's function, bench and interface in a new
+layout closed with ``core_clk`` at 800 ps, in release 1.1's outline, with its pins in the same order, its macros in
+the same places and its M8 and M9 grid and bump positions. Every other target of the specification is unchanged.
+Release 1.1 stays the 1.125 GHz part, and a chip can take either release in the same slot. The grade document
+gives the budgets at 800 ps, the timing of release 1.1's layout at 800 ps, the plan of fixes and the layouts, and
+the integration notes say what differs for a chip that takes 1.2.
+
+Change
+^^^^^^
+
+No function changed and no RTL patch was needed: the grade's sources are release 1.1's, with a design description
+that states ``core_clk`` at 0.8 ns, constraints at 800 ps with the ports' absolute budgets, and the layout
+settings of ``grade/layout/`` (release 1.1's pins from a committed table, a drop check at placement with the macro
+powers scaled by the clock, a slack gate at global routing, and spare cells placed by the flow). Synthesis at
+800 ps and the repair after the tree closed every path that failed when release 1.1's layout was timed at 800 ps.
+
+Signing run
+^^^^^^^^^^^
+
+The release commit is ``bf4c918``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt releases 1.0 and 1.1 and signed them off again, then built release 1.2 and ran ``signoff run
+signoff/lic_engine_1g25.toml --release`` and the project's own checks on the grade's layout (run `signoff_10
+<../runs/signoff_10.rst>`_)::
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  parasitics   3 of 3 items passed, 160 s
+   PASS  electrical   13 of 13 items passed, 162 s
+   PASS  frozen       4 of 4 items passed, 168 s
+   PASS  placement    4 of 4 items passed, 170 s
+   PASS  crossings    5 of 5 items passed, 171 s
+   PASS  slack        36 of 36 items passed, 171 s
+   PASS  corners      11 of 11 items passed, 172 s
+   PASS  grid         7 of 7 items passed, 221 s
+   PASS  lvs          7 of 7 items passed, 320 s
+   PASS  constrained  19 of 19 items passed, 505 s
+   PASS  exceptions   3 of 3 items passed, 505 s
+   PASS  sdc          21 of 21 items passed, 505 s
+   PASS  clocks       16 of 16 items passed, 505 s
+   PASS  bench        16 of 16 items passed, 509 s
+   PASS  power        4 of 4 items passed, 555 s
+   PASS  coverage     3 of 3 items passed, 684 s
+   PASS  gatesim      24 of 24 items passed, 780 s
+   PASS  macros       15 of 15 items passed, 798 s
+   PASS  ir           2 of 2 items passed, 887 s
+   PASS  routing      6 of 6 items passed, 935 s
+   PASS  equiv        6 of 6 items passed, 1081 s
+   PASS  mutants      2 of 2 items passed, 1252 s
+   PASS  drc          3 of 3 items passed, 1254 s
+   PASS  rtl          7 of 7 items passed, 1546 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lic_engine_1g25: 31 passed; not applicable: antenna, levels, faults
+
+   views: 11 passed, 0 failed
+   7 passed, 0 failed
+   lef-1.2: the 1.2 abstract equals the 1.1 abstract below the header
+
+The same run signed releases 1.0 and 1.1 off again, under the release bars, with SIGNOFF PASS and nothing open;
+their netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.2 match the record of
+`signoff_9 <../runs/signoff_9.rst>`_. The release commit is tagged ``v1.2``.
+
+Figures beside release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==========================================  =========================================  ======================================
+figure                                      release 1.2 (``signoff_10``)               release 1.1 (``signoff_8``)
+==========================================  =========================================  ======================================
+``core_clk`` period                         800 ps (1.25 GHz)                          888.8 ps (1.125 GHz)
+setup slack, func, SS                       +75.8 ps (TT +171.6, FF +217.5)            +80.0 ps (TT +223.8, FF +281.7)
+hold slack, func                            +14.3 ps FF, +42.0 ps SS                   +15.4 ps FF, +41.1 ps SS
+shift setup slack, SS, 100 MHz              +5.70 ns                                   +5.67 ns
+port skew                                   7.0 ps                                     9 ps
+static drop, VDD / VSS                      2.56% / 1.33% (macros at 2.78, 1.33 mW)    2.31% / 1.21% (macros at 2.5, 1.2 mW)
+power, workload (TT)                        88.9 mW                                    79.9 mW
+energy a pixel                              71.2 pJ (1.2494 Gpixel/s)                  71.1 pJ (1.1245 Gpixel/s)
+cells, synthesized / placed                 30,874 / 37,797                            29,969 / 36,956
+cell area                                   5,581.1 um2                                5,508.2 um2
+SLVT share, synthesized / routed            19.1% / 15.1%                              11.9% / 8.6%
+slowest judged stage                        s12, 662.8 ps, every stage at 89% or more  s14, 748.8 ps, every stage at 88% or more
+spare cells                                 378 in 42 groups, 42 tie cells             369, 41 tie cells
+==========================================  =========================================  ======================================
+
+The energy a pixel is the workload's power over the pixel rate. The README's table gives every target of the
+specification against this run.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+The small views of release 1.2 are committed in ``views/1.2/``, each with a header that names commit
+``3775ca8``, the last commit of the grade's layout sources, and the release run's rebuilt check found each equal to
+the one that it rebuilt. The abstract equals release 1.1's below its header, so a floorplan made for 1.1 takes it.
+The timing views are written at 800 ps, one corner to a session, from constraints without the input driving
+cells. The GDS, the netlist and the SPEF are build products of ``make handoff-1.2`` (``build/grade/handoff/``),
+and the release run wrote them with these sizes and SHA-256 sums:
+
+=====================  ===========  ================================================================
+view                   bytes        SHA-256
+=====================  ===========  ================================================================
+``lic_engine.gds``     65,031,348   ``35de9875fc4028f12947c992e6dccccd2e72b114c09f7769db205fc524e6af69``
+``lic_engine.v``       8,432,322    ``4772421295e6f4d67ef0d767cc0101392a72dfc0812a1c4568da65d09ec4b00a``
+``lic_engine.spef``    36,909,277   ``646799afd3b2449e37c478d66440bd8936c19574bcc2ced356314fc4d38c14ee``
+=====================  ===========  ================================================================
+
+The routed DEF, the netlist and the SPEF of each release are held to the release run's sums by ``make
+check-reproduced``, which ``make signoff`` runs. The GDS sum changes with the time stamp in its header.
+
+The committed views:
+
+======================================  ================================================================
+view                                    SHA-256
+======================================  ================================================================
+``views/1.2/lic_engine.lef``            ``ae606faab8fb2e40e0d5a04b9efa75585b083020178d553c1eb0536d9cc1e56c``
+``views/1.2/lic_engine_slow.lib``       ``9fe312869dd1b68cbc1e0b7f9223b5ee0dcec4eb54177d09798efdbc7c22026d``
+``views/1.2/lic_engine_fast.lib``       ``831a0c4e112e5e702c232378c5d7d36c3a59a87641a7f7ab1c30b81b31492614``
+``views/1.2/lic_engine.func.sdc``       ``82bbea766e9dc616289360ede4ace9213909dad914c3e23a1e08ed1dee1544e1``
+``views/1.2/lic_engine.shift.sdc``      ``2a781ffa7156e3b8a736ca5e11b4f353f5b0c756782de91b91d18d07d212fda9``
+``views/1.2/lic_engine.scan.toml``      ``c53588ce20abd8e449632055333b0144bbaccc836e503898e774012f40152a0f``
+``views/1.2/lic_engine.stages.txt``     ``59a4fae1d1a0ac284922c11c3db0562f6d7a1554fa1f5197af68e66d21d274b1``
+======================================  ================================================================
+
+Known limits
+^^^^^^^^^^^^
+
+* Every limit of release 1.1 below holds for 1.2, since the function and the bench are the same, except the one
+  on the east arm's spare cells: 1.2 has six groups there.
+* The grade's netlist, cell names and scan chains are new, so release 1.1's ECO scripts and spare-cell lists do not
+  apply to it. The spare flops are plain ``DFFHQNx1`` cells, not scan flops.
+* The drop at placement prices the cells at the timer's activity at 800 ps, not at the workload's; it errs on the
+  safe side (112 mW against 88.9 mW) but its map is not the workload's.
+* The route gate's thresholds at global routing rest on the grade's two layouts.
+* Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and the macro
+  powers are the specification's assumptions scaled by the clock: those figures are estimates.
+
 Release 1.1
 -----------
 

@@ -1067,6 +1067,9 @@ spare cells          a pitch of 90 um, four groups near each unit               
 spare cells          no group among the units, or no pitch                          the stage stops, naming the
                                                                                     region or the setting
 lef-1.2              the 1.2 abstract with ``apb_clk`` moved by 0.048 um            the abstracts differ in 2 lines
+check-reproduced     the release run's build with one line of the 1.0 netlist       ``handoff/lic_engine.v: FAILED``
+                     indented and the 1.1 SPEF missing                              and ``FAILED open or read``,
+                                                                                    exit 1
 signoff verdict      a release 1.0 run that ended SIGNOFF PARTIAL                   ``FAIL lic_engine SIGNOFF
                                                                                     PARTIAL, must be PASS``, exit 1
 signoff verdict      a pending row of release 1.1                                   ``holds lic_engine_eco1:slack``,
@@ -1094,3 +1097,5 @@ Limits of the release 1.2 tests
 * The spare flops are plain ``DFFHQNx1`` cells, so a metal fix that needs a scan flop can't take one from the
   spares. Each tie cell drives the 21 inputs of its group, beyond what repair allows a net, and repair leaves it
   because the spares are not to be touched.
+* The grade's spare stage repeats the group building of release 1.1's ECO spare stage, which stays as 1.1 was
+  signed and reads and saves its own database, so it can't serve as a hook of the flow.

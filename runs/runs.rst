@@ -8,27 +8,32 @@ flow's estimate with ideal clocks. TNS is the sum of the negative setup slacks. 
 route, DRC the router's violation count after detailed routing, and area the standard-cell area without fillers and
 taps, in um2.
 
-============================  =========  =====  ===  =====  ========  ===  =====  ===========
-run                           stage      setup  TNS  hold   overflow  DRC  area   commit
-============================  =========  =====  ===  =====  ========  ===  =====  ===========
-placed                        placement   +5.9    0   -1.4  0         --   4,994  ``079777d``
-`route_1 <route_1.rst>`_      GDS        +21.0    0   +5.1  0         0    5,240  ``c9f5c67``
-`eco_trial <eco_trial.rst>`_  ECO        +23.6    0  +10.6  0         0    5,261  ``c9f5c67``
-`route_2 <route_2.rst>`_      GDS        +37.5    0   +5.0  0         0    5,241  ``1083501``
-`route_3 <route_3.rst>`_      GDS        +25.2    0   +6.1  0         0    5,246  ``42ba9b9``
-`route_4 <route_4.rst>`_      failed        --   --     --  10        0    5,214  ``42ba9b9``
-`route_5 <route_5.rst>`_      GDS        +66.0    0   +5.9  0         0    5,172  ``ba07e5c``
-`signoff_1 <signoff_1.rst>`_  sign-off   +28.7    0   +4.7  0         0    5,278  ``e452994``
-`signoff_2 <signoff_2.rst>`_  sign-off   +19.5    0   +6.1  0         0    5,283  ``5b72dff``
-`signoff_3 <signoff_3.rst>`_  stopped       --   --     --  --        --   --     ``3dcf4e5``
-`signoff_4 <signoff_4.rst>`_  sign-off   +100     0   +6.5  0         0    5,312  ``765fc02``
-`route_6 <route_6.rst>`_      GDS        +80.0    0  +15.9  0         0    5,464  ``fe15162``
-`signoff_5 <signoff_5.rst>`_  sign-off   +80.0    0  +15.9  0         0    5,464  ``228dfa5``
-`signoff_6 <signoff_6.rst>`_  release    +80.0    0  +15.9  0         0    5,464  ``31baf48``
-`eco1_1 <eco1_1.rst>`_        ECO 1.1    +80.0    0  +15.4  0         0    5,508  ``035185b``
-`signoff_7 <signoff_7.rst>`_  sign-off   +80.0    0  +15.4  0         0    5,508  ``0e412d0``
-`signoff_8 <signoff_8.rst>`_  release    +80.0    0  +15.4  0         0    5,508  ``7683ee1``
-============================  =========  =====  ===  =====  ========  ===  =====  ===========
+==================================  =========  =====  ====  =====  ========  ===  =====  ===========
+run                                 stage      setup   TNS   hold  overflow  DRC  area   commit
+==================================  =========  =====  ====  =====  ========  ===  =====  ===========
+placed                              placement   +5.9     0   -1.4  0         --   4,994  ``079777d``
+`route_1 <route_1.rst>`_            GDS        +21.0     0   +5.1  0         0    5,240  ``c9f5c67``
+`eco_trial <eco_trial.rst>`_        ECO        +23.6     0  +10.6  0         0    5,261  ``c9f5c67``
+`route_2 <route_2.rst>`_            GDS        +37.5     0   +5.0  0         0    5,241  ``1083501``
+`route_3 <route_3.rst>`_            GDS        +25.2     0   +6.1  0         0    5,246  ``42ba9b9``
+`route_4 <route_4.rst>`_            failed        --    --     --  10        0    5,214  ``42ba9b9``
+`route_5 <route_5.rst>`_            GDS        +66.0     0   +5.9  0         0    5,172  ``ba07e5c``
+`signoff_1 <signoff_1.rst>`_        sign-off   +28.7     0   +4.7  0         0    5,278  ``e452994``
+`signoff_2 <signoff_2.rst>`_        sign-off   +19.5     0   +6.1  0         0    5,283  ``5b72dff``
+`signoff_3 <signoff_3.rst>`_        stopped       --    --     --  --        --   --     ``3dcf4e5``
+`signoff_4 <signoff_4.rst>`_        sign-off    +100     0   +6.5  0         0    5,312  ``765fc02``
+`route_6 <route_6.rst>`_            GDS        +80.0     0  +15.9  0         0    5,464  ``fe15162``
+`signoff_5 <signoff_5.rst>`_        sign-off   +80.0     0  +15.9  0         0    5,464  ``228dfa5``
+`signoff_6 <signoff_6.rst>`_        release    +80.0     0  +15.9  0         0    5,464  ``31baf48``
+`eco1_1 <eco1_1.rst>`_              ECO 1.1    +80.0     0  +15.4  0         0    5,508  ``035185b``
+`signoff_7 <signoff_7.rst>`_        sign-off   +80.0     0  +15.4  0         0    5,508  ``0e412d0``
+`signoff_8 <signoff_8.rst>`_        release    +80.0     0  +15.4  0         0    5,508  ``7683ee1``
+`grade_probe <grade_probe.rst>`_    probe      -17.7  -191  +41.3  --        --   5,508  ``3c2281a``
+`grade_1 <grade_1.rst>`_            GDS 1.2    +79.8     0  +14.7  0         0    5,554  ``0ac8f6c``
+`grade_2 <grade_2.rst>`_            GDS 1.2    +75.8     0  +14.3  0         0    5,581  ``7beb33f``
+`signoff_9 <signoff_9.rst>`_        sign-off   +75.8     0  +14.3  0         0    5,581  ``b750b0e``
+`signoff_10 <signoff_10.rst>`_      release    +75.8     0  +14.3  0         0    5,581  ``bf4c918``
+==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
 later RTL, and ``route_4`` stopped on checks of the flow before sign-off. The ECO trial's slacks are the flow's
@@ -49,3 +54,12 @@ their area includes the spare cells. ``eco1_1`` is the ECO itself, whose slacks 
 ``--only`` run on its DEF, ``signoff_7`` its whole sign-off with ``--record``, and ``signoff_8`` the release run
 of both releases from a clean checkout, in which 1.0 came out as in ``signoff_6``. The ECO layout is drawn in
 ``lic_engine_1.1_routed.png``.
+
+The rows from ``grade_probe`` on are release 1.2, the 1.25 GHz grade (``signoff/lic_engine_1g25.toml``), timed at
+800 ps. ``grade_probe`` is release 1.1's routed layout timed unchanged at 800 ps by the project's own probe, whose
+hold figure is at SS. ``grade_1`` and ``grade_2`` are the grade's two layouts, with the sign-off command's slacks
+on their DEFs. ``grade_1`` kept release 1.0's pin placer and failed the frozen pins, and ``grade_2`` is the layout
+that was signed: ``signoff_9`` is its whole sign-off with ``--record``, and ``signoff_10`` the release run of all
+three releases from a clean checkout, whose sums of each release's routed DEF, netlist and SPEF stand in
+``release_sums.sha256``. The grade's layouts are drawn in ``lic_engine_1.2_attempt1_routed.png`` and
+``lic_engine_1.2_routed.png``.

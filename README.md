@@ -1,31 +1,70 @@
 # lic_engine
 
 `lic_engine` is the context-modeling lossless image coder of the Ridgeback archive compression accelerator. It takes
-8- to 16-bit pixels from the ingest DMA at one pixel per cycle of `core_clk` (888.8 ps, 1.125 GHz), in up to six
-interleaved vertical stripes, predicts each pixel with the gradient-adjusted predictor, corrects the prediction by
-one of 576 bias contexts per stripe, and codes the remapped error with a division-free multi-symbol range coder
-over adaptive 15-bit CDFs. Each stripe leaves as its own byte stream on a 32-bit AXI4-Stream port. The block is laid
-out flat on ASAP7 in an L-shaped outline of 164.376 um by 244.350 um, frozen at 53% of the L for the frozen
-netlist, with about 37,000 cells and nine SRAM macros.
+8- to 16-bit pixels from the ingest DMA at one pixel per cycle of `core_clk`, in up to six interleaved vertical
+stripes, predicts each pixel with the gradient-adjusted predictor, corrects the prediction by one of 576 bias
+contexts per stripe, and codes the remapped error with a division-free multi-symbol range coder over adaptive
+15-bit CDFs. Each stripe leaves as its own byte stream on a 32-bit AXI4-Stream port. The block is laid out flat on
+ASAP7 in an L-shaped outline of 164.376 um by 244.350 um, frozen at 53% of the L for the frozen netlist, with
+about 37,000 cells and nine SRAM macros.
 
-![Routed layout of release 1.1](runs/lic_engine_1.1_routed.png)
+Two releases are current, with the same function, outline, pins and bench:
 
-**Release 1.1 is signed off.** It is release 1.0's signed layout with one functional change, made as an ECO on
-the routed database: an error event that an APB reset meets is now reported in `ERRORS` (design review, row C4;
-[interface specification](doc/interface.rst), section Error events and resets), and 369 spare cells stand ready
-for later metal-only fixes. The release run [signoff_8](runs/signoff_8.rst), `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit `7683ee1`, rebuilt release 1.0 and then release
-1.1 and gave SIGNOFF PASS under the release bars for both, with nothing open, and the project's own checks passed
-on both layouts. Release 1.0's routed DEF, netlist and SPEF came out byte for byte as signed in
-[signoff_6](runs/signoff_6.rst). No item is open in [signoff/pending](signoff/pending). The views that integration
-reads first are in [views/1.1/](views/1.1) for release 1.1 and in [views/](views) for release 1.0, the
-[integration notes](doc/integration.rst) say how to use them and what changed, and the
-[release notes](doc/release_notes.rst) list what each release holds, with the sums of the views.
+| release | `core_clk` | layout | signed by |
+|---|---|---|---|
+| 1.2, the 1.25 GHz grade | 800 ps | a new layout in release 1.1's outline, pins and macro places | [signoff_10](runs/signoff_10.rst), release run on commit `bf4c918` (tag `v1.2`) |
+| 1.1 | 888.8 ps (1.125 GHz) | release 1.0's signed layout with a functional ECO | [signoff_8](runs/signoff_8.rst), release run on commit `7683ee1` (tag `v1.1`) |
+
+![Routed layout of release 1.2](runs/lic_engine_1.2_routed.png)
+
+**Releases 1.2 and 1.1 are signed off.** Release 1.2 is release 1.1's function in a new layout closed with
+`core_clk` at 800 ps, so that eight engines at two bytes per pixel fill a 20 GB/s host link; every other target
+of the specification is unchanged, and a chip can take either release in the same slot ([grade
+document](doc/grade.rst)). Release 1.1 is release 1.0's signed layout with one functional change, made as an ECO
+on the routed database: an error event that an APB reset meets is now reported in `ERRORS` (design review, row
+C4; [interface specification](doc/interface.rst), section Error events and resets), and 369 spare cells stand
+ready for later metal-only fixes. The release run [signoff_10](runs/signoff_10.rst), `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `bf4c918`, rebuilt release 1.0, release 1.1 and release
+1.2 in turn and gave SIGNOFF PASS under the release bars for all three, with nothing open, and the project's own
+checks passed on all three layouts. Release 1.0's netlist and SPEF came out byte for byte as signed in
+[signoff_6](runs/signoff_6.rst), and release 1.1's as in [signoff_8](runs/signoff_8.rst); the sums of the routed
+DEFs had not been recorded before, and this run's sums of each release's DEF, netlist and SPEF now stand in
+`runs/release_sums.sha256`, which `make signoff` holds every later build to. No item is open in
+[signoff/pending](signoff/pending). The views that integration reads first are in
+[views/1.2/](views/1.2) for release 1.2, [views/1.1/](views/1.1) for release 1.1 and [views/](views) for release
+1.0, the [integration notes](doc/integration.rst) say how to use them and what differs between the releases, and
+the [release notes](doc/release_notes.rst) list what each release holds, with the sums of the views.
 
 ## Targets and results
 
+Release 1.2, from the release run [signoff_10](runs/signoff_10.rst) on commit `bf4c918`, whose figures equal
+those recorded by [signoff_9](runs/signoff_9.rst) (commit `b750b0e`):
+
+| target (specification, grade's limits) | limit | measured | run, commit |
+|---|---|---|---|
+| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953, 1.2494 Gpixel/s at 800 ps | bench workload run, signoff_10 |
+| bit-exact coding | every word of every bench run | 12 of 12 runs at 800 ps, on the RTL and both netlists | signoff_10 (bench, gatesim) |
+| setup at SS (0.63 V, 100 C), 800 ps | slack at least 0 | +75.8 ps (TT +171.6, FF +217.5) | signoff_10 |
+| hold at FF and SS | slack at least 0 | +14.3 ps (FF), +42.0 ps (SS) | signoff_10 |
+| scan shift at 100 MHz | slack at least 0 | setup +5.70 ns, hold +14.3 ps | signoff_10 |
+| port budgets (355 ps, 315 ps, APB 2.5 ns, as at 1.125 GHz) | met, port registers near the mean clock arrival | met, port skew 7 ps; the timing views leave the parent at least 441 ps, 440 ps and 3.8 ns | signoff_10 (slack, clocks, sdc), `make check-views` |
+| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, every kind and mode | `make check-latency`, signoff_10 |
+| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 89% or more of the slowest (s12, 662.8 ps) | `make check-stage-balance`, signoff_10 |
+| six-cycle loops | closed in six 800 ps cycles | every loop; the range loop +1,011.5 ps, its logic 3,070 ps of the 3,393 ps budget | stage report, signoff_10 |
+| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_10 |
+| SLVT share | at most 32% of cells | 19.1% synthesized, 15.1% routed | `make check-vt`, signoff_10 |
+| static IR drop per rail, fed at the bumps, macros at 2.78 and 1.33 mW | at most 3% | 2.56% VDD, 1.33% VSS | signoff_10 |
+| die area, outline, pins and pin order of release 1.1 | at most 40,250 um2, unchanged | 40,165 um2, 0 changes in ports, pins, pin order and outline | signoff_10 (goals, frozen), `make lef-1.2` |
+| power, workload at 800 ps | recorded | 88.9 mW, 71.2 pJ a pixel | signoff_10 |
+| spare cells | about 1%, both arms, among the CDF and range coder | 378 in 42 groups: 252 west arm, 54 east arm, 36 and 36 among the CDF and range coder | grade_2 |
+| routing | signals on M1 to M7, clean | 0 router violations, DRC and LVS pass | signoff_10 |
+| cells | planned about 32,000 synthesized, setting 64,000, at most 96,000 | 30,874 synthesized, 37,797 placed | signoff_10 (size) |
+| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 30 of 30 and 20 of 20 | signoff_10 |
+| hand-off views | equal to the ones rebuilt from the layout | 7 of 7, the abstract equal to 1.1's below its header | signoff_10 (rebuilt), `make check-views`, `make lef-1.2` |
+
 Release 1.1, from the release run [signoff_8](runs/signoff_8.rst) on commit `7683ee1`, whose figures
-equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`):
+equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`), and which
+[signoff_10](runs/signoff_10.rst) gave again:
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -49,25 +88,28 @@ equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`):
 | coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 30 of 30 and 20 of 20 | signoff_8 |
 | hand-off views | equal to the ones rebuilt from the layout | 7 of 7, the abstract equal to 1.0's below its header | signoff_8 (rebuilt), `make check-views`, `make lef-1.1` |
 
-Release 1.0's figures stand in the [release notes](doc/release_notes.rst); signoff_8 gave them again. Timing on
-paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and IR drop rest on
-the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each register file):
-those figures are estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each run that
+Release 1.0's figures stand in the [release notes](doc/release_notes.rst); signoff_8 and signoff_10 gave them
+again. Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and
+IR drop rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each
+register file, scaled by 888.8 / 800 for release 1.2): those figures are estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each run that
 decided something, and the known limits of the tests in [doc/verification.rst](doc/verification.rst).
 
 ## Releases and their sources
 
-Both releases are built from one checkout.
+All three releases are built from one checkout.
 
 | release | made from | built by |
 |---|---|---|
-| 1.0 | `rtl/`, `tb/`, `model/`, `tests/cases/`, `design.json`, `constraints/`, `flow/`, `tools/` (without `tools/eco/`), as signed | `make route handoff`, signed by `signoff/lic_engine.toml`; views in `views/` |
+| 1.0 | `rtl/`, `tb/`, `model/`, `tests/cases/`, `design.json`, `constraints/`, `flow/`, `tools/` (without `tools/eco/` and `tools/grade/`), as signed | `make route handoff`, signed by `signoff/lic_engine.toml`; views in `views/` |
 | 1.1 | the 1.0 sources changed by `eco/release_1.1.patch` (RTL, testbench, model, run list), copied into `build/release_1.1/`, and the 1.0 routed layout changed by the ECO stages of `eco/` | `make release-1.1 synth-1.1 eco1-layout handoff-1.1`, signed by `signoff/lic_engine_eco1.toml`; views in `views/1.1/` |
+| 1.2 | release 1.1's sources, copied into `build/release_1.2/` with a design description at 0.8 ns (`grade/design.py`), the constraints at 800 ps in `grade/constraints/`, and release 1.0's layout stages with the settings of `grade/layout/` (`grade/layout.mk`), into `build/grade/` | `make release-1.2 synth-1.2 layout-1.2 handoff-1.2`, signed by `signoff/lic_engine_1g25.toml`; views in `views/1.2/` |
 
 To rebuild release 1.0 alone, run `make signoff-1.0` (or `make route handoff` for the layout and views without the
 sign-off). Its sources are unchanged since 1.0 was signed, so the routed DEF, netlist and SPEF come out byte for
 byte as in [signoff_6](runs/signoff_6.rst), and the 1.0 views' headers still name the commit `e3542e5`. The
-release 1.1 ECO document ([doc/eco.rst](doc/eco.rst)) explains the patch, the ECO stages and the spare cells.
+release 1.1 ECO document ([doc/eco.rst](doc/eco.rst)) explains the patch, the ECO stages and the spare cells, and
+the [grade document](doc/grade.rst) the budgets, plan, layouts and spare cells of release 1.2. Release 1.2's frozen
+table compares it with release 1.1's ECO layout, so `make signoff-1.2` builds that layout first.
 
 ## Documents
 
@@ -75,12 +117,14 @@ release 1.1 ECO document ([doc/eco.rst](doc/eco.rst)) explains the patch, the EC
 - [Interface specification](doc/interface.rst): ports, registers, resets and what happens when requests meet, release 1.1
 - [Interface specification of release 1.0](doc/interface_1.0.rst): the same for release 1.0, which is still handed out
 - [Release 1.1 ECO](doc/eco.rst): the change, its sources, the ECO stages, targets and spare cells
+- [Release 1.2, the 1.25 GHz grade](doc/grade.rst): budgets at 800 ps, the timing of 1.1's layout at 800 ps, the plan of fixes, the layouts and their spare cells
 - [Design review](doc/design_review.rst): the review of the plan and of later changes, each fault with its test
 - [Verification](doc/verification.rst): reference model, bench runs, vector format and the project's own checks
 - [Integration notes](doc/integration.rst): hand-off views, outline, pins, power, clocks and scan
-- [Release notes](doc/release_notes.rst): releases 1.1 and 1.0, their signing runs, targets, view sums and known limits
+- [Release notes](doc/release_notes.rst): releases 1.2, 1.1 and 1.0, their signing runs, targets, view sums and known limits
 - [Tools](tools/README.rst): the synthesis, layout, simulation and equivalence tools, their versions and steps, and
-  [tools/eco](tools/eco/README.rst) for the steps of release 1.1 and the synthesis warnings
+  [tools/eco](tools/eco/README.rst) for the steps of release 1.1 and the synthesis warnings, and
+  [tools/grade](tools/grade/README.rst) for the steps of release 1.2
 
 ## Building
 
@@ -90,14 +134,17 @@ platform, Verilator, Python 3, and the sign-off command `signoff`, which judges 
 
 | command | result |
 |---|---|
-| `make ci` | the test command: both releases' model round trip and sign-off lock, design, bench, coverage and mutant checks, both synthesis runs with their warnings against the list, release 1.0's placement with its floorplan checks, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make ci` | the test command: the model round trip and sign-off lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, both synthesis runs with their warnings against the list, release 1.0's placement with its floorplan checks, equivalence of the placed netlist and the early sign-off of the placed layout, and release 1.2's constraints check, lock and design checks, synthesis and placement with the drop at placement and its early sign-off |
 | `make synth` | synthesized netlist of release 1.0 in `build/synth/` |
 | `make place`, `make route` | release 1.0's layout to placement, or to the routed DEF and GDS, in `build/layout/` |
 | `make release-1.1`, `make synth-1.1` | the patched copy of release 1.1 in `build/release_1.1/`, and its synthesis in `build/eco1/synth/` |
 | `make eco1-layout` | the ECO layout of release 1.1 from the routed 1.0 layout, in `build/eco1/layout/`, with `eco.log` |
-| `make signoff` | both releases from a clean checkout, each with its whole sign-off and the project's own checks; `make signoff-1.0` and `make signoff-1.1` do one |
-| `make handoff`, `make handoff-1.1` | the hand-off views in `build/handoff/` and `build/eco1/handoff/`; `make views` and `make views-1.1` copy the small ones into `views/` and `views/1.1/` |
-| `make own-checks`, `make own-checks-1.1` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift, hand-off views) on either layout; 1.1 adds the comparison of its abstract with 1.0's |
+| `make release-1.2`, `make synth-1.2`, `make place-1.2`, `make layout-1.2` | release 1.2's copy in `build/release_1.2/`, its synthesis at 800 ps, and its layout to placement (with the drop at placement) or to the routed DEF and GDS, in `build/grade/` |
+| `make probe-1.2` | release 1.1's routed layout timed at 800 ps, with the stage report, in `build/grade/probe/` |
+| `make signoff` | the three releases from a clean checkout, each with its whole sign-off and the project's own checks, then holds each release's routed DEF, netlist and SPEF to the sums of its release run, and fails unless they are equal, 1.0 and 1.1 end in SIGNOFF PASS and 1.2 in PASS, or OPEN on rows of its own; `make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` do one |
+| `make check-reproduced` | the routed DEF, netlist and SPEF of each release in the build folder against the SHA-256 sums of its release run, in `runs/release_sums.sha256` |
+| `make handoff`, `make handoff-1.1`, `make handoff-1.2` | the hand-off views in `build/handoff/`, `build/eco1/handoff/` and `build/grade/handoff/`; `make views`, `make views-1.1` and `make views-1.2` copy the small ones into `views/`, `views/1.1/` and `views/1.2/` |
+| `make own-checks`, `make own-checks-1.1`, `make own-checks-1.2` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift, hand-off views) on each layout; 1.1 and 1.2 add the comparison of their abstract with the release before |
 | `make stage-report` | the latency and stage-balance report of the routed layout, `build/checks/stage_report.txt` |
 | `make cases`, `make model-test` | regenerate the bench vectors, and round-trip them through the model's decoder |
 

@@ -148,6 +148,7 @@ ECO_HANDOFF = $(ECO_BUILD)/handoff
 
 -include eco/eco.mk
 -include grade/grade.mk
+-include eco13/release.mk
 
 .PHONY: release-1.1 synth-1.1 function-1.1 model-test-1.1 handoff-1.1 views-1.1 own-checks-1.1 lef-1.1 signoff-1.0 \
   route-picture-1.1 \

@@ -2,9 +2,11 @@ lic_engine interface specification
 ==================================
 
 This page specifies what you see at the ports and registers of ``lic_engine``, fully enough to verify the block
-from it. The coding itself is in the block specification. It describes release 1.1. The lic_engine release 1.0
-interface specification differs from it only in how ``ERRORS`` and the status snapshot behave around an APB
-reset, and it gives fewer of the status bounds.
+from it. The coding itself is in the block specification. It describes release 1.3, the 1.25 GHz part whose
+held pixel waits for a usable configuration (see `Held pixel`_). The lic_engine release 1.1 interface
+specification describes releases 1.1 and 1.2, which discard that pixel when the configuration is not usable, and
+differs from this one only there and in ``STATUS.IDLE``. The lic_engine release 1.0 interface specification
+differs from that one in how ``ERRORS`` and the status snapshot behave around an APB reset.
 
 Ports
 -----
@@ -12,7 +14,7 @@ Ports
 ==================  =====  =====  ==========  ============================================================
 port                dir    width  clock       description
 ==================  =====  =====  ==========  ============================================================
-``core_clk``        in     1      .           pipeline clock, 888.8 ps
+``core_clk``        in     1      .           pipeline clock, 800 ps (888.8 ps in release 1.1)
 ``apb_clk``         in     1      .           register clock, 5 ns, asynchronous to ``core_clk``
 ``core_rst_n``      in     1      async       core reset, active low
 ``apb_rst_n``       in     1      async       register reset, active low
@@ -51,8 +53,9 @@ The port follows AXI4-Stream. A transfer completes at a ``core_clk`` edge with `
 ``s_axis_tready`` both high. ``s_axis_tready`` is high only in a cycle in which the engine can take the next pixel
 in the order given by the block specification, section "Images, stripes and pixel order": in the slot of the
 pixel's stripe while an image runs, and in slot-0 cycles while the engine waits for a start-of-image marker. It is
-low during a clear, while the output holds the pipeline, while the engine holds a pixel that closed an image early,
-and while the configuration is disabled or invalid between images. The DMA must keep a pixel stable while it
+low during a clear, while the output holds the pipeline, while the engine holds a pixel that closed an image early
+(until that pixel is released, see `Held pixel`_), and while the configuration is disabled or invalid between
+images. The DMA must keep a pixel stable while it
 offers it, as AXI4-Stream requires.
 
 Compressed stream
@@ -112,7 +115,7 @@ listed read as 0 and ignore writes.
      - ``STATUS``
      - RO
      - .
-     - bit 0 ``VALID``: the configuration registers hold a valid set. Bit 1 ``IDLE``: the core is between images (snapshot)
+     - bit 0 ``VALID``: the configuration registers hold a valid set. Bit 1 ``IDLE``: the core is between images, or holds a pixel that waits for a usable configuration (snapshot)
    * - 0x044
      - ``ERRORS``
      - W1C
@@ -155,6 +158,38 @@ takes the latest copy for that image, and the image keeps it to the end, whateve
 applies to every image whose first pixel is accepted 16 ``apb_clk`` cycles or more after the write completes. An
 image that starts earlier may take the old or the new value, so change several registers only between images, or
 clear ``CTRL.ENABLE`` first.
+
+The configuration is usable when the core's copy has ``CTRL.ENABLE`` set and holds a valid set, and the copy was
+taken after the core's second handshake since its last reset.
+
+Held pixel
+^^^^^^^^^^
+
+A pixel that carries a start-of-image marker and closes an image early (``SHORT``) stays in the engine's input
+register, and ``s_axis_tready`` stays low, until the engine releases it as the first pixel of the new image.
+
+* When the configuration is usable at the edge that takes the pixel, the new image takes that copy. The engine
+  releases the pixel once the closing image's flushes have passed (and, after the 256th image of a tag cycle, the
+  clear), at the first slot-0 cycle in which the pipeline advances.
+* Otherwise the pixel waits. From the cycle after the flushes (or the clear) the engine takes the core's copy
+  every cycle, as it does while it waits for a normal image start, and the first usable copy is the new image's
+  configuration. It releases the pixel at the first slot-0 cycle after that copy in which the pipeline advances,
+  at most 6 ``core_clk`` cycles after it unless the output holds the pipeline. A write that makes the
+  configuration usable applies as under `Configuration`_: 16 ``apb_clk`` cycles after it completes the pixel has
+  its copy. Registers written while the pixel waits, with ``CTRL.ENABLE`` clear, all reach the new image.
+* The pixel is never discarded for want of a configuration, and the pixels after it belong to the new image:
+  none of them is dropped and ``DROP`` is not set for them. ``SHORT`` is set by the close, as in every early close.
+* While the pixel waits for a usable configuration ``STATUS.IDLE`` reads 1, so that software that clears
+  ``CTRL.ENABLE`` and waits for ``IDLE`` before it rewrites the registers does not wait for ever. It reads 0 once
+  the engine has taken the first usable copy for the new image.
+* A core reset clears the held pixel. It is lost, and no ``DROP`` is set for it or for the pixels after it, which
+  the engine drops silently until the next start-of-image marker, as after any core reset.
+* An APB reset returns the registers to their reset values, whose ``CTRL.ENABLE`` is clear, but the core keeps
+  its last copy until its first copy of an answer taken after the registers reset. That copy comes at most 4
+  ``apb_clk`` cycles plus 4 ``core_clk`` cycles after ``apb_rst_n`` falls. A pixel whose image has already taken
+  a usable copy is released as usual. A pixel that waits is released by a copy from before the reset only if that
+  copy reaches the core within this window, and otherwise waits until a write after the reset makes the
+  configuration usable (see `Requests that meet`_).
 
 Status
 ^^^^^^
@@ -222,6 +257,13 @@ Two stripes' words ready for the output FIFO together      both are written in o
                                                            their passes; the order across stripes is free
 A clear and the next image's first pixel                   the pixel waits (``s_axis_tready`` low) until the
                                                            clear ends
+Write that makes the configuration usable, completing at   the pixel is released with the written set when W
+``apb_clk`` edge W while a held pixel waits, and an APB    comes 16 ``apb_clk`` cycles or more before the fall.
+reset whose ``apb_rst_n`` falls after W                    When it comes later the pixel is either released
+                                                           with the written set, or waits until a write after
+                                                           the reset makes the configuration usable
+Core reset while a held pixel waits                        the pixel is lost without ``DROP``, as under
+                                                           `Resets`_
 =========================================================  ==================================================
 
 Resets

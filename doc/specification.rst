@@ -70,6 +70,15 @@ The ingest keeps the image's line, column and next-stripe counters. They are aut
   engine sets ``SHORT``, holds that pixel in its input register, sends a flush through every stripe that has coded
   at least one pixel of the closing image, and then starts the new image with the held pixel as its first pixel.
   The held pixel's latency counts from its release, not from its transfer.
+* The close loads the image configuration and its usable flag as a normal image start does. If the configuration
+  is usable then, the pixel is released at the first slot-0 advance after the flushes (and after the clear, when
+  the tag wraps). In release 1.3, if it is not, the pixel waits in its register with ``s_axis_tready`` low: in
+  every waiting cycle the configuration, the usable flag and the line, column and next-stripe counters reload from
+  the core's copy, exactly as they do while the engine waits for a normal start, and the pixel is released at the
+  first slot-0 advance with the flag set. The image so takes the first usable copy after the flushes, the pixels
+  after the held one are its own and none is dropped. ``STATUS.IDLE`` reads 1 while the pixel waits. Only a core
+  reset clears the held pixel. Releases 1.1 and 1.2 instead discard the pixel when the configuration is not usable
+  at the close, and then drop the rest of that image with ``DROP`` set (design review row F2).
 * After the last pixel of an image (line ``H-1``, the last column of every stripe) one round of six slots
   follows in which each stripe's flush passes in the stripe's slot, and the engine then waits for the next
   start-of-image marker.
@@ -483,6 +492,15 @@ reported after the reset, when S comes at or after F1. F1 lies within one ``apb_
 and S lies within 4 T + 4 Tc after E. The bit is therefore clear after the reset when E comes more than 6 T + 4 Tc
 before the fall, and set when E comes at least T after it. A write of 1 that completes at edge W leaves the bit
 set when B >= W, so it does when E >= W - 3 T, and it clears the bit when E < W - 9 T - 4 Tc.
+
+The configuration direction has no reset on the APB side: the APB side answers every request, loading the
+holding register from the registers at the answering edge, whatever its reset. The registers take their reset
+values at edge 4 after ``apb_rst_n`` falls, or at edge 3 when the synchronizer acts one edge early, so an answer at
+that edge or before carries the set from before the reset, and every later answer the reset values. The core
+copies an answer once the acknowledge has passed its synchronizer, at the third or fourth ``core_clk`` edge after
+the answering edge. A copy taken more than 4 T + 4 Tc after the fall therefore holds the reset values, with
+``CTRL.ENABLE`` clear. A pixel held by an early close that waits for a usable configuration (release 1.3) is
+released by a copy from before the reset only if that copy reaches the core before then.
 
 A core reset clears the counts and the pending events from edge 4 after ``core_rst_n`` falls, and an answer at
 that edge still carries the old counts. That edge comes more than 2 Tc after the fall even when the synchronizer

@@ -38,8 +38,8 @@ early: $(LAYOUT_STAMPS)/place.done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # The test command of continuous integration: the function checks and model of releases 1.0 and 1.1, the synthesis
-# warnings of both against their list, release 1.0's flow through placement with its checks, and the grade's lock,
-# design, constraints, synthesis and placement with its early sign-off
+# warnings of both against their list, release 1.0's flow through placement with its checks, the grade's lock,
+# design, constraints, synthesis and placement with its early sign-off, and release 1.3's function checks and model
 ci: tools-check
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
@@ -55,6 +55,8 @@ ci: tools-check
 	$(MAKE) --no-print-directory design-1.2
 	$(MAKE) --no-print-directory place-1.2
 	$(MAKE) --no-print-directory early-1.2
+	$(MAKE) --no-print-directory model-test-1.3
+	$(MAKE) --no-print-directory function-1.3
 
 # Hand-off views of the routed design: GDS, abstract, netlist, parasitics, the constraints of each mode, one timing
 # view for each corner, the scan chains, and the latency and stage-balance report. The timing views are written from
@@ -149,6 +151,7 @@ ECO_HANDOFF = $(ECO_BUILD)/handoff
 -include eco/eco.mk
 -include grade/grade.mk
 -include eco13/release.mk
+-include eco13/eco.mk
 
 .PHONY: release-1.1 synth-1.1 function-1.1 model-test-1.1 handoff-1.1 views-1.1 own-checks-1.1 lef-1.1 signoff-1.0 \
   route-picture-1.1 \
@@ -248,7 +251,8 @@ signoff:
 	$(MAKE) --no-print-directory synth-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	$(MAKE) --no-print-directory check-reproduced || status=1; \
-	$(PYTHON) scripts/signoff_verdict.py --runs $(BUILD)/signoff --signed lic_engine lic_engine_eco1 \
-	  --open lic_engine_1g25 || status=1; \
+	$(PYTHON) scripts/signoff_verdict.py --runs $(BUILD)/signoff --signed lic_engine lic_engine_eco1 lic_engine_1g25 \
+	  --open lic_engine_1g25_eco1 || status=1; \
 	exit $$status

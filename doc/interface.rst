@@ -171,9 +171,9 @@ register, and ``s_axis_tready`` stays low, until the engine releases it as the f
 * When the configuration is usable at the edge that takes the pixel, the new image takes that copy. The engine
   releases the pixel once the closing image's flushes have passed (and, after the 256th image of a tag cycle, the
   clear), at the first slot-0 cycle in which the pipeline advances.
-* Otherwise the pixel waits. From the cycle after the flushes (or the clear) the engine takes the core's copy
-  every cycle, as it does while it waits for a normal image start, and the first usable copy is the new image's
-  configuration. It releases the pixel at the first slot-0 cycle after that copy in which the pipeline advances,
+* Otherwise the pixel waits. From the last cycle of the flushes (or of the clear) the engine takes the core's
+  copy every cycle, as it does at the end of an image and while it waits for a normal image start, and the first
+  usable copy is the new image's configuration. It releases the pixel at the first slot-0 cycle after that copy in which the pipeline advances,
   at most 6 ``core_clk`` cycles after it unless the output holds the pipeline. A write that makes the
   configuration usable applies as under `Configuration`_: 16 ``apb_clk`` cycles after it completes the pixel has
   its copy. Registers written while the pixel waits, with ``CTRL.ENABLE`` clear, all reach the new image.
@@ -258,10 +258,11 @@ Two stripes' words ready for the output FIFO together      both are written in o
 A clear and the next image's first pixel                   the pixel waits (``s_axis_tready`` low) until the
                                                            clear ends
 Write that makes the configuration usable, completing at   the pixel is released with the written set when W
-``apb_clk`` edge W while a held pixel waits, and an APB    comes 16 ``apb_clk`` cycles or more before the fall.
-reset whose ``apb_rst_n`` falls after W                    When it comes later the pixel is either released
-                                                           with the written set, or waits until a write after
-                                                           the reset makes the configuration usable
+``apb_clk`` edge W while a held pixel waits, and an APB    comes 16 ``apb_clk`` cycles or more before the fall
+reset whose ``apb_rst_n`` falls after W                    and the closing image's flushes (and any clear)
+                                                           ended before the fall. Otherwise the pixel is either
+                                                           released with the written set, or waits until a
+                                                           write after the reset makes the configuration usable
 Core reset while a held pixel waits                        the pixel is lost without ``DROP``, as under
                                                            `Resets`_
 =========================================================  ==================================================

@@ -72,11 +72,12 @@ The ingest keeps the image's line, column and next-stripe counters. They are aut
   The held pixel's latency counts from its release, not from its transfer.
 * The close loads the image configuration and its usable flag as a normal image start does. If the configuration
   is usable then, the pixel is released at the first slot-0 advance after the flushes (and after the clear, when
-  the tag wraps). In release 1.3, if it is not, the pixel waits in its register with ``s_axis_tready`` low: in
-  every waiting cycle the configuration, the usable flag and the line, column and next-stripe counters reload from
-  the core's copy, exactly as they do while the engine waits for a normal start, and the pixel is released at the
-  first slot-0 advance with the flag set. The image so takes the first usable copy after the flushes, the pixels
-  after the held one are its own and none is dropped. ``STATUS.IDLE`` reads 1 while the pixel waits. Only a core
+  the tag wraps). In release 1.3, if it is not, the pixel waits in its register with ``s_axis_tready`` low. The
+  reload then treats the pixel as not held: from the last flush cycle (or the last clear cycle) on, the
+  configuration, the usable flag and the line, column and next-stripe counters reload from the core's copy in
+  every cycle, exactly as at the end of an image and while the engine waits for a normal start, and the pixel is
+  released at the first slot-0 advance with the flag set. The image so takes the first usable copy from the last
+  flush cycle on, and the pixels after the held one are its own and none is dropped. ``STATUS.IDLE`` reads 1 while the pixel waits. Only a core
   reset clears the held pixel. Releases 1.1 and 1.2 instead discard the pixel when the configuration is not usable
   at the close, and then drop the rest of that image with ``DROP`` set (design review row F2).
 * After the last pixel of an image (line ``H-1``, the last column of every stripe) one round of six slots

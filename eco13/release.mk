@@ -40,3 +40,62 @@ design-1.3: release-1.3
 
 model-test-1.3: release-1.3
 	cd $(RELEASE_1_3) && $(MAKE) --no-print-directory -f model/model.mk model-test
+
+# Settings of the own checks and the hand-off on the ECO layout
+ECO13_CHECKS = $(ECO13_BUILD)/checks
+ECO13_HANDOFF = $(ECO13_BUILD)/handoff
+ECO13_CHECK_SETTINGS = CHECK_LAYOUT=routed CHECKS_DIR=$(ECO13_CHECKS) CHECK_RTL_DIR=$(RELEASE_1_3)/rtl \
+  CHECK_DEF=$(ECO13_HOME)/lic_engine.final.def CHECK_SCAN_CHAINS=$(ECO13_HOME)/scan_chains.final.txt \
+  CHECK_SYNTH_NETLIST=$(ECO13_SYNTH_NETLIST) REPORT_DEF=$(ECO13_HOME)/lic_engine.final.def \
+  CHECK_SDC=$(GRADE_SDC) CHECK_LAYOUT_VARS=$(ECO13_VARS) VIEWS_DIR=$(ECO13_HANDOFF) \
+  VIEWS_DEF=$(ECO13_HOME)/lic_engine.final.def VIEWS_SDC=$(GRADE_SDC) CASES_DIR=$(RELEASE_1_3)/tests/cases
+
+.PHONY: handoff-1.3 views-1.3 own-checks-1.3 lef-1.3 route-picture-1.3 signoff-1.3
+
+handoff-1.3: $(ECO13_READY)
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO13_HANDOFF) HANDOFF_RELEASE=1.3 HANDOFF_LAYOUT=$(ECO13_HOME) \
+	  HANDOFF_ODB=$(ECO13_OUTPUTS).odb HANDOFF_READY=$(ECO13_READY) HANDOFF_CHECKS_DIR=$(ECO13_CHECKS) \
+	  HANDOFF_VARS=$(ECO13_VARS) HANDOFF_FUNC_SDC=$(GRADE_SDC) HANDOFF_CHECKS="$(ECO13_CHECK_SETTINGS)"
+
+views-1.3: handoff-1.3
+	mkdir -p views/1.3
+	cp $(addprefix $(ECO13_HANDOFF)/,$(VIEW_FILES)) views/1.3/
+
+own-checks-1.3:
+	$(MAKE) --no-print-directory own-checks $(ECO13_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory lef-1.3
+
+# The ECO keeps release 1.2's outline and pins, so its abstract equals 1.2's below the header
+lef-1.3:
+	@mkdir -p $(ECO13_CHECKS)
+	@for view in views/1.2/lic_engine.lef $(ECO13_HANDOFF)/lic_engine.lef; do \
+	  test -s $$view || { echo "lef-1.3: $$view is missing"; exit 1; }; \
+	done
+	@grep -v '^#' views/1.2/lic_engine.lef > $(ECO13_CHECKS)/lef_1.2.txt
+	@grep -v '^#' $(ECO13_HANDOFF)/lic_engine.lef > $(ECO13_CHECKS)/lef_1.3.txt
+	@if diff $(ECO13_CHECKS)/lef_1.2.txt $(ECO13_CHECKS)/lef_1.3.txt > $(ECO13_CHECKS)/lef.diff; then \
+	  echo "lef-1.3: the 1.3 abstract equals the 1.2 abstract below the header"; \
+	else \
+	  echo "lef-1.3: the abstracts differ in $$(grep -c '^[<>]' $(ECO13_CHECKS)/lef.diff) lines, see $(ECO13_CHECKS)/lef.diff"; \
+	  exit 1; \
+	fi
+
+# Picture of the ECO layout
+route-picture-1.3:
+	$(call draw_layout,$(ECO13_HOME)/lic_engine.final.def,runs/lic_engine_1.3_routed.png)
+
+# Whole sign-off of release 1.3: its start (release 1.2's layout), the ECO, its hand-off views, the sign-off command
+# and the own checks
+signoff-1.3:
+	status=0; \
+	$(MAKE) --no-print-directory layout-1.2 || status=1; \
+	$(MAKE) --no-print-directory synth-1.3 && $(MAKE) --no-print-directory eco13-timing || status=1; \
+	$(MAKE) --no-print-directory bump-sources BUMP_DEF=$(ECO13_HOME)/lic_engine.final.def BUMP_READY=$(ECO13_READY) \
+	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_1_3) || status=1; \
+	$(MAKE) --no-print-directory handoff-1.3 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_3) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS_1_3) || status=1; \
+	$(MAKE) --no-print-directory own-checks-1.3 || status=1; \
+	$(MAKE) --no-print-directory signoff-paths SIGNOFF_NAME=lic_engine_1g25_eco1 || status=1; \
+	exit $$status
+
+SIGNOFF_FLAGS_1_3 ?= $(SIGNOFF_FLAGS)

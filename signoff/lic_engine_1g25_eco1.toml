@@ -12,8 +12,8 @@ gds = "build/eco13/layout/lic_engine.final.gds"
 [frozen]
 start = "build/grade/layout/lic_engine.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 is release 1.2's routed layout with the held pixel's logic rewired onto existing gates and spare cells, so only the wires and vias of the patched nets on M1 to M4 may change"
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 is release 1.2's routed layout with the held pixel's logic rewired onto existing gates and one spare cell, so only the wires and vias of the patched nets on V1, M2, V2, M3, V3 and M4 may change"
 
 # Scan ports carry the shift mode's data, timed against a share of its 10 ns period
 [[timing.port]]
@@ -113,7 +113,8 @@ workload = "+case=workload +workload +cases=build/release_1.3/tests/cases"
 sources.VDD = [["M9", 21.060, 14.660], ["M9", 14.660, 14.660], ["M9", 8.260, 14.660], ["M9", 21.060, 64.660], ["M9", 14.660, 64.660], ["M9", 8.260, 64.660], ["M9", 21.060, 114.660], ["M9", 14.660, 114.660], ["M9", 8.260, 114.660], ["M9", 21.060, 164.660], ["M9", 14.660, 164.660], ["M9", 8.260, 164.660], ["M9", 21.060, 214.660], ["M9", 14.660, 214.660], ["M9", 8.260, 214.660], ["M9", 71.060, 14.660], ["M9", 64.660, 14.660], ["M9", 58.260, 14.660], ["M9", 71.060, 64.660], ["M9", 64.660, 64.660], ["M9", 58.260, 64.660], ["M9", 71.060, 114.660], ["M9", 64.660, 114.660], ["M9", 58.260, 114.660], ["M9", 71.060, 164.660], ["M9", 64.660, 164.660], ["M9", 58.260, 164.660], ["M9", 71.060, 214.660], ["M9", 64.660, 214.660], ["M9", 58.260, 214.660], ["M9", 121.060, 14.660], ["M9", 114.660, 14.660], ["M9", 108.260, 14.660], ["M9", 121.060, 64.660], ["M9", 114.660, 64.660], ["M9", 108.260, 64.660], ["M9", 121.060, 114.660], ["M9", 114.660, 114.660], ["M9", 108.260, 114.660], ["M9", 121.060, 164.660], ["M9", 114.660, 164.660], ["M9", 108.260, 164.660], ["M9", 108.260, 214.660]]
 sources.VSS = [["M9", 46.060, 39.660], ["M9", 39.660, 39.660], ["M9", 33.260, 39.660], ["M9", 46.060, 89.660], ["M9", 39.660, 89.660], ["M9", 33.260, 89.660], ["M9", 46.060, 139.660], ["M9", 39.660, 139.660], ["M9", 33.260, 139.660], ["M9", 46.060, 189.660], ["M9", 39.660, 189.660], ["M9", 33.260, 189.660], ["M9", 46.060, 239.660], ["M9", 39.660, 239.660], ["M9", 33.260, 239.660], ["M9", 96.060, 39.660], ["M9", 89.660, 39.660], ["M9", 83.260, 39.660], ["M9", 96.060, 89.660], ["M9", 89.660, 89.660], ["M9", 83.260, 89.660], ["M9", 96.060, 139.660], ["M9", 89.660, 139.660], ["M9", 83.260, 139.660], ["M9", 96.060, 189.660], ["M9", 89.660, 189.660], ["M9", 83.260, 189.660], ["M9", 96.060, 239.660], ["M9", 89.660, 239.660], ["M9", 83.260, 239.660], ["M9", 146.060, 39.660], ["M9", 139.660, 39.660], ["M9", 133.260, 39.660], ["M9", 146.060, 89.660], ["M9", 139.660, 89.660], ["M9", 133.260, 89.660], ["M9", 146.060, 139.660], ["M9", 139.660, 139.660], ["M9", 133.260, 139.660], ["M9", 146.060, 189.660], ["M9", 139.660, 189.660], ["M9", 133.260, 189.660]]
 
-# Targets of the ECO: the die as in 1.2, and wires and vias as the only change
+# Targets of the ECO: the die as in 1.2, wires and vias as the only change, and exactly the patched nets rerouted:
+# five routed again and four trimmed (the ECO document)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -129,6 +130,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 9
+max = 9
 
 [[goal]]
 figure = "die_area_um2"

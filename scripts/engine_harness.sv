@@ -12,6 +12,7 @@ module engine_harness;
   localparam int RESET_CYCLES = 16;
   localparam int APB_SETTLE = 20;
   localparam int IDLE_LIMIT = 100000;
+  localparam int STOP_QUIET = 5000;
   localparam int PROGRESS_PIXELS = 10000;
   localparam int UNKNOWN_LIMIT = 100;
 
@@ -25,6 +26,11 @@ module engine_harness;
   localparam logic [3:0] OP_APB_READ = 4'd7;
   localparam logic [3:0] OP_IDLE = 4'd8;
   localparam logic [3:0] OP_STALL_OUTPUT = 4'd9;
+  localparam logic [3:0] OP_CORE_RESET = 4'd4;
+  localparam logic [3:0] OP_APB_RESET = 4'd6;
+  localparam logic [3:0] OP_HOLD_OUTPUT = 4'd10;
+  localparam logic [3:0] OP_APB_PHASE = 4'd11;
+  localparam logic [3:0] OP_APB_RESET_AFTER = 4'd12;
   localparam int IMAGE_SETTLE = 40;
 
   // Registers read in the background of the unknown-state run, one of them unmapped
@@ -36,6 +42,8 @@ module engine_harness;
   string cases = "tests/cases";
   int ready_pct = 100;
   int stall_left = 0;
+  int stopped_at = 0;
+  int held_at_stop = 0;
   int valid_pct = 100;
   int seed = 1;
   bit scan_mode = 1'b0;
@@ -220,9 +228,18 @@ module engine_harness;
       end else if (op == OP_STALL_OUTPUT) begin
         // Hold the output for the stall's cycles, while the pixels go on
         stall_left = int'(stim[index][15:0]);
+      end else if (op == OP_HOLD_OUTPUT) begin
+        stall_left = int'(stim[index][31:0]);
       end else if (op == OP_IDLE) begin
         repeat (int'(stim[index][31:0])) @(posedge core_clk);
         #(DRIVE_NS);
+      end else if (op == OP_CORE_RESET || op == OP_APB_RESET || op == OP_APB_RESET_AFTER || op == OP_APB_PHASE) begin
+        // Stop at the first reset, since pixels are timed in one run of the core from its reset. The case's
+        // generator puts its resets after the parts that this check is meant to time.
+        stopped_at = index;
+        $display("%s: stimulus stops at entry %0d of %0d, op %0d, the first reset; the rest is not timed", case_name,
+                 index, stim_count, op);
+        break;
       end else if (op == OP_END) begin
         break;
       end else begin
@@ -482,9 +499,9 @@ module engine_harness;
       end
     end
     miss = 1'b0;
-    if (timed == 0 || timed != pixels_offered || entered.size() != 0) begin
-      $display("%s: %0d pixels sent, %0d timed, %0d never reached cycle 17", case_name, pixels_offered, timed,
-               entered.size());
+    if (timed == 0 || timed != pixels_offered - held_at_stop || entered.size() != 0) begin
+      $display("%s: %0d pixels sent, %0d held at the stop, %0d timed, %0d never reached cycle 17", case_name,
+               pixels_offered, held_at_stop, timed, entered.size());
       miss = 1'b1;
     end
     if (advancing_max > LATENCY_LIMIT || advancing_min != advancing_max) begin
@@ -547,7 +564,20 @@ module engine_harness;
       join_none
     end
     run_stimulus();
-    while (words_received < words_expected) begin
+    if (stopped_at > 0) begin
+      // Let every coded pixel reach cycle 17; a pixel that the ingest still holds is never coded
+      while (entered.size() != 0 || core_cycle - last_transfer_cycle < STOP_QUIET) begin
+        @(posedge core_clk);
+        if (core_cycle - last_transfer_cycle > IDLE_LIMIT) begin
+          $fatal(1, "%s: no word for %0d cycles after the stop, %0d pixels not timed", case_name, IDLE_LIMIT,
+                 entered.size());
+        end
+      end
+      held_at_stop = int'(dut.u_ingest.hold_q === 1'b1);
+      $display("%s: %0d of %0d words received by the stop, %0d pixel held", case_name, words_received,
+               words_expected, held_at_stop);
+    end
+    while (stopped_at == 0 && words_received < words_expected) begin
       @(posedge core_clk);
       if (core_cycle - last_transfer_cycle > IDLE_LIMIT) begin
         $fatal(1, "%s: no word for %0d cycles, %0d of %0d received", case_name, IDLE_LIMIT, words_received,

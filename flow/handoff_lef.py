@@ -93,6 +93,33 @@ def notch_channel(rect, notch):
     return None
 
 
+def supply_pins_last(lines, supplies):
+    """Puts the supply pins' blocks after the signal pins, in their own order, as the flow's databases have them."""
+    blocks = []
+    head = []
+    tail = []
+    block = None
+    for line in lines:
+        words = line.split()
+        if block is None and words[:1] == ["PIN"]:
+            block = [line]
+            name = words[1]
+        elif block is not None:
+            block.append(line)
+            if words == ["END", name]:
+                blocks.append((name, block))
+                block = None
+        elif blocks:
+            tail.append(line)
+        else:
+            head.append(line)
+    if block is not None or any(line.split()[:1] == ["PIN"] for line in tail):
+        sys.exit("handoff_lef: the pins of the abstract are not one run of PIN blocks")
+    ordered = [block for name, block in blocks if name not in supplies] + \
+              [block for name, block in blocks if name in supplies]
+    return head + [line for block in ordered for line in block] + tail
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cut the abstract to the L and give it the supply straps as pins.")
     parser.add_argument("lef")
@@ -156,6 +183,7 @@ def main():
     missing = [net for net in straps if not any(line.split()[:2] == ["PIN", net] for line in lines[:start])]
     if missing or not straps:
         sys.exit(f"handoff_lef: supply nets without a pin: {missing or 'no straps found'}")
+    output = supply_pins_last(output, straps)
 
     # Cover the L on every layer up to the top signal layer
     output.append(lines[start])

@@ -80,9 +80,13 @@ lef-1.3:
 	  exit 1; \
 	fi
 
-# Picture of the ECO layout
+# Pictures of the ECO layout: the whole block, and the new wiring of the patched nets among the cells around them
 route-picture-1.3:
 	$(call draw_layout,$(ECO13_HOME)/lic_engine.final.def,runs/lic_engine_1.3_routed.png)
+	bash -c 'set -e; . $(ECO13_VARS); $(PYTHON) scripts/draw_patch.py $(ECO13_HOME)/lic_engine.final.def \
+	  --nets $(ECO13_RESULTS)/eco13_1_rerouted.txt $$(for lef in $$SC_LEF $$ADDITIONAL_LEFS; do echo --lef $$lef; done) \
+	  --out $(ECO13_HOME)/eco13_patch.svg'
+	convert $(ECO13_HOME)/eco13_patch.svg -resize 640x -colors 64 runs/lic_engine_1.3_patch.png
 
 # Whole sign-off of release 1.3: its start (release 1.2's layout), the ECO, its hand-off views, the sign-off command
 # and the own checks

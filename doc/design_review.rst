@@ -6,8 +6,9 @@ requirements and the plan. Each row below is a fault that they showed with a fai
 plan, and the test or run that covers it. Rows R1 to R9 come from the first review of the plan, and rows S1 to S3
 from a second review of the plan and the requirements. Rows C1 to C5 come from a review of the implementation
 after the first full pass, rows D1 to D3 from a review of release 1.0, rows E1 to E5 from a review of the plan
-for release 1.1, rows F1 to F3 from a review of release 1.1, and rows G1 to G5, at the end, from a review of the
-plan for release 1.2, the 1.25 GHz grade.
+for release 1.1, rows F1 to F3 from a review of release 1.1, rows G1 to G5 from a review of the plan for release
+1.2, the 1.25 GHz grade, rows H1 to H3 from a review of release 1.2, and rows J1 to J5, at the end, from a review
+of the plan for release 1.3, the held pixel as a metal-only ECO of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +307,11 @@ rules and the scan stitching script, without running a flow (rows E1 to E5).
      - A start-of-image marker that closes an image while the configuration copy is disabled drops the held
        pixel, and the pixels after it set DROP. Neither specification states it.
      - minor
-     - Open. The specification is to state the outcome, and a bench run is to check it, in a later functional
-       change. Release 1.2 keeps release 1.1's function, so it has the same behaviour.
-     - Listed in the release notes of 1.1 and 1.2.
+     - Closed in release 1.3: the held pixel waits with ``s_axis_tready`` low until the configuration is usable
+       and starts the new image, without ``DROP`` (interface specification, Held pixel). Releases 1.1 and 1.2
+       keep the loss, stated in the release 1.1 interface specification and listed in their release notes.
+     - Release 1.3's held-pixel cases in the ``holds`` run, which pass on 1.3 and fail on the 1.2 RTL, and
+       release 1.3's sign-off.
    * - F3
      - Release 1.1 closes at 888.8 ps with +80.0 ps at SS and 8.6% SLVT of 32%, so a faster clock would close on
        the same kind of layout.
@@ -358,3 +361,70 @@ rules and the scan stitching script, without running a flow (rows E1 to E5).
        propagated setup and hold at SS and FF and its port-skew item judge the tree. Should a later layout skew
        registers, port and macro-side registers stay unskewed and the skewed ones are listed.
      - The grade's slack and clocks checks.
+   * - H1
+     - A metal-only fix that needs a register takes a spare DFFHQNx1, which joins no chain and has no reset, so
+       the new state powers up unknown and no scan pattern reaches it.
+     - minor
+     - A fix uses no new state where the function allows. Should one take a spare flop, the logic that reads it
+       makes its power-up value harmless, and the scan definition and the verification limits list it. Release
+       1.3 needs no register: its change moves four pins and uses one spare NAND2.
+     - Release 1.3's equivalence check (no register added) and its scan definition, equal to 1.2's.
+   * - H2
+     - An early start-of-image marker that meets a cleared ``CTRL.ENABLE`` loses a whole image on 1.1 and 1.2
+       alike.
+     - minor
+     - Release 1.3, a metal-only ECO of 1.2 with the spare cells designed into it. Release 1.1 keeps the loss as
+       a listed limit.
+     - Release 1.3's held-pixel cases and sign-off.
+   * - H3
+     - The next-worst setup paths after the bias read run from ``s_axis_tuser[1]`` into the ingest's image
+       registers (+76.2 ps at SS), so an ECO in the ingest's start-marker logic, rerouted to a distant spare,
+       eats the port budget's margin first.
+     - observation
+     - The ECO uses the nearest spare group to the ingest's reload logic, and only the ready term passes through
+       the spare. It is timed before routing with placement wires and after routing with extracted ones; the
+       paths from ``s_axis_tuser[1]`` keep their slack (40.9 ps estimated, 74.5 ps routed, before and after).
+     - ``eco13.log`` of ``make eco13-timing`` and release 1.3's sign-off at 800 ps.
+   * - J1
+     - ``CTRL.ENABLE`` is cleared before an early close, so the close loads the configuration with
+       ``image_ok_q`` low. Software writes ``DEPTH`` 16 and a new ``WIDTH0`` and sets ``ENABLE``. A pixel
+       released at the first slot-0 advance with ``cfg_ok`` would take the copy of the close (8 bits, old width).
+     - serious
+     - While the held pixel's configuration is not usable, the reload treats the pixel as not held, so the
+       configuration, ``image_ok_q`` and the counters reload every cycle as before a normal start, and the pixel
+       is released at the first slot-0 advance with ``image_ok_q`` set.
+     - The held-pixel case that writes ``DEPTH`` 16 and ``WIDTH0`` 9 while the pixel 0xBEEF waits, compared word
+       for word with the model.
+   * - J2
+     - The hand-off header counts all of ``eco/`` as a layout source of 1.1 and 1.2, so the commit that adds
+       1.3's patch becomes their last source commit, and their rebuilt views fail.
+     - serious
+     - Release 1.3's files stand in ``eco13/`` and ``tools/eco13/``, which the source lists of 1.0, 1.1 and 1.2
+       leave out; the header got its 1.3 entry before any 1.3 file landed.
+     - ``make signoff`` rebuilding the views of 1.0 to 1.2 unchanged (the rebuilt check of each).
+   * - J3
+     - The incremental router also moves neighbours and clock trunks, so a frozen table of M8, V8 and M9 lets M2
+       to M7 change while the document claims lower layers only, and the rerouted nets exceed a bound from the
+       patch.
+     - serious
+     - Only the patched nets are routed, in a session where every other net is special with its shapes as
+       special wiring, and their wiring is spliced back. Nets that only lose pins are trimmed, not rerouted.
+       The frozen table names every layer that the change keeps: V4 to V8 and M5 to M9.
+     - Release 1.3's frozen check with those layers and base_layers, and its goal of exactly 9 nets rerouted.
+   * - J4
+     - After the reroute, hold of +6 ps at FF is under the flow's ECO hold margin of 8 ps, so a repair stage
+       removes fill, adds buffers and refills, and cells_added, placement and base_layers fail on a layout that
+       met every limit.
+     - serious
+     - The metal-only stages run no repair. Their timing stage judges against the sign-off's limits (no negative
+       setup at SS, no negative hold at either corner), stops on a miss, and a fix would be made by hand on spare
+       buffers and inverters.
+     - The goals of 0 cells added, removed, resized and moved, and base_layers, in release 1.3's sign-off.
+   * - J5
+     - A 1.3 patch whose release term loses ``advance_q`` releases the pixel in a stalled slot-0 cycle and loses
+       it. A held-pixel run with the output always ready passes, and CI would run only the new case.
+     - serious
+     - CI runs release 1.3's whole function check (lock, design, every bench run, coverage, mutants) and its
+       model test. The held-pixel cases release pixels while the output holds the pipeline. At seed 5 it is
+       these cases, not the older part of ``holds``, that catch a release without ``advance_q``.
+     - CI on the 1.3 landings, and the hand-made mutant without ``advance_q``, caught by the held-pixel cases.

@@ -5,7 +5,7 @@ Release 1.3 is release 1.2's signed layout, the 1.25 GHz part, with one function
 start-of-image marker that closes an image while the configuration is not usable no longer loses the held pixel
 (design review row F2, interface specification, Held pixel): the pixel waits with ``s_axis_tready`` low until
 the configuration is usable and then starts the new image. Every cell of 1.2 stays where it is, with its size, and
-so does all fill. Only wires and vias of the patched nets change, on M2 to M4.
+so does all fill. Only wires and vias of the patched nets change, on M1 to M4.
 
 Sources of the release
 ----------------------
@@ -94,8 +94,9 @@ trimmed    ``_06598_``, ``_31829_``, ``net2310`` and ``spare_12_low``: the branc
            removed, the rest stays
 =========  ===========================================================================================
 
-The change needs the masks of V1, M2, V2, M3, V3 and M4. M1, V4 to V8 and M5 to M9 stay as signed, and the
-sign-off's frozen table holds them with the placement, fill, pins and clock tree.
+The change needs the masks of M1, V1, M2, V2, M3, V3 and M4: M1 only for the landing shapes of the vias that
+reach the cells' pins, since no wire is routed on M1. V4 to V8 and M5 to M9 stay as signed, and the sign-off's
+frozen table holds them with the placement, fill, pins and clock tree.
 
 Timing before routing
 ^^^^^^^^^^^^^^^^^^^^^

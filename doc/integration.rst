@@ -412,6 +412,40 @@ spare cells                    378 in 42 groups of nine, with 42 tie cells, plac
 The macros, the grid and the pins are those of release 1.1, so the tables of this document for outline, pins
 and power grid hold for 1.2. The 1.2 figures of port slack are in the release notes and the grade document.
 
+Release 1.3, the held pixel
+---------------------------
+
+Release 1.3 is release 1.2's routed layout with a change in metal only: the pixel that an early start-of-image
+marker holds waits for a usable configuration instead of being discarded (interface specification, Held pixel).
+It replaces 1.2 as the 1.25 GHz part. Its views are in ``views/1.3/`` and ``build/eco13/handoff/``, written from
+``build/eco13/layout/lic_engine.final.def``. A chip that takes 1.2 changes these items to take 1.3:
+
+=============================  ==================================================================================
+item                           release 1.3 against release 1.2
+=============================  ==================================================================================
+function                       a held pixel waits with ``s_axis_tready`` low until the configuration is usable,
+                               then starts the new image without ``DROP``. ``STATUS.IDLE`` reads 1 while it waits,
+                               so software that clears ``CTRL.ENABLE`` and waits for ``IDLE`` can rewrite the
+                               registers, and the new image takes them. A core reset still loses the pixel. The
+                               lic_engine interface specification describes 1.3, and the release 1.1 interface
+                               specification stays that of 1.1 and 1.2
+masks                          M1 (only the landing shapes of vias on the cells' pins), V1, M2, V2, M3, V3 and M4
+                               change; the cells, fill and every other layer are 1.2's. Nine nets have other
+                               wiring, five of them routed anew and four with one branch less. A chip that has
+                               1.2's masks needs these seven new
+abstract, pins, grid, bumps    equal to 1.2's (``make lef-1.3`` compares the abstracts below the header)
+timing views and SDC           ``views/1.3/``. Every figure of the Liberty views is within 0.07 ps of 1.2's, so
+                               the port budgets and clock arrivals of 1.2 stand
+netlist and scan chains        1.2's cells and cell names, with four inputs on other nets and one spare NAND2
+                               (``spare_12_nand2``) in use. The scan chains and the scan definition are 1.2's
+spare cells                    377 left: 1.2's 42 groups less the NAND2 of group 12
+=============================  ==================================================================================
+
+The next metal-only ECO on 1.3 starts from ``build/eco13/layout/lic_engine.final.def`` in the same way, with a
+folder of its own and an entry of the hand-off header that leaves it out of the earlier releases' sources. The
+release 1.3 ECO document says how the change is traced, written as pin moves in ``eco13/edits.txt``, checked
+against the new synthesis before routing, and routed with every other wire held.
+
 Known limits
 ------------
 

@@ -1099,3 +1099,113 @@ Limits of the release 1.2 tests
   because the spares are not to be touched.
 * The grade's spare stage repeats the group building of release 1.1's ECO spare stage, which stays as 1.1 was
   signed and reads and saves its own database, so it can't serve as a hook of the flow.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the ingest only: the pixel held by an early close waits for a usable configuration (interface
+specification, Held pixel). Its tests sit in the ``holds`` run, after that run's older part, because the
+sign-off command takes at most 12 bench runs and the design description already has 12. The run's plusargs stay
+as they were (``+case=holds +ready_pct=15 +ready_burst=64 +seed=5``), and every word is compared with the model.
+
+Held-pixel cases
+^^^^^^^^^^^^^^^^
+
+==================================================  ===========================================================
+part                                                what it checks
+==================================================  ===========================================================
+``CTRL.ENABLE`` cleared before an early close       the pixel waits; ``STATUS`` reads ``IDLE`` 1 and ``VALID``
+                                                    1, ``ERRORS`` has ``SHORT`` and no ``DROP``; setting
+                                                    ``ENABLE`` releases the pixel, and ``IDLE`` then reads 0
+``DEPTH`` and ``WIDTH0`` written while it waits     8 bits and width 5 become 16 bits and width 9; the held
+                                                    pixel 0xBEEF shows a stale 8-bit setting in the words
+                                                    (review row J1)
+an invalid set, then a valid one                    ``DEPTH`` 17, then widths above 4,096: ``VALID`` 0,
+                                                    ``IDLE`` 1, the pixel waits; a valid ``WIDTH1`` releases it
+releases under output back-pressure                 eight closes of 16-bit images with ``DEPTH`` alternating 13
+                                                    and 16, each followed by a hold of the output of 300 to 560
+                                                    cycles in which the enabling write lands (review row J5)
+core reset while the pixel waits                    the pixel is lost, the rest of its image is dropped without
+                                                    ``DROP`` or ``SHORT``, and ``IMAGES`` counts on
+APB resets against the enabling write               18 trials with ``apb_rst_n`` falling 0.4 to 24 ``apb_clk``
+                                                    periods after the write, at varied phases, six of them after
+                                                    a plain APB reset while the pixel waits; at 16 periods or
+                                                    more the pixel must be released, closer either outcome
+==================================================  ===========================================================
+
+On release 1.3 the run passes in about half a second of simulation. On the 1.2 RTL, with the same bench and
+cases, it fails with two errors::
+
+   ERROR (27747.213 ns, core cycle 31212): APB read mismatch at 0x040: got 0x00000003, expected 0x00000001 under byte mask 0xf (stimulus entry 6614)
+   ERROR (46027.415 ns, core cycle 51775): timeout: nothing moved for 20000 core_clk cycles at stimulus entry 6689 of 9135
+   BENCH FAIL: 2 errors
+
+The first is ``IDLE`` still 1 after the enabling write, because 1.2 discarded the pixel, and the second follows
+because the released image never comes.
+
+Mutants and coverage of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off's draw on release 1.3 catches 29 of 30 mutants over all modules and 20 of 20 in control logic
+(``make function-1.3``), with 99.78% of lines and 99.41% of branches covered; the misses are the range coder's lines
+64 to 75, as in 1.1. The survivor is mutant 29 of 1.1's draw (``u_cdf.advance_q`` stuck at 1 in the logic of
+``s11_depth``), which shows only when a stall begins in the one cycle in which an image's last pixel is in stage 11
+and the next token, with another depth, in stage 10. The depth changes of the back-pressure part make that
+boundary, but no stall lands on it.
+
+The draw puts no mutant on the changed lines, so each was changed by hand in a copy of release 1.3's RTL and run
+in the ``holds`` run. Every one failed:
+
+====================================================================  ========================================
+change                                                                first error
+====================================================================  ========================================
+the release term without ``advance_q`` (review row J5)                words of image 57 differ
+the reload's hold term ``hold_q`` alone, as in 1.2                    ``IDLE`` reads 1 after the release
+the ready term on the reload's hold term                              words of image 58 differ
+``IDLE`` as in 1.2                                                    ``IDLE`` reads 0 while the pixel waits
+``hold_q`` cleared for want of a configuration, as in 1.2             ``IDLE`` reads 1 after the release
+====================================================================  ========================================
+
+Checks of release 1.3
+^^^^^^^^^^^^^^^^^^^^^
+
+================  =============================================================  ===================================
+check             bad input                                                      result
+================  =============================================================  ===================================
+eco13-check       the edits without the spare NAND2 and its two pin moves        ``wrong u_ingest.tready_q/D``,
+                                                                                 exit 1
+eco13-connect     a spare input moved onto ``net2310``, which is wired on M5     ``net2310 gains a pin but has
+                  and M6                                                         wiring on M5, M6``, exit 1
+eco13-route       the start DEF given as the routed DEF to splice                ``net _26909_ has other pins in
+                                                                                 the routed DEF``, exit 1
+eco13-timing      the ECO layout timed with ``core_clk`` at 700 ps               ``The layout misses setup at slow
+                                                                                 -25.8 ps.``, exit 1
+lef-1.3           the abstract written before the supply pins were put after     the abstracts differ in 230 lines
+                  the signal pins
+latency           release 1.3's ``holds`` case on the 1.2 RTL                    ``pixel 6528 not taken after
+                                                                                 100000 cycles``, exit 1
+================  =============================================================  ===================================
+
+The latency harness now stops at a case's first reset and times every pixel coded before it, counting a pixel
+that the ingest still holds then. In release 1.3's ``holds`` case that stop comes at the core reset of the
+held-pixel part, after the releases under back-pressure. The latency output of releases 1.0 to 1.2 is unchanged,
+and so are their stage reports.
+
+Limits of the release 1.3 tests
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Every limit of release 1.2's tests holds for 1.3.
+* The held-pixel cases are part of the ``holds`` run, not a run of their own, because of the sign-off's limit of
+  12 runs.
+* In all 14 APB-reset trials inside the window the pixel was released with the written set: in simulation the
+  handshake always brings the set before the registers reset, so the other outcome, a pixel that waits for the
+  write after the reset, is never seen. Outside the window only 4 trials fall. A write 16 or more periods before
+  the fall while the closing image's flushes are still held up by the output or by a clear is not tried.
+* The check of the edits compares random patterns; the routed netlist's equivalence rests on the sign-off's proof.
+* The latency of pixels after the first reset of a case is not measured, so neither the core-reset nor the
+  APB-reset trials of ``holds`` are timed.
+* At seed 5 only the held-pixel part of ``holds`` catches a release without ``advance_q``; the older part does not.
+* A read of ``IDLE`` while the pixel waits reads 1 on 1.2 as well, since 1.2 is idle after the discard; only the
+  read after the release tells the releases apart.
+* The trimming of nets that lose pins reads each net's wiring as a tree on its pins, and stops when a net does not
+  read so; it was used on the four nets of this ECO.

@@ -33,6 +33,8 @@ placed                              placement   +5.9     0   -1.4  0         -- 
 `grade_2 <grade_2.rst>`_            GDS 1.2    +75.8     0  +14.3  0         0    5,581  ``7beb33f``
 `signoff_9 <signoff_9.rst>`_        sign-off   +75.8     0  +14.3  0         0    5,581  ``b750b0e``
 `signoff_10 <signoff_10.rst>`_      release    +75.8     0  +14.3  0         0    5,581  ``bf4c918``
+`eco13_1 <eco13_1.rst>`_            ECO 1.3    +75.9     0  +14.5  0         0    5,581  ``b9bb622``
+`signoff_11 <signoff_11.rst>`_      sign-off   +75.8     0  +14.5  0         0    5,581  ``5afd39b``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -63,3 +65,9 @@ that was signed: ``signoff_9`` is its whole sign-off with ``--record``, and ``si
 three releases from a clean checkout, whose sums of each release's routed DEF, netlist and SPEF stand in
 ``release_sums.sha256``. The grade's layouts are drawn in ``lic_engine_1.2_attempt1_routed.png`` and
 ``lic_engine_1.2_routed.png``.
+
+The rows from ``eco13_1`` on are release 1.3, the held pixel as a metal-only ECO of release 1.2's routed layout
+(``signoff/lic_engine_1g25_eco1.toml``), timed at 800 ps. ``eco13_1`` is the ECO itself, whose slacks come from the
+sign-off command's ``--only`` run on its DEF, and ``signoff_11`` its whole sign-off with ``--record``. The ECO
+layout is drawn in ``lic_engine_1.3_routed.png``, and the new wiring of its patched nets in
+``lic_engine_1.3_patch.png``.

@@ -30,6 +30,22 @@ lic_engine_1g25,setup_slack_ns,0.07585
 lic_engine_1g25,synth_cells,30874
 lic_engine_1g25,timed_endpoints,29383
 lic_engine_1g25,wire_length_um,198152
+lic_engine_1g25_eco1,bench_cycles,40425
+lic_engine_1g25_eco1,bench_pixels_per_cycle,0.999531
+lic_engine_1g25_eco1,cell_area_um2,5581.14
+lic_engine_1g25_eco1,core_area_um2,38418.2
+lic_engine_1g25_eco1,die_area_um2,40165.3
+lic_engine_1g25_eco1,excepted_endpoints,3648
+lic_engine_1g25_eco1,exceptions,22
+lic_engine_1g25_eco1,gpixels_per_second,1.24941
+lic_engine_1g25_eco1,hold_slack_ns,0.014491
+lic_engine_1g25_eco1,max_delays_ns,15.8
+lic_engine_1g25_eco1,period_ns,0.8
+lic_engine_1g25_eco1,power_mw,88.936
+lic_engine_1g25_eco1,setup_slack_ns,0.07585
+lic_engine_1g25_eco1,synth_cells,30999
+lic_engine_1g25_eco1,timed_endpoints,29383
+lic_engine_1g25_eco1,wire_length_um,198217
 lic_engine_eco1,bench_cycles,40423
 lic_engine_eco1,bench_pixels_per_cycle,0.999531
 lic_engine_eco1,cell_area_um2,5508.22

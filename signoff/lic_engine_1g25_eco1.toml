@@ -12,8 +12,8 @@ gds = "build/eco13/layout/lic_engine.final.gds"
 [frozen]
 start = "build/grade/layout/lic_engine.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 is release 1.2's routed layout with the held pixel's logic rewired onto existing gates and one spare cell, so only the wires and vias of the patched nets on V1, M2, V2, M3, V3 and M4 may change"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 is release 1.2's routed layout with the held pixel's logic rewired onto existing gates and one spare cell, so only the wires and vias of the patched nets may change, on M1 (the vias' landing shapes), V1, M2, V2, M3, V3 and M4"
 
 # Scan ports carry the shift mode's data, timed against a share of its 10 ns period
 [[timing.port]]

@@ -4,7 +4,6 @@ import gzip
 import os
 import re
 import subprocess
-import tkinter
 
 
 class ViewError(Exception):
@@ -63,6 +62,12 @@ set ::views_clocks {}
 set ::views_cases {}
 proc unknown {args} { return "" }
 proc source {args} {}
+proc source_sdc {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  uplevel #0 $text
+}
 proc get_ports {args} { return [lindex $args end] }
 proc create_clock {args} {
   set name ""
@@ -90,20 +95,30 @@ proc set_case_analysis {value objects} {
 
 def read_sdc(path):
     """Clocks {name: (period, source port)} and case analysis {port: value} of a mode's constraints."""
-    interpreter = tkinter.Tcl()
-    interpreter.eval(SDC_STUBS)
+    script = SDC_STUBS + f"""
+if {{[catch {{uplevel #0 [list source_sdc {{{path}}}]}} message]}} {{
+  puts stderr $message
+  exit 1
+}}
+foreach entry $::views_clocks {{ puts [join [concat clock $entry] "\t"] }}
+foreach entry $::views_cases {{ puts [join [concat case $entry] "\t"] }}
+"""
     try:
-        interpreter.eval(open(path).read())
-    except tkinter.TclError as error:
-        raise ViewError(f"{path}: {error}")
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    except OSError as error:
+        raise ViewError(f"{path}: no Tcl interpreter to read it: {error}")
+    if result.returncode != 0:
+        raise ViewError(f"{path}: {result.stderr.strip() or 'the Tcl interpreter stopped'}")
     clocks = {}
-    for entry in interpreter.splitlist(interpreter.eval("set ::views_clocks")):
-        name, period, source = interpreter.splitlist(entry)
-        clocks[name] = (float(period), source)
     cases = {}
-    for entry in interpreter.splitlist(interpreter.eval("set ::views_cases")):
-        port, value = interpreter.splitlist(entry)
-        cases[port] = int(value)
+    for line in result.stdout.splitlines():
+        words = line.split("\t")
+        if len(words) == 4 and words[0] == "clock":
+            clocks[words[1]] = (float(words[2]), words[3])
+        elif len(words) == 3 and words[0] == "case":
+            cases[words[1]] = int(words[2])
+        else:
+            raise ViewError(f"{path}: unparsed line from the Tcl interpreter: {line}")
     return clocks, cases
 
 

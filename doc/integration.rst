@@ -461,7 +461,7 @@ Known limits
 * The timing views cover SS and FF only, and no capture mode is timed. The sign-off times only the functional
   mode (``scan_mode`` 0) and the shift mode.
 * The verification document, section Limits, lists what the tests leave out. The packer's pass of eight bytes is
-  driven by one case only (design review, row C2). The routed netlist's
-  equivalence with the RTL rests on the sign-off command's checks, because the project's own check proves only
-  the synthesized and placed netlists. The latency runs take no case with resets. The scan shift simulation runs
-  the LVT and SLVT cells on copies of the RVT models, since the kit models only its RVT cells.
+  driven by one case only (design review, row C2). The routed netlist's equivalence with the RTL rests on the
+  sign-off command's checks, because the project's own check proves only the synthesized and placed netlists. The
+  latency runs time no pixel after a reset: they stop at a case's first reset. The scan shift simulation runs the
+  LVT and SLVT cells on copies of the RVT models, since the kit models only its RVT cells.

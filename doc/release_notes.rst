@@ -1,6 +1,163 @@
 lic_engine release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's signed layout, the 1.25 GHz part, with one functional change made in metal only, and
+it replaces 1.2. The cells, their places and sizes, the fill, the pins, the outline, the clock tree and the grid
+are 1.2's; only the wiring of nine nets differs. A chip that takes 1.2 takes 1.3 in the same slot with the same
+abstract, and changes seven masks. Release 1.1 stays the 1.125 GHz part.
+
+Change
+^^^^^^
+
+A start-of-image marker that closes an image while the configuration is not usable (``CTRL.ENABLE`` clear, an
+invalid set, or no copy yet since a core reset) no longer loses the held pixel. The pixel waits with
+``s_axis_tready`` low until the configuration is usable and then starts the new image with the configuration that
+made it usable, so registers written while it waits reach the new image. ``SHORT`` is set as before and no
+``DROP`` follows. ``STATUS.IDLE`` reads 1 while the pixel waits, so that software that clears ``CTRL.ENABLE`` and
+waits for ``IDLE`` does not hang. A core reset still loses the pixel, without ``DROP``. The interface
+specification gives the behaviour, with the window in which an APB reset meets a waiting pixel; the release 1.1
+interface specification stays that of 1.1 and 1.2, which keep the loss (design review, row F2).
+
+The function change is one patch against 1.2's sources (``eco13/release_1.3.patch``: the ingest's RTL, model,
+case generator, testbench and the ``holds`` case). In the layout it moves four pins and uses one spare cell
+(release 1.3 ECO):
+
+========================  ========================================================================================
+item                      release 1.3 against release 1.2
+========================  ========================================================================================
+masks changed             M1 (only the landing shapes of vias on the cells' pins), V1, M2, V2, M3, V3, M4
+masks kept                every base layer, V4 to V8, M5 to M9
+nets                      9 rerouted: 5 routed again on M2 to M4, 4 trimmed of the branch to the pin that left
+spare cells used          1, ``spare_12_nand2`` (NAND2x1) in the west arm
+spare cells left          377: 251 in the west arm, 54 in the east arm, 36 among the CDF unit's cells and 36
+                          among the range coder's
+========================  ========================================================================================
+
+Signing run
+^^^^^^^^^^^
+
+The release commit is ``88aa516``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt releases 1.0, 1.1 and 1.2 and signed them off again, then built release 1.3 and ran ``signoff run
+signoff/lic_engine_1g25_eco1.toml --release`` and the project's own checks on the ECO layout (run `signoff_12
+<../runs/signoff_12.rst>`_)::
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  grid         7 of 7 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  bench        16 of 16 items passed, 98 s
+   PASS  parasitics   3 of 3 items passed, 102 s
+   PASS  electrical   13 of 13 items passed, 103 s
+   PASS  slack        36 of 36 items passed, 109 s
+   PASS  crossings    5 of 5 items passed, 113 s
+   PASS  macros       15 of 15 items passed, 121 s
+   PASS  corners      11 of 11 items passed, 122 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  frozen       17 of 17 items passed, 148 s
+   PASS  coverage     3 of 3 items passed, 148 s
+   PASS  lvs          7 of 7 items passed, 240 s
+   PASS  constrained  19 of 19 items passed, 240 s
+   PASS  clocks       16 of 16 items passed, 240 s
+   PASS  exceptions   3 of 3 items passed, 240 s
+   PASS  sdc          21 of 21 items passed, 240 s
+   PASS  power        4 of 4 items passed, 360 s
+   PASS  gatesim      24 of 24 items passed, 433 s
+   PASS  ir           2 of 2 items passed, 504 s
+   PASS  routing      6 of 6 items passed, 536 s
+   PASS  equiv        6 of 6 items passed, 546 s
+   PASS  mutants      2 of 2 items passed, 610 s
+   PASS  drc          3 of 3 items passed, 632 s
+   PASS  rtl          7 of 7 items passed, 830 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lic_engine_1g25_eco1: 31 passed; not applicable: antenna, levels, faults
+
+   views: 11 passed, 0 failed
+   7 passed, 0 failed
+   lef-1.3: the 1.3 abstract equals the 1.2 abstract below the header
+
+The same run signed releases 1.0, 1.1 and 1.2 off again, under the release bars, with SIGNOFF PASS and nothing
+open; their routed DEFs, netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.3
+match the record of `signoff_11 <../runs/signoff_11.rst>`_. The release commit is tagged ``v1.3``.
+
+Figures beside release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==========================================  =========================================  ======================================
+figure                                      release 1.3 (``signoff_12``)               release 1.2 (``signoff_10``)
+==========================================  =========================================  ======================================
+``core_clk`` period                         800 ps (1.25 GHz)                          800 ps (1.25 GHz)
+setup slack, func, SS                       +75.8 ps (TT +171.4, FF +217.7)            +75.8 ps (TT +171.6, FF +217.5)
+hold slack, func                            +14.5 ps FF, +42.0 ps SS                   +14.3 ps FF, +42.0 ps SS
+shift setup slack, SS, 100 MHz              +5.70 ns                                   +5.70 ns
+port skew                                   7.0 ps                                     7.0 ps
+static drop, VDD / VSS                      2.56% / 1.33%                              2.56% / 1.33%
+power, workload (TT)                        88.9 mW                                    88.9 mW
+energy a pixel                              71.2 pJ (1.2494 Gpixel/s)                  71.2 pJ (1.2494 Gpixel/s)
+cells, placed                               37,797 (1.2's)                             37,797
+cell area                                   5,581.1 um2                                5,581.1 um2
+cells added, removed, resized, moved        0, 0, 0, 0                                 --
+nets rerouted                               9                                          --
+spare cells                                 377 left                                   378
+==========================================  =========================================  ======================================
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+The small views of release 1.3 are committed in ``views/1.3/``, each with a header that names commit ``b9bb622``,
+the last commit of 1.3's layout sources, and the release run's rebuilt check found each equal to the one that it
+rebuilt. The abstract equals release 1.2's below its header. Every figure of the timing views is within 0.07 ps of
+1.2's. The scan definition is 1.2's. The GDS, the netlist and the SPEF are build products of ``make handoff-1.3``
+(``build/eco13/handoff/``), and the release run wrote them with these sizes and SHA-256 sums:
+
+=====================  ===========  ================================================================
+view                   bytes        SHA-256
+=====================  ===========  ================================================================
+``lic_engine.gds``     65,035,218   ``975d37a8ddb473a2b9f88b225270e61ad7eb7167fa9bc4e0026db3d400f2c295``
+``lic_engine.v``       8,432,376    ``dacd92ae56c566944383837f1c1fbe6e968a0c1d3737f1169cb6f4ad7101aca7``
+``lic_engine.spef``    37,451,647   ``344fe2f33f2bfa7626b780ae8eb45ed8abf5709f5d37b84d2b8a22e64999d041``
+=====================  ===========  ================================================================
+
+The GDS sum changes with the time stamp in its header.
+
+The routed DEF, the netlist and the SPEF of 1.3 are held to these sums by ``make check-reproduced`` from this run
+on. The committed views:
+
+======================================  ================================================================
+view                                    SHA-256
+======================================  ================================================================
+``views/1.3/lic_engine.lef``            ``b0572d47a6db664ad26e0b4338a42e6fc6d30171b29e0a64df5cddd93bee6733``
+``views/1.3/lic_engine_slow.lib``       ``e0d98f8ddbfce4ef2c7594650107657a93b1d246c21660c1109dcfeaff5104a9``
+``views/1.3/lic_engine_fast.lib``       ``18e79a8f497e49f6c43369dd68c895255992331eee28a903296134c3585361fb``
+``views/1.3/lic_engine.func.sdc``       ``4c070194e7141192df17608caadc0c120ba1bcbd81c83b00d872040adab61767``
+``views/1.3/lic_engine.shift.sdc``      ``cf4ff422e04afa97bdba71fb85b72afe910de74905dfcd4d57a0861eac077a5a``
+``views/1.3/lic_engine.scan.toml``      ``9fbd36957d24882c3310154d7df372f7f9c797228503de617346ebe3e777c47f``
+``views/1.3/lic_engine.stages.txt``     ``fd3df04bd31d4190b7b12d84a7955f985e54635f47e74fffa076b9eaef4ff4a0``
+======================================  ================================================================
+
+Known limits
+^^^^^^^^^^^^
+
+* Every limit of release 1.2 holds for 1.3, except the loss of the held pixel (row F2), which 1.3 removes. Releases
+  1.1 and 1.2 keep that loss as a listed limit.
+* The held-pixel cases run inside the ``holds`` run, not in a run of their own, because the sign-off command takes
+  at most 12 bench runs.
+* In simulation the APB-reset trials inside the window all came out released; the other outcome, a pixel that
+  waits for the write after the reset, is derived and never seen. A write 16 or more periods before the fall while
+  the flushes are still held up is not tried.
+* The latency check stops at the ``holds`` case's first reset, so the core-reset and APB-reset trials are not timed.
+* The spare flops are plain ``DFFHQNx1`` cells, not scan flops; 1.3 used none.
+* Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and the macro
+  powers are the specification's assumptions scaled by the clock: those figures are estimates.
+
 Release 1.2
 -----------
 

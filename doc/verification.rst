@@ -868,6 +868,13 @@ with that commit's scripts. Their abstract kept its obstructions on M8, M9 and t
 obstruction between every notch pin and the notch, and had only the M9 straps as supply pins. Their timing views
 had been written with ideal clocks, so their clock tree paths were 0.
 
+The view check and the scan definition read the clocks and case values of each mode's constraints with the Tcl
+shell ``tclsh``, in which only the clock and case commands record anything. From commit ``88aa516`` on, the shell
+is run as its own process; before, the reader used Python's Tk binding, which a machine without that module lacks
+(the first release try of 1.3, in `signoff_12 <../runs/signoff_12.rst>`_). The new reader gave the same clocks and
+case values as the old one for all twelve constraint files of the project. It stopped with an error on a constraint
+file with a missing close bracket, and on a search path without the shell.
+
 Checks of the layout flow
 -------------------------
 

@@ -35,6 +35,7 @@ placed                              placement   +5.9     0   -1.4  0         -- 
 `signoff_10 <signoff_10.rst>`_      release    +75.8     0  +14.3  0         0    5,581  ``bf4c918``
 `eco13_1 <eco13_1.rst>`_            ECO 1.3    +75.9     0  +14.5  0         0    5,581  ``b9bb622``
 `signoff_11 <signoff_11.rst>`_      sign-off   +75.8     0  +14.5  0         0    5,581  ``5afd39b``
+`signoff_12 <signoff_12.rst>`_      release    +75.8     0  +14.5  0         0    5,581  ``88aa516``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -68,6 +69,8 @@ three releases from a clean checkout, whose sums of each release's routed DEF, n
 
 The rows from ``eco13_1`` on are release 1.3, the held pixel as a metal-only ECO of release 1.2's routed layout
 (``signoff/lic_engine_1g25_eco1.toml``), timed at 800 ps. ``eco13_1`` is the ECO itself, whose slacks come from the
-sign-off command's ``--only`` run on its DEF, and ``signoff_11`` its whole sign-off with ``--record``. The ECO
+sign-off command's ``--only`` run on its DEF, ``signoff_11`` its whole sign-off with ``--record``, and
+``signoff_12`` the release run of all four releases from a clean checkout, in which 1.0, 1.1 and 1.2 came out with
+the sums of ``release_sums.sha256`` and whose sums of 1.3's routed DEF, netlist and SPEF were added to it. The ECO
 layout is drawn in ``lic_engine_1.3_routed.png``, and the new wiring of its patched nets in
 ``lic_engine_1.3_patch.png``.

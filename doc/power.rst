@@ -1,0 +1,200 @@
+Power of release 1.4
+====================
+
+Release 1.4 is release 1.3 with gated clocks. Each CDF register file has its read clock gated by its read enable
+and its write clock by its write enable, and each line-buffer bank has its clock gated by its chip enable. The bias
+SRAMs stay ungated, because they are enabled in 99% of cycles and launch the worst setup path. Registers are gated
+only where their state is written rarely, which is the packer's and the range coder's per-stripe banks, the packer's
+output FIFO and the ingest's per-image configuration. The goal is at most 80.0 mW on the sign-off's workload at
+800 ps.
+
+All figures below are from the typical corner. The macro figures rest on the kit's abstract memory models, so every
+macro figure is an estimate.
+
+Release 1.3 on the workload
+---------------------------
+
+Release 1.3 draws 88.9 mW in signoff_12 (release run, commit 88aa516). Of that, 71.2 mW comes from the Liberty
+models of the layout, and 17.8 mW is the specification's assumed macro power (2.78 mW per 2048x39 SRAM and 1.33 mW
+per register file), which the sign-off adds whatever the macros do. You can print every table in this section with
+``scripts/power_table.py`` on the sign-off's power folder. The script holds each category to the run's own figures
+and stops on any difference over 0.01 mW.
+
+Clock buffers are the buffers and inverters whose input toggles exactly like a clock port (twice a period at half
+duty), together with those that carry the clock-tree builder's names. The two rules agree on 151 cells. The rate
+alone finds the 9 macro clock buffers, and the name alone finds the 30 buffers below the existing clock gates of the
+APB and crossing logic.
+
+.. table:: Power by category, signoff_12 (release run, commit 88aa516)
+
+   ==========================================  ======  ===========  ============  ==========  ========
+   category                                     cells  internal mW  switching mW  leakage mW  total mW
+   ==========================================  ======  ===========  ============  ==========  ========
+   fakeram7_2048x39 (Liberty)                       4       13.486         0.049       0.516    14.051
+   fakeregfile_128x64 (Liberty)                     1        6.727         0.003       0.129     6.859
+   fakeregfile_64x64 (Liberty)                      4       26.909         0.068       0.516    27.493
+   flops                                         7088       11.076         0.923       0.019    12.018
+   clock gates                                      5        0.002         0.000       0.000     0.002
+   clock buffers                                  190        1.457         2.956       0.009     4.421
+   other cells                                 109394        2.680         3.589       0.053     6.322
+   total from Liberty                          116686       62.337         7.589       1.241    71.166
+   fakeram7_2048x39 (assumed, 2.78 mW each)         4                                           11.120
+   fakeregfile_128x64 (assumed, 1.33 mW each)       1                                            1.330
+   fakeregfile_64x64 (assumed, 1.33 mW each)        4                                            5.320
+   ------------------------------------------  ------  -----------  ------------  ----------  --------
+   total                                                                                        88.936
+   ==========================================  ======  ===========  ============  ==========  ========
+
+Synthesis names the combinational cells without their unit, and the layout adds the clock tree and its own buffers
+at the top, so those cells appear outside the units. Each unit's row holds its flops, its macros and the clock
+buffers placed beside its macros.
+
+.. table:: Power by unit from Liberty, signoff_12 (release run, commit 88aa516)
+
+   =================  ======  =========  ========  ================  ========  ========
+   unit                cells  macros mW  flops mW  clock buffers mW  other mW  total mW
+   =================  ======  =========  ========  ================  ========  ========
+   u_cdf                1603     34.352     2.481             0.203     0.000    37.036
+   u_bias                389      7.054     0.840             0.050     0.000     7.943
+   u_line_buffer         321      6.997     0.558             0.051     0.001     7.608
+   u_range_coder         883      0.000     1.814             0.000     0.003     1.817
+   u_window              937      0.000     1.742             0.000     0.000     1.742
+   u_gap                 920      0.000     1.727             0.000     0.000     1.727
+   u_packer             1043      0.000     1.498             0.000     0.000     1.498
+   u_context             325      0.000     0.622             0.000     0.000     0.622
+   u_ingest              303      0.000     0.497             0.000     0.000     0.497
+   u_binary               55      0.000     0.097             0.000     0.000     0.097
+   u_cdc                 678      0.000     0.085             0.000     0.000     0.087
+   u_bucket               24      0.000     0.039             0.000     0.000     0.039
+   u_apb_regs            152      0.000     0.012             0.000     0.000     0.012
+   u_core_reset_sync       4      0.000     0.006             0.000     0.000     0.006
+   u_apb_reset_sync        4      0.000     0.001             0.000     0.000     0.001
+   outside the units  109045      0.000     0.000             4.117     6.318    10.434
+   -----------------  ------  ---------  --------  ----------------  --------  --------
+   total              116686     48.402    12.018             4.421     6.322    71.166
+   =================  ======  =========  ========  ================  ========  ========
+
+The row of u_cdc includes its clock gates (0.002 mW). The duty of each macro enable is the fraction of time that
+the pin is high over the whole workload run, including the clear after reset. Every macro clock pin toggles at
+2.5e9 transitions per second, which is two edges in each 800 ps period.
+
+.. table:: Macro enables on the workload, signoff_12 (release run, commit 88aa516)
+
+   ===============================  ===================  =============  ============
+   macro                            read or chip enable  write enable   gated in 1.4
+   ===============================  ===================  =============  ============
+   u_cdf.g_quarter[0..3].u_quarter  ren_in 0.8875        wen_in 0.8886  yes
+   u_cdf.u_ternary                  ren_in 0.0625        wen_in 0.0648  yes
+   u_line_buffer.u_bank_even        ce_in 0.9024         we_in 0.4512   yes
+   u_line_buffer.u_bank_odd         ce_in 0.9499         we_in 0.4750   yes
+   u_bias.u_bank_even               ce_in 0.9927         we_in 0.5177   no
+   u_bias.u_bank_odd                ce_in 0.9927         we_in 0.5177   no
+   ===============================  ===================  =============  ============
+
+How the power is spent
+----------------------
+
+The kit's macro models charge 1.345 pJ for each edge of every clock pin at the typical corner, whether or not the
+macro is read or written in that cycle. A register file has two clock pins, so at 1.25 GHz it draws 6.73 mW on its
+clocks alone, 98% of its Liberty power. An SRAM has one clock pin and draws 3.36 mW on it. The data pins cost
+0.013 pJ per transition, and leakage is 0.13 mW per macro.
+
+Gating a clock by its enable removes the edges of the cycles without an access, so the saving is the clock pin's
+power times the fraction of cycles in which the enable is low. The binary-mode register file is accessed in about
+6% of cycles, so its gates save nearly all of its clock power. Note that a memory with a standby power of its own,
+which the kit's models lack, gains less, and the assumed macro power is added unchanged.
+
+A flop's clock pin draws about 1.5 uW with its data still (1.8 uW for the low-threshold cells) and 0.29 uW more
+on its share of the clock net. A gate draws 1.8 uW while closed and 3.1 uW while open, on its own clock pin and
+internal nodes, so a gate pays only where its bank is loaded in a small share of cycles.
+
+Pricing
+-------
+
+Each lever is priced from signoff_12 before layout. A macro gate saves its pin's power times one less the enable
+duty. A register gate saves its flops' clock power times one less the load duty, less the gate's own power. Each
+register bank gets one gate for each entry that loads on its own (a FIFO word or a stripe), and each gate's enable
+includes its unit's reset.
+
+The load duty of a register bank is the fraction of cycles in which its load condition in the RTL is true. It was
+measured by running release 1.3's RTL in the simulator on the sign-off's workload (seed 1, 800 ps, 40,425 cycles,
+bench passed) with a counter on each load condition. Counting the cycles in which a flop's value changes would give
+less, because a stripe's byte count is loaded in 3,713 cycles and changes in only 954 of them, while its gate must
+open in all 3,713.
+
+.. table:: Pricing of the levers, estimates from signoff_12 (release run, commit 88aa516)
+
+   ==================================================================  =====  =====  ======  ========  ========  ========
+   lever                                                               flops  gates  duty    clock mW  estimate  measured
+                                                                                                       mW        mW
+   ==================================================================  =====  =====  ======  ========  ========  ========
+   u_cdf.g_quarter[0..3].u_quarter rclk by ren_in                                 4  0.8875    13.450     1.504
+   u_cdf.g_quarter[0..3].u_quarter wclk by wen_in                                 4  0.8886    13.450     1.488
+   u_cdf.u_ternary rclk by ren_in                                                 1  0.0625     3.363     3.151
+   u_cdf.u_ternary wclk by wen_in                                                 1  0.0648     3.363     3.143
+   u_line_buffer.u_bank_even clk by ce_in                                         1  0.9024     3.363     0.325
+   u_line_buffer.u_bank_odd clk by ce_in                                          1  0.9499     3.363     0.165
+   u_packer.fifo, per word                                               640     16  0.0089     1.154     1.115
+   u_packer.st_bytes, per stripe                                         192      6  0.0920     0.346     0.302
+   u_packer.bank_bytes and bank_count, per stripe                        156      6  0.0919     0.282     0.243
+   u_range_coder.bank_pending, per stripe                                 48      6  0.1590     0.087     0.060
+   u_range_coder.bank_held_byte, bank_count and bank_held, per stripe     72      6  0.1590     0.130     0.096
+   u_ingest.image_widths_q, image_stripes_q and image_depth_q             86      1  0.0049     0.155     0.152
+   u_ingest.base_q, loaded for four cycles after a reload                 48      1  0.0062     0.087     0.084
+   total                                                                1242     54                      11.825
+   ==================================================================  =====  =====  ======  ========  ========  ========
+
+The estimate for release 1.4 is 88.9 less 11.8, which is 77.1 mW, 2.9 mW under the goal. The macro gates give
+9.77 mW of it and the register gates 2.05 mW. The removed enable multiplexers of the gated registers are not
+counted. Note that u_ingest.base_q has no load condition in release 1.3 and loads in every cycle, so its gate needs
+a new enable that is held for the four cycles in which the bases settle after a reload.
+
+The hold registers of the CDF load in every cycle after an advance, so gating them by that condition costs more than
+it saves. Narrowing their load to the cycle after a read of their own macro would pay, but changes the RTL for a
+small gain.
+
+.. table:: Levers that do not pay, estimates from signoff_12 (release run, commit 88aa516)
+
+   ==================================================  =====  =====  ======  ========  ========
+   registers and enable                                flops  gates  duty    clock mW  estimate
+                                                                                       mW
+   ==================================================  =====  =====  ======  ========  ========
+   u_cdf.quarter_hold, after each advance                238      1  0.9994     0.429    -0.022
+   u_cdf.ternary_hold, after each advance                 43      1  0.9994     0.078    -0.007
+   u_cdf.quarter_hold, after a quarter read only         238      1  0.8874     0.429     0.028
+   u_cdf.ternary_hold, after a ternary read only          43      1  0.0625     0.078     0.071
+   pipeline stage registers of the other units          2773    233  0.9994     5.068    -0.939
+   stripe rings s02_ring_* of the window and buffer      672      7  0.9994     1.212    -0.076
+   range coder interval and stage state                  677     79  0.9994     1.254    -0.297
+   ==================================================  =====  =====  ======  ========  ========
+
+The workload keeps the input valid and the output ready, so the pipeline advances in 40,402 of 40,425 cycles. The
+stage registers, the stripe rings and the range coder's interval state load on every advance, so their gates would
+stay open. Even a single shared gate could save no more than 0.06% of their 7.5 mW of clock power.
+
+Clock latency of gated macros
+-----------------------------
+
+Each macro gate stands where the macro's clock buffer stands in release 1.3, fed from the net of its neighbouring
+leaf buffer. The table gives each gated pin's clock latency against the latency of its neighbouring registers at
+the slow and the fast corners, from the layout of release 1.4.
+
+.. table:: Clock latency of the gated macro clock pins
+
+   ======================================  ========  =========  ================  =========  ================
+   macro                                   gate      latency    neighbours'       latency    neighbours'
+                                                     SS ps      latency SS ps     FF ps      latency FF ps
+   ======================================  ========  =========  ================  =========  ================
+   u_cdf.g_quarter[0].u_quarter            rclk
+   u_cdf.g_quarter[0].u_quarter            wclk
+   u_cdf.g_quarter[1].u_quarter            rclk
+   u_cdf.g_quarter[1].u_quarter            wclk
+   u_cdf.g_quarter[2].u_quarter            rclk
+   u_cdf.g_quarter[2].u_quarter            wclk
+   u_cdf.g_quarter[3].u_quarter            rclk
+   u_cdf.g_quarter[3].u_quarter            wclk
+   u_cdf.u_ternary                         rclk
+   u_cdf.u_ternary                         wclk
+   u_line_buffer.u_bank_even               clk
+   u_line_buffer.u_bank_odd                clk
+   ======================================  ========  =========  ================  =========  ================

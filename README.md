@@ -36,6 +36,23 @@ and [views/](views) for the releases before; the [integration notes](doc/integra
 what differs between the releases, and the [release notes](doc/release_notes.rst) list what each release holds,
 with the sums of the views.
 
+## Release 1.4 in progress
+
+Release 1.4, the 1.25 GHz part with its power recovered by clock gating, is **not signed off**. Its sources land
+here: the function change as `lp/release_1.4.patch` on release 1.3 (49 clock gates, their assertions and two bench
+trials), the layout settings and clock-tree hooks in `lp/`, its synthesis in `tools/lp/`, the sign-off
+configuration `signoff/lic_engine_1g25_lp.toml`, and the [power document](doc/power.rst) with release 1.3's power
+by category and the pricing of every gate (estimate 77.1 mW against the goal of 80.0 mW). Measured so far, on
+commit `8f6e6fa` with the working build: 1.4's function check (`make function-1.4`) passes with bench 12 of 12,
+coverage 99.78% and 99.40%, mutants 27 of 30 and 19 of 20; synthesis gives 29,336 cells with 54 clock gates; a first
+layout reached global routing with +73.6 ps setup and +19.9 ps hold (flow estimates). No routed sign-off, power
+figure, views or release run of 1.4 exist yet, and `make signoff` fails while 1.4 has no passing run. The sign-off's
+power check can't run on a placed layout (its extraction needs routed nets), so the placed power estimate that was
+to decide routing was not made.
+
+The 1.3 table below gives 29 of 30 mutants; the report of signoff_12 reads 30 of 30, with mutant 29 proved
+equivalent and replaced, and the 1.4 trials confirm that no input shows that mutant (review K1).
+
 ## Targets and results
 
 Release 1.3, from the release run [signoff_12](runs/signoff_12.rst) on commit `88aa516`, whose figures equal

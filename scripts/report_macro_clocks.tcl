@@ -4,7 +4,18 @@ read_db $::env(REPORT_ODB)
 foreach library $::env(REPORT_LIB_FILES) {
   read_liberty $library
 }
-read_sdc $::env(REPORT_SDC)
+# Read the constraints without their driving cells, which name the slow library and stop the fast session
+set sdc_in [open $::env(REPORT_SDC)]
+set sdc_copy "[file rootname $::env(REPORT_FILE)].sdc"
+set sdc_out [open $sdc_copy w]
+foreach line [split [read $sdc_in] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
 # Take the routed parasitics, or the placement's estimate before routing

@@ -60,6 +60,12 @@ def main():
     table("Worst shift paths, setup at SS and hold at FF:",
           read_slacks(run / "shift/SS/sta.tsv", "max")[:1] + read_slacks(run / "shift/FF/sta.tsv", "min")[:1])
 
+    # Clock-gating checks: the enable pins of the clock-gate cells
+    def gates(rows):
+        return [row for row in rows if row[2].endswith("/ENA")]
+    table("Worst clock-gate enable checks, func mode, setup at SS and hold at FF:",
+          gates(read_slacks(run / "func/SS/sta.tsv", "max"))[:3] + gates(read_slacks(run / "func/FF/sta.tsv", "min"))[:3])
+
 
 if __name__ == "__main__":
     main()

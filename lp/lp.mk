@@ -106,7 +106,9 @@ lef-1.4:
 	  exit 1; \
 	fi
 
-# Pictures of release 1.4's layout
+# Pictures of release 1.4's layout, drawn with its own flow variables
+place-picture-1.4 route-picture-1.4: LAYOUT_VARS = $(abspath $(LP_LAYOUT_VARS))
+
 place-picture-1.4:
 	$(call draw_layout,$(abspath $(LP_LAYOUT))/lic_engine_placed.def,runs/lic_engine_1.4_placed.png)
 

@@ -36,6 +36,8 @@ placed                              placement   +5.9     0   -1.4  0         -- 
 `eco13_1 <eco13_1.rst>`_            ECO 1.3    +75.9     0  +14.5  0         0    5,581  ``b9bb622``
 `signoff_11 <signoff_11.rst>`_      sign-off   +75.8     0  +14.5  0         0    5,581  ``5afd39b``
 `signoff_12 <signoff_12.rst>`_      release    +75.8     0  +14.5  0         0    5,581  ``88aa516``
+`lp_1 <lp_1.rst>`_                  GDS 1.4    +85.9     0  +13.1  0         0    5,489  ``f466b7c``
+`signoff_13 <signoff_13.rst>`_      sign-off   +85.9     0  +13.1  0         0    5,489  ``f466b7c``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -74,3 +76,8 @@ sign-off command's ``--only`` run on its DEF, ``signoff_11`` its whole sign-off 
 the sums of ``release_sums.sha256`` and whose sums of 1.3's routed DEF, netlist and SPEF were added to it. The ECO
 layout is drawn in ``lic_engine_1.3_routed.png``, and the new wiring of its patched nets in
 ``lic_engine_1.3_patch.png``.
+
+The rows from ``lp_1`` on are release 1.4, a new layout of release 1.3's function with gated clocks
+(``signoff/lic_engine_1g25_lp.toml``). ``lp_1`` is its layout, whose slacks are the sign-off's, and
+``signoff_13`` its whole sign-off with ``--record`` in the working build. The layout is drawn in
+``lic_engine_1.4_routed.png``.

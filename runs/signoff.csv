@@ -46,6 +46,22 @@ lic_engine_1g25_eco1,setup_slack_ns,0.07585
 lic_engine_1g25_eco1,synth_cells,30999
 lic_engine_1g25_eco1,timed_endpoints,29383
 lic_engine_1g25_eco1,wire_length_um,198217
+lic_engine_1g25_lp,bench_cycles,40425
+lic_engine_1g25_lp,bench_pixels_per_cycle,0.999531
+lic_engine_1g25_lp,cell_area_um2,5489.22
+lic_engine_1g25_lp,core_area_um2,38418.2
+lic_engine_1g25_lp,die_area_um2,40165.3
+lic_engine_1g25_lp,excepted_endpoints,3625
+lic_engine_1g25_lp,exceptions,22
+lic_engine_1g25_lp,gpixels_per_second,1.24941
+lic_engine_1g25_lp,hold_slack_ns,0.01312
+lic_engine_1g25_lp,max_delays_ns,15.8
+lic_engine_1g25_lp,period_ns,0.8
+lic_engine_1g25_lp,power_mw,76.225
+lic_engine_1g25_lp,setup_slack_ns,0.085877
+lic_engine_1g25_lp,synth_cells,29336
+lic_engine_1g25_lp,timed_endpoints,29374
+lic_engine_1g25_lp,wire_length_um,198815
 lic_engine_eco1,bench_cycles,40423
 lic_engine_eco1,bench_pixels_per_cycle,0.999531
 lic_engine_eco1,cell_area_um2,5508.22

@@ -261,5 +261,5 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
 	$(MAKE) --no-print-directory check-reproduced || status=1; \
 	$(PYTHON) scripts/signoff_verdict.py --runs $(BUILD)/signoff --signed lic_engine lic_engine_eco1 lic_engine_1g25 \
-	  lic_engine_1g25_eco1 --open lic_engine_1g25_lp || status=1; \
+	  lic_engine_1g25_eco1 lic_engine_1g25_lp || status=1; \
 	exit $$status

@@ -19,7 +19,7 @@ LP_SDC = grade/constraints/lic_engine.func.sdc
 LP_MAKE = $(MAKE) --no-print-directory -f lp/layout.mk BUILD=$(LP_BUILD) DESIGN_JSON=$(RELEASE_1_4_DESIGN)
 
 .PHONY: release-1.4 synth-1.4 floorplan-1.4 place-1.4 cts-1.4 grt-1.4 layout-1.4 function-1.4 design-1.4 \
-  model-test-1.4 early-1.4 power-placed-1.4 handoff-1.4 views-1.4 own-checks-1.4 lef-1.4 place-picture-1.4 \
+  model-test-1.4 early-1.4 handoff-1.4 views-1.4 own-checks-1.4 lef-1.4 place-picture-1.4 \
   route-picture-1.4 signoff-1.4
 
 # Sources of release 1.4: release 1.3's copy with the patch of release 1.4, and a design description that states
@@ -60,16 +60,11 @@ design-1.4: release-1.4
 model-test-1.4: release-1.4
 	cd $(RELEASE_1_4) && $(MAKE) --no-print-directory -f model/model.mk model-test
 
-# Constraints and taps of the placed layout, and the workload's power on the placed layout, which decides whether
-# the layout is routed
+# Constraints and taps of the placed layout
 LP_PLACED = $(LP_LAYOUT)/lic_engine_placed
 
 early-1.4: place-1.4
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_4) --early $(LP_PLACED).def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_1.4
-
-power-placed-1.4: place-1.4
-	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_4) -D layout=$(LP_PLACED).def --only power -j $(SIGNOFF_CORES) \
-	  --out $(BUILD)/signoff/power_placed_1.4
 
 # Settings of the own checks and the hand-off on release 1.4's layout
 LP_CHECK_SETTINGS = CHECK_LAYOUT=routed CHECKS_DIR=$(LP_CHECKS) CHECK_RTL_DIR=$(RELEASE_1_4)/rtl \
@@ -163,3 +158,8 @@ timing-1.4-at-1.1:
 check-synth-warnings-1.4: synth-1.4
 	$(MAKE) --no-print-directory check-synth-warnings SYNTH_LOG=$(LP_SYNTH_DIR)/synth.log \
 	  SYNTH_WARNINGS=tools/lp/synth_warnings.toml WARNINGS_SOURCES=$(RELEASE_1_4)
+
+# Power runs of the project's own: idle power of releases 1.3 and 1.4, and the workload's power of release 1.4
+# before routing, which the sign-off's power check can't judge
+include scripts/power/idle.mk
+include scripts/power/placed.mk

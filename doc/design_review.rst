@@ -7,8 +7,9 @@ plan, and the test or run that covers it. Rows R1 to R9 come from the first revi
 from a second review of the plan and the requirements. Rows C1 to C5 come from a review of the implementation
 after the first full pass, rows D1 to D3 from a review of release 1.0, rows E1 to E5 from a review of the plan
 for release 1.1, rows F1 to F3 from a review of release 1.1, rows G1 to G5 from a review of the plan for release
-1.2, the 1.25 GHz grade, rows H1 to H3 from a review of release 1.2, and rows J1 to J5, at the end, from a review
-of the plan for release 1.3, the held pixel as a metal-only ECO of release 1.2.
+1.2, the 1.25 GHz grade, rows H1 to H3 from a review of release 1.2, rows J1 to J5 from a review of the plan for
+release 1.3, the held pixel as a metal-only ECO of release 1.2, rows K1 to K4 from a review of release 1.3, and
+rows L1 to L4, at the end, from a review of the plan for release 1.4, the power recovery of the 1.25 GHz part.
 
 .. list-table::
    :header-rows: 1
@@ -428,3 +429,75 @@ rules and the scan stitching script, without running a flow (rows E1 to E5).
        model test. The held-pixel cases release pixels while the output holds the pipeline. At seed 5 it is
        these cases, not the older part of ``holds``, that catch a release without ``advance_q``.
      - CI on the 1.3 landings, and the hand-made mutant without ``advance_q``, caught by the held-pixel cases.
+   * - K1
+     - Mutant 29 of the 1.1 and 1.3 draws (``u_cdf.advance_q`` stuck at 1 in the logic of ``s11_depth``)
+       survived with two reasons that disagree: a stall in one cycle at an image boundary with a depth change,
+       which no run makes, or no legal input at all.
+     - serious
+     - One reason stands: no input shows the mutant, because the token behind a valid token carries the same
+       depth, so the depth that the mutant loads during a stall is the one the register holds. The assertion
+       ``a_held_depth`` in every run of release 1.4 checks that while stage 11 holds a valid token in a stall,
+       stage 10 has the same depth. The trial the other reason asked for, output holds landed around 33 depth
+       changes, joined the ``holds`` run, and the mutant passed it in the draw on 1.4's first build.
+     - ``a_held_depth`` in every run, the ``holds`` trial, the equivalence proof of the mutant in the sign-off's
+       draw of ``signoff_12``, and the verification document, section Mutants of release 1.4.
+   * - K2
+     - The integration notes opened on releases 1.1 and 1.2, and said nothing on whether a chip at 1.125 GHz can
+       take the 1.25 GHz part.
+     - minor
+     - The notes open on the current parts, 1.4 and 1.1, and answer the question from a timing run of 1.4's
+       layout under release 1.1's constraints: +174.7 ps of setup at SS, +13.1 ps of hold at FF, port skew
+       11.2 ps.
+     - ``make timing-1.4-at-1.1`` (the sign-off's slack and clocks checks at 888.8 ps) on the layout of
+       ``signoff_13``.
+   * - K3
+     - Inside the window of an APB reset at a held pixel's enabling write, every trial released the pixel with
+       the written set, so the other allowed outcome never ran.
+     - observation
+     - None in the design. The verification document lists the limit.
+     - The verification document, section Limits.
+   * - K4
+     - On the workload, 74% of the block's power was in the macros, whose models charge every clock edge, and
+       every enable register was clocked in every cycle.
+     - observation
+     - Release 1.4 gates the CDF files' and line buffers' clocks by their enables and the rarely loaded
+       register banks by their load conditions: 76.2 mW against 88.9 mW, and 37.1 mW idle against 80.2 mW.
+     - The sign-off's power goal of at most 80.0 mW in ``signoff_13``, and ``make idle-power``.
+   * - L1
+     - The clock-tree hooks disconnect every macro clock pin and look for a register tree behind its net, which
+       with a gate in front finds none. Treating the gate as a root would hang the macro below an unbalanced
+       branch.
+     - serious
+     - Release 1.4's own hooks take the twelve macro gates off the tree builder, stand each at its macro's clock
+       pin, size it to ``ICGx5_ASAP7_75t_SL`` and feed it from the nearest register leaf's net, where 1.3 has a
+       buffer. The bias SRAMs stay ungated.
+     - The layout ``lp_1``, the sign-off's clocks and slack checks in ``signoff_13``, and the table of macro
+       clock latency at SS and FF in the power document (gated pins 6.5 to 17.8 ps after their neighbours).
+   * - L2
+     - A gate enabled only by the stall enable stays closed through a core reset under output back-pressure, so
+       stage valids keep their ones and the tokens write the CDF store after the reset. Both core-reset runs keep
+       the output ready.
+     - serious
+     - Every gate's enable includes its unit's reset, and every test enable is ``scan_en``. Assertions check
+       that no gated macro or bank is used while its gate is closed and that every gated register with a reset
+       holds its reset value after a reset. A trial resets the core under output back-pressure.
+     - The assertions in every bench run, and the back-pressure trial in both ``core_reset`` runs, which fails
+       on an RTL whose stage valids stay set through a reset while stalled.
+   * - L3
+     - The hand-off header counts ``flow/`` and ``tools/`` as layout sources of every release, so a first 1.4
+       change to a shared script would restamp the views of 1.0 to 1.3 and change their netlists.
+     - serious
+     - Release 1.4's synthesis script, clock-tree hooks and settings stand in ``lp/`` and ``tools/lp/``, which
+       the source lists of 1.0 to 1.3 leave out, and the header got its 1.4 entry before any 1.4 file landed.
+       The shared scripts stay as released.
+     - ``make signoff`` rebuilding 1.0 to 1.3 with their views and the sums of ``runs/release_sums.sha256``.
+   * - L4
+     - The workload keeps the pipeline advancing in nearly every cycle, so gates on pipeline registers, the
+       window's stripe rings and the range coder's interval state stay open and cost their own power. Macro gates
+       alone give about 79 mW.
+     - serious
+     - Each candidate was priced from 1.3's per-instance power before layout, and only banks that load rarely
+       are gated. The gates are instantiated in the RTL, because inference in a synthesis trial put 923 gates on
+       pipeline registers and left the per-stripe state ungated.
+     - The pricing table of the power document (77.1 mW estimated, 76.2 mW measured), the own estimate before
+       routing in the same document, and the sign-off's power goal in ``signoff_13``.

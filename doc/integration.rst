@@ -6,14 +6,23 @@ power grid up to M9. The ingest DMA abuts its west edge, the output staging buff
 and APB, clocks, resets and scan enter from the south edge. The ports and registers are specified in the
 interface specification, and the coding in the block specification.
 
-Three releases are handed out. Release 1.1 is the current 1.125 GHz part: release 1.0's signed layout with one
-functional change made as an ECO, which reports every error event that an APB reset meets (interface
-specification, Error events and resets) and adds spare cells. Its outline, pins, macros, placement of every 1.0
-cell, clock tree and power grid are those of 1.0, so a floorplan made for 1.0 takes 1.1 unchanged. The release 1.1
-ECO document describes the change. Release 1.2 is the 1.25 GHz grade of release 1.1: the same function in a new
-layout closed with ``core_clk`` at 800 ps, in the same outline with the same pins, macro places and M8 and M9
-grid, so a floorplan made for 1.1 takes 1.2 unchanged too. Section Release 1.2, the 1.25 GHz grade, below says
-what differs for a chip that takes it, and the release notes list what each release holds.
+Two parts are current. Release 1.4 is the 1.25 GHz part: release 1.3's function in a new layout with gated
+clocks, which draws 76.2 mW on the workload at 800 ps where 1.3 drew 88.9 mW. It replaces releases 1.2 and 1.3.
+Release 1.1 is the 1.125 GHz part: release 1.0's signed layout with one functional change made as an ECO, which
+reports every error event that an APB reset meets (interface specification, Error events and resets). All four
+later releases keep 1.0's outline, pins, pin order, macro places and M8 and M9 grid, so one floorplan takes any of
+them. Only 1.3 and 1.4 keep the pixel that an early start-of-image marker holds (interface specification, Held
+pixel), and 1.1 loses it.
+
+A chip at 1.125 GHz can take the 1.25 GHz part. Release 1.4's layout, timed under release 1.1's constraints
+(``make timing-1.4-at-1.1``: the sign-off's slack and clocks checks with ``core_clk`` at 888.8 ps and 1.1's port
+budgets), meets every setup and hold limit with +174.7 ps of setup at SS and +13.1 ps of hold at FF, and a port
+skew of 11.2 ps against 44.4 ps (run on the layout of ``signoff_13``). To keep the shares of the interface
+specification, the chip clocks its interface registers at 1.4's clock arrivals, which are later than 1.1's
+(section Release 1.4 below), and it takes 1.4's netlist, scan chains and timing views.
+
+Sections Release 1.2 to Release 1.4 below say what differs for a chip that takes each, and the release notes list
+what each release holds.
 
 Figures that come from a layout or a sign-off run name the run beside them. ``signoff_5`` is the whole sign-off
 of the 1.0 layout in the frozen outline (``make signoff`` from a clean checkout of commit ``228dfa5``, SIGNOFF
@@ -445,6 +454,41 @@ The next metal-only ECO on 1.3 starts from ``build/eco13/layout/lic_engine.final
 folder of its own and an entry of the hand-off header that leaves it out of the earlier releases' sources. The
 release 1.3 ECO document says how the change is traced, written as pin moves in ``eco13/edits.txt``, checked
 against the new synthesis before routing, and routed with every other wire held.
+
+Release 1.4, gated clocks
+-------------------------
+
+Release 1.4 is release 1.3's function in a new layout whose macro clocks and rarely loaded register banks are
+gated. It replaces 1.3 as the 1.25 GHz part. Its views are in ``views/1.4/`` and ``build/lp/handoff/``, written
+from ``build/lp/layout/lic_engine.final.def``, and its figures come from ``signoff_13``. A chip that takes 1.3
+changes these items to take 1.4:
+
+=============================  ==================================================================================
+item                           release 1.4 against release 1.3
+=============================  ==================================================================================
+function, registers            1.3's, bit for bit. The interface specification describes both
+abstract, pins, grid, bumps    equal to 1.3's (``make lef-1.4`` compares the abstracts below the header). The
+                               frozen check of the sign-off found no change in ports, pins, pin order or outline
+masks                          every mask, because cells, placement and wiring are new
+clock arrival at the flops     core_clk mean arrival 202.3 ps at SS, 156.8 ps at TT, 133.4 ps at FF; apb_clk
+                               124.4, 89.2 and 70.6 ps. Port skew at most 11.2 ps (core_clk, SS) and 7.5 ps
+                               (apb_clk, FF). Balance your interface registers to these arrivals
+timing views                   ``views/1.4/lic_engine_slow.lib`` and ``lic_engine_fast.lib`` at 800 ps. They leave
+                               the parent at least 432 ps on the pixel inputs, 439 ps on ``m_axis_tready`` and
+                               3.9 ns on APB at SS
+power and drop                 76.2 mW on the workload at 800 ps (TT), 37.1 mW idle. Static drop 2.31% on VDD and
+                               1.21% on VSS at the same bump positions
+netlist and scan chains        a new netlist with 54 clock gates: cell and net names, chain lengths and chain order
+                               differ from 1.3. Take them from ``views/1.4/lic_engine.scan.toml``. Eight chains
+                               (7,027 flops) shift at 100 MHz as before, and every gate passes the clock while
+                               ``scan_en`` is high
+spare cells                    378 in 42 groups, placed by the flow as in 1.2, and 11 spare clock gates
+                               (``ICGx1``), one in every fourth group
+=============================  ==================================================================================
+
+A gate's clock-gating check times its enable against the gate's own clock pin, and the worst is +97.7 ps at SS
+(the ingest's image gate behind ``s_axis_tuser``). Each gated macro clock pin arrives 6.5 to 17.8 ps after its
+neighbouring registers, which the block's own timing covers and the parent never sees.
 
 Known limits
 ------------

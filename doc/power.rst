@@ -124,10 +124,10 @@ open in all 3,713.
 
 .. table:: Pricing of the levers, estimates from signoff_12 (release run, commit 88aa516)
 
-   ==================================================================  =====  =====  ======  ========  ========  ========
-   lever                                                               flops  gates  duty    clock mW  estimate  measured
-                                                                                                       mW        mW
-   ==================================================================  =====  =====  ======  ========  ========  ========
+   ==================================================================  =====  =====  ======  ========  ========
+   lever                                                               flops  gates  duty    clock mW  estimate
+                                                                                                       mW
+   ==================================================================  =====  =====  ======  ========  ========
    u_cdf.g_quarter[0..3].u_quarter rclk by ren_in                                 4  0.8875    13.450     1.504
    u_cdf.g_quarter[0..3].u_quarter wclk by wen_in                                 4  0.8886    13.450     1.488
    u_cdf.u_ternary rclk by ren_in                                                 1  0.0625     3.363     3.151
@@ -142,7 +142,7 @@ open in all 3,713.
    u_ingest.image_widths_q, image_stripes_q and image_depth_q             86      1  0.0049     0.155     0.152
    u_ingest.base_q, loaded for four cycles after a reload                 48      1  0.0062     0.087     0.084
    total                                                                1242     54                      11.825
-   ==================================================================  =====  =====  ======  ========  ========  ========
+   ==================================================================  =====  =====  ======  ========  ========
 
 The estimate for release 1.4 is 88.9 less 11.8, which is 77.1 mW, 2.9 mW under the goal. The macro gates give
 9.77 mW of it and the register gates 2.05 mW. The removed enable multiplexers of the gated registers are not
@@ -150,8 +150,8 @@ counted. Note that u_ingest.base_q has no load condition in release 1.3 and load
 a new enable that is held for the four cycles in which the bases settle after a reload.
 
 The hold registers of the CDF load in every cycle after an advance, so gating them by that condition costs more than
-it saves. Narrowing their load to the cycle after a read of their own macro would pay, but changes the RTL for a
-small gain.
+it saves. Their copy is needed only when fresh read data meets a stall, so release 1.4 loads them in that cycle
+alone and gates them by that condition, which the pricing below did not yet foresee.
 
 .. table:: Levers that do not pay, estimates from signoff_12 (release run, commit 88aa516)
 
@@ -172,29 +172,126 @@ The workload keeps the input valid and the output ready, so the pipeline advance
 stage registers, the stripe rings and the range coder's interval state load on every advance, so their gates would
 stay open. Even a single shared gate could save no more than 0.06% of their 7.5 mW of clock power.
 
+Release 1.4 on the workload
+---------------------------
+
+Release 1.4 draws 76.2 mW in ``signoff_13`` (commit ``f466b7c``), 12.7 mW less than release 1.3 and 3.8 mW
+under the goal. The categories are split as for release 1.3, from the same workload at the same corner:
+
+.. table:: Power by category, signoff_13 (commit f466b7c)
+
+   ==========================================  ======  ===========  ============  ==========  ========
+   category                                     cells  internal mW  switching mW  leakage mW  total mW
+   ==========================================  ======  ===========  ============  ==========  ========
+   fakeram7_2048x39 (Liberty)                       4       12.993         0.044       0.516    13.553
+   fakeregfile_128x64 (Liberty)                     1        0.434         0.002       0.129     0.565
+   fakeregfile_64x64 (Liberty)                      4       23.912         0.079       0.516    24.507
+   flops                                         7069        8.958         0.846       0.017     9.821
+   clock gates                                     65        0.063         0.144       0.001     0.208
+   clock buffers                                  234        1.163         2.266       0.013     3.442
+   other cells                                 107356        2.741         3.562       0.056     6.360
+   total from Liberty                          114733       50.264         6.944       1.247    58.455
+   assumed macro power                              9                                           17.770
+   ------------------------------------------  ------  -----------  ------------  ----------  --------
+   total                                                                                        76.225
+   ==========================================  ======  ===========  ============  ==========  ========
+
+The clock gates count 54 gates of the design and the 11 spare gates. The saving of each lever is the power of its
+macros or registers in release 1.3 less their power and that of their gates in release 1.4, both from the
+sign-off's per-instance power of the workload (release 1.3 from a power run of the same configuration as
+``signoff_12``, which gave the same 88.936 mW):
+
+.. table:: Saving of each lever, estimate before layout and measured on signoff_13
+
+   ================================================================  =====  ========  ========
+   lever                                                             gates  estimate  measured
+                                                                              mW        mW
+   ================================================================  =====  ========  ========
+   u_cdf.g_quarter[0..3].u_quarter rclk and wclk                         8     2.992     2.845
+   u_cdf.u_ternary rclk and wclk                                         2     6.294     6.290
+   u_line_buffer.u_bank_even and u_bank_odd clk                          2     0.490     0.457
+   u_packer.fifo, per word                                              16     1.115     0.850
+   u_packer.st_bytes, per stripe                                         6     0.302     0.247
+   u_packer.bank_bytes and bank_count, per stripe                        6     0.243     0.165
+   u_range_coder banks, per stripe                                       6     0.156     0.111
+   u_ingest.image_widths_q, image_stripes_q and image_depth_q            1     0.152     0.128
+   u_ingest.base_q                                                       1     0.084     0.071
+   u_cdf.quarter_hold and ternary_hold, after a read in a stall          1        --     0.501
+   total                                                                49    11.825    11.665
+   ================================================================  =====  ========  ========
+
+The macro gates save what the pricing said, less the gates' own power (0.18 mW). The register gates save less
+than priced, because each gated bank still draws its clock pins' power in the cycles in which its gate is open and
+the gates add their own. The clock tree lost 1.0 mW more, because the macros' clock buffers and the leaves that
+served the gated banks are gone, so the whole saving is 12.7 mW against the 11.8 mW priced.
+
+No sizing or Vt recovery followed. The layout met the goal with 3.8 mW to spare and the setup slack with 85.9 ps,
+and the power report puts 6.4 mW in all combinational cells, against 38.6 mW in the macros from Liberty, which no
+sizing touches.
+
 Clock latency of gated macros
 -----------------------------
 
 Each macro gate stands where the macro's clock buffer stands in release 1.3, fed from the net of its neighbouring
-leaf buffer. The table gives each gated pin's clock latency against the latency of its neighbouring registers at
-the slow and the fast corners, from the layout of release 1.4.
+leaf buffer. The table gives each macro clock pin's latency against the mean latency of the eight registers nearest to it,
+at the slow and the fast corners, from the layout of release 1.4 with its routed parasitics, one corner in each
+session. The gated pins arrive 12.2 to 17.8 ps after their neighbours at SS and 6.5 to 15.0 ps after them at FF,
+about the delay of the gate, and the ungated bias SRAMs within 4.7 ps of theirs. The sign-off's timing covers
+these arrivals, and the worst hold path into a macro (+13.1 ps at FF) is a write of a quarter file.
 
-.. table:: Clock latency of the gated macro clock pins
+.. table:: Clock latency of the macro clock pins, layout of signoff_13 (make macro-clocks-1.4)
 
    ======================================  ========  =========  ================  =========  ================
    macro                                   gate      latency    neighbours'       latency    neighbours'
                                                      SS ps      latency SS ps     FF ps      latency FF ps
    ======================================  ========  =========  ================  =========  ================
-   u_cdf.g_quarter[0].u_quarter            rclk
-   u_cdf.g_quarter[0].u_quarter            wclk
-   u_cdf.g_quarter[1].u_quarter            rclk
-   u_cdf.g_quarter[1].u_quarter            wclk
-   u_cdf.g_quarter[2].u_quarter            rclk
-   u_cdf.g_quarter[2].u_quarter            wclk
-   u_cdf.g_quarter[3].u_quarter            rclk
-   u_cdf.g_quarter[3].u_quarter            wclk
-   u_cdf.u_ternary                         rclk
-   u_cdf.u_ternary                         wclk
-   u_line_buffer.u_bank_even               clk
-   u_line_buffer.u_bank_odd                clk
+   u_cdf.g_quarter[0].u_quarter            rclk          225.4             208.8      149.8             141.3
+   u_cdf.g_quarter[0].u_quarter            wclk          225.5             208.8      149.9             141.3
+   u_cdf.g_quarter[1].u_quarter            rclk          227.3             210.7      151.7             136.7
+   u_cdf.g_quarter[1].u_quarter            wclk          227.2             210.7      151.7             136.7
+   u_cdf.g_quarter[2].u_quarter            rclk          221.7             206.6      145.9             139.4
+   u_cdf.g_quarter[2].u_quarter            wclk          221.9             206.6      146.1             139.4
+   u_cdf.g_quarter[3].u_quarter            rclk          224.2             206.4      148.4             139.8
+   u_cdf.g_quarter[3].u_quarter            wclk          224.1             206.4      148.4             139.8
+   u_cdf.u_ternary                         rclk          216.1             203.1      142.5             134.7
+   u_cdf.u_ternary                         wclk          215.3             203.1      141.8             134.7
+   u_line_buffer.u_bank_even               clk           219.3             202.1      145.6             137.5
+   u_line_buffer.u_bank_odd                clk           215.7             200.1      141.5             134.9
+   u_bias.u_bank_even                      none          199.4             202.1      135.4             138.0
+   u_bias.u_bank_odd                       none          200.1             204.8      136.1             135.7
    ======================================  ========  =========  ================  =========  ================
+
+Idle power
+----------
+
+Idle means the engine configured for an image, both clocks running, ``s_axis_tvalid`` low and ``m_axis_tready``
+high. The sign-off has no such run, so ``make idle-power`` makes its own on both releases. It takes the routed
+netlist of each layout, runs it in the simulator with the kit's cell models, writes the APB registers as the
+workload does, waits 3,000 cycles for the CDF store's clear, and records the activity of 5,000 ``core_clk``
+cycles. The harness fails if a pixel is taken, an output word appears, ``STATUS`` is not valid and idle, or
+``s_axis_tready`` does not rise once in every round of six slots. The layout tool's power report then reads that
+activity at the typical corner with the routed parasitics of each layout, from the same extraction, and fails if
+fewer than 95% of the pins are annotated. Every pin was annotated in both runs.
+
+.. table:: Idle power at the typical corner, core_clk at 800 ps (make idle-power on the layouts of signoff_12 and signoff_13)
+
+   ==========================================  ===========  ===========
+   category                                    release 1.3  release 1.4
+                                               mW           mW
+   ==========================================  ===========  ===========
+   macros, Liberty                                  48.235        7.885
+   registers                                         9.104        7.291
+   clock network                                     4.511        3.595
+   combinational                                     0.629        0.603
+   total from Liberty                               62.479       19.374
+   assumed macro power                              17.770       17.770
+   total                                            80.249       37.144
+   ==========================================  ===========  ===========
+
+Idle, release 1.3 draws 90% of its workload power, because the kit's macro models charge every clock edge and the
+enable registers are clocked whatever they hold. Release 1.4 draws 49%. Of its 7.9 mW of macro power from Liberty,
+6.73 mW is the two bias SRAMs' clocks, and the gated macros draw only their leakage. The ingest's image gate opens
+in five of six idle cycles, because the configuration reloads in every cycle of the wait for an image.
+
+The assumed macro power is a fixed figure of the specification, added whatever the macros do, so it is 48% of
+release 1.4's idle total. A memory with a standby state of its own would change both figures.

@@ -1153,12 +1153,14 @@ because the released image never comes.
 Mutants and coverage of release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The sign-off's draw on release 1.3 catches 29 of 30 mutants over all modules and 20 of 20 in control logic
-(``make function-1.3``), with 99.78% of lines and 99.41% of branches covered; the misses are the range coder's lines
-64 to 75, as in 1.1. The survivor is mutant 29 of 1.1's draw (``u_cdf.advance_q`` stuck at 1 in the logic of
-``s11_depth``), which shows only when a stall begins in the one cycle in which an image's last pixel is in stage 11
-and the next token, with another depth, in stage 10. The depth changes of the back-pressure part make that
-boundary, but no stall lands on it.
+The sign-off's draw on release 1.3 catches 29 of 30 mutants over all modules by the bench and 20 of 20 in
+control logic (``make function-1.3``), with 99.78% of lines and 99.41% of branches covered; the misses are the
+range coder's lines 64 to 75, as in 1.1. The 30th, mutant 29 of 1.1's draw (``u_cdf.advance_q`` stuck at 1 in
+the logic of ``s11_depth``), survives the bench, and the release run ``signoff_12`` proved it equivalent, so its
+report counts 30 of 30. No input can show it, for the reason given for release 1.0's survivors: the token behind
+a valid token in a stall carries the same depth. An earlier version of this section said that the mutant shows
+when a stall begins at an image boundary with a depth change. That was wrong, and release 1.4 checks the reason
+with an assertion in every run (section Mutants of release 1.4, and design review, row K1).
 
 The draw puts no mutant on the changed lines, so each was changed by hand in a copy of release 1.3's RTL and run
 in the ``holds`` run. Every one failed:
@@ -1216,3 +1218,105 @@ Limits of the release 1.3 tests
   read after the release tells the releases apart.
 * The trimming of nets that lose pins reads each net's wiring as a tree on its pins, and stops when a net does not
   read so; it was used on the four nets of this ECO.
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function with gated clocks, so every bench run of 1.3 must pass unchanged on it, and
+the model and cases are 1.3's apart from the two trials below. The release 1.4 patch adds the gates through the
+wrapper ``lic_clock_gate``, an assertion beside each gate, and the trials, which join existing runs because the
+sign-off takes at most 12 runs.
+
+Gates and their assertions
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every assertion runs in every bench run, from the first edge after the core reset ends.
+
+==========================================  =====================================================================
+assertion                                   what it holds
+==========================================  =====================================================================
+``a_read_gate_open``, ``a_write_gate_open``  a CDF quarter file is never read or written while its read or write
+``a_ternary_read_gate_open``,               gate is closed, and the binary-mode file likewise
+``a_ternary_write_gate_open``
+``a_even_gate_open``, ``a_odd_gate_open``   a line-buffer bank is never enabled while its gate is closed
+``a_hold_loaded``                           a token that reads a CDF hold copy finds the copy loaded in the
+                                            cycle after its read
+``a_entry_gate_open``                       a packer FIFO entry that takes a word has its gate open
+``a_bank_gate_open`` (packer, range coder)  a per-stripe bank that loads has its gate open
+``a_bytes_gate_open``                       a stripe's byte count that loads has its gate open
+``a_image_gate_open``                       every reload of the ingest's image registers finds the gate open
+``a_base_settled``                          while the base gate is closed, every stripe base equals the sum of
+                                            the widths before it
+``a_bank_reset``, ``a_bytes_reset``,        a gated register with a reset holds its reset value on the edge
+``a_image_reset``                           after a core reset
+``a_held_depth``                            while stage 11 holds a valid token in a stall, stage 10 has the same
+                                            depth (design review, row K1)
+==========================================  =====================================================================
+
+Each gate's enable includes the unit's core reset, so a reset loads every gated register whatever the pipeline
+does (design review, row L2). Both ``core_reset`` runs now also reset the core while an output hold keeps the
+pipeline stalled, and the bench counts those resets in its summary. On an RTL whose stage valids stay set through a
+reset while stalled, that trial fails where every earlier run passes. The ``holds`` run adds 33 output holds that
+the bench lands so that the pipeline stalls after a planned pixel around a change of depth, and it fails if the
+pipeline holds after another pixel.
+
+Mutants of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off's draw on release 1.4's RTL (``signoff_13``) catches 28 of 30 mutants over all modules and 19 of 20 in
+control logic, with 99.78% of lines and 99.40% of branches covered (the same three lines and branches of the range coder
+as in 1.3).
+No test can catch the three survivors, because each only opens a gate more often or closes it in cycles in which
+its registers are not used:
+
+======  ===============================================  ============================================================
+mutant  change                                           reason
+======  ===============================================  ============================================================
+6       the write gate of a CDF quarter file always      The file writes only when its own write enable is high, so a
+        open (``core_rst`` stuck at 1 in its enable)     gate left open costs power and changes no word.
+11      the write gate of another quarter file always    The same as mutant 6.
+        open (enable stuck at 1 at the gate)
+105     the reload term of the base gate's enable        The bases then load from the fourth cycle after the last
+        inverted                                         reload. The first base that is read after a start serves
+                                                         the first row's line-buffer read, whose data the first row
+                                                         does not use, and every base has settled before the second
+                                                         row. This rests on reading the RTL, not on a proof.
+======  ===============================================  ============================================================
+
+The draw on the first build of 1.4 (before the per-stripe banks became packed arrays) was another draw of 30 and
+caught 27. Its survivors were 6 and 11 as above, 105 as above and the K1 mutant (``u_cdf.advance_q`` stuck at 1 in
+the logic of ``s11_depth``), which passed every run with the ``holds`` trial of depth changes and with
+``a_held_depth``, as its reason says it must. Release 1.3's draw proved it equivalent in ``signoff_12``.
+
+Checks of release 1.4
+^^^^^^^^^^^^^^^^^^^^^
+
+=================  ============================================================  ===================================
+check              bad input                                                     result
+=================  ============================================================  ===================================
+synthesis gates    a copy of the synthesis script without the gates'             ``the netlist has 53 clock gates,
+                   ``dont_touch``, on an RTL whose base gate is always enabled   but the RTL instantiates 54``,
+                                                                                 exit 1
+idle power         a pixel offered during the idle window                        ``273 pixels transferred in the
+                                                                                 window``, fatal, exit 2
+idle power         a settle time of 100 cycles, inside the CDF store's clear     ``STATUS reads 0x00000001,
+                                                                                 expected VALID and IDLE``, exit 2
+idle power         the activity read at the harness's scope, not the block's     ``the dump annotates 0.00% of the
+                                                                                 pins, below 95%``, exit 2
+=================  ============================================================  ===================================
+
+Limits of the release 1.4 tests
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Every limit of release 1.3's tests holds for 1.4.
+* The memory models make read data unknown after an edge without a read. With the read clocks gated, a CDF file
+  sees no edge in cycles without a read, so a mutant that breaks a hold copy of read data can hide in the
+  four-state runs, and the hold copies are redundant in function wherever the gate already keeps the data.
+* Verilator, which runs the sign-off's bench, warns (MULTIDRIVEN) that the per-entry ``always_ff`` blocks of the
+  packer's FIFO and of the per-stripe banks drive one packed array on different clocks. Each block drives only
+  its own entry, and the sign-off's RTL reader takes them as registers.
+* The reason for surviving mutant 105 is an argument from the RTL, not a proof.
+* The base gate saves about 0.07 mW on the workload. In idle the image gate opens in 5 of 6 cycles, because the
+  configuration reloads in every wait cycle, so its 86 registers keep most of their clock power there.
+* The idle-power run is the project's own: it counts no glitches, and the clock pins whose rate comes from the
+  constraints (the ungated registers') are left out of its count of annotated pins.

@@ -40,7 +40,7 @@ The synthesis estimate misses 800 ps by 31 ps on the image-width registers behin
 were gated in this release. Layout places them by the pins and meets the period there with 97.7 ps to spare at
 the image gate's enable.
 
-Each gated macro pin is clocked 12 to 17 ps after its neighbouring registers at SS and 7 to 15 ps after them at
+Each gated macro pin is clocked 12.2 to 17.8 ps after its neighbouring registers at SS and 6.5 to 15.0 ps after them at
 FF (``make macro-clocks-1.4``). The ungated bias SRAMs are within 5 ps of theirs. A later macro clock leaves the
 macro's read data later to the next stage and its write data more time to be held, and the worst hold path in the
 block is such a write (+13.1 ps at FF into ``u_cdf.g_quarter[1].u_quarter.u_macro/wdata_in[28]``).

@@ -225,6 +225,38 @@ than priced, because each gated bank still draws its clock pins' power in the cy
 the gates add their own. The clock tree lost 1.0 mW more, because the macros' clock buffers and the leaves that
 served the gated banks are gone, so the whole saving is 12.7 mW against the 11.8 mW priced.
 
+Estimate before routing
+-----------------------
+
+The sign-off's power check needs routed nets, so the estimate that decides whether a layout is routed is a run of
+the project's own (``make power-placed-1.4`` and ``make power-grt-1.4``). The bench's workload runs on the
+netlist of the placed layout, and of the layout after global routing, in the simulator with the kit's cell models,
+with the same settings as the sign-off's workload, and it passes on both. The layout tool's power report then reads
+that activity at the typical corner, with parasitics estimated from placement or from the global routes, and
+fails if fewer than 95% of the pins are annotated. At placement the clock tree does not exist yet, so the run adds
+an estimate of the clock nets' wiring, and the tree's buffers are missing.
+
+.. table:: Workload power before routing against the routed figure (make power-estimates-1.4, layout of signoff_13)
+
+   ==========================================  =========  ==============  ===========
+   category                                    placement  global routing  routed
+                                               mW         mW              (signoff_13)
+                                                                          mW
+   ==========================================  =========  ==============  ===========
+   clock network                                   2.108           3.804        3.650
+   registers                                       9.574           9.847        9.821
+   macros, Liberty                                38.641          38.647       38.624
+   combinational                                   5.360           6.476        6.360
+   assumed macro power                            17.770          17.770       17.770
+   total                                          73.453          76.544       76.225
+   ==========================================  =========  ==============  ===========
+
+The placed estimate reads 2.8 mW (3.6%) under the routed figure, because the clock tree's buffers and the cells
+that repair adds after placement are missing, and the estimate after global routing reads 0.3 mW over it. Both lie
+under the goal of 80.0 mW, so the layout was worth routing. Note that these runs were written after release
+1.4's layouts had been routed, on the pricing's estimate of 77.1 mW alone, and were then run on the layout that
+was signed, so the condition was checked after the fact.
+
 No sizing or Vt recovery followed. The layout met the goal with 3.8 mW to spare and the setup slack with 85.9 ps,
 and the power report puts 6.4 mW in all combinational cells, against 38.6 mW in the macros from Liberty, which no
 sizing touches.

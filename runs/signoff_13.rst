@@ -77,7 +77,7 @@ figure                              ``signoff_13``
 ==================================  ==================================================================
 setup slack, func                   +85.9 ps SS, +179.5 ps TT, +221.3 ps FF
 hold slack, func                    +13.1 ps FF, +37.8 ps SS, +24.4 ps TT
-shift setup slack, SS               +5.73 ns
+shift setup slack, SS               +5.70 ns
 clock latency, skew, slew           202.3 ps mean at SS, 33.3 ps of slew at TT
 port skew                           11.2 ps (core_clk, SS), at most 40 ps
 static drop                         2.31% VDD, 1.21% VSS, both at a CDF register file

@@ -460,7 +460,8 @@ Release 1.4, gated clocks
 
 Release 1.4 is release 1.3's function in a new layout whose macro clocks and rarely loaded register banks are
 gated. It replaces 1.3 as the 1.25 GHz part. Its views are in ``views/1.4/`` and ``build/lp/handoff/``, written
-from ``build/lp/layout/lic_engine.final.def``, and its figures come from ``signoff_13``. A chip that takes 1.3
+from ``build/lp/layout/lic_engine.final.def``, and its figures come from ``signoff_13``, which the release run
+``signoff_14`` gave again. A chip that takes 1.3
 changes these items to take 1.4:
 
 =============================  ==================================================================================

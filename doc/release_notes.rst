@@ -1,6 +1,201 @@
 lic_engine release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function, bit for bit, in a new layout with gated clocks, and it replaces 1.3 as the
+1.25 GHz part. It draws 76.2 mW on the sign-off's workload at 800 ps against 1.3's 88.9 mW, and 37.1 mW idle
+against 80.2 mW. The outline, the pins and their order, the macro places and the M8 and M9 grid are 1.3's, and
+its abstract equals 1.3's below the header, so a chip that takes 1.3 takes 1.4 in the same slot. Release 1.1
+stays the 1.125 GHz part.
+
+Change
+^^^^^^
+
+Each CDF register file has its read clock gated by its read enable and its write clock by its write enable, and
+each line-buffer bank has its clock gated by its chip enable. The bias SRAMs stay ungated, because they are enabled
+in 99% of cycles and the worst setup path starts at their outputs. Register banks that load rarely are gated by
+their load condition: the packer's FIFO entries, the packer's and the range coder's per-stripe banks, the CDF hold
+copies and the ingest's per-image configuration and stripe bases. Every gate is the project's clock-gate wrapper
+around the kit's integrated clock gate, its enable includes the unit's reset, and its test enable is ``scan_en``.
+The function and the interface specification are 1.3's.
+
+The change is one patch on 1.3's sources (``lp/release_1.4.patch``: the RTL of six units, the gates' assertions,
+and two trials that join existing bench runs). The power document gives the price of each gate before layout and
+the figure after it.
+
+The macro saving rests on the kit's memory models, which charge 1.345 pJ for every clock edge of every macro clock
+pin whether or not the macro is read or written. A memory with a low standby power of its own gains less from a
+gated clock. The specification's assumed macro power (17.8 mW) is added unchanged to both releases.
+
+Signing run
+^^^^^^^^^^^
+
+The release commit is ``e051d58``, tagged ``v1.4``. From a clean checkout of it, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.3 and signed them off again, then built release 1.4 and ran
+``signoff run signoff/lic_engine_1g25_lp.toml --release`` and the project's own checks on its layout (run
+`signoff_14 <../runs/signoff_14.rst>`_)::
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  parasitics   3 of 3 items passed, 93 s
+   PASS  electrical   13 of 13 items passed, 100 s
+   PASS  slack        36 of 36 items passed, 104 s
+   PASS  crossings    5 of 5 items passed, 108 s
+   PASS  frozen       4 of 4 items passed, 115 s
+   PASS  corners      11 of 11 items passed, 116 s
+   PASS  design       14 of 14 items passed, 116 s
+   PASS  placement    4 of 4 items passed, 119 s
+   PASS  lvs          7 of 7 items passed, 216 s
+   PASS  coverage     3 of 3 items passed, 221 s
+   PASS  constrained  19 of 19 items passed, 248 s
+   PASS  clocks       16 of 16 items passed, 249 s
+   PASS  sdc          21 of 21 items passed, 249 s
+   PASS  exceptions   3 of 3 items passed, 249 s
+   PASS  bench        16 of 16 items passed, 272 s
+   PASS  macros       15 of 15 items passed, 416 s
+   PASS  power        4 of 4 items passed, 416 s
+   PASS  ir           2 of 2 items passed, 530 s
+   PASS  routing      6 of 6 items passed, 545 s
+   PASS  gatesim      24 of 24 items passed, 616 s
+   PASS  equiv        6 of 6 items passed, 694 s
+   PASS  drc          3 of 3 items passed, 759 s
+   PASS  mutants      2 of 2 items passed, 799 s
+   PASS  rtl          7 of 7 items passed, 968 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lic_engine_1g25_lp: 31 passed; not applicable: antenna, levels, faults
+
+   views: 11 passed, 0 failed
+   7 passed, 0 failed
+   lef-1.4: the 1.4 abstract equals the 1.3 abstract below the header
+
+The same run signed releases 1.0 to 1.3 off again with SIGNOFF PASS and nothing open, and their routed DEFs,
+netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.4 equal those recorded by
+`signoff_13 <../runs/signoff_13.rst>`_ in the working build, whose layout is `lp_1 <../runs/lp_1.rst>`_.
+
+Power beside release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both columns come from the sign-off's power check on the same workload at 800 ps and the typical corner, with the
+parasitics that the sign-off extracts from each routed layout, split by ``scripts/power_table.py``.
+
+==========================================  =========================  =========================  ========
+category                                    release 1.4 (signoff_14)   release 1.3 (signoff_12)   change
+==========================================  =========================  =========================  ========
+SRAMs 2048x39, Liberty                      13.553 mW                  14.051 mW                  -0.498
+register file 128x64, Liberty               0.565 mW                   6.859 mW                   -6.294
+register files 64x64, Liberty               24.507 mW                  27.493 mW                  -2.986
+flops                                       9.821 mW                   12.018 mW                  -2.197
+clock gates                                 0.208 mW                   0.002 mW                   +0.206
+clock buffers                               3.442 mW                   4.421 mW                   -0.979
+other cells                                 6.360 mW                   6.322 mW                   +0.038
+total from Liberty                          58.455 mW                  71.166 mW                  -12.711
+assumed macro power                         17.770 mW                  17.770 mW                  0
+total                                       76.225 mW                  88.936 mW                  -12.711
+==========================================  =========================  =========================  ========
+
+The idle power is that of the engine configured for an image, with both clocks running and no pixel offered. It
+comes from a power run of the project's own (``make idle-power``), not from the sign-off: the routed netlist of
+each release runs in the simulator with the kit's cell models for 5,000 ``core_clk`` cycles after the APB writes
+of the workload, and the layout tool's power report reads that activity at the typical corner with each layout's
+routed parasitics from the same extraction. Every pin of each netlist is annotated.
+
+==========================================  =========================  =========================
+idle, typical corner, 800 ps                release 1.4                release 1.3
+==========================================  =========================  =========================
+macros, Liberty                             7.885 mW                   48.235 mW
+registers                                   7.291 mW                   9.104 mW
+clock network                               3.595 mW                   4.511 mW
+combinational                               0.603 mW                   0.629 mW
+total from Liberty                          19.374 mW                  62.479 mW
+assumed macro power                         17.770 mW                  17.770 mW
+total                                       37.144 mW                  80.249 mW
+==========================================  =========================  =========================
+
+In 1.4 nearly all the idle macro power is the two bias SRAMs' clocks (6.73 mW), and the gated macros draw only
+leakage. The assumed macro power is a fixed figure of the specification for the drop analysis, not a measured idle
+power, and it is 48% of 1.4's idle total.
+
+Figures beside release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==========================================  =========================================  ======================================
+figure                                      release 1.4 (``signoff_14``)                    release 1.3 (``signoff_12``)
+==========================================  =========================================  ======================================
+``core_clk`` period                         800 ps (1.25 GHz)                          800 ps (1.25 GHz)
+setup slack, func, SS                       +85.9 ps (TT +179.5, FF +221.3)            +75.8 ps (TT +171.4, FF +217.7)
+clock-gating checks                         setup +97.7 ps (SS), hold +91.8 ps (FF)    --
+hold slack, func                            +13.1 ps FF, +37.8 ps SS                   +14.5 ps FF, +42.0 ps SS
+shift setup slack, SS, 100 MHz              +5.70 ns                                   +5.70 ns
+port skew                                   11.2 ps                                    7.0 ps
+static drop, VDD / VSS                      2.31% / 1.21%                              2.56% / 1.33%
+power, workload (TT)                        76.2 mW                                    88.9 mW
+power, idle (TT, own run)                   37.1 mW                                    80.2 mW
+energy a pixel                              61.0 pJ (1.2494 Gpixel/s)                  71.2 pJ (1.2494 Gpixel/s)
+cells, synthesized and placed               29,336 and 36,838                          30,999 and 37,797
+clock gates                                 54, and 11 spares                          5
+cell area                                   5,489.2 um2                                5,581.1 um2
+SLVT, synthesized and routed                19.8% and 16.2%                            20.0% and 15.1%
+spare cells                                 378 in 42 groups                           377 left
+==========================================  =========================================  ======================================
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+The small views of release 1.4 are committed in ``views/1.4/``, each with a header that names commit ``ccdd4ca``,
+the last commit of 1.4's layout sources, and the release run's rebuilt check found each equal to the one that it
+rebuilt. The abstract equals release 1.3's below its header. The GDS, the netlist and the SPEF are build products
+of ``make handoff-1.4`` (``build/lp/handoff/``), and the release run wrote them with these sizes and SHA-256 sums:
+
+=====================  ===========  ================================================================
+view                   bytes        SHA-256
+=====================  ===========  ================================================================
+``lic_engine.gds``     63,916,554   ``4c4ebf395e21786f30dc73556fc1e383013ea12b185ebbc5a68733c791e82036``
+``lic_engine.v``       8,200,175    ``55fbbb33a170c699df112a2e841e2b775c9cb50e9f9bb57f8cfdce3e9612b87e``
+``lic_engine.spef``    35,450,325   ``afe0f90743ae753c10355df15925d4dd19b71cdb098fec3b52712b34904b90ff``
+=====================  ===========  ================================================================
+
+The GDS sum changes with the time stamp in its header. The routed DEF, the netlist and the SPEF of 1.4 are held
+to these sums by ``make check-reproduced`` from this run on. The committed views:
+
+======================================  ================================================================
+view                                    SHA-256
+======================================  ================================================================
+``views/1.4/lic_engine.lef``            ``c8afafb9c9d2999378e4ffaee6aad7421898ee5c2b45925f4d62be86a2fd0b0f``
+``views/1.4/lic_engine_slow.lib``       ``f97c41b3c55a35fbeb32f7c0a5c57f9cfe5ef62d6557f520aee18c60a709ca74``
+``views/1.4/lic_engine_fast.lib``       ``8285224c31b35fd566f189163b0ac322aa5b464d5a269716734293d154eafe53``
+``views/1.4/lic_engine.func.sdc``       ``c2b24f5ad093c3d9008ea2eff501ae3777390971403c8a7866d281df924baf8b``
+``views/1.4/lic_engine.shift.sdc``      ``fe385ac856ed31e50463692039db3508f3b7fb48ff728e151f4edd4686aa6320``
+``views/1.4/lic_engine.scan.toml``      ``f011d6052f556447428b79b0f2fd30002a1ed7ae78f17445d0681743c3d5f989``
+``views/1.4/lic_engine.stages.txt``     ``eb364ecaf4cb6c3f06f8b939ad3ecb7614e01893b0870af25a912263ef3a204f``
+======================================  ================================================================
+
+Known limits
+^^^^^^^^^^^^
+
+* Every limit of release 1.3 holds for 1.4.
+* The macro saving rests on the kit's models, which charge every clock edge and have no standby state. The macro
+  powers that the specification assumes are added unchanged, and the macro timing views are typical only, so
+  every figure on a macro is an estimate.
+* The workload keeps the pipeline advancing in nearly every cycle, so the pipeline registers, the window's stripe
+  rings and the range coder's interval state stay ungated (power document, section Pricing).
+* The estimate before routing was made after the layout had been routed, so the plan's condition for routing was
+  checked after the fact (power document, section Estimate before routing).
+* The idle power comes from a run of the project's own, not from the sign-off, and counts no glitches.
+* Three mutants of the sign-off's draw survive: two write gates held open, which cost only power, and the base
+  gate's enable with its reload term inverted, whose reason rests on reading the RTL (verification document,
+  section Mutants of release 1.4).
+* With the read clocks gated, the memory models keep read data between reads, so a mutant of a CDF hold copy can
+  hide in the four-state runs.
+
 Release 1.3
 -----------
 

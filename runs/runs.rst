@@ -38,6 +38,7 @@ placed                              placement   +5.9     0   -1.4  0         -- 
 `signoff_12 <signoff_12.rst>`_      release    +75.8     0  +14.5  0         0    5,581  ``88aa516``
 `lp_1 <lp_1.rst>`_                  GDS 1.4    +85.9     0  +13.1  0         0    5,489  ``f466b7c``
 `signoff_13 <signoff_13.rst>`_      sign-off   +85.9     0  +13.1  0         0    5,489  ``f466b7c``
+`signoff_14 <signoff_14.rst>`_      release    +85.9     0  +13.1  0         0    5,489  ``e051d58``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -79,5 +80,7 @@ layout is drawn in ``lic_engine_1.3_routed.png``, and the new wiring of its patc
 
 The rows from ``lp_1`` on are release 1.4, a new layout of release 1.3's function with gated clocks
 (``signoff/lic_engine_1g25_lp.toml``). ``lp_1`` is its layout, whose slacks are the sign-off's, and
-``signoff_13`` its whole sign-off with ``--record`` in the working build. The layout is drawn in
-``lic_engine_1.4_routed.png``.
+``signoff_13`` its whole sign-off with ``--record`` in the working build. ``signoff_14`` is the release run of
+all five releases from a clean checkout, in which 1.0 to 1.3 came out with the sums of ``release_sums.sha256``,
+1.4 equal to ``signoff_13``, and whose sums of 1.4's routed DEF, netlist and SPEF were added to it. The layout is
+drawn in ``lic_engine_1.4_routed.png``.

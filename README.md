@@ -12,73 +12,51 @@ Two releases are current, with the same outline, pins and bench:
 
 | release | `core_clk` | layout | signed by |
 |---|---|---|---|
-| 1.3, the 1.25 GHz part | 800 ps | release 1.2's signed layout with a change in metal only | [signoff_12](runs/signoff_12.rst), release run on commit `88aa516` (tag `v1.3`) |
-| 1.1 | 888.8 ps (1.125 GHz) | release 1.0's signed layout with a functional ECO | [signoff_8](runs/signoff_8.rst), release run on commit `7683ee1` (tag `v1.1`) |
+| 1.4, the 1.25 GHz part | 800 ps | a new layout of release 1.3's function with gated macro clocks and register banks | [signoff_14](runs/signoff_14.rst), release run on commit `e051d58` (tag `v1.4`) |
+| 1.1, the 1.125 GHz part | 888.8 ps | release 1.0's signed layout with a functional ECO | [signoff_8](runs/signoff_8.rst), release run on commit `7683ee1` (tag `v1.1`) |
 
-![Routed layout of release 1.3](runs/lic_engine_1.3_routed.png)
+![Routed layout of release 1.4](runs/lic_engine_1.4_routed.png)
 
-**Releases 1.3 and 1.1 are signed off.** Release 1.3 replaces release 1.2 as the 1.25 GHz part. It is 1.2's
-signed layout, with every cell and all fill in place, changed in its wiring only: a start-of-image marker that
-closes an image while the configuration is not usable no longer loses the held pixel, which now waits with
-`s_axis_tready` low until the configuration is usable and then starts the new image, and `STATUS.IDLE` reads 1 while
-it waits (design review, row F2; [interface specification](doc/interface.rst), section Held pixel). The change
-moves four pins and uses one spare NAND2; nine nets have other wiring and the masks of M1 to M4 and their vias
-change, while V4 to V8 and M5 to M9 stay as in 1.2 ([release 1.3 ECO](doc/eco13.rst)). Release 1.1 is release
-1.0's signed layout with one functional ECO, which reports an error event that an APB reset meets (row C4); it
-keeps the loss of the held pixel as a listed limit, as does 1.2. The release run
-[signoff_12](runs/signoff_12.rst), `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`88aa516`, rebuilt releases 1.0, 1.1, 1.2 and 1.3 in turn and gave SIGNOFF PASS under the release bars for all
-four, with nothing open; the routed DEF, netlist and SPEF of 1.0, 1.1 and 1.2 came out byte for byte as in their
-release runs (`runs/release_sums.sha256`, which now holds 1.3's too), and the project's own checks passed on all
-four layouts. No item is open in [signoff/pending](signoff/pending). The views that integration reads first are
-in [views/1.3/](views/1.3) for release 1.3, [views/1.1/](views/1.1) for release 1.1, and [views/1.2/](views/1.2)
-and [views/](views) for the releases before; the [integration notes](doc/integration.rst) say how to use them and
-what differs between the releases, and the [release notes](doc/release_notes.rst) list what each release holds,
-with the sums of the views.
-
-## Release 1.4 in progress
-
-Release 1.4, the 1.25 GHz part with its power recovered by clock gating, is **not signed off**. Its sources land
-here: the function change as `lp/release_1.4.patch` on release 1.3 (49 clock gates, their assertions and two bench
-trials), the layout settings and clock-tree hooks in `lp/`, its synthesis in `tools/lp/`, the sign-off
-configuration `signoff/lic_engine_1g25_lp.toml`, and the [power document](doc/power.rst) with release 1.3's power
-by category and the pricing of every gate (estimate 77.1 mW against the goal of 80.0 mW). Measured so far, on
-commit `8f6e6fa` with the working build: 1.4's function check (`make function-1.4`) passes with bench 12 of 12,
-coverage 99.78% and 99.40%, mutants 27 of 30 and 19 of 20; synthesis gives 29,336 cells with 54 clock gates; a first
-layout reached global routing with +73.6 ps setup and +19.9 ps hold (flow estimates). No routed sign-off, power
-figure, views or release run of 1.4 exist yet, and `make signoff` fails while 1.4 has no passing run. The sign-off's
-power check can't run on a placed layout (its extraction needs routed nets), so the placed power estimate that was
-to decide routing was not made.
-
-The 1.3 table below gives 29 of 30 mutants; the report of signoff_12 reads 30 of 30, with mutant 29 proved
-equivalent and replaced, and the 1.4 trials confirm that no input shows that mutant (review K1).
+**Releases 1.4 and 1.1 are signed off.** Release 1.4 replaces releases 1.2 and 1.3 as the 1.25 GHz part. It has
+release 1.3's function bit for bit, including the held pixel that waits for a usable configuration (interface
+specification, section Held pixel), in a new layout whose CDF register files, line buffers and rarely loaded
+register banks have gated clocks. It draws 76.2 mW on the workload at 800 ps, against 88.9 mW for 1.3 and the goal
+of 80.0 mW, and 37.1 mW idle against 80.2 mW ([power document](doc/power.rst)). Its outline, pins and pin order
+are 1.3's and its abstract equals 1.3's below the header, so a chip that took 1.3 takes 1.4 in the same slot, and a
+chip at 1.125 GHz can take it too ([integration notes](doc/integration.rst)). Release 1.1 is release 1.0's signed
+layout with one functional ECO, which reports an error event that an APB reset meets (design review, row C4); it
+keeps the loss of the held pixel as a listed limit. The release run [signoff_14](runs/signoff_14.rst), `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `e051d58`, rebuilt releases 1.0 to 1.4 in turn and gave SIGNOFF PASS under the release bars for all five, with nothing open; the routed DEF, netlist and SPEF of 1.0 to 1.3 came out byte for byte as in their release runs (`runs/release_sums.sha256`, which now holds 1.4's too), and the project's own checks passed on all five layouts. No item is open in
+[signoff/pending](signoff/pending). The views that integration reads first are in [views/1.4/](views/1.4) for
+release 1.4, [views/1.1/](views/1.1) for release 1.1, and [views/1.3/](views/1.3), [views/1.2/](views/1.2) and
+[views/](views) for the releases before; the [integration notes](doc/integration.rst) say how to use them and what
+differs between the releases, and the [release notes](doc/release_notes.rst) list what each release holds, with
+the sums of the views.
 
 ## Targets and results
 
-Release 1.3, from the release run [signoff_12](runs/signoff_12.rst) on commit `88aa516`, whose figures equal
-those recorded by [signoff_11](runs/signoff_11.rst) (commit `5afd39b`):
+Release 1.4, from the release run [signoff_14](runs/signoff_14.rst) on commit `e051d58`, whose figures equal
+those recorded by [signoff_13](runs/signoff_13.rst) (commit `f466b7c`):
 
-| target (specification, grade's limits, release 1.3's change) | limit | measured | run, commit |
+| target (specification, grade's limits, release 1.4's goal) | limit | measured | run, commit |
 |---|---|---|---|
-| held pixel of an early close | waits for a usable configuration, starts the new image, no `DROP`; `IDLE` 1 while it waits | as specified in every held-pixel case; the cases fail on the 1.2 RTL | bench run `holds`, signoff_12 |
-| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953, 1.2494 Gpixel/s at 800 ps | bench workload run, signoff_12 |
-| bit-exact coding | every word of every bench run | 12 of 12 runs at 800 ps, on the RTL and both netlists | signoff_12 (bench, gatesim) |
-| setup at SS (0.63 V, 100 C), 800 ps | slack at least 0 | +75.8 ps (TT +171.4, FF +217.7) | signoff_12 |
-| hold at FF and SS | slack at least 0 | +14.5 ps (FF), +42.0 ps (SS) | signoff_12 |
-| scan shift at 100 MHz | slack at least 0 | setup +5.70 ns, hold +14.5 ps | signoff_12 |
-| port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 7 ps; the timing views leave the parent at least 441 ps, 440 ps and 3.8 ns | signoff_12 (slack, clocks, sdc), `make check-views` |
-| metal-only change of 1.2 | cells added, removed, resized, moved 0; placement, fill, pins, outline, clock tree, V4 to V8 and M5 to M9 unchanged; die as 1.2 | 0, 0, 0, 0; no change in any of them; 40,165 um2 | signoff_12 (frozen, goals) |
-| nets rerouted | exactly the patched nets | 9 (5 routed again, 4 trimmed) | signoff_12 (goals), [eco13_1](runs/eco13_1.rst) |
-| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, every kind and mode | `make check-latency`, signoff_12 |
-| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 89% or more of the slowest (s12, 662.8 ps) | `make check-stage-balance`, signoff_12 |
-| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_12 |
-| SLVT share | at most 32% of cells | 20.0% in 1.3's synthesis, 15.1% routed (1.2's cells) | `make check-vt`, signoff_12 |
-| static IR drop per rail, fed at the bumps, macros at 2.78 and 1.33 mW | at most 3% | 2.56% VDD, 1.33% VSS | signoff_12 |
-| power, workload at 800 ps | recorded | 88.9 mW, 71.2 pJ a pixel | signoff_12 |
-| spare cells left | recorded | 377: 251 west arm, 54 east arm, 36 and 36 among the CDF and range coder | [eco13_1](runs/eco13_1.rst) |
-| routing | signals on M1 to M7, clean | 0 router violations, DRC and LVS pass | signoff_12 |
-| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 29 of 30 and 20 of 20 | signoff_12 |
-| hand-off views | equal to the ones rebuilt from the layout | 7 of 7, the abstract equal to 1.2's below its header | signoff_12 (rebuilt), `make check-views`, `make lef-1.3` |
+| power, workload at 800 ps (TT) | at most 80.0 mW | 76.2 mW (58.5 mW from Liberty, 17.8 mW assumed macro power), 61.0 pJ a pixel | signoff_14 (power, goals) |
+| idle power, configured, no pixels (TT) | recorded | 37.1 mW (1.3: 80.2 mW) | `make idle-power` on the layouts of signoff_13 and signoff_12 |
+| function of release 1.3 | every word of every bench run equal to 1.3's model | 12 of 12 runs at 800 ps, on the RTL and both netlists | signoff_14 (bench, gatesim) |
+| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953, 1.2494 Gpixel/s at 800 ps | bench workload run, signoff_14 |
+| setup at SS (0.63 V, 100 C), 800 ps, with the clock-gating checks | slack at least 0 | +85.9 ps (TT +179.5, FF +221.3); clock-gate enables +97.7 ps | signoff_14 |
+| hold at FF and SS | slack at least 0 | +13.1 ps (FF), +37.8 ps (SS); clock-gate enables +91.8 ps | signoff_14 |
+| scan shift at 100 MHz, eight chains | slack at least 0 | setup +5.70 ns, hold +13.1 ps | signoff_14 |
+| port budgets (355 ps, 315 ps, APB 2.5 ns) and port skew | met, skew at most 5% of the period | met, port skew 11.2 ps; the timing views leave the parent at least 432 ps, 439 ps and 3.9 ns | signoff_14 (slack, clocks, sdc), `make check-views` |
+| outline, pins, pin order, ports of release 1.3 | unchanged | 0 changes; die 40,165 um2 | signoff_14 (frozen, goals) |
+| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, every kind and mode | `make check-latency`, signoff_14 |
+| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every judged stage at 85% or more of the slowest (s12, 649.3 ps) | `make check-stage-balance`, signoff_14 |
+| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_14 |
+| SLVT share | at most 32% of cells | 19.8% synthesized, 16.2% routed | `make check-vt`, signoff_14 |
+| static IR drop per rail, fed at the bumps | at most 3% | 2.31% VDD, 1.21% VSS | signoff_14 |
+| spare cells | designed in, with spare clock gates | 378 in 42 groups and 11 spare clock gates | [lp_1](runs/lp_1.rst) |
+| routing | signals on M1 to M7, clean | 0 router violations, DRC and LVS pass | signoff_14 |
+| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 28 of 30 and 19 of 20 | signoff_14 |
+| hand-off views | equal to the ones rebuilt from the layout | 7 of 7, the abstract equal to 1.3's below its header | signoff_14 (rebuilt), `make check-views`, `make lef-1.4` |
 
 Release 1.1, from the release run [signoff_8](runs/signoff_8.rst) on commit `7683ee1`, whose figures
 equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`), and which
@@ -106,15 +84,15 @@ equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`), and 
 | coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 30 of 30 and 20 of 20 | signoff_8 |
 | hand-off views | equal to the ones rebuilt from the layout | 7 of 7, the abstract equal to 1.0's below its header | signoff_8 (rebuilt), `make check-views`, `make lef-1.1` |
 
-The figures of releases 1.0 and 1.2 stand in the [release notes](doc/release_notes.rst); signoff_12 gave them
+The figures of releases 1.0, 1.2 and 1.3 stand in the [release notes](doc/release_notes.rst); signoff_14 gave them
 again. Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and
 IR drop rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each
-register file, scaled by 888.8 / 800 for releases 1.2 and 1.3): those figures are estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each run that
+register file, scaled by 888.8 / 800 for releases 1.2 to 1.4): those figures are estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each run that
 decided something, and the known limits of the tests in [doc/verification.rst](doc/verification.rst).
 
 ## Releases and their sources
 
-All four releases are built from one checkout.
+All five releases are built from one checkout.
 
 | release | made from | built by |
 |---|---|---|
@@ -122,6 +100,7 @@ All four releases are built from one checkout.
 | 1.1 | the 1.0 sources changed by `eco/release_1.1.patch` (RTL, testbench, model, run list), copied into `build/release_1.1/`, and the 1.0 routed layout changed by the ECO stages of `eco/` | `make release-1.1 synth-1.1 eco1-layout handoff-1.1`, signed by `signoff/lic_engine_eco1.toml`; views in `views/1.1/` |
 | 1.2 | release 1.1's sources, copied into `build/release_1.2/` with a design description at 0.8 ns (`grade/design.py`), the constraints at 800 ps in `grade/constraints/`, and release 1.0's layout stages with the settings of `grade/layout/` (`grade/layout.mk`), into `build/grade/` | `make release-1.2 synth-1.2 layout-1.2 handoff-1.2`, signed by `signoff/lic_engine_1g25.toml`; views in `views/1.2/` |
 | 1.3 | release 1.2's sources changed by `eco13/release_1.3.patch` (RTL, testbench, model, case generator, the `holds` case), copied into `build/release_1.3/`, and release 1.2's routed layout changed in its wiring by the ECO stages of `eco13/` (`eco13/edits.txt`), into `build/eco13/` | `make release-1.3 synth-1.3 eco13-timing handoff-1.3`, signed by `signoff/lic_engine_1g25_eco1.toml`; views in `views/1.3/` |
+| 1.4 | release 1.3's sources changed by `lp/release_1.4.patch` (RTL with the clock gates and their assertions, testbench trials and their cases), copied into `build/release_1.4/` with a design description at 0.8 ns (`lp/design.py`), synthesized by `tools/lp/`, and laid out by release 1.0's stages with the settings and clock-tree hooks of `lp/layout/` (`lp/layout.mk`), into `build/lp/` | `make release-1.4 synth-1.4 layout-1.4 handoff-1.4`, signed by `signoff/lic_engine_1g25_lp.toml`; views in `views/1.4/` |
 
 To rebuild release 1.0 alone, run `make signoff-1.0` (or `make route handoff` for the layout and views without the
 sign-off). Its sources are unchanged since 1.0 was signed, so the routed DEF, netlist and SPEF come out byte for
@@ -131,25 +110,28 @@ the [grade document](doc/grade.rst) the budgets, plan, layouts and spare cells o
 ECO document ([doc/eco13.rst](doc/eco13.rst)) the change, its plan as pin moves, the nets and masks, and the
 metal-only stages. Release 1.2's frozen table compares it with release 1.1's ECO layout, so `make signoff-1.2`
 builds that layout first, and release 1.3's compares it with release 1.2's layout, which `make signoff-1.3` builds
-first.
+first. Release 1.4's frozen table compares its outline, ports, pins and pin order with release 1.3's layout, so
+`make signoff-1.4` builds release 1.2's layout and 1.3's ECO first. The [power document](doc/power.rst) gives
+1.4's plan, its pricing before layout and its measured power.
 
 ## Documents
 
 - [Block specification](doc/specification.rst): coding rules, memories, pipeline, clocks, floorplan and budgets
-- [Interface specification](doc/interface.rst): ports, registers, resets and what happens when requests meet, release 1.3
+- [Interface specification](doc/interface.rst): ports, registers, resets and what happens when requests meet, releases 1.3 and 1.4
 - [Interface specification of release 1.1](doc/interface_1.1.rst): the same for releases 1.1 and 1.2, which discard the held pixel
 - [Interface specification of release 1.0](doc/interface_1.0.rst): the same for release 1.0
 - [Release 1.1 ECO](doc/eco.rst): the change, its sources, the ECO stages, targets and spare cells
 - [Release 1.2, the 1.25 GHz grade](doc/grade.rst): budgets at 800 ps, the timing of 1.1's layout at 800 ps, the plan of fixes, the layouts and their spare cells
 - [Release 1.3 ECO](doc/eco13.rst): the held pixel as a metal-only change of 1.2, its plan, nets, masks and stages
+- [Power of release 1.4](doc/power.rst): release 1.3's power by category and unit, the pricing of each clock gate, 1.4's measured power, the estimate before routing, the macro clock latency and the idle power of both
 - [Design review](doc/design_review.rst): the review of the plan and of later changes, each fault with its test
 - [Verification](doc/verification.rst): reference model, bench runs, vector format and the project's own checks
 - [Integration notes](doc/integration.rst): hand-off views, outline, pins, power, clocks and scan
-- [Release notes](doc/release_notes.rst): releases 1.3, 1.2, 1.1 and 1.0, their signing runs, targets, view sums and known limits
+- [Release notes](doc/release_notes.rst): releases 1.4, 1.3, 1.2, 1.1 and 1.0, their signing runs, targets, view sums and known limits
 - [Tools](tools/README.rst): the synthesis, layout, simulation and equivalence tools, their versions and steps, and
   [tools/eco](tools/eco/README.rst) for the steps of release 1.1 and the synthesis warnings, and
-  [tools/grade](tools/grade/README.rst) for the steps of release 1.2, and [tools/eco13](tools/eco13/README.rst) for
-  those of release 1.3
+  [tools/grade](tools/grade/README.rst) for the steps of release 1.2, [tools/eco13](tools/eco13/README.rst) for
+  those of release 1.3, and [tools/lp](tools/lp/README.rst) for those of release 1.4
 
 ## Building
 
@@ -160,7 +142,7 @@ ends in SIGNOFF PASS signs that release off.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: the model round trip and sign-off lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, both synthesis runs with their warnings against the list, release 1.0's placement with its floorplan checks, equivalence of the placed netlist and the early sign-off of the placed layout, release 1.2's constraints check, lock and design checks, synthesis and placement with the drop at placement and its early sign-off, and release 1.3's model round trip and lock, design, bench, coverage and mutant checks |
+| `make ci` | the test command: the model round trip and sign-off lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, both synthesis runs with their warnings against the list, release 1.0's placement with its floorplan checks, equivalence of the placed netlist and the early sign-off of the placed layout, release 1.2's constraints check, lock and design checks, synthesis and placement with the drop at placement and its early sign-off, release 1.3's model round trip and lock, design, bench, coverage and mutant checks, and release 1.4's model round trip, lock, design, bench, coverage and mutant checks, synthesis with its clock gates and its warnings against 1.4's list |
 | `make synth` | synthesized netlist of release 1.0 in `build/synth/` |
 | `make place`, `make route` | release 1.0's layout to placement, or to the routed DEF and GDS, in `build/layout/` |
 | `make release-1.1`, `make synth-1.1` | the patched copy of release 1.1 in `build/release_1.1/`, and its synthesis in `build/eco1/synth/` |
@@ -168,10 +150,13 @@ ends in SIGNOFF PASS signs that release off.
 | `make release-1.2`, `make synth-1.2`, `make place-1.2`, `make layout-1.2` | release 1.2's copy in `build/release_1.2/`, its synthesis at 800 ps, and its layout to placement (with the drop at placement) or to the routed DEF and GDS, in `build/grade/` |
 | `make probe-1.2` | release 1.1's routed layout timed at 800 ps, with the stage report, in `build/grade/probe/` |
 | `make release-1.3`, `make synth-1.3`, `make eco13-timing` | release 1.3's copy in `build/release_1.3/`, its synthesis at 800 ps in `build/eco13/synth/`, and the metal-only ECO on release 1.2's routed layout (check of the edits, pin moves, routing of the patched nets, final report, timing) in `build/eco13/layout/`, with `eco13.log` |
-| `make signoff` | the four releases from a clean checkout, each with its whole sign-off and the project's own checks, then holds each release's routed DEF, netlist and SPEF to the sums of its release run, and fails unless they are equal and every release ends in SIGNOFF PASS; `make signoff-1.0` to `make signoff-1.3` do one |
+| `make release-1.4`, `make synth-1.4`, `make place-1.4`, `make layout-1.4` | release 1.4's copy in `build/release_1.4/`, its synthesis with the clock gates at 800 ps, and its layout to placement or to the routed DEF and GDS, in `build/lp/` |
+| `make idle-power`, `make power-placed-1.4`, `make power-grt-1.4`, `make power-estimates-1.4` | the project's own power runs: the idle power of releases 1.3 and 1.4, and 1.4's workload power before routing against the routed figure |
+| `make macro-clocks-1.4`, `make timing-1.4-at-1.1` | the clock latency of each macro pin against its neighbouring registers at SS and FF, and 1.4's layout timed under release 1.1's constraints |
+| `make signoff` | the five releases from a clean checkout, each with its whole sign-off and the project's own checks, then holds each release's routed DEF, netlist and SPEF to the sums of its release run, and fails unless they are equal and every release ends in SIGNOFF PASS; `make signoff-1.0` to `make signoff-1.4` do one |
 | `make check-reproduced` | the routed DEF, netlist and SPEF of each release in the build folder against the SHA-256 sums of its release run, in `runs/release_sums.sha256` |
-| `make handoff`, `make handoff-1.1` to `make handoff-1.3` | the hand-off views in `build/handoff/`, `build/eco1/handoff/`, `build/grade/handoff/` and `build/eco13/handoff/`; `make views` and `make views-1.1` to `make views-1.3` copy the small ones into `views/` and `views/1.1/` to `views/1.3/` |
-| `make own-checks`, `make own-checks-1.1` to `make own-checks-1.3` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift, hand-off views) on each layout; 1.1 to 1.3 add the comparison of their abstract with the release before |
+| `make handoff`, `make handoff-1.1` to `make handoff-1.4` | the hand-off views in `build/handoff/`, `build/eco1/handoff/`, `build/grade/handoff/`, `build/eco13/handoff/` and `build/lp/handoff/`; `make views` and `make views-1.1` to `make views-1.4` copy the small ones into `views/` and `views/1.1/` to `views/1.4/` |
+| `make own-checks`, `make own-checks-1.1` to `make own-checks-1.4` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift, hand-off views) on each layout; 1.1 to 1.4 add the comparison of their abstract with the release before |
 | `make stage-report` | the latency and stage-balance report of the routed layout, `build/checks/stage_report.txt` |
 | `make cases`, `make model-test` | regenerate the bench vectors, and round-trip them through the model's decoder |
 

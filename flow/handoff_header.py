@@ -11,27 +11,33 @@ import subprocess
 # own constraints and settings, and leaves out the grade's make targets and its probe of the 1.1 layout. Release
 # 1.3 is the 1.2 layout changed in its wiring only, and adds the files of its own folder without its make targets.
 # Release 1.4 is a new layout of 1.3's function with clock gating, and adds its own folders without their make
-# targets. No earlier release reads those folders.
+# targets. Release 1.5 is a new layout of 1.4's function in a smaller outline, and adds its own folder without its
+# make targets. No earlier release reads the folders of a later one.
 SOURCES = {
     "1.0": (["rtl", "constraints", "flow", "tools", "design.json"],
             [":(exclude)flow/handoff*", ":(exclude)tools/eco", ":(exclude)tools/grade", ":(exclude)tools/eco13",
-             ":(exclude)tools/lp"],
+             ":(exclude)tools/lp", ":(exclude)tools/compact"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json"),
     "1.1": (["rtl", "constraints", "flow", "tools", "design.json", "eco"],
-            [":(exclude)flow/handoff*", ":(exclude)tools/grade", ":(exclude)tools/eco13", ":(exclude)tools/lp"],
+            [":(exclude)flow/handoff*", ":(exclude)tools/grade", ":(exclude)tools/eco13", ":(exclude)tools/lp",
+             ":(exclude)tools/compact"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco"),
     "1.2": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade"],
             [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*", ":(exclude)tools/eco13",
-             ":(exclude)tools/lp"],
+             ":(exclude)tools/lp", ":(exclude)tools/compact"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe"),
     "1.3": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade", "eco13"],
             [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*", ":(exclude)eco13/release.mk",
-             ":(exclude)tools/lp"],
+             ":(exclude)tools/lp", ":(exclude)tools/compact"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe, eco13 without its make targets"),
     "1.4": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade", "eco13", "lp"],
             [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*", ":(exclude)eco13/release.mk",
-             ":(exclude)eco13/eco.mk", ":(exclude)lp/lp.mk"],
+             ":(exclude)eco13/eco.mk", ":(exclude)lp/lp.mk", ":(exclude)tools/compact"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe, eco13 without its make targets, lp without its make targets"),
+    "1.5": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade", "eco13", "lp", "compact"],
+            [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*", ":(exclude)eco13/release.mk",
+             ":(exclude)eco13/eco.mk", ":(exclude)lp/lp.mk", ":(exclude)compact/compact.mk"],
+            "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe, eco13 without its make targets, lp and compact without their make targets"),
 }
 
 

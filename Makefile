@@ -40,7 +40,8 @@ early: $(LAYOUT_STAMPS)/place.done
 # The test command of continuous integration: the function checks and model of releases 1.0 and 1.1, the synthesis
 # warnings of both against their list, release 1.0's flow through placement with its checks, the grade's lock,
 # design, constraints, synthesis and placement with its early sign-off, release 1.3's function checks and model, and
-# release 1.4's function checks and model with its synthesis warnings against its own list
+# release 1.4's function checks and model with its synthesis warnings against its own list, and release 1.5's
+# function checks and model
 ci: tools-check
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
@@ -62,6 +63,8 @@ ci: tools-check
 	$(MAKE) --no-print-directory function-1.4
 	$(MAKE) --no-print-directory synth-1.4
 	$(MAKE) --no-print-directory check-synth-warnings-1.4
+	$(MAKE) --no-print-directory model-test-1.5
+	$(MAKE) --no-print-directory function-1.5
 
 # Hand-off views of the routed design: GDS, abstract, netlist, parasitics, the constraints of each mode, one timing
 # view for each corner, the scan chains, and the latency and stage-balance report. The timing views are written from
@@ -158,6 +161,7 @@ ECO_HANDOFF = $(ECO_BUILD)/handoff
 -include eco13/release.mk
 -include eco13/eco.mk
 -include lp/lp.mk
+-include compact/compact.mk
 
 .PHONY: release-1.1 synth-1.1 function-1.1 model-test-1.1 handoff-1.1 views-1.1 own-checks-1.1 lef-1.1 signoff-1.0 \
   route-picture-1.1 \
@@ -259,7 +263,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.5 || status=1; \
 	$(MAKE) --no-print-directory check-reproduced || status=1; \
 	$(PYTHON) scripts/signoff_verdict.py --runs $(BUILD)/signoff --signed lic_engine lic_engine_eco1 lic_engine_1g25 \
-	  lic_engine_1g25_eco1 lic_engine_1g25_lp || status=1; \
+	  lic_engine_1g25_eco1 lic_engine_1g25_lp lic_engine_1g25_compact || status=1; \
 	exit $$status

@@ -20,7 +20,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory -f lp/layout.mk -f compact/layout.mk
   DESIGN_JSON=$(RELEASE_1_5_DESIGN) LP_CONFIG=compact/layout/config.mk
 
 .PHONY: release-1.5 synth-1.5 floorplan-1.5 place-1.5 cts-1.5 grt-1.5 layout-1.5 function-1.5 design-1.5 \
-  model-test-1.5 early-1.5 netlist-1.5 handoff-1.5 views-1.5 own-checks-1.5 place-picture-1.5 route-picture-1.5 \
+  model-test-1.5 early-1.5 netlist-1.5 handoff-1.5 views-1.5 own-checks-1.5 check-views-1.5 place-picture-1.5 route-picture-1.5 \
   signoff-1.5
 
 # Sources of release 1.5: release 1.4's copy with the patch of release 1.5, and a design description that names
@@ -95,8 +95,31 @@ views-1.5: handoff-1.5
 	mkdir -p views/1.5
 	cp $(addprefix $(COMPACT_HANDOFF)/,$(VIEW_FILES)) views/1.5/
 
+# The view check reads the outline and the pin layers from flow/config.mk under the folder that it runs in, so
+# release 1.5's runs in a folder of its own whose flow/config.mk takes release 1.5's settings
+COMPACT_VIEWS_RUN = $(COMPACT_CHECKS)/views_run
+
+check-views-1.5: CHECK_LAYOUT_VARS = $(COMPACT_LAYOUT_VARS)
+check-views-1.5: CHECKS_DIR = $(COMPACT_CHECKS)
+check-views-1.5:
+	@mkdir -p $(COMPACT_VIEWS_RUN)/flow
+	@echo 'include $(abspath compact/layout/config.mk)' > $(COMPACT_VIEWS_RUN)/flow/config.mk
+	@$(call require_file,$(COMPACT_LAYOUT)/lic_engine.final.def,views)
+	@for view in $(VIEWS_NEEDED); do \
+	  test -s $(COMPACT_HANDOFF)/$$view || { echo "views: $(COMPACT_HANDOFF)/$$view is missing, run make handoff-1.5 first"; exit 1; }; \
+	done
+	@status=0; \
+	$(call layout_check,scripts/check_views_link.tcl,views-link,NETLIST_FILE=$(COMPACT_HANDOFF)/lic_engine.v) \
+	  || status=1; \
+	bash -c '. $(abspath $(COMPACT_LAYOUT_VARS)) && cd $(COMPACT_VIEWS_RUN) && $(CHECK_PIN) $(PYTHON) \
+	  $(abspath scripts/check_views.py) --views $(abspath $(COMPACT_HANDOFF)) \
+	  --def $(abspath $(COMPACT_LAYOUT))/lic_engine.final.def --tech-lef $$TECH_LEF --sdc $(abspath $(COMPACT_SDC)) \
+	  $(LIBERTY)' 2>&1 | tee $(COMPACT_CHECKS)/views.log || status=1; \
+	exit $$status
+
 own-checks-1.5:
-	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECK_SETTINGS) OWN_CHECKS="$(filter-out views,$(OWN_CHECKS))"
+	$(MAKE) --no-print-directory check-views-1.5
 
 # Pictures of release 1.5's layout, drawn with its own flow variables
 place-picture-1.5 route-picture-1.5: LAYOUT_VARS = $(abspath $(COMPACT_LAYOUT_VARS))

@@ -8,8 +8,10 @@ from a second review of the plan and the requirements. Rows C1 to C5 come from a
 after the first full pass, rows D1 to D3 from a review of release 1.0, rows E1 to E5 from a review of the plan
 for release 1.1, rows F1 to F3 from a review of release 1.1, rows G1 to G5 from a review of the plan for release
 1.2, the 1.25 GHz grade, rows H1 to H3 from a review of release 1.2, rows J1 to J5 from a review of the plan for
-release 1.3, the held pixel as a metal-only ECO of release 1.2, rows K1 to K4 from a review of release 1.3, and
-rows L1 to L4, at the end, from a review of the plan for release 1.4, the power recovery of the 1.25 GHz part.
+release 1.3, the held pixel as a metal-only ECO of release 1.2, rows K1 to K4 from a review of release 1.3,
+rows L1 to L4 from a review of the plan for release 1.4, the power recovery of the 1.25 GHz part, rows M1 to M4
+from a review of release 1.4, and rows N1 to N5, at the end, from a review of the plan for release 1.5, the
+1.25 GHz part in a smaller L.
 
 .. list-table::
    :header-rows: 1
@@ -501,3 +503,69 @@ rules and the scan stitching script, without running a flow (rows E1 to E5).
        pipeline registers and left the per-stripe state ungated.
      - The pricing table of the power document (77.1 mW estimated, 76.2 mW measured), the own estimate before
        routing in the same document, and the sign-off's power goal in ``signoff_13``.
+   * - M1
+     - Release 1.4's draw leaves mutants 6 and 11 (a CDF quarter file's write gate always open) and 105 (the base
+       gate's reload term inverted), and the verification notes called them untestable, though the power
+       document states when each gate must be closed.
+     - serious
+     - Release 1.5's patch adds a gate-closed assertion for every gate of release 1.4, and the notes no longer
+       call the three untestable.
+     - The three mutants planted as faults of the sign-off configuration of release 1.5, each failing the bench
+       (faults check of ``signoff_15``), and the next draw.
+   * - M2
+     - The budgets said that the pixel inputs go straight into registers, but ``s_axis_tuser[1]`` passes the
+       ingest's reload logic to the image registers and, in 1.4, to the image gate's enable.
+     - minor
+     - The block specification (Budgets) and the integration notes say what the marker feeds and the margin
+       that the sign-off measured.
+     - The sign-off's slack check, named beside the text (``signoff_12``, ``signoff_14``, ``signoff_15``).
+   * - M3
+     - The frozen L is mostly empty rows: the cells fill about a quarter of the rows outside the macros, and
+       eight engines pay for the space.
+     - observation
+     - Release 1.5 lays out 1.4's function in a die box of 33,888 um2.
+     - The area table of the release notes.
+   * - M4
+     - The remaining power sits in the CDF files and bias SRAMs, used in nearly every cycle, which gating can't
+       reach.
+     - observation
+     - None for 1.4 or 1.5. Only a change of the CDF store's organisation or of the workload would reach it.
+     - The power document's table by category.
+   * - N1
+     - The plan's smallest L came from the bias pair alone. With the macro script as it stood, the CDF stack
+       would hang beside the bias pair inside both halos and leave 2.2 um under the notch.
+     - serious
+     - The outline is derived from the bias pair, the bump rows and the area goal, the CDF files stand in one row
+       above the tall pairs, and each arrangement was placed and checked before the outline was fixed.
+     - The floorplan trials of ``compact_1``, the placed floorplan check, and the sign-off's placement and goals
+       checks in ``signoff_15``.
+   * - N2
+     - With the bumps anchored as in 1.0 a 145 x 215 um die loses the only VDD row of the north arm, and 1.4's
+       drop scaled by the area alone already passes 3%.
+     - serious
+     - The outline keeps the north arm's VDD row at 1.0's phase, the CDF row sits on the VSS row between two VDD
+       rows, and the drop at placement was held under 3% before routing. The integration notes give the phase.
+     - The drop at placement of each trial in ``compact_1`` and the sign-off's ir check in ``signoff_15``.
+   * - N3
+     - The hand-off header takes all of ``tools/`` as a layout source of 1.0 to 1.4, so a first 1.5 file there
+       would restamp five releases' views while their sums still pass.
+     - serious
+     - The first 1.5 commit added 1.5's header entry and left ``tools/compact`` out of the earlier entries. 1.5's
+       settings, patch and faults stand in ``compact/``, and the shared scripts stay as released.
+     - ``make signoff`` rebuilding 1.0 to 1.4 with their views (rebuilt check) and the sums of
+       ``runs/release_sums.sha256``.
+   * - N4
+     - "Closed when unused" was not defined gate by gate: the base gate is open on purpose after each reload,
+       mutant 11 sits at the gate's own pin, and ``scan_en`` opens every gate.
+     - serious
+     - Each gate's closing term is stated in the verification notes. The assertion reads the cell's enable pin,
+       takes four cycles after a reload for the base gate, and is off while ``scan_en`` is high.
+     - All 12 bench runs and the idle run passing on the released RTL, and each of mutants 6, 11 and 105 failing
+       as a fault.
+   * - N5
+     - Integration notes that keep 1.4's timing views and scan definition would time against the wrong latency
+       and shift patterns into the wrong flops.
+     - minor
+     - The notes list the netlist, SPEF, Liberty, constraints and scan order as changed, and only the chain
+       count, the ports and the pin order as kept.
+     - The comparison of ``views/1.5`` with ``views/1.4`` in the release notes.

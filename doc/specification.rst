@@ -572,6 +572,59 @@ synthesis at six stripes in flight (31,514 cells), which is the top of the accep
 setting is twice that, 64,000, and its size limit is 1.5 times the setting (96,000). Nothing is added to reach a
 size or cut to stay under it.
 
+Floorplan of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 keeps the L's proportions, release 1.0's tall pairs in their places and orientations, and release
+1.4's ports on their edges in their order, in an outline sized from what must fit in it rather than from a
+utilization. Three things bound it:
+
+* The bias pair stands on the core's south edge under the notch, whose lower edge lies 0.8 H above the core's, so
+  ``0.8 H >= 166.6 um`` and ``H >= 208.3 um``.
+* The chip's bump grid keeps its phase against the core's corner (section Bumps of release 1.5 below). The only
+  VDD bump row in the north arm lies 212.5 um above that corner, so the core must reach past it:
+  ``H >= 212.5 um``, ``W >= 141.7 um``.
+* The die box, the core plus 2.16 um on every edge, stays within 34,000 um2, so ``W <= 146.96 um``.
+
+Between these, release 1.5 takes the widest outline, because every micron of width goes to the centre column that
+holds the window, predictor and context loop between the tall pairs. The CDF files no longer fit beside the notch:
+release 1.0's stack of two quarter pairs is 60.3 um tall and would hang beside the bias pair inside its halo. They
+stand in one row just above the tall pairs' halos instead. From west to east the row holds the two back-to-back
+quarter pairs and then the ternary file with its pins west, so that three channels serve the five pin sides. Each
+channel is 16.69 um, nine sites wider than the tall pairs', because the ternary file's track phase rounds its
+origin west. The row needs 92.0 um of the north arm's 102.7 um, and the rest lies between the ternary file and
+the notch, where the packer meets the compressed port.
+
+=====================================  =========================================
+figure                                 value
+=====================================  =========================================
+core box                               146.718 x 220.050 um (2,717 sites, 815 rows)
+notch                                  44.010 x 44.010 um (815 sites, 163 rows)
+L                                      30,348 um2, 63.07% filled by release 1.0's frozen netlist
+die box                                151.038 x 224.370 um, 33,888 um2 (at most 34,000)
+die polygon (um)                       (0, 0) (151.038, 0) (151.038, 180.360) (107.028, 180.360)
+                                       (107.028, 224.370) (0, 224.370)
+centre column                          33.02 um between the tall pairs (46.34 um in release 1.4)
+rows under the notch                   9.44 um above the bias pair (25.37 um in release 1.4)
+CDF row                                y 174.96 to 208.56 um, x 18.85 to 93.68 um
+=====================================  =========================================
+
+The pins keep release 1.4's edges and order, placed by the pin script at positions scaled from release 1.4's. The
+pixel pins keep their height on the west edge above the line buffers. The south pins keep their share of the
+window between the tall pairs, which narrows from 46.3 um to 32.8 um. The compressed-stream pins keep their share
+of each of the notch's inner edges, and every pin stands on a 48 nm track at least two tracks from the next.
+
+Bumps of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+The chip's bumps keep release 1.0's phase against the core's lower-left corner: VDD bump centres at
+``(12.5 + 50 i, 12.5 + 50 j)`` um from that corner, which is ``(14.66 + 50 i, 14.66 + 50 j)`` um from the die's,
+and VSS bumps 25 um further in both directions. Over release 1.5's L this gives 14 VDD and 11 VSS bumps (15 and 14
+in releases 1.0 to 1.4). The north arm, where the CDF files draw most of the current, keeps two bumps of each
+rail: VDD at (14.66, 214.66) and (64.66, 214.66), and VSS at (39.66, 189.66) and (89.66, 189.66). The VSS row runs
+through the middle of the CDF row, and VDD rows lie 40 um below it and 6 um above it. The block's straps are
+release 1.0's.
+
 Budgets
 -------
 
@@ -581,6 +634,11 @@ After the scan flop's clock-to-output (97 ps RVT, 69 ps LVT) that leaves about 6
 690 ps with LVT. A stage that ends at a macro input has about 600 ps, because the macros' 50 ps hold needs a
 delay cell on most of those nets at the fast corner. A stage that starts at a macro output has about 520 ps,
 because the read costs 218 ps plus 10% for the macros' typical-only view. A six-cycle loop has about 3.9 ns. The
-pixel inputs have 355 ps outside the block and go straight into registers, and the compressed outputs have
-315 ps outside and come straight from registers. APB has 2.5 ns each way of a 5 ns period, so no path runs from
+pixel inputs have 355 ps outside the block, and the compressed outputs have 315 ps outside and come straight
+from registers. Of the pixel inputs, ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tuser[0]`` go straight into
+registers. ``s_axis_tuser[1]``, the start-of-image marker, passes through the ingest's reload logic (a marker in a
+running image closes it early and reloads the configuration) to the 86 image registers, and from release 1.4 also
+to the enable of those registers' clock gate. The sign-off measured that path at +76.3 ps of setup at SS in
+release 1.3 (``signoff_12``) and the gate's enable check at +97.7 ps in release 1.4 (``signoff_14``), inside the
+355 ps budget. APB has 2.5 ns each way of a 5 ns period, so no path runs from
 an APB input to an APB output without a register. SLVT cells are at most 32% of all cells.

@@ -1232,26 +1232,26 @@ Gates and their assertions
 
 Every assertion runs in every bench run, from the first edge after the core reset ends.
 
-==========================================  =====================================================================
-assertion                                   what it holds
-==========================================  =====================================================================
+===========================================  =====================================================================
+assertion                                    what it holds
+===========================================  =====================================================================
 ``a_read_gate_open``, ``a_write_gate_open``  a CDF quarter file is never read or written while its read or write
-``a_ternary_read_gate_open``,               gate is closed, and the binary-mode file likewise
+``a_ternary_read_gate_open``,                gate is closed, and the binary-mode file likewise
 ``a_ternary_write_gate_open``
-``a_even_gate_open``, ``a_odd_gate_open``   a line-buffer bank is never enabled while its gate is closed
-``a_hold_loaded``                           a token that reads a CDF hold copy finds the copy loaded in the
-                                            cycle after its read
-``a_entry_gate_open``                       a packer FIFO entry that takes a word has its gate open
-``a_bank_gate_open`` (packer, range coder)  a per-stripe bank that loads has its gate open
-``a_bytes_gate_open``                       a stripe's byte count that loads has its gate open
-``a_image_gate_open``                       every reload of the ingest's image registers finds the gate open
-``a_base_settled``                          while the base gate is closed, every stripe base equals the sum of
-                                            the widths before it
-``a_bank_reset``, ``a_bytes_reset``,        a gated register with a reset holds its reset value on the edge
-``a_image_reset``                           after a core reset
-``a_held_depth``                            while stage 11 holds a valid token in a stall, stage 10 has the same
-                                            depth (design review, row K1)
-==========================================  =====================================================================
+``a_even_gate_open``, ``a_odd_gate_open``    a line-buffer bank is never enabled while its gate is closed
+``a_hold_loaded``                            a token that reads a CDF hold copy finds the copy loaded in the
+                                             cycle after its read
+``a_entry_gate_open``                        a packer FIFO entry that takes a word has its gate open
+``a_bank_gate_open`` (packer, range coder)   a per-stripe bank that loads has its gate open
+``a_bytes_gate_open``                        a stripe's byte count that loads has its gate open
+``a_image_gate_open``                        every reload of the ingest's image registers finds the gate open
+``a_base_settled``                           while the base gate is closed, every stripe base equals the sum of
+                                             the widths before it
+``a_bank_reset``, ``a_bytes_reset``,         a gated register with a reset holds its reset value on the edge
+``a_image_reset``                            after a core reset
+``a_held_depth``                             while stage 11 holds a valid token in a stall, stage 10 has the same
+                                             depth (design review, row K1)
+===========================================  =====================================================================
 
 Each gate's enable includes the unit's core reset, so a reset loads every gated register whatever the pipeline
 does (design review, row L2). Both ``core_reset`` runs now also reset the core while an output hold keeps the
@@ -1266,11 +1266,13 @@ Mutants of release 1.4
 The sign-off's draw on release 1.4's RTL (``signoff_13``) catches 28 of 30 mutants over all modules and 19 of 20 in
 control logic, with 99.78% of lines and 99.40% of branches covered (the same three lines and branches of the range coder
 as in 1.3).
-No test can catch the three survivors, because each only opens a gate more often or closes it in cycles in which
-its registers are not used:
+The three survivors change no output of the block, because each only opens a gate more often or closes it in
+cycles in which its registers are not used. Release 1.4's assertions check only that a gate is open when it
+is needed, so none of its runs fails on them. The gate-closed assertions of release 1.5 catch all three (section
+Mutants of release 1.4 in release 1.5).
 
 ======  ===============================================  ============================================================
-mutant  change                                           reason
+mutant  change                                           why the function is unchanged
 ======  ===============================================  ============================================================
 6       the write gate of a CDF quarter file always      The file writes only when its own write enable is high, so a
         open (``core_rst`` stuck at 1 in its enable)     gate left open costs power and changes no word.
@@ -1320,3 +1322,154 @@ Limits of the release 1.4 tests
   configuration reloads in every wait cycle, so its 86 registers keep most of their clock power there.
 * The idle-power run is the project's own: it counts no glitches, and the clock pins whose rate comes from the
   constraints (the ungated registers') are left out of its count of annotated pins.
+
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's function and synthesis in a smaller outline. Its patch adds assertions and nothing
+else, so the model, the cases and the twelve bench runs are release 1.4's. Synthesis drops assertions, and the
+netlist that ``make synth-1.5`` wrote equals release 1.4's byte for byte (29,345 cells, 6,704 of them registers),
+which is the comparison that ``make netlist-1.5`` makes.
+
+Gate-closed assertions
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4's assertions hold that a gate is open whenever its macro or bank is used. Release 1.5 adds the
+converse: each gate of the CDF store, the ingest, the line buffer, the packer and the range coder must be closed in
+every cycle in which its functional term and the core reset are both false. The assertion reads the enable at the
+``ENA`` pin of the gate cell inside ``lic_clock_gate``, so a fault between the unit's enable and the cell is seen as
+well as a fault in the term. Like release 1.4's assertions, each is disabled while the core reset is asserted. It
+is also disabled while ``scan_en`` is high, because scan shift opens every gate through the cell's ``SE`` pin.
+The reset is part of each closing term too, because the enable is sampled before the clock edge on which the reset
+ends, while the gate is still open for it.
+
+==========================================  ===============================  =================================  ===============================
+gate                                        functional term                  closed in every cycle with         assertion
+==========================================  ===============================  =================================  ===============================
+``u_cdf.g_quarter[0..3].u_read_gate``       ``quarter_read``: an advance     no quarter read                    ``a_read_gate_closed``
+                                            with a valid continuous token
+                                            in stage 8
+``u_cdf.g_quarter[0..3].u_write_gate``      ``quarter_write``: the           no write-back and no clear         ``a_write_gate_closed``
+                                            write-back of a continuous       write
+                                            token, or a clear of words 0
+                                            to 47
+``u_cdf.u_ternary_read_gate``               ``ternary_read``: the same for   no ternary read                    ``a_ternary_read_gate_closed``
+                                            a binary-mode token
+``u_cdf.u_ternary_write_gate``              ``ternary_write``: the same      no write-back and no clear         ``a_ternary_write_gate_closed``
+                                            for a binary-mode token, or a    write
+                                            clear of words 0 to 95
+``u_cdf.u_hold_gate``                       fresh read data meets a stall    any cycle but the first of a       ``a_hold_gate_closed``
+                                            (an advance in the last cycle    stall
+                                            and none in this one)
+``u_ingest.u_image_gate``                   a reload of the image            no reload                          ``a_image_gate_closed``
+                                            configuration: a start marker
+                                            in an image or, with no live
+                                            held pixel, a wait cycle
+                                            without ``s_axis_tready``, the
+                                            last flush cycle or the end of
+                                            the clear
+``u_ingest.u_base_gate``                    a reload or reset in any of the  no reload or reset in the last     ``a_base_gate_closed``
+                                            last four cycles, while the      four cycles
+                                            stripe bases settle
+``u_line_buffer.u_even_clock_gate``         a read or write of an even       no access to the bank              ``a_even_gate_closed``
+                                            column
+``u_line_buffer.u_odd_clock_gate``          a read or write of an odd        no access to the bank              ``a_odd_gate_closed``
+                                            column
+``u_packer.g_bank[0..5].u_bank_gate``       an advance with a pass of the    no such pass                       ``a_bank_gate_closed``
+                                            stripe that moves bytes
+``u_packer.g_entry[0..15].u_entry_gate``    the entry takes one of the       no word for the entry              ``a_entry_gate_closed``
+                                            words pushed in the cycle
+``u_packer.g_bytes[0..5].u_bytes_gate``     an advance with a pass of the    no such pass                       ``a_bytes_gate_closed``
+                                            stripe that moves bytes or
+                                            starts its image
+``u_range_coder.g_bank[0..5].u_bank_gate``  an advance with a pass of the    no such pass                       ``a_bank_gate_closed``
+                                            stripe that codes or flushes
+==========================================  ===============================  =================================  ===============================
+
+The 13 assertions stand as 49 instances, one for every gate that release 1.4 added. In the wait for an image the
+configuration reloads in five of every six cycles, so the base gate may stay open for the whole wait and the
+image gate opens in five of six cycles. Every other gate must stay closed in idle.
+
+Runs of release 1.5
+^^^^^^^^^^^^^^^^^^^
+
+``make release-1.5`` builds the copy. The bench and the faults are run by the sign-off command, each into its own
+folder, and the idle run by make:
+
+.. code-block:: sh
+
+   signoff run signoff/lic_engine_1g25_compact.toml --only lock,design,bench -j 4 --out build/signoff/bench_1.5
+   make idle-assertions-1.5
+   signoff run signoff/lic_engine_1g25_compact.toml --only lock,design,bench,faults -j 4 --out build/signoff/faults_1.5
+
+======  =================================================================================
+run     result
+======  =================================================================================
+bench   12 of 12 runs and 16 of 16 bench items pass
+idle    ``idle: PASS``, and no assertion fails
+faults  3 of 3 faults caught, and the clean copy passes all 12 runs
+======  =================================================================================
+
+``make idle-assertions-1.5`` runs the idle harness of the idle power run on the RTL of ``build/release_1.5`` in
+the simulator, in four states and with the assertions live, from the reset through the configuration, the
+3,000 cycles of settling, which hold the CDF store's clear, and the 5,000 cycles of the idle window. It fails
+on an assertion, on an error or failure of the harness, or if the RTL holds no gate-closed assertion. With ``IDLE_ASSERTIONS_FAULT`` set to a
+patch of ``compact/faults``, it runs on a copy that the patch damages.
+
+Mutants of release 1.4 in release 1.5
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each survivor of release 1.4's draw is planted by hand as a fault of the sign-off configuration, with a patch in
+``compact/faults`` that damages the built copy of release 1.5. Every one of the twelve bench runs fails on each,
+and the sign-off reports the first failing line of the workload run:
+
+======  ==================================  =======================================================================
+mutant  fault and change                    first failing line
+======  ==================================  =======================================================================
+6       ``quarter_write_gate_open``:        ``%Error: lic_cdf.sv:180: Assertion failed in
+        ``core_rst`` stuck at 1 in the      lic_engine_tb.dut.u_cdf.g_quarter[1].a_write_gate_closed:
+        write enable of quarter file 1      u_cdf.g_quarter[1].u_write_gate is open without a write``
+11      ``quarter_write_gate_pin_stuck``:   ``%Error: lic_cdf.sv:182: Assertion failed in
+        ``ENA`` of the write gate cell of   lic_engine_tb.dut.u_cdf.g_quarter[0].a_write_gate_closed:
+        quarter file 0 stuck at 1, while    u_cdf.g_quarter[0].u_write_gate is open without a write``
+        the wrapper's ``enable`` port
+        follows the write enable
+105     ``base_gate_reload_inverted``:      ``%Error: lic_ingest.sv:501: Assertion failed in
+        the reload term of the base         lic_engine_tb.dut.u_ingest.a_base_gate_closed:
+        gate's enable inverted              u_ingest.u_base_gate is open four cycles after the last reload``
+======  ==================================  =======================================================================
+
+Mutant 11 stands at one instance of the wrapper, so its patch gives ``lic_clock_gate`` a parameter that ties the
+cell's ``ENA`` high and sets it for that instance alone. The line of mutant 11 lies two lines lower than that of
+mutant 6, because of that parameter.
+
+Checks of release 1.5
+^^^^^^^^^^^^^^^^^^^^^
+
+The idle run was seen to fail on each fault, run as ``make idle-assertions-1.5 IDLE_ASSERTIONS_FAULT=PATCH``:
+
+================================  ====================================================================
+patch in ``compact/faults``       result
+================================  ====================================================================
+``quarter_write_gate_open``       ``FAIL, 8313 gate-closed assertion failures``, first
+                                  ``u_cdf.g_quarter[1].u_write_gate is open without a write``, exit 2
+``quarter_write_gate_pin_stuck``  ``FAIL, 8313 gate-closed assertion failures``, first
+                                  ``u_cdf.g_quarter[0].u_write_gate is open without a write``, exit 2
+``base_gate_reload_inverted``     ``FAIL, 1741 gate-closed assertion failures``, first
+                                  ``u_ingest.u_base_gate is open four cycles after the last reload``,
+                                  exit 2
+================================  ====================================================================
+
+Mutant 105 fails the idle run during the clear after the reset, the only stretch of idle without a reload.
+
+Limits of the release 1.5 tests
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Every limit of release 1.4's tests holds for 1.5, apart from the claim that no test can catch mutants 6, 11 and
+  105.
+* No bench run raises ``scan_en``, so the assertions' disable during scan shift has not run. The scan shift
+  simulation runs on the netlist, which has no assertions.
+* The five gates of the APB registers and the crossing unit, which are older than release 1.4, have no
+  gate-closed assertion.
+* The terms of the hold gate and the image gate are written with the unit's own signals, so for those two gates
+  the assertion checks the enable's path to the cell and the terms added to it, not the term itself.

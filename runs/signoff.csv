@@ -30,6 +30,22 @@ lic_engine_1g25,setup_slack_ns,0.07585
 lic_engine_1g25,synth_cells,30874
 lic_engine_1g25,timed_endpoints,29383
 lic_engine_1g25,wire_length_um,198152
+lic_engine_1g25_compact,bench_cycles,40425
+lic_engine_1g25_compact,bench_pixels_per_cycle,0.999531
+lic_engine_1g25_compact,cell_area_um2,5455.41
+lic_engine_1g25_compact,core_area_um2,32285.3
+lic_engine_1g25_compact,die_area_um2,33888.4
+lic_engine_1g25_compact,excepted_endpoints,3625
+lic_engine_1g25_compact,exceptions,22
+lic_engine_1g25_compact,gpixels_per_second,1.24941
+lic_engine_1g25_compact,hold_slack_ns,0.010983
+lic_engine_1g25_compact,max_delays_ns,15.8
+lic_engine_1g25_compact,period_ns,0.8
+lic_engine_1g25_compact,power_mw,76.5085
+lic_engine_1g25_compact,setup_slack_ns,0.07595
+lic_engine_1g25_compact,synth_cells,29336
+lic_engine_1g25_compact,timed_endpoints,29374
+lic_engine_1g25_compact,wire_length_um,223262
 lic_engine_1g25_eco1,bench_cycles,40425
 lic_engine_1g25_eco1,bench_pixels_per_cycle,0.999531
 lic_engine_1g25_eco1,cell_area_um2,5581.14

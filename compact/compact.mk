@@ -208,3 +208,23 @@ idle-assertions-1.5: release-1.5
 	  echo "idle-assertions-1.5: FAIL, the idle run did not pass (exit $$status)"; exit 1; \
 	fi
 	@echo "idle-assertions-1.5: PASS, no gate opened where it must be closed"
+
+# Global-route congestion in the south pin window between the tall pairs, release 1.4 against release 1.5. The map
+# comes from the open tools' router on each layout's globally routed DEF, since the layout tool writes no map.
+CONGESTION_DIR = $(BUILD)/congestion
+
+.PHONY: congestion-1.5
+congestion-1.5:
+	@mkdir -p $(CONGESTION_DIR)
+	@for release in lp compact; do \
+	  test -s $(BUILD)/$$release/layout/results/asap7/lic_engine/base/5_1_grt.def || \
+	    { echo "congestion-1.5: the global route of build/$$release is missing"; exit 1; }; \
+	  bash -c "cd $(FLOW_HOME) && . $(abspath $(BUILD))/$$release/layout/objects/asap7/lic_engine/base/vars.sh && \
+	    MAP_DEF=$(abspath $(BUILD))/$$release/layout/results/asap7/lic_engine/base/5_1_grt.def \
+	    MAP_FILE=$(abspath $(CONGESTION_DIR))/$$release.csv QT_QPA_PLATFORM=offscreen \
+	    $(CHECK_PIN) openroad -gui -no_init -exit $(abspath scripts/congestion_map.tcl)" \
+	    > $(CONGESTION_DIR)/$$release.log 2>&1 || { echo "congestion-1.5: the map of build/$$release failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/congestion_window.py $(CONGESTION_DIR)/lp.csv --window 59.02 0 105.35 6 --name "release 1.4 south window"
+	$(PYTHON) scripts/congestion_window.py $(CONGESTION_DIR)/compact.csv --window 59.02 0 92.02 6 \
+	  --name "release 1.5 south window"

@@ -511,7 +511,9 @@ rules and the scan stitching script, without running a flow (rows E1 to E5).
      - Release 1.5's patch adds a gate-closed assertion for every gate of release 1.4, and the notes no longer
        call the three untestable.
      - The three mutants planted as faults of the sign-off configuration of release 1.5, each failing the bench
-       (faults check of ``signoff_15``), and the next draw.
+       (faults check of ``signoff_15``), and the idle run. The sign-off's own draw on 1.5 still counts them as
+       survivors, because its mutant runs use a netlist of the RTL without assertions (verification notes,
+       Limits of the release 1.5 tests).
    * - M2
      - The budgets said that the pixel inputs go straight into registers, but ``s_axis_tuser[1]`` passes the
        ingest's reload logic to the image registers and, in 1.4, to the image gate's enable.

@@ -6,13 +6,17 @@ power grid up to M9. The ingest DMA abuts its west edge, the output staging buff
 and APB, clocks, resets and scan enter from the south edge. The ports and registers are specified in the
 interface specification, and the coding in the block specification.
 
-Two parts are current. Release 1.4 is the 1.25 GHz part: release 1.3's function in a new layout with gated
-clocks, which draws 76.2 mW on the workload at 800 ps where 1.3 drew 88.9 mW. It replaces releases 1.2 and 1.3.
-Release 1.1 is the 1.125 GHz part: release 1.0's signed layout with one functional change made as an ECO, which
-reports every error event that an APB reset meets (interface specification, Error events and resets). All four
-later releases keep 1.0's outline, pins, pin order, macro places and M8 and M9 grid, so one floorplan takes any of
-them. Only 1.3 and 1.4 keep the pixel that an early start-of-image marker holds (interface specification, Held
-pixel), and 1.1 loses it.
+Three parts are current. Release 1.5 is the 1.25 GHz part for a chip that gives each engine a smaller slot:
+release 1.4's function and netlist, bit for bit, in an L of the same proportions whose die box is 151.038 x
+224.370 um (33,888 um2, 15.6% under the 40,165 um2 of the earlier releases). Release 1.4 is the 1.25 GHz part for
+a chip that keeps release 1.0's slot: release 1.3's function in a new layout with gated clocks, which draws 76.2 mW
+on the workload at 800 ps where 1.3 drew 88.9 mW. It replaces releases 1.2 and 1.3. Release 1.1 is the 1.125 GHz
+part: release 1.0's signed layout with one functional change made as an ECO, which reports every error event that
+an APB reset meets (interface specification, Error events and resets). Releases 1.1 to 1.4 keep 1.0's outline,
+pins, pin order, macro places and M8 and M9 grid, so one floorplan takes any of them. Release 1.5 keeps 1.4's
+ports on the same edges in the same order and its chain count, and changes the outline, the pin places and the
+netlist (section Release 1.5 below). Only 1.3, 1.4 and 1.5 keep the pixel that an early start-of-image marker
+holds (interface specification, Held pixel), and 1.1 loses it.
 
 A chip at 1.125 GHz can take the 1.25 GHz part. Release 1.4's layout, timed under release 1.1's constraints
 (``make timing-1.4-at-1.1``: the sign-off's slack and clocks checks with ``core_clk`` at 888.8 ps and 1.1's port
@@ -21,7 +25,7 @@ skew of 11.2 ps against 44.4 ps (run on the layout of ``signoff_13``). To keep t
 specification, the chip clocks its interface registers at 1.4's clock arrivals, which are later than 1.1's
 (section Release 1.4 below), and it takes 1.4's netlist, scan chains and timing views.
 
-Sections Release 1.2 to Release 1.4 below say what differs for a chip that takes each, and the release notes list
+Sections Release 1.2 to Release 1.5 below say what differs for a chip that takes each, and the release notes list
 what each release holds.
 
 Figures that come from a layout or a sign-off run name the run beside them. ``signoff_5`` is the whole sign-off
@@ -172,6 +176,13 @@ checked with no delay outside, so an input may change at the edge, and an output
 edge. Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as driving 4 fF. Drive the inputs
 at least as strongly and load the outputs no more, or time those ports flat with your own driver and load. The
 sign-off's electrical check found no port that meets logic without a buffer in between (``signoff_5``).
+
+Of the pixel inputs, ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tuser[0]`` go straight into registers.
+``s_axis_tuser[1]``, the start-of-image marker, passes through the ingest's reload logic to the 86 image
+registers, and in releases 1.4 and 1.5 also to the enable of their clock gate. That is the input with the least
+margin inside the block: +76.3 ps of setup at SS into the image registers in release 1.3 (``signoff_12``), and
++97.7 ps in release 1.4 and +77.0 ps in release 1.5 at the gate's enable (``signoff_14``, ``signoff_15``), with the
+355 ps budget outside.
 
 The compressed outputs, ``s_axis_tready`` and the APB response come straight from registers. To give your side
 the whole share, clock your registers on these interfaces at the block's mean arrival, which comes this long
@@ -490,6 +501,53 @@ spare cells                    378 in 42 groups, placed by the flow as in 1.2, a
 A gate's clock-gating check times its enable against the gate's own clock pin, and the worst is +97.7 ps at SS
 (the ingest's image gate behind ``s_axis_tuser``). Each gated macro clock pin arrives 6.5 to 17.8 ps after its
 neighbouring registers, which the block's own timing covers and the parent never sees.
+
+Release 1.5, the smaller L
+--------------------------
+
+Release 1.5 is release 1.4's function and synthesized netlist, byte for byte (``make netlist-1.5``), in a new
+layout of a smaller L. It is the part for a chip that gives each engine a slot of 33,888 um2; release 1.4 stays
+the part for a chip that keeps release 1.0's slot. Its views are in ``views/1.5/`` and ``build/compact/handoff/``,
+written from ``build/compact/layout/lic_engine.final.def``, and its figures come from ``signoff_15``, which the
+release run gave again. A chip that takes 1.4 changes these items to take 1.5:
+
+=============================  ==================================================================================
+item                           release 1.5 against release 1.4
+=============================  ==================================================================================
+outline                        die polygon (0, 0) (151.038, 0) (151.038, 180.360) (107.028, 180.360)
+                               (107.028, 224.370) (0, 224.370) um, core 2.16 um inside it along every edge,
+                               also along the notch (block specification, Floorplan of release 1.5)
+pin places                     every port moved along its edge: the pixel pins keep their height on the west
+                               edge, the south pins lie between 62.6 and 89.0 um, and the compressed-stream pins
+                               are spread over the notch's two shorter inner edges. Take the places from
+                               ``views/1.5/lic_engine.lef``
+bump phase                     the chip's 50 um bump grid keeps its phase against the block's core corner: VDD
+                               bump centres at (14.66 + 50 i, 14.66 + 50 j) um from the die's origin, VSS bumps
+                               at (39.66 + 50 i, 39.66 + 50 j). 14 VDD and 11 VSS bumps land on the block (15 and
+                               14 in 1.4), two of each rail in the north arm. Place your bump grid on this phase,
+                               since the drop was signed off with these feed points
+netlist and SPEF               the same cells and nets as 1.4's synthesis, but placement, buffering, the clock
+                               tree, the scan stitch and every wire are new. Take ``build/compact/handoff/``'s
+                               netlist and SPEF
+timing views and constraints   ``views/1.5/lic_engine_slow.lib`` and ``lic_engine_fast.lib`` and both SDC files of
+                               ``views/1.5``. The views leave the parent at least 433 ps on the pixel inputs,
+                               394 ps on ``m_axis_tready`` and 3.9 ns on APB at SS
+clock arrival at the flops     core_clk mean arrival 203.2 ps at SS, 158.2 ps at TT, 134.7 ps at FF; apb_clk
+                               117.4, 85.2 and 68.5 ps. Port skew at most 7.5 ps (core_clk, SS) and 4.3 ps
+                               (apb_clk, SS). Balance your interface registers to these arrivals
+scan order                     new chains of 983, 890, 969, 914, 888, 940, 953 and 490 flops (7,027 in all), in a
+                               new order over the placed rows. Take the order from ``views/1.5/lic_engine.scan.toml``
+power and drop                 76.5 mW on the workload at 800 ps (TT). Static drop 1.96% on VDD and 1.78% on VSS
+                               with the bump phase above
+spare cells                    297 in 33 groups with their tie cells, placed by the flow as in 1.4, and 9 spare
+                               clock gates (``ICGx1``), one in every fourth group
+=============================  ==================================================================================
+
+These stay as in release 1.4: the function, the registers and the interface specification; the ports, their
+directions, the edge that each port lies on and the order of the ports along each edge (the sign-off's frozen
+check against 1.4's routed DEF); the eight scan chains with their ``scan_in`` and ``scan_out`` ports, ``scan_en``
+and ``scan_mode``, shifting at 100 MHz; the clocks, resets and their constraints' periods and port budgets; the
+signal layers M1 to M7 and the grid on M8 and M9.
 
 Known limits
 ------------

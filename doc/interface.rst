@@ -3,7 +3,8 @@ lic_engine interface specification
 
 This page specifies what you see at the ports and registers of ``lic_engine``, fully enough to verify the block
 from it. The coding itself is in the block specification. It describes release 1.3, the 1.25 GHz part whose
-held pixel waits for a usable configuration (see `Held pixel`_). The lic_engine release 1.1 interface
+held pixel waits for a usable configuration (see `Held pixel`_), and releases 1.4 and 1.5, which have its function
+bit for bit. The lic_engine release 1.1 interface
 specification describes releases 1.1 and 1.2, which discard that pixel when the configuration is not usable, and
 differs from this one only there and in ``STATUS.IDLE``. The lic_engine release 1.0 interface specification
 differs from that one in how ``ERRORS`` and the status snapshot behave around an APB reset.

@@ -1,5 +1,5 @@
-Power of release 1.4
-====================
+Power of releases 1.4 and 1.5
+=============================
 
 Release 1.4 is release 1.3 with gated clocks. Each CDF register file has its read clock gated by its read enable
 and its write clock by its write enable, and each line-buffer bank has its clock gated by its chip enable. The bias
@@ -327,3 +327,56 @@ in five of six idle cycles, because the configuration reloads in every cycle of 
 
 The assumed macro power is a fixed figure of the specification, added whatever the macros do, so it is 48% of
 release 1.4's idle total. A memory with a standby state of its own would change both figures.
+
+Release 1.5 on the workload
+---------------------------
+
+Release 1.5 is release 1.4's netlist in a smaller L, so every cell of the design and every gate is the same, and
+only placement, the clock tree, repair and wiring differ. It draws 76.5 mW in ``signoff_15``, 0.3 mW more than
+release 1.4 and 3.5 mW under the goal:
+
+.. table:: Power by category, release 1.4 (signoff_13) against release 1.5 (signoff_15)
+
+   ==========================================  ===========  ===========
+   category                                    release 1.4  release 1.5
+                                               mW           mW
+   ==========================================  ===========  ===========
+   fakeram7_2048x39 (Liberty)                       13.553       13.548
+   fakeregfile_128x64 (Liberty)                      0.565        0.565
+   fakeregfile_64x64 (Liberty)                      24.507       24.492
+   flops                                             9.821        9.802
+   clock gates                                       0.208        0.203
+   clock buffers                                     3.442        3.784
+   other cells                                       6.360        6.344
+   total from Liberty                               58.455       58.739
+   assumed macro power                              17.770       17.770
+   total                                            76.225       76.509
+   ==========================================  ===========  ===========
+
+The clock buffers draw 0.34 mW more, which is the whole difference. The tree has 287 buffers against 234, because
+the CDF row spreads the gated macro clocks and their registers over 75 um of the north arm, where release 1.4 had
+them in one stack, and the routed wire grew from 198.8 to 223.3 mm with it. The design's own cells draw the same
+within 0.02 mW. The spare cells are fewer (297 against 378) and draw only leakage.
+
+The estimate before routing came from release 1.4's own runs on release 1.5's placed and globally routed layout
+(``make power-placed-1.5``, ``make power-grt-1.5`` and ``make power-estimates-1.5``):
+
+.. table:: Workload power of release 1.5 before routing against the routed figure (layout of signoff_15)
+
+   ==========================================  =========  ==============  ===========
+   category                                    placement  global routing  routed
+                                               mW         mW              (signoff_15)
+                                                                          mW
+   ==========================================  =========  ==============  ===========
+   clock network, with the wiring estimate         2.108           4.149        3.987
+   registers                                       9.515           9.822        9.802
+   macros, Liberty                                38.636          38.627       38.605
+   combinational                                   5.547           6.475        6.344
+   assumed macro power                            17.770          17.770       17.770
+   total                                          73.576          76.843       76.509
+   ==========================================  =========  ==============  ===========
+
+As for release 1.4, the placed estimate reads 2.9 mW under the routed figure and the estimate after global routing
+0.3 mW over it, both under the goal. Routing costs so little on this machine (two minutes from floorplan to GDS)
+that release 1.5 was routed before these runs had finished, so the estimate again confirmed the decision after
+the fact. Release 1.5 adds no gate, so its idle power was not measured again.

@@ -1439,6 +1439,12 @@ mutant  fault and change                    first failing line
         gate's enable inverted              u_ingest.u_base_gate is open four cycles after the last reload``
 ======  ==================================  =======================================================================
 
+The sign-off's own draw on release 1.5 (``signoff_15``) is the draw of release 1.4 and catches 28 of 30 mutants and
+19 of 20 in control logic, with the same three survivors. Its mutant runs simulate the bench against a netlist
+that it elaborates from the mutated RTL (``build/signoff/lic_engine_1g25_compact/mutants/mutated.v``), and that
+netlist holds no assertion, so no assertion of the RTL can catch a mutant of the draw. The faults check runs the
+bench on the patched RTL itself, where the assertions are live, and catches all three.
+
 Mutant 11 stands at one instance of the wrapper, so its patch gives ``lic_clock_gate`` a parameter that ties the
 cell's ``ENA`` high and sets it for that instance alone. The line of mutant 11 lies two lines lower than that of
 mutant 6, because of that parameter.
@@ -1471,5 +1477,7 @@ Limits of the release 1.5 tests
   simulation runs on the netlist, which has no assertions.
 * The five gates of the APB registers and the crossing unit, which are older than release 1.4, have no
   gate-closed assertion.
+* The sign-off's mutant draw runs without the RTL's assertions, so its figures (28 of 30, 19 of 20) still count
+  mutants 6, 11 and 105 as survivors. Only the faults check and the idle run show the assertions catching them.
 * The terms of the hold gate and the image gate are written with the unit's own signals, so for those two gates
   the assertion checks the enable's path to the cell and the terms added to it, not the term itself.

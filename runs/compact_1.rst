@@ -9,7 +9,9 @@ are placed by release 1.0's macro script, and release 1.5's script then places t
 Floorplan trials
 ----------------
 
-Each arrangement was run through placement alone, where the flow solves the drop with release 1.0's macro powers
+Trials 1 and 2 ran on working copies of the macro script before commit ``581f325``, which holds trial 3's
+arrangement, and trial 4 on ``581f325`` with the outline given on the make command line. Each arrangement was run
+through placement alone, where the flow solves the drop with release 1.0's macro powers
 and then with the grade's (scaled to 800 ps), and the floorplan check reads the placed design.
 
 =====  ==========================================  ==================  =================  ==========================
@@ -34,8 +36,30 @@ three channels can meet in this width, so release 1.5's place stage runs a copy 
 (``CKINVDCx16``) that timing-driven placement had taken as a repeater on chain 0, and the patched copy follows
 clock inverters as it does buffers.
 
-Trial 4 ran the same settings with the core given on the command line. Its centre column is 28.0 um and its
+Trial 4 ran trial 3's settings in the smallest L that keeps the north arm's VDD bump row. Its centre column is 28.0 um and its
 placement misses by 89.2 ps where trial 3 misses by 36.2 ps, so the outline takes the area goal's full width.
+
+Congestion and fill
+-------------------
+
+The global route of trial 3 left no gcell over capacity after repair. The layout tool names its tightest spot at
+(19.4, 182.4) to (21.7, 184.7) um, at 99% of what detailed routing can fill, in the channel in front of quarter
+file 0's pins. The south pin window between the tall pairs narrows from 46.3 um to 33.0 um. The open tools' router
+on the globally routed DEF (``make congestion-1.5``) puts the usage of its lowest 6 um at 71% at most and 41% on
+average, against 63% and 39% in release 1.4's window, and no gcell of either block over capacity::
+
+   congestion: release 1.4 south window: 800 gcells in x 59.02 to 105.35, y 0 to 6 um, usage at most 63%, mean 39%; 0 of 123264 gcells of the block over capacity
+   congestion: release 1.5 south window: 570 gcells in x 59.02 to 92.02, y 0 to 6 um, usage at most 71%, mean 41%; 0 of 103752 gcells of the block over capacity
+
+=====================================  ===============  ===============
+fill                                   release 1.4      release 1.5
+=====================================  ===============  ===============
+L                                      36,111 um2       30,348 um2
+L less the macros' outlines         21,346 um2       15,583 um2
+routed cells (sign-off's cell area)    5,489 um2        5,455 um2
+fill of the L outside the macros       25.7%            35.0%
+cells and macros over the L            56.1%            66.6%
+=====================================  ===============  ===============
 
 Layout
 ------

@@ -39,6 +39,11 @@ placed                              placement   +5.9     0   -1.4  0         -- 
 `lp_1 <lp_1.rst>`_                  GDS 1.4    +85.9     0  +13.1  0         0    5,489  ``f466b7c``
 `signoff_13 <signoff_13.rst>`_      sign-off   +85.9     0  +13.1  0         0    5,489  ``f466b7c``
 `signoff_14 <signoff_14.rst>`_      release    +85.9     0  +13.1  0         0    5,489  ``e051d58``
+compact_1 trial 1                   placement     --    --     --  --        --   --     --
+compact_1 trial 2                   placement     --    --     --  --        --   --     --
+compact_1 trial 4                   placement  -89.2  -325   -3.2  --        --   --     ``581f325``
+`compact_1 <compact_1.rst>`_        GDS 1.5    +76.0     0  +11.0  0         0    5,455  ``581f325``
+`signoff_15 <signoff_15.rst>`_      sign-off   +76.0     0  +11.0  0         0    5,455  ``e740c87``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -84,3 +89,11 @@ The rows from ``lp_1`` on are release 1.4, a new layout of release 1.3's functio
 all five releases from a clean checkout, in which 1.0 to 1.3 came out with the sums of ``release_sums.sha256``,
 1.4 equal to ``signoff_13``, and whose sums of 1.4's routed DEF, netlist and SPEF were added to it. The layout is
 drawn in ``lic_engine_1.4_routed.png``.
+
+The rows from ``compact_1`` on are release 1.5, release 1.4's netlist in a smaller L
+(``signoff/lic_engine_1g25_compact.toml``). The trials are placements of other arrangements and outlines (trials 1
+and 2 stopped at the placed checks, on the drop and on the room before a macro's pins, and ran on settings that
+were never committed as such: the macro script of ``581f325`` with the CDF row at another height or in another
+order). ``compact_1`` is the layout
+that was kept, whose slacks are the sign-off's, and ``signoff_15`` its whole sign-off with ``--record`` in the
+working build. The layout is drawn in ``lic_engine_1.5_routed.png``.

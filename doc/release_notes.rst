@@ -1,6 +1,177 @@
 lic_engine release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function and synthesized netlist, byte for byte, in a new layout of a smaller L, the
+1.25 GHz part for a chip that gives each engine a smaller slot. Its die box is 151.038 x 224.370 um (33,888 um2),
+15.6% under the 40,165 um2 of releases 1.0 to 1.4, with the same proportions, ports and port order. It draws
+76.5 mW on the sign-off's workload at 800 ps. Release 1.4 stays the 1.25 GHz part for a chip that keeps release
+1.0's slot, and release 1.1 the 1.125 GHz part.
+
+Change
+^^^^^^
+
+The outline is derived from what must fit (block specification, Floorplan of release 1.5): the bias pair under the
+notch sets the height, the chip's bump rows keep a VDD row in the north arm, and the area goal bounds the width.
+The line-buffer and bias pairs keep release 1.0's places and orientations. The CDF register files, which release
+1.0 stacks beside the notch, stand in one row just above the tall pairs, where the chip's VSS bump row runs through
+them. The ports keep release 1.4's edges and order, at places scaled along the shorter edges, and the bump grid
+keeps its phase against the core's corner (integration notes, Release 1.5, the smaller L).
+
+The only source change is a patch on 1.4's sources (``compact/release_1.5.patch``), which adds an assertion to each
+of release 1.4's clock gates that the gate is closed in every cycle in which its macro or bank is neither used nor
+reset. Synthesis drops assertions, and the netlist equals 1.4's byte for byte. The assertions catch the three
+mutants that survived in 1.4 (verification document, Mutants of release 1.4 in release 1.5).
+
+Signing run
+^^^^^^^^^^^
+
+The release commit is ``cc9c852``, tagged ``v1.5``. From a clean checkout of it, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.4 and signed them off again, then built release 1.5 and ran
+``signoff run signoff/lic_engine_1g25_compact.toml --release`` and the project's own checks on its layout (run
+`signoff_16 <../runs/signoff_16.rst>`_, 107.9 minutes)::
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  grid         7 of 7 items passed, 45 s
+   PASS  parasitics   3 of 3 items passed, 85 s
+   PASS  electrical   13 of 13 items passed, 87 s
+   PASS  slack        36 of 36 items passed, 88 s
+   PASS  crossings    5 of 5 items passed, 90 s
+   PASS  corners      11 of 11 items passed, 96 s
+   PASS  frozen       2 of 2 items passed, 102 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  lvs          7 of 7 items passed, 160 s
+   PASS  clocks       16 of 16 items passed, 205 s
+   PASS  constrained  19 of 19 items passed, 205 s
+   PASS  sdc          21 of 21 items passed, 205 s
+   PASS  exceptions   3 of 3 items passed, 205 s
+   PASS  bench        16 of 16 items passed, 221 s
+   PASS  coverage     3 of 3 items passed, 264 s
+   PASS  routing      6 of 6 items passed, 302 s
+   PASS  macros       15 of 15 items passed, 314 s
+   PASS  power        4 of 4 items passed, 358 s
+   PASS  gatesim      24 of 24 items passed, 468 s
+   PASS  ir           2 of 2 items passed, 498 s
+   PASS  equiv        6 of 6 items passed, 514 s
+   PASS  drc          3 of 3 items passed, 539 s
+   PASS  mutants      2 of 2 items passed, 590 s
+   PASS  rtl          7 of 7 items passed, 757 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 74 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lic_engine_1g25_compact: 32 passed; not applicable: antenna, levels
+
+   views: 11 passed, 0 failed
+   6 passed, 0 failed
+   netlist-1.5: the synthesized netlist equals release 1.4's
+   idle-assertions-1.5: PASS, no gate opened where it must be closed
+
+The same run signed releases 1.0 to 1.4 off again with SIGNOFF PASS and nothing open, and their routed DEFs,
+netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.5 equal those recorded by
+`signoff_15 <../runs/signoff_15.rst>`_ in the working build, whose layout is `compact_1 <../runs/compact_1.rst>`_.
+The frozen check found release 1.4's ports on their edges and in their order, and the goals check measured the die
+box at 33,888 um2 against 34,000 and the power at 76.5 mW against 80.0.
+
+Area and figures beside release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both columns come from the release runs (``signoff_14`` for 1.4, ``signoff_16`` for 1.5) unless the row names
+another source. The L and the two fills are computed from the outline settings and the sign-off's cell and macro
+areas.
+
+=========================================  ============================  ============================
+figure                                     release 1.4                   release 1.5
+=========================================  ============================  ============================
+die box                                    164.376 x 244.350 um,         151.038 x 224.370 um,
+                                           40,165 um2                    33,888 um2
+L (core less the notch)                    36,111 um2                    30,348 um2
+centre column between the tall pairs       46.34 um                      33.02 um (``compact_1``)
+macros (LEF outlines)                      14,765 um2                    14,765 um2
+cells, synthesized and placed              29,336 and 36,838             29,336 and 36,586
+cell area, routed                          5,489 um2                     5,455 um2
+cells and macros over the L                56.1%                         66.6%
+fill of the L outside the macros           25.7%                         35.0%
+wire length, routed                        198.8 mm                      223.3 mm
+core_clk mean arrival at SS                202.3 ps                      203.2 ps
+power, workload (TT)                       76.2 mW                       76.5 mW
+power before routing, placement and GRT    73.5 and 76.5 mW              73.6 and 76.8 mW (own runs)
+setup slack, func, SS                      +85.9 ps (TT +179.5,          +76.0 ps (TT +168.7,
+                                           FF +221.3)                    FF +216.6)
+clock-gating checks                        setup +97.7 ps, hold +91.8    setup +77.0 ps, hold +93.6
+hold slack, func                           +13.1 ps FF, +37.8 ps SS      +11.0 ps FF, +41.9 ps SS
+shift setup slack, SS, 100 MHz             +5.70 ns                      +5.71 ns
+port skew                                  11.2 ps                       7.5 ps
+static drop, VDD / VSS                     2.31% / 1.21%                 1.96% / 1.78%
+drop at placement, VDD / VSS               2.63% / 2.02% (``lp_1``)      2.36% / 2.53% (``compact_1``)
+bumps on the block, VDD / VSS              15 / 14                       14 / 11
+SLVT, synthesized and routed               19.8% and 16.2%               19.8% and 14.7%
+spare cells                                378 in 42 groups, 11 gates    297 in 33 groups, 9 gates
+=========================================  ============================  ============================
+
+The smaller L costs wire: the CDF row spreads the quarter files over 75 um of the north arm, where 1.4 stacks them,
+and the narrower centre column gives the paths between the tall pairs fewer straight tracks. The clock tree grew
+from 234 to 287 buffers, which is the 0.3 mW of extra power, and the worst setup path lost 9.9 ps.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+The small views of release 1.5 are committed in ``views/1.5/``, each with a header that names commit ``11c666a``,
+the last commit of 1.5's layout sources, and the release run's rebuilt check found each equal to the one that it
+rebuilt. The GDS, the netlist and the SPEF are build products of ``make handoff-1.5`` (``build/compact/handoff/``),
+and the release run wrote them with these sizes and SHA-256 sums:
+
+=====================  ===========  ================================================================
+view                   bytes        SHA-256
+=====================  ===========  ================================================================
+``lic_engine.gds``     59,452,530   ``f7ec1239a28706d2e94805f841e1f2f0b3bc2b13e32d2aae6f6c446ec434fe8d``
+``lic_engine.v``       7,389,585    ``019e3c50df75afd3132c29b407497d2dfe7875d774e617846c8a7e675decb72a``
+``lic_engine.spef``    38,406,363   ``5f59ea634e3865483c6fc4067fee1846e78498e925ce65cb80fb67fdda802bac``
+=====================  ===========  ================================================================
+
+The GDS sum changes with the time stamp in its header. The routed DEF, the netlist and the SPEF of 1.5 are held
+to these sums by ``make check-reproduced`` from this run on. The committed views:
+
+======================================  ================================================================
+view                                    SHA-256
+======================================  ================================================================
+``views/1.5/lic_engine.lef``            ``961fede7c5116940994d9089c897a781e61a40def54c8fdacf27b09a82d20408``
+``views/1.5/lic_engine_slow.lib``       ``d601a0370d3fe4b6f5541e11725ba779d1838ff803d5278e573e180fb3f41648``
+``views/1.5/lic_engine_fast.lib``       ``f5be54b47d9ea6f754b0a67027ddd711152de9d8aa286144eaf9ce21fcda510e``
+``views/1.5/lic_engine.func.sdc``       ``ff2e0c16d654144e8d67037642e0292d825ec1213ee0dc395037381d83530a3f``
+``views/1.5/lic_engine.shift.sdc``      ``7061337f007eb2fc391fbe7a9f997551a1911a5b47c156fa191ab269cebd2160``
+``views/1.5/lic_engine.scan.toml``      ``8578d2a38845c4ef0b0b7b6927dd5e34ef1b7f34504dd2232f378aa0d3931020``
+``views/1.5/lic_engine.stages.txt``     ``f2b65042ac1057635aa79ddeeb365a85a855542021c90da2fc6861942d89c4e1``
+======================================  ================================================================
+
+Compared with ``views/1.4/``, every view of ``views/1.5/`` changes below its header. The abstract has the new
+outline and pin places. The timing views have new arcs and the new clock latency. The two constraint files differ
+only in the reference pins of the interface clocks, which stand at the flops nearest the mean arrival. The scan
+definition keeps eight chains on the same ports, with new lengths and a new order. The stage report has the new
+paths. Only the ports, their edges and order, and the chain count carry over from 1.4 (design review, row N5).
+
+Known limits
+^^^^^^^^^^^^
+
+* Every limit of release 1.4 holds for 1.5, apart from the three mutants that no test caught.
+* The sign-off's mutant draw runs on a netlist of the RTL without assertions, so it still counts mutants 6, 11 and
+  105 as survivors. The faults check and the idle run show the assertions catching them.
+* The assertions' disable while ``scan_en`` is high has not run, because no bench run raises ``scan_en``. The five
+  gates of the APB registers and the crossing unit have no gate-closed assertion.
+* The estimate before routing finished after the layout had been routed, as in release 1.4, because a layout
+  routes in two minutes on the build machine.
+* The south pin window's congestion comes from the open tools' router on the globally routed DEF, because the
+  layout tool writes no congestion map.
+* Release 1.5's place stage runs a patched copy of the floorplan check, because release 1.0's check holds the CDF
+  files beside the notch, and release 1.5's view check runs with its own layout settings.
+
 Release 1.4
 -----------
 
@@ -191,8 +362,8 @@ Known limits
   checked after the fact (power document, section Estimate before routing).
 * The idle power comes from a run of the project's own, not from the sign-off, and counts no glitches.
 * Three mutants of the sign-off's draw survive: two write gates held open, which cost only power, and the base
-  gate's enable with its reload term inverted, whose reason rests on reading the RTL (verification document,
-  section Mutants of release 1.4).
+  gate's enable with its reload term inverted (verification document, section Mutants of release 1.4). No test of
+  release 1.4 catches them; the gate-closed assertions of release 1.5 catch all three.
 * With the read clocks gated, the memory models keep read data between reads, so a mutant of a CDF hold copy can
   hide in the four-state runs.
 

@@ -607,6 +607,8 @@ die polygon (um)                       (0, 0) (151.038, 0) (151.038, 180.360) (1
 centre column                          33.02 um between the tall pairs (46.34 um in release 1.4)
 rows under the notch                   9.44 um above the bias pair (25.37 um in release 1.4)
 CDF row                                y 174.96 to 208.56 um, x 18.85 to 93.68 um
+fill outside the macros                35.0% of the L less the macros' outlines by the routed cells
+                                       (5,455 um2, ``signoff_15``), against 25.7% in release 1.4
 =====================================  =========================================
 
 The pins keep release 1.4's edges and order, placed by the pin script at positions scaled from release 1.4's. The

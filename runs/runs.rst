@@ -44,6 +44,7 @@ compact_1 trial 2                   placement     --    --     --  --        -- 
 compact_1 trial 4                   placement  -89.2  -325   -3.2  --        --   --     ``581f325``
 `compact_1 <compact_1.rst>`_        GDS 1.5    +76.0     0  +11.0  0         0    5,455  ``581f325``
 `signoff_15 <signoff_15.rst>`_      sign-off   +76.0     0  +11.0  0         0    5,455  ``e740c87``
+`signoff_16 <signoff_16.rst>`_      release    +76.0     0  +11.0  0         0    5,455  ``cc9c852``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -96,4 +97,6 @@ and 2 stopped at the placed checks, on the drop and on the room before a macro's
 were never committed as such: the macro script of ``581f325`` with the CDF row at another height or in another
 order). ``compact_1`` is the layout
 that was kept, whose slacks are the sign-off's, and ``signoff_15`` its whole sign-off with ``--record`` in the
-working build. The layout is drawn in ``lic_engine_1.5_routed.png``.
+working build. ``signoff_16`` is the release run of all six releases from a clean checkout, in which 1.0 to 1.4
+came out with the sums of ``release_sums.sha256``, 1.5 equal to ``signoff_15``, and whose sums of 1.5's routed DEF,
+netlist and SPEF were added to it. The layout is drawn in ``lic_engine_1.5_routed.png``.

@@ -12,32 +12,39 @@ import subprocess
 # 1.3 is the 1.2 layout changed in its wiring only, and adds the files of its own folder without its make targets.
 # Release 1.4 is a new layout of 1.3's function with clock gating, and adds its own folders without their make
 # targets. Release 1.5 is a new layout of 1.4's function in a smaller outline, and adds its own folder without its
-# make targets. No earlier release reads the folders of a later one.
+# make targets. Release 1.6 is a new layout of 1.5's function with the CDF store in single-port SRAMs in 1.4's
+# outline, and adds its own folder without its make targets and the bench model, faults and scan run that no layout
+# reads. No earlier release reads the folders of a later one.
 SOURCES = {
     "1.0": (["rtl", "constraints", "flow", "tools", "design.json"],
             [":(exclude)flow/handoff*", ":(exclude)tools/eco", ":(exclude)tools/grade", ":(exclude)tools/eco13",
-             ":(exclude)tools/lp", ":(exclude)tools/compact"],
+             ":(exclude)tools/lp", ":(exclude)tools/compact", ":(exclude)tools/sram"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json"),
     "1.1": (["rtl", "constraints", "flow", "tools", "design.json", "eco"],
             [":(exclude)flow/handoff*", ":(exclude)tools/grade", ":(exclude)tools/eco13", ":(exclude)tools/lp",
-             ":(exclude)tools/compact"],
+             ":(exclude)tools/compact", ":(exclude)tools/sram"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco"),
     "1.2": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade"],
             [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*", ":(exclude)tools/eco13",
-             ":(exclude)tools/lp", ":(exclude)tools/compact"],
+             ":(exclude)tools/lp", ":(exclude)tools/compact", ":(exclude)tools/sram"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe"),
     "1.3": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade", "eco13"],
             [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*", ":(exclude)eco13/release.mk",
-             ":(exclude)tools/lp", ":(exclude)tools/compact"],
+             ":(exclude)tools/lp", ":(exclude)tools/compact", ":(exclude)tools/sram"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe, eco13 without its make targets"),
     "1.4": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade", "eco13", "lp"],
             [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*", ":(exclude)eco13/release.mk",
-             ":(exclude)eco13/eco.mk", ":(exclude)lp/lp.mk", ":(exclude)tools/compact"],
+             ":(exclude)eco13/eco.mk", ":(exclude)lp/lp.mk", ":(exclude)tools/compact", ":(exclude)tools/sram"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe, eco13 without its make targets, lp without its make targets"),
     "1.5": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade", "eco13", "lp", "compact"],
             [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*", ":(exclude)eco13/release.mk",
-             ":(exclude)eco13/eco.mk", ":(exclude)lp/lp.mk", ":(exclude)compact/compact.mk"],
+             ":(exclude)eco13/eco.mk", ":(exclude)lp/lp.mk", ":(exclude)compact/compact.mk", ":(exclude)tools/sram"],
             "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe, eco13 without its make targets, lp and compact without their make targets"),
+    "1.6": (["rtl", "constraints", "flow", "tools", "design.json", "eco", "grade", "eco13", "lp", "compact", "sram"],
+            [":(exclude)flow/handoff*", ":(exclude)grade/grade.mk", ":(exclude)grade/probe*", ":(exclude)eco13/release.mk",
+             ":(exclude)eco13/eco.mk", ":(exclude)lp/lp.mk", ":(exclude)compact/compact.mk", ":(exclude)sram/sram.mk",
+             ":(exclude)sram/models", ":(exclude)sram/faults", ":(exclude)sram/scan"],
+            "rtl, constraints, flow without its hand-off scripts, tools, design.json, eco, grade without its make targets and probe, eco13 without its make targets, lp and compact without their make targets, sram without its make targets, bench model, faults and scan run"),
 }
 
 

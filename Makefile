@@ -40,8 +40,8 @@ early: $(LAYOUT_STAMPS)/place.done
 # The test command of continuous integration: the function checks and model of releases 1.0 and 1.1, the synthesis
 # warnings of both against their list, release 1.0's flow through placement with its checks, the grade's lock,
 # design, constraints, synthesis and placement with its early sign-off, release 1.3's function checks and model, and
-# release 1.4's function checks and model with its synthesis warnings against its own list, and release 1.5's
-# function checks and model
+# release 1.4's function checks and model with its synthesis warnings against its own list, and the function checks
+# and model of releases 1.5 and 1.6
 ci: tools-check
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
@@ -65,6 +65,8 @@ ci: tools-check
 	$(MAKE) --no-print-directory check-synth-warnings-1.4
 	$(MAKE) --no-print-directory model-test-1.5
 	$(MAKE) --no-print-directory function-1.5
+	$(MAKE) --no-print-directory model-test-1.6
+	$(MAKE) --no-print-directory function-1.6
 
 # Hand-off views of the routed design: GDS, abstract, netlist, parasitics, the constraints of each mode, one timing
 # view for each corner, the scan chains, and the latency and stage-balance report. The timing views are written from
@@ -78,6 +80,7 @@ HANDOFF_CHECKS_DIR ?= $(CHECKS_DIR)
 HANDOFF_CHECKS ?=
 HANDOFF_VARS ?= $(LAYOUT_VARS)
 HANDOFF_FUNC_SDC ?= constraints/lic_engine.func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/lic_engine.shift.sdc
 handoff_session = bash -c 'set -eo pipefail; . $(HANDOFF_VARS); $(1) $(PIN) $(PNR) -exit $(2) 2>&1 | tee $(HANDOFF)/$(3).log'
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_view.tcl flow/handoff_lef.py flow/handoff_header.py \
   scripts/scan_definition.py scripts/view_files.py
@@ -97,14 +100,14 @@ handoff: $(HANDOFF_READY) $(HANDOFF_SCRIPTS)
 	$(call handoff_session,ODB_FILE=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) \
 	  MODE_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_SDC=$(HANDOFF)/lic_engine.func.sdc,flow/handoff_sdc.tcl,sdc_func)
 	$(call handoff_session,ODB_FILE=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) \
-	  MODE_SDC=constraints/lic_engine.shift.sdc HANDOFF_SDC=$(HANDOFF)/lic_engine.shift.sdc,flow/handoff_sdc.tcl,sdc_shift)
+	  MODE_SDC=$(HANDOFF_SHIFT_SDC) HANDOFF_SDC=$(HANDOFF)/lic_engine.shift.sdc,flow/handoff_sdc.tcl,sdc_shift)
 	$(call handoff_session,ODB_FILE=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=slow \
 	  VIEW_LIB_FILES="$$SLOW_LIB_FILES" VIEW_SDC=$(HANDOFF)/view.sdc,flow/handoff_view.tcl,view_slow)
 	$(call handoff_session,ODB_FILE=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=fast \
 	  VIEW_LIB_FILES="$$FAST_LIB_FILES" VIEW_SDC=$(HANDOFF)/view.sdc,flow/handoff_view.tcl,view_fast)
 	rm $(HANDOFF)/view.sdc
 	$(PIN) $(PYTHON) scripts/scan_definition.py --chains $(HANDOFF_LAYOUT)/scan_chains.final.txt \
-	  --netlist $(HANDOFF)/lic_engine.v --shift-sdc constraints/lic_engine.shift.sdc \
+	  --netlist $(HANDOFF)/lic_engine.v --shift-sdc $(HANDOFF_SHIFT_SDC) \
 	  --func-sdc $(HANDOFF_FUNC_SDC) --spares 'spare_*' --out $(HANDOFF)/lic_engine.scan.toml $(LIBERTY)
 	$(MAKE) --no-print-directory stage-report CHECK_LAYOUT=routed CHECKS_DIR=$(HANDOFF_CHECKS_DIR) $(HANDOFF_CHECKS)
 	cp $(HANDOFF_CHECKS_DIR)/stage_report.txt $(HANDOFF)/lic_engine.stages.txt
@@ -162,6 +165,7 @@ ECO_HANDOFF = $(ECO_BUILD)/handoff
 -include eco13/eco.mk
 -include lp/lp.mk
 -include compact/compact.mk
+-include sram/sram.mk
 
 .PHONY: release-1.1 synth-1.1 function-1.1 model-test-1.1 handoff-1.1 views-1.1 own-checks-1.1 lef-1.1 signoff-1.0 \
   route-picture-1.1 \
@@ -264,7 +268,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.5 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.6 || status=1; \
 	$(MAKE) --no-print-directory check-reproduced || status=1; \
 	$(PYTHON) scripts/signoff_verdict.py --runs $(BUILD)/signoff --signed lic_engine lic_engine_eco1 lic_engine_1g25 \
-	  lic_engine_1g25_eco1 lic_engine_1g25_lp lic_engine_1g25_compact || status=1; \
+	  lic_engine_1g25_eco1 lic_engine_1g25_lp lic_engine_1g25_compact lic_engine_1g25_sram || status=1; \
 	exit $$status

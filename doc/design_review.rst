@@ -10,8 +10,9 @@ for release 1.1, rows F1 to F3 from a review of release 1.1, rows G1 to G5 from 
 1.2, the 1.25 GHz grade, rows H1 to H3 from a review of release 1.2, rows J1 to J5 from a review of the plan for
 release 1.3, the held pixel as a metal-only ECO of release 1.2, rows K1 to K4 from a review of release 1.3,
 rows L1 to L4 from a review of the plan for release 1.4, the power recovery of the 1.25 GHz part, rows M1 to M4
-from a review of release 1.4, and rows N1 to N5, at the end, from a review of the plan for release 1.5, the
-1.25 GHz part in a smaller L.
+from a review of release 1.4, rows N1 to N5 from a review of the plan for release 1.5, the 1.25 GHz part in a
+smaller L, rows P1 to P5 from a review of release 1.5, and rows Q1 to Q4, at the end, from a review of the plan
+for release 1.6, the CDF store in two single-port SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -571,3 +572,69 @@ rules and the scan stitching script, without running a flow (rows E1 to E5).
      - The notes list the netlist, SPEF, Liberty, constraints and scan order as changed, and only the chain
        count, the ports and the pin order as kept.
      - The comparison of ``views/1.5`` with ``views/1.4`` in the release notes.
+   * - P1
+     - The README's target row claimed an assertion on every gate of 1.4, while the 49 instances cover only the
+       gates that 1.4 added. The five older gates of the APB registers and the crossing unit had none.
+     - minor
+     - The README names the gates that the assertions cover. Release 1.6 gives the five older gates gate-closed
+       assertions too (``a_config_gate_closed`` in the APB registers, and ``a_config_gate_closed``,
+       ``a_config_hold_gate_closed``, ``a_status_hold_gate_closed`` and ``a_snap_gate_closed`` in the crossing
+       unit).
+     - All 12 bench runs and the idle run of release 1.6, and the faults ``config_gate_any_transfer`` and
+       ``snap_gate_first_handshake`` failing the bench.
+   * - P2
+     - Every gate-closed assertion is off while ``scan_en`` is high, and no run raised ``scan_en``, so a wrong
+       polarity or a missing disable would go unseen.
+     - minor
+     - ``make scan-assertions-1.6`` shifts the RTL with the assertions live, counts every gate's edges in the
+       shift, drives every gate's enable high for part of it, then resets and codes the workload's first image.
+       The base checks ``a_base_settled``, which fired in such a shift, are off while ``scan_en`` is high.
+     - The scan-enable run passing, and failing on ``sram/faults/scan_disable_removed.patch``.
+   * - P3
+     - The specification gave the start-of-image marker's margin for 1.3 and 1.4 only.
+     - minor
+     - The specification's budgets name the margin of every current part.
+     - The sign-off's clock-gating and slack checks of each release run.
+   * - P4
+     - In the smaller L the clock arrives later at the CDF row, which the chip's interface registers must follow.
+     - observation
+     - Release 1.6 keeps 1.4's outline. Its macro clock arrivals are read against the registers that feed them.
+     - The clock arrivals in the integration notes of 1.6.
+   * - P5
+     - The area goal of 1.5 was met with width to spare, not at the smallest L.
+     - observation
+     - None needed. Release 1.6 keeps 1.4's outline.
+     - The layout record of 1.5.
+   * - Q1
+     - The quarter files are written in cycle 13 from the s12 registers, four slots after the read, so with one
+       port per bank stripe ``s`` would be read while stripe ``s+2`` of the same parity is written.
+     - serious
+     - The copy stage ``s13`` puts every write-back in cycle 14, five slots after the read, so the read and the
+       write of an advancing cycle fall in banks of opposite parity. The specification's pipeline table says so.
+     - ``a_bank_single_port`` in every bench run, and the fault ``write_back_in_13`` failing 10 of the 12 runs.
+   * - Q2
+     - Two SRAMs whose pin edges face one channel put their data pins on the same M4 tracks, and MX or R180 puts
+       the pins off the M4 phase.
+     - serious
+     - The two SRAMs stand at the top of the north band, the even one MY against the west edge and the odd one
+       R0 against the notch, so both keep the M4 phase and their pin edges face one 45.54 um channel, which holds
+       16.2 um for each edge and 13.1 um between. Facing pins at one height belong to one write net or to the two
+       inputs of one read multiplexer, so sharing a track costs no route. Both MY with their pins east left one
+       gcell over capacity in every trial, because about 390 nets of the east bank's pins had to cross the west
+       bank on M6 alone. The ternary file stays where 1.4 places it.
+     - The placed floorplan check's pin room in front of each macro, the trials in the layout record ``sram_1``,
+       and the global-route usage over each pin edge (``make congestion-1.6``).
+   * - Q3
+     - The shared macro script, floorplan check and stage report name the quarter files and nine macros.
+     - serious
+     - Release 1.6 runs patched copies from ``sram/layout``. The stage report's copy lists both SRAMs and the
+       CDF loop's rows 13 and 14.
+     - The stages view of 1.6, and the rebuilt checks of 1.0 to 1.5 in ``make signoff``.
+   * - Q4
+     - The new SRAM's assumed power is not a figure of the specification, and each further mW per SRAM adds 2 mW
+       to the total.
+     - serious
+     - The specification states 1.6's memory set and the 2.78 mW as that part's own assumption, and the power
+       document states up to what figure per SRAM the goal holds. The README says that 1.0 to 1.5 keep the
+       specified memory set.
+     - The sign-off's power, ir and goals checks with that table, and the power document's sensitivity line.

@@ -1,12 +1,15 @@
 Integration notes
 =================
 
-``lic_engine`` comes to you as a hard block on ASAP7, an L-shaped outline with nine SRAM macros and its own
-power grid up to M9. The ingest DMA abuts its west edge, the output staging buffer sits in its northeast notch,
-and APB, clocks, resets and scan enter from the south edge. The ports and registers are specified in the
+``lic_engine`` comes to you as a hard block on ASAP7, an L-shaped outline with nine SRAM macros (seven in release
+1.6) and its own power grid up to M9. The ingest DMA abuts its west edge, the output staging buffer sits in its
+northeast notch, and APB, clocks, resets and scan enter from the south edge. The ports and registers are specified in the
 interface specification, and the coding in the block specification.
 
-Three parts are current. Release 1.5 is the 1.25 GHz part for a chip that gives each engine a smaller slot:
+Four parts are current. Release 1.6 is the low-power 1.25 GHz part for a chip that keeps release 1.0's slot:
+release 1.5's function with the CDF store in two single-port SRAMs, in release 1.4's outline and pins, which draws
+59.7 mW on the workload at 800 ps (section Release 1.6 below). Releases 1.0 to 1.5 keep the specified memory
+set. Release 1.5 is the 1.25 GHz part for a chip that gives each engine a smaller slot:
 release 1.4's function and netlist, bit for bit, in an L of the same proportions whose die box is 151.038 x
 224.370 um (33,888 um2, 15.6% under the 40,165 um2 of the earlier releases). Release 1.4 is the 1.25 GHz part for
 a chip that keeps release 1.0's slot: release 1.3's function in a new layout with gated clocks, which draws 76.2 mW
@@ -25,7 +28,7 @@ skew of 11.2 ps against 44.4 ps (run on the layout of ``signoff_13``). To keep t
 specification, the chip clocks its interface registers at 1.4's clock arrivals, which are later than 1.1's
 (section Release 1.4 below), and it takes 1.4's netlist, scan chains and timing views.
 
-Sections Release 1.2 to Release 1.5 below say what differs for a chip that takes each, and the release notes list
+Sections Release 1.2 to Release 1.6 below say what differs for a chip that takes each, and the release notes list
 what each release holds.
 
 Figures that come from a layout or a sign-off run name the run beside them. ``signoff_5`` is the whole sign-off
@@ -549,6 +552,52 @@ check against 1.4's routed DEF); the eight scan chains with their ``scan_in`` an
 and ``scan_mode``, shifting at 100 MHz; the clocks, resets and their constraints' periods and port budgets; the
 signal layers M1 to M7 and the grid on M8 and M9.
 
+Release 1.6, the CDF store in two SRAMs
+---------------------------------------
+
+Release 1.6 is release 1.5's function, bit for bit and cycle for cycle, with the CDF store's 16-symbol entries in
+two single-port 64x256 SRAMs in place of the four quarter files, laid out in release 1.4's outline, pins and bump
+phase. It is the low-power 1.25 GHz part for a chip that keeps release 1.0's slot, and draws 59.7 mW on the
+workload at 800 ps against 1.4's 76.2 mW. Releases 1.4 and 1.5 stay current with the specified memory set. Its views
+are in ``views/1.6/`` and ``build/sram/handoff/``, written from ``build/sram/layout/lic_engine.final.def``, and its
+figures come from ``signoff_17``. A chip that takes 1.4 changes these items to take 1.6:
+
+=============================  ==================================================================================
+item                           release 1.6 against release 1.4
+=============================  ==================================================================================
+macros                         seven: the two 64x256 SRAMs of the CDF store at the top of the north arm in place
+                               of the four 64x64 register files (block specification, Floorplan of release 1.6).
+                               Treat both as black boxes, like the others
+netlist and SPEF               a new netlist with 48 clock gates and the copy stage ``s13`` (30,394 synthesized
+                               cells against 29,345), placed, buffered and wired anew. Take
+                               ``build/sram/handoff/``'s netlist and SPEF
+timing views and constraints   ``views/1.6/lic_engine_slow.lib`` and ``lic_engine_fast.lib`` and both SDC files of
+                               ``views/1.6``, which derate the SRAMs as macros. The views leave the parent at
+                               least 442.6 ps on the pixel inputs, 412.3 ps on ``m_axis_tready`` and
+                               4.0 ns on APB at SS
+clock arrival at the flops     core_clk mean arrival 194.3 ps at SS, 152.0 ps at TT, 129.9 ps at FF; apb_clk
+                               128.1, 93.6 and 75.7 ps. Port skew at most 6.5 ps (apb_clk, SS) and 5.8 ps
+                               (core_clk, SS). Balance your interface registers to these arrivals
+scan order                     new chains of 1,038, 948, 1,006, 949, 923, 975, 990 and 490 flops (7,319 in all),
+                               in a new order over the placed rows. Take the order from
+                               ``views/1.6/lic_engine.scan.toml``
+power and drop                 59.7 mW on the workload at 800 ps (TT), with 2.78 mW assumed for each SRAM
+                               (power document, Release 1.6). Static drop 0.58% on VDD and 0.63% on VSS
+                               at release 1.4's bump positions
+supply straps on M8            over the north arm, seven VDD straps end 2.8 um further east and eight VSS straps
+                               0.5 um further out at each end, because the grid ends each strap at its last via
+                               to the macros' own straps. The M9 straps and every other shape are 1.4's
+spare cells                    342 in 38 groups with their tie cells, and 10 spare clock gates (``ICGx1``), one in
+                               every fourth group, placed by the flow as in 1.4
+=============================  ==================================================================================
+
+These stay as in release 1.4: the outline, the pins and their shapes, the pin order and the ports (the sign-off's
+frozen check against 1.4's routed DEF, and ``make lef-1.6``, which finds the abstract equal to 1.4's below its
+header but for the M8 straps above); the bump phase and the M9 grid; the function, the registers and the interface specification; the
+eight scan chains with their ports, shifting at 100 MHz; the clocks, resets and their constraints' periods and port
+budgets. The start-of-image marker's margin at the image gate's enable is +108.7 ps at SS (block specification,
+Budgets).
+
 Known limits
 ------------
 
@@ -559,7 +608,7 @@ Known limits
   and FF. Every figure on a path through a macro is therefore an estimate, the worst hold slack of ``signoff_5`` among
   them.
 * The macro powers of the specification and the chip's bumps are assumptions, so the drop figures are estimates.
-* The nine macros are empty cells in the GDS, because the kit has no layout for them, so treat them as black boxes
+* The macros are empty cells in the GDS, because the kit has no layout for them, so treat them as black boxes
   in DRC and LVS at your level.
 * The timing views cover SS and FF only, and no capture mode is timed. The sign-off times only the functional
   mode (``scan_mode`` 0) and the shift mode.

@@ -1,5 +1,5 @@
-Power of releases 1.4 and 1.5
-=============================
+Power of releases 1.4 to 1.6
+============================
 
 Release 1.4 is release 1.3 with gated clocks. Each CDF register file has its read clock gated by its read enable
 and its write clock by its write enable, and each line-buffer bank has its clock gated by its chip enable. The bias
@@ -380,3 +380,96 @@ As for release 1.4, the placed estimate reads 2.9 mW under the routed figure and
 0.3 mW over it, both under the goal. Routing costs so little on this machine (two minutes from floorplan to GDS)
 that release 1.5 was routed before these runs had finished, so the estimate again confirmed the decision after
 the fact. Release 1.5 adds no gate, so its idle power was not measured again.
+
+Release 1.6, the CDF store in two SRAMs
+---------------------------------------
+
+In release 1.4 a third of the workload's power, 24.5 mW from Liberty, is in the four quarter files. The kit's
+views charge 1.345 pJ for every edge at every macro clock pin, a register file has two, and the quarter files are
+read and written in 89% of cycles, so no gate can save more there. Release 1.6 keeps the same entries in two
+single-port 64x256 SRAMs, one clock pin each, banked by stripe parity (block specification, Memories of release
+1.6). Each bank is read for half of the pixels and written back for the same half, so its gate is open in about
+89% of cycles too, and the store has two clock pins where it had eight. The goal is at most 62.0 mW on the
+sign-off's workload at 800 ps.
+
+Pricing
+^^^^^^^
+
+Each change was priced on release 1.4's power by category (``signoff_13``) before layout:
+
+.. table:: Pricing of release 1.6 on release 1.4's 76.225 mW, estimates before layout
+
+   ====================================================================  ========  ========
+   change                                                                1.4 mW    1.6 mW
+   ====================================================================  ========  ========
+   CDF store clock pins: 8 pins at 88.8% against 2 pins at 88.8%           23.888     5.972
+   CDF store data pins and leakage                                          0.619     0.361
+   assumed macro power: 4 files at 1.33 mW against 2 SRAMs at 2.78 mW       5.320     5.560
+   copy stage ``s13``: 247 flops at about 1.6 uW and their clock leaves        --     0.520
+   bank multiplexer, address multiplexers and clear data, 300 cells            --     0.090
+   write bus to both banks and read buses, longer wires                        --     0.200
+   eight quarter-file gates against two bank gates                          0.050     0.015
+   ====================================================================  ========  ========
+
+The estimate is 76.225 less 18.2 plus 1.0, about 59.1 mW, 2.9 mW under the goal. The SRAM's 2.78 mW is this
+part's own assumption, the single-port 2048x39's figure scaled to 800 ps, and close to the 2.4 mW per SRAM that the
+four files' assumed 4.8 mW gives for the same 256-bit read and write in each cycle (block specification, Memories
+of release 1.6). The saving rests on the kit's memory views, which charge a clock edge and nothing for the width
+of a word. Each further milliwatt assumed per SRAM adds 2 mW to the total, so on this estimate the goal holds up
+to about 4.2 mW per SRAM.
+
+
+Release 1.6 on the workload
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 draws 59.7 mW in ``signoff_17`` (commit ``4065403``), 16.5 mW less than release 1.4 and 2.3 mW under
+the goal. Each bank's gate is open in 88.7% of cycles, as priced.
+
+.. table:: Power by category, release 1.4 (signoff_13) against release 1.6 (signoff_17)
+
+   ==========================================  ===========  ===========
+   category                                    release 1.4  release 1.6
+                                               mW           mW
+   ==========================================  ===========  ===========
+   fakeram7_2048x39 (Liberty)                       13.553       13.549
+   fakeregfile_128x64 (Liberty)                      0.565        0.565
+   fakeregfile_64x64 (Liberty)                      24.507           --
+   fakeram7_64x256 (Liberty)                            --        6.592
+   flops                                             9.821       10.479
+   clock gates                                       0.208        0.101
+   clock buffers                                     3.442        3.837
+   other cells                                       6.360        6.615
+   total from Liberty                               58.455       41.739
+   assumed macro power                              17.770       18.010
+   ------------------------------------------  -----------  -----------
+   total                                            76.225       59.749
+   ==========================================  ===========  ===========
+
+The SRAMs draw 6.59 mW against the 6.33 mW priced, because their 512 data pins switch for 0.33 mW. The flops draw
+0.66 mW more, the copy stage and the hold register's wider word, and the clock buffers 0.40 mW more for the 247
+new sinks and the banks' clock pins at the top of the north arm. The other cells draw 0.26 mW more for the bank
+multiplexer and the longer buses. The whole is 0.7 mW over the 59.1 mW priced.
+
+The estimate before routing came from release 1.4's own runs on release 1.6's placed and globally routed layout
+(``make power-placed-1.6``, ``make power-grt-1.6``). Both lie under the goal. As for releases 1.4 and 1.5 they
+were started after the layout had been routed, since detailed routing took 40 seconds, so the decision to route
+rested on the pricing and on the timing at global routing, and the estimates confirmed it after the fact:
+
+.. table:: Workload power of release 1.6 before routing against the routed figure (layout of signoff_17)
+
+   ==========================================  =========  ==============  ===========
+   category                                    placement  global routing  routed
+                                               mW         mW              (signoff_17)
+                                                                          mW
+   ==========================================  =========  ==============  ===========
+   clock network, with the wiring estimate         2.085           4.094        3.938
+   registers                                      10.061          10.497       10.479
+   macros, Liberty                                20.684          20.758       20.706
+   combinational                                   5.781           6.733        6.615
+   assumed macro power                            18.010          18.010       18.010
+   total                                          56.622          60.092       59.749
+   ==========================================  =========  ==============  ===========
+
+The goal holds up to an assumed 3.9 mW per SRAM: with 59.749 mW less the assumed 5.56 mW of both SRAMs, 62.0 mW
+leaves 7.8 mW for the two. A memory whose real power per access exceeds that figure would miss the goal, and a
+memory with a standby power of its own would gain less from its gate.

@@ -365,7 +365,39 @@ macro                     count  contents                                       
 ========================  =====  ====================================================  =========================
 
 Unused bits are written as 0. Column 0 of each stripe is kept in registers, so the first pixel of a line needs
-no extra read.
+no extra read. Releases 1.0 to 1.5 keep this memory set.
+
+Memories of release 1.6
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 keeps the function of release 1.5 bit for bit and cycle for cycle, and stores the 16-symbol CDFs in two
+single-port SRAMs instead of the four quarter files. The other five macros are unchanged.
+
+========================  =====  ====================================================  =========================
+macro                     count  contents                                              banks and ports
+========================  =====  ====================================================  =========================
+``fakeram7_2048x39``      2      line buffer, as above                                 as above
+``fakeram7_2048x39``      2      bias state, as above                                  as above
+``fakeram7_64x256``       2      16-symbol CDFs: ``cum[i]`` at bits ``15i-1:15i-15``   stripe parity, address
+                                 for ``i`` = 1 to 15, count bits 229:225, tag bits     ``8*(s >> 1) + energy``,
+                                 237:230, bits 255:238 written as 0                    words 0 to 23
+``fakeregfile_128x64``    1      ternary CDFs, as above                                as above
+========================  =====  ====================================================  =========================
+
+One word holds a whole entry. Stripes 0, 2 and 4 use the even SRAM (``u_cdf.g_bank[0]``) and stripes 1, 3 and 5
+the odd one (``u_cdf.g_bank[1]``). A pixel reads its entry in cycle 9, the adapted entry is copied into the
+``s13`` registers at the end of cycle 13, and it is written back in cycle 14, five slots after the read, so the
+read and the write of an advancing cycle belong to stripes of opposite parity and fall in different SRAMs. The
+stripe's next read stays in cycle 15. The ternary file is written back from the ``s13`` registers too. A clear
+writes words 0 to 23 of both SRAMs together in its first 24 cycles, inside the bias store's 1,728, so the clear
+length, ``s_axis_tready`` and the latency are those of release 1.5. Each SRAM has one clock gate, open in a cycle
+with a read, a write or a clear word of its bank, and during the core reset. Read data that an SRAM returns in a
+held cycle is kept in the hold register, as for the quarter files.
+
+The kit's views give the SRAM no power of its own beyond its clock pin, and this specification gives none, so
+release 1.6 assumes 2.5 mW for each 64x256 SRAM at 1.125 GHz (2.78 mW at 800 ps) in its IR analysis and its
+workload power. The figure is the single-port 2048x39's. It is close to the 2.4 mW per SRAM that the quarter
+files' 4.8 mW gives for the same 256-bit read and write in each cycle, and it is this part's own assumption.
 
 Line buffer
 ^^^^^^^^^^^
@@ -403,7 +435,8 @@ cycle      work
 9          bias read and CDF read
 10         corrected prediction, error and reduced error. The error goes to the stripe's next pixel
 11 to 12   bias update and write-back in cycle 12. Remapping, bucket or ternary symbol, raw bits
-12 to 14   CDF adaptation and write-back by cycle 14
+12 to 13   CDF adaptation in 12 and write-back in 13. Release 1.6 copies the adapted entry in 13 (``s13``) and
+           writes it back in 14
 13 to 17   range coder. The interval update of the pixel is complete at the end of cycle 17
 17 to 20   byte emission. The stripe's emission state is read in 17, the new bits are added in 18, two cuts
            are made in 19 and three in 20, and the state is written back in 20
@@ -411,7 +444,7 @@ cycle      work
 =========  ======================================================================================================
 
 Four loops close in six cycles: the bias loop (read in 9, write in 12, the next pixel's activity in 13 and its
-read in 15), the CDF loop (read in 9, write by 14, next read in 15), the range loop (range used in 13, next
+read in 15), the CDF loop (read in 9, write in 13, or in 14 in release 1.6, next read in 15), the range loop (range used in 13, next
 use in 19) and the emission loop (state read in 17, written in 20, next read in 23). The range circulates with
 its stripe through the range coder's stage registers, and the emission state waits in a six-entry bank addressed
 by the stripe. The interval update comes 17 cycles after acceptance in every mode, which meets the limit of 19.
@@ -573,7 +606,7 @@ setting is twice that, 64,000, and its size limit is 1.5 times the setting (96,0
 size or cut to stay under it.
 
 Floorplan of release 1.5
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.5 keeps the L's proportions, release 1.0's tall pairs in their places and orientations, and release
 1.4's ports on their edges in their order, in an outline sized from what must fit in it rather than from a
@@ -617,7 +650,7 @@ window between the tall pairs, which narrows from 46.3 um to 32.8 um. The compre
 of each of the notch's inner edges, and every pin stands on a 48 nm track at least two tracks from the next.
 
 Bumps of release 1.5
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 The chip's bumps keep release 1.0's phase against the core's lower-left corner: VDD bump centres at
 ``(12.5 + 50 i, 12.5 + 50 j)`` um from that corner, which is ``(14.66 + 50 i, 14.66 + 50 j)`` um from the die's,
@@ -626,6 +659,26 @@ in releases 1.0 to 1.4). The north arm, where the CDF files draw most of the cur
 rail: VDD at (14.66, 214.66) and (64.66, 214.66), and VSS at (39.66, 189.66) and (89.66, 189.66). The VSS row runs
 through the middle of the CDF row, and VDD rows lie 40 um below it and 6 um above it. The block's straps are
 release 1.0's.
+
+Floorplan of release 1.6
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 keeps release 1.4's outline, pins, pin order and bump phase, release 1.0's tall pairs and release 1.4's
+place of the ternary file. The two 64x256 SRAMs of the CDF store (33.25 x 46.8 um each) take the top of the north
+arm, west of the notch, in place of the quarter files. Each has its 521 pins on one edge on M4, so only MY and R0
+keep them on the M4 tracks. The even bank stands MY against the west edge and the odd bank R0 against the notch,
+and their pin edges face one channel of 45.54 um, 16.2 um for each edge and 13.1 um between. Facing pins at one
+height belong to one write-data net, which goes to both banks, or to the two inputs of one read multiplexer, so
+the channel's tracks serve both edges. Placed cells are kept out of the first 4 um before each pin edge.
+
+=====================================  =========================================
+figure                                 value
+=====================================  =========================================
+even bank ``u_cdf.g_bank[0]``          MY at (2.160, 194.400) um, pins east at x 35.41
+odd bank ``u_cdf.g_bank[1]``           R0 at (80.946, 194.400) um, pins west at x 80.946
+ternary file                           R0 at (80.568, 142.560) um, as in release 1.4
+macros (LEF outlines)                  16,941.0 um2 against the nine macros' 14,765.1 um2
+=====================================  =========================================
 
 Budgets
 -------
@@ -641,6 +694,17 @@ from registers. Of the pixel inputs, ``s_axis_tdata``, ``s_axis_tvalid`` and ``s
 registers. ``s_axis_tuser[1]``, the start-of-image marker, passes through the ingest's reload logic (a marker in a
 running image closes it early and reloads the configuration) to the 86 image registers, and from release 1.4 also
 to the enable of those registers' clock gate. The sign-off measured that path at +76.3 ps of setup at SS in
-release 1.3 (``signoff_12``) and the gate's enable check at +97.7 ps in release 1.4 (``signoff_14``), inside the
-355 ps budget. APB has 2.5 ns each way of a 5 ns period, so no path runs from
-an APB input to an APB output without a register. SLVT cells are at most 32% of all cells.
+release 1.3 (``signoff_12``). From release 1.4 on, the sign-off's clock-gating check of that enable gives the
+marker's margin. Each current part's margin inside the 355 ps budget:
+
+=======  =======================================================  ==============
+release  margin of the start-of-image marker at SS                run
+=======  =======================================================  ==============
+1.1      more than +90.0 ps: no path from it among the 15 worst   ``signoff_16``
+1.4      +97.7 ps at the image gate's enable                      ``signoff_14``
+1.5      +77.0 ps at the image gate's enable                      ``signoff_16``
+1.6      +108.7 ps at the image gate's enable                     ``signoff_17``
+=======  =======================================================  ==============
+
+APB has 2.5 ns each way of a 5 ns period, so no path runs from an APB input to an APB output without a register.
+SLVT cells are at most 32% of all cells.

@@ -1481,3 +1481,128 @@ Limits of the release 1.5 tests
   mutants 6, 11 and 105 as survivors. Only the faults check and the idle run show the assertions catching them.
 * The terms of the hold gate and the image gate are written with the unit's own signals, so for those two gates
   the assertion checks the enable's path to the cell and the terms added to it, not the term itself.
+
+Release 1.6
+-----------
+
+Release 1.6 has release 1.5's function, bit for bit and cycle for cycle, with the 16-symbol CDF store in two
+single-port SRAMs (block specification, Memories of release 1.6). The model, the cases and the twelve bench runs
+are release 1.5's and run unchanged, with a bench model of the 64x256 SRAM (``sram/models``) written from the kit's
+abstract, timing view and port list. Like the model of the 2048x39, it writes the whole word, reads only when not
+writing, and leaves the read data unknown after every edge without a read, so an RTL that used read data a cycle
+late would fail in four states.
+
+Read and write in different banks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A bank can take one access per edge, so no advancing cycle may read and write the same bank. This follows from
+the RTL, whatever the number of stripes and at image starts and ends:
+
+* Every stage register from ``s00`` to ``s13`` loads only in a cycle with ``advance_q``, the registered copy of the
+  packer's ``advance`` that each unit keeps, so a token in stage ``s13`` stood in stage ``s08`` exactly five
+  advances earlier.
+* The ingest loads ``s00_stripe`` with ``slot_q`` on every advance, and ``slot_q`` steps 0 to 5 and wraps on every
+  advance, whether the slot carries a pixel, a flush or a bubble, and whatever ``cfg_stripes`` and the image's
+  state. Tokens five advances apart therefore carry stripes ``s`` and ``s - 5``, which is ``s + 1`` modulo 6 and of
+  the other parity.
+* The read (``bank_read``, from ``s08``) and the write-back (``bank_write``, from ``s13``) both need ``advance_q``,
+  so a stall cycle accesses neither bank. Read data that arrives in a stall is kept in ``entry_hold`` until the
+  token moves.
+* A binary-mode token reads and writes the ternary file and neither bank.
+* The clear writes both banks in one cycle, and no token reads or writes in a clear cycle (``a_clear_alone``),
+  because the clear starts 16 advancing cycles after the last token of the previous image entered the pipeline,
+  two cycles after that token's write in cycle 14.
+
+``a_bank_single_port`` checks the result in every bench run, and the fault ``write_back_in_13``, which writes back
+from the ``s12`` registers in cycle 13 as release 1.5 did, fails 10 of the 12 runs with it. The two runs that pass
+use no bank (the binary case) or only two stripes (the tag-wrap case), where the slot four ahead of a pixel
+always carries a bubble.
+
+Gates and their assertions
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 has 48 clock gates. The quarter files' eight gates are replaced by one gate for each bank,
+``u_cdf.g_bank[0..1].u_gate``, whose enable is the bank's read, its write, a clear word or the core reset. Its
+assertions take the place of the quarter files': ``a_bank_gate_open`` holds the gate open on every access, and
+``a_bank_gate_closed`` holds it closed in every other cycle, read at the cell's ``ENA`` pin and off while
+``scan_en`` is high. The five gates older than release 1.4 get gate-closed assertions too:
+
+=================================  ======================================  =============================
+gate                               closed in every cycle without           assertion
+=================================  ======================================  =============================
+``u_apb_regs.u_config_gate``       a configuration write or the APB reset  ``a_config_gate_closed``
+``u_cdc.u_config_gate``            a copy of the configuration             ``a_config_gate_closed``
+``u_cdc.u_config_hold_gate``       a configuration request to answer       ``a_config_hold_gate_closed``
+``u_cdc.u_status_hold_gate``       a status request to answer              ``a_status_hold_gate_closed``
+``u_cdc.u_snap_gate``              a copy of the status                    ``a_snap_gate_closed``
+=================================  ======================================  =============================
+
+Every gate of release 1.6 now has a gate-closed assertion: 17 statements as 48 instances. The configuration
+request is answered in every ``apb_clk`` cycle while the core runs, so ``u_cdc.u_config_hold_gate`` stays open
+then, as its term says.
+
+Scan enable
+^^^^^^^^^^^
+
+``make scan-assertions-1.6`` runs the RTL with the assertions live in the simulator. After both resets it holds
+``scan_en`` high for 256 core cycles with both clocks running and counts each gate's output edges, then drives
+every gate's ``ENA`` pin high for 64 more cycles, which stands in for the scan data that the RTL has no chain
+for. It then lowers ``scan_en``, resets both domains, writes the configuration and checks the workload's first
+image word by word against the model. In the shift every one of the 48 gates passes every clock edge, 47 of them
+with their enable low. The run passes with no assertion firing, and it fails on
+``sram/faults/scan_disable_removed.patch``, which takes the ``scan_en`` disable out of every gate-closed assertion
+(2,881 failures, first ``u_ingest.u_image_gate is open without a reload``). The first runs showed that the base
+checks ``a_base_settled`` of release 1.4 fire in a shift that opens the image and base gates, so release 1.6 turns
+them off while ``scan_en`` is high, as the gate-closed assertions are.
+
+Faults and mutants of release 1.6
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each fault of the sign-off configuration is a patch that damages the built copy of release 1.6:
+
+===============================  ======================================================================
+fault                            change, and what catches it
+===============================  ======================================================================
+``write_back_in_13``             the banks written back from ``s12`` in cycle 13; ``a_bank_single_port``
+                                 and the bench's comparison with the model
+``bank_gate_open``               the odd bank's gate enable takes every advance; ``a_bank_gate_closed``
+``config_gate_any_transfer``     the APB registers' gate opens on every completed transfer, reads
+                                 included; ``a_config_gate_closed``
+``snap_gate_first_handshake``    the status copy's gate opens on every handshake; ``a_snap_gate_closed``
+``base_gate_reload_inverted``    mutant 105, the reload term of the base gate inverted;
+                                 ``a_base_gate_closed``
+===============================  ======================================================================
+
+The sign-off's draw on release 1.6's RTL catches 30 of 30 mutants over all modules and 19 of 20 in control logic.
+The draw's mutants in the CDF store, among them the selected bank's read data and a bank's clock pin, are all
+caught. The survivor is mutant 105 of release 1.4's draw,
+which only the assertions see, and the draw's netlist holds none. The fault ``base_gate_reload_inverted`` catches
+it in the bench.
+
+Checks of release 1.6
+^^^^^^^^^^^^^^^^^^^^^
+
+The idle run (``make idle-assertions-1.6``) runs release 1.5's idle harness on release 1.6's RTL with every
+assertion live, and was seen to fail on ``bank_gate_open`` (``FAIL, 8336 gate-closed assertion failures``, first
+``u_cdf.g_bank[1].u_gate is open without an access``). The bench model of the SRAM was run against a short test of
+its own before the bench used it, which fails on a model that keeps its read data across an edge without a read.
+The release 1.6 synthesis log holds release 1.4's 14 warnings, two with new text, which
+``make check-synth-warnings-1.6`` holds to release 1.6's own list; release 1.4's list fails on it with 3 faults.
+
+Limits of the release 1.6 tests
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Every limit of release 1.5's tests holds for 1.6, apart from the five older gates without a gate-closed
+  assertion and the scan-off condition that never ran.
+* The RTL has no scan chains, so the scan-enable run opens the gates through ``SE`` and then forces every gate's
+  ``ENA`` high to stand in for scan data. It also resets the core twice before the shift, so that the image
+  registers hold the crossing unit's copy, and it covers one shift of 320 cycles and one image.
+* A shift of the RTL from power-up with the resets released fires 15 assertion statements that have only reset
+  disables and see unknown values in every cycle. Such a run is not part of any test; the gate-level scan shift
+  simulation has no assertions.
+* The sign-off's mutant draw runs without the RTL's assertions, so it counts mutant 105 as a survivor. Only the
+  faults check, the idle run and the bench show the assertions catching it.
+* The bench model of the SRAM is written from the kit's abstract and timing view, which give no behaviour, so
+  the function of the real memory in a stall or on an unknown control is an assumption of the model.
+* The configuration request of the crossing unit is answered in every ``apb_clk`` cycle while the core runs, so
+  ``u_cdc.u_config_hold_gate`` saves nothing in functional mode.

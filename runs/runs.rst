@@ -45,6 +45,10 @@ compact_1 trial 4                   placement  -89.2  -325   -3.2  --        -- 
 `compact_1 <compact_1.rst>`_        GDS 1.5    +76.0     0  +11.0  0         0    5,455  ``581f325``
 `signoff_15 <signoff_15.rst>`_      sign-off   +76.0     0  +11.0  0         0    5,455  ``e740c87``
 `signoff_16 <signoff_16.rst>`_      release    +76.0     0  +11.0  0         0    5,455  ``cc9c852``
+sram_1 trials 1 to 3                global     +70.9     0     --  1         --   --     --
+sram_1 trial 4                      global     +68.4     0     --  0         --   --     --
+`sram_1 <sram_1.rst>`_              GDS 1.6    +77.0     0  +15.5  0         0    5,638  ``f800e19``
+`signoff_17 <signoff_17.rst>`_      sign-off   +77.0     0  +15.5  0         0    5,638  ``4065403``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -100,3 +104,10 @@ that was kept, whose slacks are the sign-off's, and ``signoff_15`` its whole sig
 working build. ``signoff_16`` is the release run of all six releases from a clean checkout, in which 1.0 to 1.4
 came out with the sums of ``release_sums.sha256``, 1.5 equal to ``signoff_15``, and whose sums of 1.5's routed DEF,
 netlist and SPEF were added to it. The layout is drawn in ``lic_engine_1.5_routed.png``.
+
+The rows from ``sram_1`` on are release 1.6, release 1.5's function with the CDF store in two SRAMs in release
+1.4's outline (``signoff/lic_engine_1g25_sram.toml``). The trials are global routes of other macro arrangements on
+working copies of the macro script (their setup is the flow's figure at global routing, the best of trials 1 to 3
+shown). ``sram_1`` is the layout that was kept, whose slacks are the sign-off's, and ``signoff_17`` its whole
+sign-off with ``--record`` in the working build. The layout is drawn in ``lic_engine_1.6_routed.png``.
+

@@ -78,6 +78,22 @@ lic_engine_1g25_lp,setup_slack_ns,0.085877
 lic_engine_1g25_lp,synth_cells,29336
 lic_engine_1g25_lp,timed_endpoints,29374
 lic_engine_1g25_lp,wire_length_um,198815
+lic_engine_1g25_sram,bench_cycles,40425
+lic_engine_1g25_sram,bench_pixels_per_cycle,0.999531
+lic_engine_1g25_sram,cell_area_um2,5637.75
+lic_engine_1g25_sram,core_area_um2,38418.2
+lic_engine_1g25_sram,die_area_um2,40165.3
+lic_engine_1g25_sram,excepted_endpoints,3707
+lic_engine_1g25_sram,exceptions,22
+lic_engine_1g25_sram,gpixels_per_second,1.24941
+lic_engine_1g25_sram,hold_slack_ns,0.015477
+lic_engine_1g25_sram,max_delays_ns,15.8
+lic_engine_1g25_sram,period_ns,0.8
+lic_engine_1g25_sram,power_mw,59.7485
+lic_engine_1g25_sram,setup_slack_ns,0.07696
+lic_engine_1g25_sram,synth_cells,30387
+lic_engine_1g25_sram,timed_endpoints,30924
+lic_engine_1g25_sram,wire_length_um,218790
 lic_engine_eco1,bench_cycles,40423
 lic_engine_eco1,bench_pixels_per_cycle,0.999531
 lic_engine_eco1,cell_area_um2,5508.22

@@ -560,7 +560,8 @@ two single-port 64x256 SRAMs in place of the four quarter files, laid out in rel
 phase. It is the low-power 1.25 GHz part for a chip that keeps release 1.0's slot, and draws 59.7 mW on the
 workload at 800 ps against 1.4's 76.2 mW. Releases 1.4 and 1.5 stay current with the specified memory set. Its views
 are in ``views/1.6/`` and ``build/sram/handoff/``, written from ``build/sram/layout/lic_engine.final.def``, and its
-figures come from ``signoff_17``. A chip that takes 1.4 changes these items to take 1.6:
+figures come from ``signoff_17``, which the release run ``signoff_18`` gave again. A chip that takes 1.4
+changes these items to take 1.6:
 
 =============================  ==================================================================================
 item                           release 1.6 against release 1.4

@@ -1,6 +1,186 @@
 lic_engine release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function, bit for bit and cycle for cycle, with the CDF store's 16-symbol entries in
+two single-port 64x256 SRAMs in place of the four 64x64 register files, laid out in release 1.4's outline, pins
+and bump phase at 800 ps. It is the low-power 1.25 GHz part for a chip that keeps release 1.0's slot, and draws
+59.7 mW on the sign-off's workload against 76.2 mW for release 1.4. Releases 1.4 and 1.5 stay current with the
+specified memory set, and release 1.1 is the 1.125 GHz part.
+
+Change
+^^^^^^
+
+The patch on 1.5's sources (``sram/release_1.6.patch``) changes the CDF store alone, apart from assertions. One
+256-bit word holds a whole entry, stripes of even and odd number use one SRAM each, and a copy stage ``s13`` puts
+every write-back in cycle 14, five slots after the read, so that the read and the write of an advancing cycle fall
+in different SRAMs (block specification, Memories of release 1.6). The clear writes both SRAMs together inside the
+bias store's clear, so the clear, ``s_axis_tready`` and the latency are release 1.5's. Each SRAM has one clock
+gate. The patch adds assertions that no SRAM is read and written in one cycle, that each bank's gate is closed
+between accesses, that the clear runs alone, and that the five older gates of the APB registers and the crossing
+unit are closed between their loads, and it turns release 1.4's base checks off while ``scan_en`` is high.
+
+The SRAMs stand at the top of the north arm with their pin edges facing one channel, and the ternary file and the
+tall pairs keep their places (block specification, Floorplan of release 1.6, and layout record
+`sram_1 <../runs/sram_1.rst>`_). Release 1.6 runs patched copies of the shared macro script, floorplan check, drop
+check and stage report from ``sram/layout``, and its constraints of both modes derate the SRAM as a macro.
+
+The synthesis gives 30,394 cells against release 1.4's 29,345 (``make synth-compare-1.6``). The difference is the
+copy stage's 247 flops (6,951 registers against 6,704) and about 800 other cells, for the 238-bit bank
+multiplexer, the address multiplexers and the clear's write data. The netlist has 48 clock
+gates against 54, the two bank gates in place of the quarter files' eight, and seven macros against nine. The
+synthesis log holds release 1.4's 14 warnings, of which two have new text: the count of clock gates, and the first
+APB response output that the power-up run names (``tools/sram/README.rst``).
+
+Signing run
+^^^^^^^^^^^
+
+The release commit is ``cdd137f``, tagged ``v1.6``. From a clean checkout of it, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.5 and signed them off again, then built release 1.6 and ran
+``signoff run signoff/lic_engine_1g25_sram.toml --release`` and the project's own checks on its layout (run
+`signoff_18 <../runs/signoff_18.rst>`_, 123.2 minutes)::
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 40 s
+   PASS  frozen       4 of 4 items passed, 76 s
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  parasitics   3 of 3 items passed, 108 s
+   PASS  electrical   13 of 13 items passed, 109 s
+   PASS  slack        36 of 36 items passed, 111 s
+   PASS  crossings    5 of 5 items passed, 113 s
+   PASS  corners      11 of 11 items passed, 113 s
+   PASS  lvs          7 of 7 items passed, 169 s
+   PASS  coverage     3 of 3 items passed, 224 s
+   PASS  macros       15 of 15 items passed, 248 s
+   PASS  clocks       16 of 16 items passed, 250 s
+   PASS  constrained  19 of 19 items passed, 250 s
+   PASS  sdc          21 of 21 items passed, 250 s
+   PASS  exceptions   3 of 3 items passed, 250 s
+   PASS  bench        16 of 16 items passed, 284 s
+   PASS  power        4 of 4 items passed, 374 s
+   PASS  gatesim      24 of 24 items passed, 516 s
+   PASS  ir           2 of 2 items passed, 534 s
+   PASS  routing      6 of 6 items passed, 538 s
+   PASS  equiv        6 of 6 items passed, 601 s
+   PASS  drc          3 of 3 items passed, 653 s
+   PASS  mutants      2 of 2 items passed, 693 s
+   PASS  rtl          7 of 7 items passed, 870 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 96 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lic_engine_1g25_sram: 32 passed; not applicable: antenna, levels
+
+   views: 11 passed, 0 failed
+   7 passed, 0 failed
+   lef-1.6: PASS, equal outside the supply shapes on M8
+   idle-assertions-1.6: PASS, no gate opened where it must be closed
+   scan-assertions-1.6: PASS, every clock gate open through the shift and no assertion fired
+
+The same run signed releases 1.0 to 1.5 off again with SIGNOFF PASS and nothing open, and their routed DEFs,
+netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.6 equal those recorded by
+`signoff_17 <../runs/signoff_17.rst>`_ in the working build, whose layout is `sram_1 <../runs/sram_1.rst>`_. The
+frozen check found release 1.4's ports, pins, pin order and outline unchanged, and the goals check measured the
+power at 59.7 mW against 62.0 and the die box at 40,165 um2.
+
+Figures beside release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both columns come from the release runs (``signoff_14`` for 1.4, ``signoff_18`` for 1.6) unless the row names
+another source.
+
+=========================================  ============================  ============================
+figure                                     release 1.4                   release 1.6
+=========================================  ============================  ============================
+macros                                     9, 14,765 um2                 7, 16,941 um2
+cells, synthesized and placed              29,336 and 36,838             30,387 and 37,632
+cell area, routed                          5,489 um2                     5,638 um2
+clock gates, design and spare              54 and 11                     48 and 10
+wire length, routed                        198.8 mm                      218.8 mm
+core_clk mean arrival at SS                202.3 ps                      194.3 ps
+power, workload (TT)                       76.2 mW                       59.7 mW
+power before routing, placement and GRT    73.5 and 76.5 mW              56.6 and 60.1 mW (own runs)
+setup slack, func, SS                      +85.9 ps (TT +179.5,          +77.0 ps (TT +179.9,
+                                           FF +221.3)                    FF +225.6)
+clock-gating checks                        setup +97.7 ps, hold +91.8    setup +108.7 ps, hold +93.1
+hold slack, func                           +13.1 ps FF, +37.8 ps SS      +15.5 ps FF, +40.8 ps SS
+shift setup slack, SS, 100 MHz             +5.70 ns                      +5.69 ns
+port skew                                  11.2 ps                       6.5 ps
+static drop, VDD / VSS                     2.31% / 1.21%                 0.58% / 0.63%
+drop at placement, VDD / VSS               2.63% / 2.02% (``lp_1``)      1.97% / 2.15% (``sram_1``)
+SLVT, synthesized and routed               19.8% and 16.2%               20.7% and 12.7%
+spare cells                                378 in 42 groups              342 in 38 groups
+=========================================  ============================  ============================
+
+The power falls by 16.5 mW, because the CDF store has two macro clock pins where it had eight, each open in 89% of
+cycles (power document, Release 1.6). The saving rests on the kit's memory views, which charge each clock edge and
+nothing for the width of a word, and on the 2.78 mW assumed for each SRAM, which is this part's own figure. The goal
+of 62.0 mW holds up to 3.9 mW per SRAM. The routed wire grew by 20 mm, which includes the two 256-bit buses
+between the banks and the CDF logic.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+The small views of release 1.6 are committed in ``views/1.6/``, each with a header that names commit ``f800e19``,
+the last commit of 1.6's layout sources, and the release run's rebuilt check found each equal to the one that it
+rebuilt. The GDS, the netlist and the SPEF are build products of ``make handoff-1.6`` (``build/sram/handoff/``),
+and the release run wrote them with these sizes and SHA-256 sums:
+
+=====================  ===========  ================================================================
+view                   bytes        SHA-256
+=====================  ===========  ================================================================
+``lic_engine.gds``     64,340,274   ``bfdb13591d3ad81d69ece95b55496a8e2e46d48a442e259421081d99e5a403d7``
+``lic_engine.v``       8,128,552    ``f9754eb9b72ca24705bda8fde5435fe8cd6aafa3f83c45423bf6c559a47b27f2``
+``lic_engine.spef``    38,557,110   ``a682f8b2993fb2506299bd946963dd928359f4876422586492b968a37818b4b5``
+=====================  ===========  ================================================================
+
+The GDS sum changes with the time stamp in its header. The routed DEF, the netlist and the SPEF of 1.6 are held
+to these sums by ``make check-reproduced`` from this run on. The committed views:
+
+======================================  ================================================================
+view                                    SHA-256
+======================================  ================================================================
+``views/1.6/lic_engine.lef``            ``d790659798c1bce9e4eac580e4f4e328298ec24c96e9c1d86d02d79b30b24e2c``
+``views/1.6/lic_engine_slow.lib``       ``99ab905cbebca9cf265bb3282ea746633fadd25505bb8e1c7b67d934df2d09cb``
+``views/1.6/lic_engine_fast.lib``       ``4a8669c6e835690abb0135c83f5b56eff1c69a5fcf02feb0473715049e36ae43``
+``views/1.6/lic_engine.func.sdc``       ``4112803dd8a90c02e3c478d2915d82139fafc83108c8a83813ddebd16c836d9c``
+``views/1.6/lic_engine.shift.sdc``      ``4088a037bfd50d184d4ff082fdf28f3c3ae15bfbd1b47bbfd335e02fcbc904a0``
+``views/1.6/lic_engine.scan.toml``      ``f31073eaea7fa175060fb0f2591d1510b2489885ca546b516fe6f30fc9c4cbd0``
+``views/1.6/lic_engine.stages.txt``     ``a544330ad3491058f56af40a7dc75be121803d0df1580b57361d7520fd4a2c78``
+======================================  ================================================================
+
+Compared with ``views/1.4/``, the abstract of ``views/1.6/`` is equal below its header but for 15 M8 supply straps
+over the north arm: seven VDD straps end 2.8 um further east and eight VSS straps reach 0.5 um further out at each
+end, because the grid ends each strap at its last via to the macros' own straps, which now follow the SRAMs
+(``make lef-1.6``). The pins, their shapes and layers, the outline and the obstructions are 1.4's. The timing views
+have new arcs and the new clock latency, both constraint files derate the SRAMs as macros and have new reference
+pins for the interface clocks, the scan definition keeps eight chains on the same ports with new lengths and a new
+order, and the stage report lists the SRAM banks and the write-back in cycle 14.
+
+Known limits
+^^^^^^^^^^^^
+
+* Every limit of release 1.5 holds for 1.6, apart from the five gates without a gate-closed assertion and the
+  scan-off condition that never ran (verification document, Limits of the release 1.6 tests).
+* The SRAM's 2.78 mW and the whole saving rest on the kit's abstract memory views and on this part's own
+  assumption. The bench model of the SRAM is written from views that give no behaviour.
+* The two SRAMs face one channel, where the review of the plan asked for a channel of its own before each pin
+  edge. Each edge has 16.2 um of it, and both facing east left the global route over capacity (``sram_1``).
+* The clear's path into the SRAMs' address takes about 45 ps more logic than the stage report's budget for a path
+  into a macro input, as the quarter files' write data did in release 1.4. Its slack is positive.
+* The estimate before routing finished after the layout had been routed, as in releases 1.4 and 1.5.
+* The frozen check starts from release 1.4's routed DEF without its nets and quarter files, because the sign-off
+  reads the start with release 1.6's libraries.
+* Release 1.6 runs patched copies of four shared scripts, and its place stage overrides the shared place recipe,
+  as release 1.5's does.
+
 Release 1.5
 -----------
 

@@ -49,6 +49,7 @@ sram_1 trials 1 to 3                global     +70.9     0     --  1         -- 
 sram_1 trial 4                      global     +68.4     0     --  0         --   --     --
 `sram_1 <sram_1.rst>`_              GDS 1.6    +77.0     0  +15.5  0         0    5,638  ``f800e19``
 `signoff_17 <signoff_17.rst>`_      sign-off   +77.0     0  +15.5  0         0    5,638  ``4065403``
+`signoff_18 <signoff_18.rst>`_      release    +77.0     0  +15.5  0         0    5,638  ``cdd137f``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -109,5 +110,8 @@ The rows from ``sram_1`` on are release 1.6, release 1.5's function with the CDF
 1.4's outline (``signoff/lic_engine_1g25_sram.toml``). The trials are global routes of other macro arrangements on
 working copies of the macro script (their setup is the flow's figure at global routing, the best of trials 1 to 3
 shown). ``sram_1`` is the layout that was kept, whose slacks are the sign-off's, and ``signoff_17`` its whole
-sign-off with ``--record`` in the working build. The layout is drawn in ``lic_engine_1.6_routed.png``.
+sign-off with ``--record`` in the working build. ``signoff_18`` is the release run of all seven releases from a
+clean checkout, in which 1.0 to 1.5 came out with the sums of ``release_sums.sha256``, 1.6 equal to ``signoff_17``,
+and whose sums of 1.6's routed DEF, netlist and SPEF were added to it. The layout is drawn in
+``lic_engine_1.6_routed.png``.
 

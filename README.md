@@ -5,37 +5,75 @@
 stripes, predicts each pixel with the gradient-adjusted predictor, corrects the prediction by one of 576 bias
 contexts per stripe, and codes the remapped error with a division-free multi-symbol range coder over adaptive
 15-bit CDFs. Each stripe leaves as its own byte stream on a 32-bit AXI4-Stream port. The block is laid out flat on
-ASAP7 in an L-shaped outline with nine SRAM macros and about 37,000 cells.
+ASAP7 in an L-shaped outline with nine SRAM macros (seven in release 1.6) and about 37,000 cells.
 
-Three releases are current, with the same function, ports and bench:
+Four releases are current, with the same function, ports and bench:
 
 | release | `core_clk` | outline | layout | signed by |
 |---|---|---|---|---|
+| 1.6, the low-power 1.25 GHz part | 800 ps | 164.376 x 244.350 um, 40,165 um2 | release 1.5's function with the CDF store in two single-port SRAMs, in a new layout of release 1.4's outline and pins, for a chip that keeps release 1.0's slot | [signoff_18](runs/signoff_18.rst), release run on commit `cdd137f` (tag `v1.6`) |
 | 1.5, the 1.25 GHz part in a smaller L | 800 ps | 151.038 x 224.370 um die box, 33,888 um2 | a new layout of release 1.4's netlist, byte for byte, for a chip that gives each engine a smaller slot | [signoff_16](runs/signoff_16.rst), release run on commit `cc9c852` (tag `v1.5`) |
 | 1.4, the 1.25 GHz part | 800 ps | 164.376 x 244.350 um, 40,165 um2 | a new layout of release 1.3's function with gated macro clocks and register banks, for a chip that keeps release 1.0's slot | [signoff_14](runs/signoff_14.rst), release run on commit `e051d58` (tag `v1.4`) |
 | 1.1, the 1.125 GHz part | 888.8 ps | 164.376 x 244.350 um, 40,165 um2 | release 1.0's signed layout with a functional ECO | [signoff_8](runs/signoff_8.rst), release run on commit `7683ee1` (tag `v1.1`) |
 
-![Routed layout of release 1.5](runs/lic_engine_1.5_routed.png)
+![Routed layout of release 1.6](runs/lic_engine_1.6_routed.png)
 
-**Releases 1.5, 1.4 and 1.1 are signed off.** Release 1.5 lays out release 1.4's synthesized netlist, byte for
-byte, in an L of the specification's proportions whose die box is 15.6% smaller. Its outline is derived from the
-bias pair under the notch, the chip's bump rows and the area goal (block specification, Floorplan of release 1.5).
-The line-buffer and bias pairs keep release 1.0's places, the CDF register files stand in one row above them, and
-the ports keep release 1.4's edges and order. It draws 76.5 mW on the workload at 800 ps against 76.2 mW for 1.4
-and the goal of 80.0 mW ([power document](doc/power.rst)), and its patch adds assertions that every clock gate is
-closed when its macro or bank is unused, which catch the three mutants that survived in 1.4. Release 1.4 stays the
-1.25 GHz part for a chip that keeps release 1.0's slot, and release 1.1 the 1.125 GHz part. The release run
-[signoff_16](runs/signoff_16.rst), `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`cc9c852`, rebuilt releases 1.0 to 1.5 in turn and gave SIGNOFF PASS under the release bars for all six, with
-nothing open; the routed DEF, netlist and SPEF of 1.0 to 1.4 came out byte for byte as in their release runs
-(`runs/release_sums.sha256`, which now holds 1.5's too), and the project's own checks passed on all six layouts.
-No item is open in [signoff/pending](signoff/pending). The views that integration reads first are in
-[views/1.5/](views/1.5), [views/1.4/](views/1.4) and [views/1.1/](views/1.1) for the current releases, and
-[views/1.3/](views/1.3), [views/1.2/](views/1.2) and [views/](views) for the releases before; the
+**Releases 1.6, 1.5, 1.4 and 1.1 are signed off.** Release 1.6 keeps release 1.5's function bit for bit and cycle for
+cycle, and stores the CDF store's 16-symbol entries in two single-port 64x256 SRAMs banked by stripe parity in
+place of the four 64x64 register files, with a copy stage that puts every write-back in cycle 14, so that the read
+and the write of one cycle fall in different banks (block specification, Memories of release 1.6). It draws 59.7 mW
+on the workload at 800 ps against 76.2 mW for release 1.4 and the goal of 62.0 mW, with 2.78 mW assumed for each
+SRAM, this part's own assumption; the goal holds up to 3.9 mW per SRAM ([power document](doc/power.rst)). Its
+outline, pins, pin order and bump phase are release 1.4's. Releases 1.0 to 1.5 keep the specified memory set.
+Every clock gate of release 1.6 has an assertion that it is closed when its macro, bank or register is not loaded:
+the two SRAM banks' gates, the 41 gates that release 1.4 added and 1.6 keeps, and the five older gates of the APB
+registers and the crossing unit. The release run [signoff_18](runs/signoff_18.rst), `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `cdd137f`, rebuilt releases 1.0 to 1.6 in turn and gave
+SIGNOFF PASS under the release bars for all seven, with nothing open; the routed DEF, netlist and SPEF of 1.0 to
+1.5 came out byte for byte as in their release runs (`runs/release_sums.sha256`, which now holds 1.6's too), and
+the project's own checks passed on all seven layouts.
+
+Release 1.5 lays out release 1.4's synthesized netlist, byte for byte, in an L of the specification's proportions
+whose die box is 15.6% smaller. Its outline is derived from the bias pair under the notch, the chip's bump rows and
+the area goal (block specification, Floorplan of release 1.5). The line-buffer and bias pairs keep release 1.0's
+places, the CDF register files stand in one row above them, and the ports keep release 1.4's edges and order. It
+draws 76.5 mW on the workload at 800 ps against 76.2 mW for 1.4 and the goal of 80.0 mW, and its patch adds
+assertions that the gates that 1.4 added are closed when their macro or bank is unused, which catch the three
+mutants that survived in 1.4. Release 1.4 stays the 1.25 GHz part for a chip that keeps release 1.0's slot with the
+specified memory set, and release 1.1 the 1.125 GHz part. No item is open in [signoff/pending](signoff/pending).
+The views that integration reads first are in [views/1.6/](views/1.6), [views/1.5/](views/1.5),
+[views/1.4/](views/1.4) and [views/1.1/](views/1.1) for the current releases, and [views/1.3/](views/1.3),
+[views/1.2/](views/1.2) and [views/](views) for the releases before; the
 [integration notes](doc/integration.rst) say how to use them and what a chip changes to take each release, and the
 [release notes](doc/release_notes.rst) list what each release holds, with the sums of the views.
 
 ## Targets and results
+
+Release 1.6, from the release run [signoff_18](runs/signoff_18.rst) on commit `cdd137f`, whose figures equal
+those recorded by [signoff_17](runs/signoff_17.rst) (commit `4065403`):
+
+| target (specification, grade's limits, release 1.6's goals) | limit | measured | run, commit |
+|---|---|---|---|
+| power, workload at 800 ps (TT) | at most 62.0 mW | 59.7 mW (41.7 mW from Liberty, 18.0 mW assumed macro power, 2.78 mW for each SRAM) | signoff_18 (power, goals) |
+| power before routing | recorded | 56.6 mW at placement, 60.1 mW at global routing; priced at 59.1 mW before layout | `make power-placed-1.6`, `make power-grt-1.6` on the layout of signoff_17 |
+| function of release 1.5 | every word of every bench run equal to the model, released bench unchanged | 12 of 12 runs at 800 ps, on the RTL and both netlists | signoff_18 (bench, gatesim) |
+| one access per SRAM and cycle | no read and write of one bank in a cycle, seen to fail on a write-back in cycle 13 | `a_bank_single_port` passes in 12 of 12 runs; the fault `write_back_in_13` fails 10 of 12 | signoff_18 (bench, faults) |
+| gates closed when unused | an assertion on every gate, and a scan-enable run | 17 statements on all 48 gates pass in 12 of 12 runs, the idle run and the scan-enable run; 5 of 5 faults caught | signoff_18 (bench, faults), `make idle-assertions-1.6`, `make scan-assertions-1.6` |
+| throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953, 1.2494 Gpixel/s at 800 ps | bench workload run, signoff_18 |
+| setup at SS (0.63 V, 100 C), 800 ps, with the clock-gating checks | slack at least 0 | +77.0 ps (TT +179.9, FF +225.6); clock-gate enables +108.7 ps | signoff_18 |
+| hold at FF and SS | slack at least 0 | +15.5 ps (FF), +40.8 ps (SS); clock-gate enables +93.1 ps | signoff_18 |
+| scan shift at 100 MHz, eight chains | slack at least 0 | setup +5.69 ns, hold +15.5 ps | signoff_18 |
+| port budgets (355 ps, 315 ps, APB 2.5 ns) and port skew | met, skew at most 5% of the period | met, port skew 6.5 ps; the timing views leave the parent at least 442.6 ps, 412.3 ps and 4.0 ns | signoff_18 (slack, clocks, sdc), `make check-views` |
+| outline, pins, pin order, ports of release 1.4 | unchanged | 0 changes; die 40,165 um2; the abstract equal to 1.4's but for 15 M8 supply straps over the north arm | signoff_18 (frozen, goals), `make lef-1.6` |
+| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, every kind and mode | `make check-latency`, signoff_18 |
+| stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every judged stage at 92% or more of the slowest (s07, 662.5 ps) | `make check-stage-balance`, signoff_18 |
+| select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_18 |
+| SLVT share | at most 32% of cells | 20.7% synthesized, 12.7% routed | `make check-vt`, signoff_18 |
+| static IR drop per rail, fed at the bumps | at most 3% | 0.58% VDD, 0.63% VSS (1.97% and 2.15% at placement) | signoff_18, [sram_1](runs/sram_1.rst) |
+| spare cells | designed in as in 1.4, with spare clock gates | 342 in 38 groups and 10 spare clock gates | [sram_1](runs/sram_1.rst) |
+| routing | signals on M1 to M7, clean | 0 router violations, DRC and LVS pass | signoff_18 |
+| coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 30 of 30 and 19 of 20 (the draw runs without the RTL's assertions) | signoff_18 |
+| hand-off views | equal to the ones rebuilt from the layout | 7 of 7 | signoff_18 (rebuilt) |
 
 Release 1.5, from the release run [signoff_16](runs/signoff_16.rst) on commit `cc9c852`, whose figures equal
 those recorded by [signoff_15](runs/signoff_15.rst) (commit `e740c87`):
@@ -46,7 +84,7 @@ those recorded by [signoff_15](runs/signoff_15.rst) (commit `e740c87`):
 | power, workload at 800 ps (TT) | at most 80.0 mW | 76.5 mW (58.7 mW from Liberty, 17.8 mW assumed macro power) | signoff_16 (power, goals) |
 | power before routing | recorded | 73.6 mW at placement, 76.8 mW at global routing | `make power-estimates-1.5` on the layout of signoff_15 |
 | function of release 1.4 | every word of every bench run equal to 1.4's model; no new function | 12 of 12 runs at 800 ps, on the RTL and both netlists; synthesized netlist byte for byte 1.4's | signoff_16 (bench, gatesim), `make netlist-1.5` |
-| gates closed when unused | an assertion on every gate of 1.4, passing on the released RTL, failing on mutants 6, 11 and 105 | 49 assertions pass in 12 of 12 runs and the idle run; 3 of 3 faults caught | signoff_16 (bench, faults), `make idle-assertions-1.5` |
+| gates closed when unused | an assertion on every gate that 1.4 added (49 of its 54; the five older gates of the APB registers and the crossing unit have none), passing on the released RTL, failing on mutants 6, 11 and 105 | 49 assertions pass in 12 of 12 runs and the idle run; 3 of 3 faults caught | signoff_16 (bench, faults), `make idle-assertions-1.5` |
 | throughput, six equal stripes | at least 0.999 pixels per cycle | 0.99953, 1.2494 Gpixel/s at 800 ps | bench workload run, signoff_16 |
 | setup at SS (0.63 V, 100 C), 800 ps, with the clock-gating checks | slack at least 0 | +76.0 ps (TT +168.7, FF +216.6); clock-gate enables +77.0 ps | signoff_16 |
 | hold at FF and SS | slack at least 0 | +11.0 ps (FF), +41.9 ps (SS); clock-gate enables +93.6 ps | signoff_16 |
@@ -113,15 +151,16 @@ equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`), and 
 | coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 30 of 30 and 20 of 20 | signoff_8 |
 | hand-off views | equal to the ones rebuilt from the layout | 7 of 7, the abstract equal to 1.0's below its header | signoff_8 (rebuilt), `make check-views`, `make lef-1.1` |
 
-The figures of releases 1.0, 1.2 and 1.3 stand in the [release notes](doc/release_notes.rst); signoff_16 gave them
-again, and those of 1.4 and 1.1 above too. Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and
+The figures of releases 1.0, 1.2 and 1.3 stand in the [release notes](doc/release_notes.rst); signoff_18 gave them
+again, and those of 1.5, 1.4 and 1.1 above too. Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and
 IR drop rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each
-register file, scaled by 888.8 / 800 for releases 1.2 to 1.5): those figures are estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each run that
+register file, scaled by 888.8 / 800 for releases 1.2 to 1.6, and release 1.6's own 2.78 mW for each 64x256
+SRAM at 800 ps): those figures are estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each run that
 decided something, and the known limits of the tests in [doc/verification.rst](doc/verification.rst).
 
 ## Releases and their sources
 
-All six releases are built from one checkout.
+All seven releases are built from one checkout.
 
 | release | made from | built by |
 |---|---|---|
@@ -129,8 +168,9 @@ All six releases are built from one checkout.
 | 1.1 | the 1.0 sources changed by `eco/release_1.1.patch` (RTL, testbench, model, run list), copied into `build/release_1.1/`, and the 1.0 routed layout changed by the ECO stages of `eco/` | `make release-1.1 synth-1.1 eco1-layout handoff-1.1`, signed by `signoff/lic_engine_eco1.toml`; views in `views/1.1/` |
 | 1.2 | release 1.1's sources, copied into `build/release_1.2/` with a design description at 0.8 ns (`grade/design.py`), the constraints at 800 ps in `grade/constraints/`, and release 1.0's layout stages with the settings of `grade/layout/` (`grade/layout.mk`), into `build/grade/` | `make release-1.2 synth-1.2 layout-1.2 handoff-1.2`, signed by `signoff/lic_engine_1g25.toml`; views in `views/1.2/` |
 | 1.3 | release 1.2's sources changed by `eco13/release_1.3.patch` (RTL, testbench, model, case generator, the `holds` case), copied into `build/release_1.3/`, and release 1.2's routed layout changed in its wiring by the ECO stages of `eco13/` (`eco13/edits.txt`), into `build/eco13/` | `make release-1.3 synth-1.3 eco13-timing handoff-1.3`, signed by `signoff/lic_engine_1g25_eco1.toml`; views in `views/1.3/` |
-| 1.5 | release 1.4's sources changed by `compact/release_1.5.patch` (the gate-closed assertions), copied into `build/release_1.5/` with a design description that names release 1.5's settings, synthesized by release 1.4's script, and laid out by release 1.4's layout make with the settings of `compact/layout/` (`compact/layout.mk`), into `build/compact/` | `make release-1.5 synth-1.5 layout-1.5 handoff-1.5`, signed by `signoff/lic_engine_1g25_compact.toml`; views in `views/1.5/` |
 | 1.4 | release 1.3's sources changed by `lp/release_1.4.patch` (RTL with the clock gates and their assertions, testbench trials and their cases), copied into `build/release_1.4/` with a design description at 0.8 ns (`lp/design.py`), synthesized by `tools/lp/`, and laid out by release 1.0's stages with the settings and clock-tree hooks of `lp/layout/` (`lp/layout.mk`), into `build/lp/` | `make release-1.4 synth-1.4 layout-1.4 handoff-1.4`, signed by `signoff/lic_engine_1g25_lp.toml`; views in `views/1.4/` |
+| 1.5 | release 1.4's sources changed by `compact/release_1.5.patch` (the gate-closed assertions), copied into `build/release_1.5/` with a design description that names release 1.5's settings, synthesized by release 1.4's script, and laid out by release 1.4's layout make with the settings of `compact/layout/` (`compact/layout.mk`), into `build/compact/` | `make release-1.5 synth-1.5 layout-1.5 handoff-1.5`, signed by `signoff/lic_engine_1g25_compact.toml`; views in `views/1.5/` |
+| 1.6 | release 1.5's sources changed by `sram/release_1.6.patch` (the CDF store in two SRAMs, the copy stage, the bank gates and the assertions), copied into `build/release_1.6/` with a design description that names release 1.6's settings and constraints (`sram/constraints/`), synthesized by release 1.4's script with the SRAM's Liberty, and laid out by release 1.4's layout make with the settings and patched script copies of `sram/layout/` (`sram/layout.mk`), into `build/sram/` | `make release-1.6 synth-1.6 layout-1.6 handoff-1.6`, signed by `signoff/lic_engine_1g25_sram.toml`; views in `views/1.6/` |
 
 To rebuild release 1.0 alone, run `make signoff-1.0` (or `make route handoff` for the layout and views without the
 sign-off). Its sources are unchanged since 1.0 was signed, so the routed DEF, netlist and SPEF come out byte for
@@ -142,8 +182,11 @@ metal-only stages. Release 1.2's frozen table compares it with release 1.1's ECO
 builds that layout first, and release 1.3's compares it with release 1.2's layout, which `make signoff-1.3` builds
 first. Release 1.4's frozen table compares its outline, ports, pins and pin order with release 1.3's layout, so
 `make signoff-1.4` builds release 1.2's layout and 1.3's ECO first. Release 1.5's frozen table compares its ports and
-pin order with release 1.4's layout, so `make signoff-1.5` builds that layout first. The [power document](doc/power.rst)
-gives 1.4's plan, its pricing before layout and its measured power, and 1.5's power beside it.
+pin order with release 1.4's layout, so `make signoff-1.5` builds that layout first, and release 1.6's frozen table
+compares its outline, ports, pins and pin order with release 1.4's layout without its quarter files
+(`make frozen-start-1.6`). The [power document](doc/power.rst)
+gives 1.4's plan, its pricing before layout and its measured power, 1.5's power beside it, and 1.6's pricing,
+estimates and measured power against 1.4's.
 
 ## Documents
 
@@ -154,16 +197,17 @@ gives 1.4's plan, its pricing before layout and its measured power, and 1.5's po
 - [Release 1.1 ECO](doc/eco.rst): the change, its sources, the ECO stages, targets and spare cells
 - [Release 1.2, the 1.25 GHz grade](doc/grade.rst): budgets at 800 ps, the timing of 1.1's layout at 800 ps, the plan of fixes, the layouts and their spare cells
 - [Release 1.3 ECO](doc/eco13.rst): the held pixel as a metal-only change of 1.2, its plan, nets, masks and stages
-- [Power of releases 1.4 and 1.5](doc/power.rst): release 1.3's power by category and unit, the pricing of each clock gate, 1.4's measured power, the estimate before routing, the macro clock latency, the idle power of 1.3 and 1.4, and 1.5's power with its estimate before routing
+- [Power of releases 1.4 to 1.6](doc/power.rst): release 1.3's power by category and unit, the pricing of each clock gate, 1.4's measured power, the estimate before routing, the macro clock latency, the idle power of 1.3 and 1.4, 1.5's power with its estimate before routing, and 1.6's pricing, estimates and power by category
 - [Design review](doc/design_review.rst): the review of the plan and of later changes, each fault with its test
 - [Verification](doc/verification.rst): reference model, bench runs, vector format and the project's own checks
 - [Integration notes](doc/integration.rst): hand-off views, outline, pins, power, clocks and scan
-- [Release notes](doc/release_notes.rst): releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their signing runs, targets, view sums and known limits
+- [Release notes](doc/release_notes.rst): releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their signing runs, targets, view sums and known limits
 - [Tools](tools/README.rst): the synthesis, layout, simulation and equivalence tools, their versions and steps, and
   [tools/eco](tools/eco/README.rst) for the steps of release 1.1 and the synthesis warnings, and
   [tools/grade](tools/grade/README.rst) for the steps of release 1.2, [tools/eco13](tools/eco13/README.rst) for
-  those of release 1.3, [tools/lp](tools/lp/README.rst) for those of release 1.4, and
-  [tools/compact](tools/compact/README.rst) for those of release 1.5
+  those of release 1.3, [tools/lp](tools/lp/README.rst) for those of release 1.4,
+  [tools/compact](tools/compact/README.rst) for those of release 1.5, and [tools/sram](tools/sram/README.rst) for
+  those of release 1.6
 
 ## Building
 
@@ -174,7 +218,7 @@ ends in SIGNOFF PASS signs that release off.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: the model round trip and sign-off lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, both synthesis runs with their warnings against the list, release 1.0's placement with its floorplan checks, equivalence of the placed netlist and the early sign-off of the placed layout, release 1.2's constraints check, lock and design checks, synthesis and placement with the drop at placement and its early sign-off, release 1.3's model round trip and lock, design, bench, coverage and mutant checks, release 1.4's model round trip, lock, design, bench, coverage and mutant checks, synthesis with its clock gates and its warnings against 1.4's list, and release 1.5's model round trip and lock, design, bench, coverage and mutant checks |
+| `make ci` | the test command: the model round trip and sign-off lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, both synthesis runs with their warnings against the list, release 1.0's placement with its floorplan checks, equivalence of the placed netlist and the early sign-off of the placed layout, release 1.2's constraints check, lock and design checks, synthesis and placement with the drop at placement and its early sign-off, release 1.3's model round trip and lock, design, bench, coverage and mutant checks, release 1.4's model round trip, lock, design, bench, coverage and mutant checks, synthesis with its clock gates and its warnings against 1.4's list, and the model round trip and lock, design, bench, coverage and mutant checks of releases 1.5 and 1.6 |
 | `make synth` | synthesized netlist of release 1.0 in `build/synth/` |
 | `make place`, `make route` | release 1.0's layout to placement, or to the routed DEF and GDS, in `build/layout/` |
 | `make release-1.1`, `make synth-1.1` | the patched copy of release 1.1 in `build/release_1.1/`, and its synthesis in `build/eco1/synth/` |
@@ -186,12 +230,15 @@ ends in SIGNOFF PASS signs that release off.
 | `make release-1.5`, `make synth-1.5`, `make place-1.5`, `make layout-1.5` | release 1.5's copy in `build/release_1.5/`, its synthesis, and its layout in the smaller L to placement or to the routed DEF and GDS, in `build/compact/` |
 | `make netlist-1.5`, `make idle-assertions-1.5` | 1.5's synthesized netlist against 1.4's, and the idle run of 1.5's RTL with the gate-closed assertions |
 | `make power-placed-1.5`, `make power-grt-1.5`, `make power-estimates-1.5`, `make congestion-1.5` | 1.5's workload power before routing, and the global-route usage of the south pin window of 1.4 and 1.5 |
+| `make release-1.6`, `make synth-1.6`, `make place-1.6`, `make layout-1.6` | release 1.6's copy in `build/release_1.6/`, its synthesis, and its layout to placement or to the routed DEF and GDS, in `build/sram/` |
+| `make synth-compare-1.6`, `make check-synth-warnings-1.6`, `make idle-assertions-1.6`, `make scan-assertions-1.6` | 1.6's synthesis against 1.4's, its warnings against its own list, and the idle and scan-enable runs of 1.6's RTL with the assertions live |
+| `make power-placed-1.6`, `make power-grt-1.6`, `make congestion-1.6`, `make frozen-start-1.6`, `make lef-1.6` | 1.6's workload power before routing, the global-route usage before each SRAM's pins, the frozen check's start, and the abstract against 1.4's |
 | `make idle-power`, `make power-placed-1.4`, `make power-grt-1.4`, `make power-estimates-1.4` | the project's own power runs: the idle power of releases 1.3 and 1.4, and 1.4's workload power before routing against the routed figure |
 | `make macro-clocks-1.4`, `make timing-1.4-at-1.1` | the clock latency of each macro pin against its neighbouring registers at SS and FF, and 1.4's layout timed under release 1.1's constraints |
-| `make signoff` | the six releases from a clean checkout, each with its whole sign-off and the project's own checks, then holds each release's routed DEF, netlist and SPEF to the sums of its release run, and fails unless they are equal and every release ends in SIGNOFF PASS; `make signoff-1.0` to `make signoff-1.5` do one |
+| `make signoff` | the seven releases from a clean checkout, each with its whole sign-off and the project's own checks, then holds each release's routed DEF, netlist and SPEF to the sums of its release run, and fails unless they are equal and every release ends in SIGNOFF PASS; `make signoff-1.0` to `make signoff-1.6` do one |
 | `make check-reproduced` | the routed DEF, netlist and SPEF of each release in the build folder against the SHA-256 sums of its release run, in `runs/release_sums.sha256` |
-| `make handoff`, `make handoff-1.1` to `make handoff-1.5` | the hand-off views in `build/handoff/`, `build/eco1/handoff/`, `build/grade/handoff/`, `build/eco13/handoff/`, `build/lp/handoff/` and `build/compact/handoff/`; `make views` and `make views-1.1` to `make views-1.5` copy the small ones into `views/` and `views/1.1/` to `views/1.5/` |
-| `make own-checks`, `make own-checks-1.1` to `make own-checks-1.5` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift, hand-off views) on each layout; 1.1 to 1.4 add the comparison of their abstract with the release before, and 1.5 checks its new abstract against its own outline (`make check-views-1.5`) |
+| `make handoff`, `make handoff-1.1` to `make handoff-1.6` | the hand-off views in `build/handoff/`, `build/eco1/handoff/`, `build/grade/handoff/`, `build/eco13/handoff/`, `build/lp/handoff/`, `build/compact/handoff/` and `build/sram/handoff/`; `make views` and `make views-1.1` to `make views-1.6` copy the small ones into `views/` and `views/1.1/` to `views/1.6/` |
+| `make own-checks`, `make own-checks-1.1` to `make own-checks-1.6` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift, hand-off views) on each layout; 1.1 to 1.4 add the comparison of their abstract with the release before, 1.5 checks its new abstract against its own outline (`make check-views-1.5`), and 1.6 compares its abstract with 1.4's outside the M8 supply straps (`make lef-1.6`) |
 | `make stage-report` | the latency and stage-balance report of the routed layout, `build/checks/stage_report.txt` |
 | `make cases`, `make model-test` | regenerate the bench vectors, and round-trip them through the model's decoder |
 

@@ -264,10 +264,11 @@ from its first pixel.
 
 Both resets together, as at power-up, combine the two columns. The registers take their defaults, so the engine
 takes no pixel until you write a valid configuration and set ``CTRL.ENABLE``, and the core clears its stores
-after its own reset ends. You can release the two pins in either order. With release 1.1, pull ``apb_rst_n`` low
-first, or both together, and keep ``core_rst_n`` low until ``apb_rst_n`` has been low for four ``apb_clk`` edges. The core starts an image only with a copy
-of the configuration made after its own reset, and a write applies to every image whose first pixel is accepted
-16 ``apb_clk`` cycles or more after the write completes (interface specification, section Configuration).
+after its own reset ends. You can release the two pins in either order. Pull ``apb_rst_n`` low first, or both
+together, and keep ``core_rst_n`` low until ``apb_rst_n`` has been low for four ``apb_clk`` edges. The core starts
+an image only with a copy of the configuration made after its own reset, and a write applies to every image whose
+first pixel is accepted 16 ``apb_clk`` cycles or more after the write completes (interface specification, section
+Configuration).
 
 Power
 -----

@@ -3,11 +3,11 @@ lic_engine interface specification
 
 This page specifies what you see at the ports and registers of ``lic_engine``, fully enough to verify the block
 from it. The coding itself is in the block specification. It describes release 1.3, the 1.25 GHz part whose
-held pixel waits for a usable configuration (see `Held pixel`_), and releases 1.4 and 1.5, which have its function
-bit for bit. The lic_engine release 1.1 interface
-specification describes releases 1.1 and 1.2, which discard that pixel when the configuration is not usable, and
-differs from this one only there and in ``STATUS.IDLE``. The lic_engine release 1.0 interface specification
-differs from that one in how ``ERRORS`` and the status snapshot behave around an APB reset.
+held pixel waits for a usable configuration (see `Held pixel`_), and releases 1.4, 1.5 and 1.6, which have its
+function bit for bit. The lic_engine release 1.1 interface specification describes releases 1.1 and 1.2, which
+discard that pixel when the configuration is not usable, and differs from this one only there and in
+``STATUS.IDLE``. The lic_engine release 1.0 interface specification differs from that one in how ``ERRORS`` and
+the status snapshot behave around an APB reset.
 
 Ports
 -----
@@ -116,7 +116,7 @@ listed read as 0 and ignore writes.
      - ``STATUS``
      - RO
      - .
-     - bit 0 ``VALID``: the configuration registers hold a valid set. Bit 1 ``IDLE``: the core is between images, or holds a pixel that waits for a usable configuration (snapshot)
+     - bit 0 ``VALID``: the configuration registers hold a valid set. Bit 1 ``IDLE``: 1 while the core waits for a start-of-image marker and holds no pixel, or holds one that waits for a usable configuration, and 0 during an image, its flush round and a store clear (snapshot)
    * - 0x044
      - ``ERRORS``
      - W1C
@@ -186,7 +186,7 @@ register, and ``s_axis_tready`` stays low, until the engine releases it as the f
 * A core reset clears the held pixel. It is lost, and no ``DROP`` is set for it or for the pixels after it, which
   the engine drops silently until the next start-of-image marker, as after any core reset.
 * An APB reset returns the registers to their reset values, whose ``CTRL.ENABLE`` is clear, but the core keeps
-  its last copy until its first copy of an answer taken after the registers reset. That copy comes at most 4
+  its last copy until its first copy of an answer taken after the registers reset. That copy comes at most 8
   ``apb_clk`` cycles plus 4 ``core_clk`` cycles after ``apb_rst_n`` falls. A pixel whose image has already taken
   a usable copy is released as usual. A pixel that waits is released by a copy from before the reset only if that
   copy reaches the core within this window, and otherwise waits until a write after the reset makes the
@@ -199,10 +199,10 @@ Status
 snapshot refreshed continuously the same way. An event in the core shows in the registers within 16 ``apb_clk``
 cycles, except across an APB reset (see `Error events and resets`_). ``BYTESn`` counts the bytes of stripe
 ``n``'s stream that the packer has written into its output FIFO since the stripe's first pixel of its current
-image, and after that stream's last word it holds the total.
-``IMAGES`` counts images whose every stripe has flushed. An error bit is set when the snapshot shows a new event
-of its kind, and a write of 1 clears it. When a write of 1 and a new event of the same kind meet in one cycle,
-the bit stays set.
+image, and after that stream's last word it holds the total. A stripe that codes no pixel of an image keeps the
+total of its last stream. ``IMAGES`` counts every image that closes, early closes included, at the end of its
+flush round. An error bit is set when the snapshot shows a new event of its kind, and a write of 1 clears it. When
+a write of 1 and a new event of the same kind meet in one cycle, the bit stays set.
 
 Error bits:
 
@@ -310,7 +310,10 @@ core reset alone, while APB runs                           the registers keep th
 APB reset alone, while the core runs                       the registers return to their reset values. The
                                                            core finishes the image in progress with its own
                                                            copy and then, seeing ``CTRL.ENABLE`` clear, accepts
-                                                           no further pixel
+                                                           no further pixel. An image whose first pixel is
+                                                           accepted up to 8 ``apb_clk`` cycles plus 5
+                                                           ``core_clk`` cycles after ``apb_rst_n`` falls can
+                                                           still take the configuration from before the reset
 an APB access that meets the APB reset                     the access waits with ``apb_pready`` low until the
                                                            port leaves reset, then completes once, after the
                                                            registers took their reset values. A write that

@@ -53,8 +53,9 @@ The port follows AXI4-Stream. A transfer completes at a ``core_clk`` edge with `
 in the order given by the block specification, section "Images, stripes and pixel order": in the slot of the
 pixel's stripe while an image runs, and in slot-0 cycles while the engine waits for a start-of-image marker. It is
 low during a clear, while the output holds the pipeline, while the engine holds a pixel that closed an image early,
-and while the configuration is disabled or invalid between images. The DMA must keep a pixel stable while it
-offers it, as AXI4-Stream requires.
+and while the configuration is disabled or invalid between images. When the configuration is not usable at the
+edge that takes a pixel that closes an image early, the engine discards that pixel and drops the rest of the new
+image with ``DROP`` set. The DMA must keep a pixel stable while it offers it, as AXI4-Stream requires.
 
 Compressed stream
 -----------------
@@ -113,7 +114,7 @@ listed read as 0 and ignore writes.
      - ``STATUS``
      - RO
      - .
-     - bit 0 ``VALID``: the configuration registers hold a valid set. Bit 1 ``IDLE``: the core is between images (snapshot)
+     - bit 0 ``VALID``: the configuration registers hold a valid set. Bit 1 ``IDLE``: 1 while the core waits for a start-of-image marker and holds no pixel, and 0 during an image, its flush round and a store clear (snapshot)
    * - 0x044
      - ``ERRORS``
      - W1C
@@ -164,10 +165,10 @@ Status
 snapshot refreshed continuously the same way. An event in the core shows in the registers within 16 ``apb_clk``
 cycles, except across an APB reset (see `Error events and resets`_). ``BYTESn`` counts the bytes of stripe
 ``n``'s stream that the packer has written into its output FIFO since the stripe's first pixel of its current
-image, and after that stream's last word it holds the total.
-``IMAGES`` counts images whose every stripe has flushed. An error bit is set when the snapshot shows a new event
-of its kind, and a write of 1 clears it. When a write of 1 and a new event of the same kind meet in one cycle,
-the bit stays set.
+image, and after that stream's last word it holds the total. A stripe that codes no pixel of an image keeps the
+total of its last stream. ``IMAGES`` counts every image that closes, early closes included, at the end of its
+flush round. An error bit is set when the snapshot shows a new event of its kind, and a write of 1 clears it. When
+a write of 1 and a new event of the same kind meet in one cycle, the bit stays set.
 
 Error bits:
 
@@ -267,7 +268,10 @@ core reset alone, while APB runs                           the registers keep th
 APB reset alone, while the core runs                       the registers return to their reset values. The
                                                            core finishes the image in progress with its own
                                                            copy and then, seeing ``CTRL.ENABLE`` clear, accepts
-                                                           no further pixel
+                                                           no further pixel. An image whose first pixel is
+                                                           accepted up to 8 ``apb_clk`` cycles plus 5
+                                                           ``core_clk`` cycles after ``apb_rst_n`` falls can
+                                                           still take the configuration from before the reset
 an APB access that meets the APB reset                     the access waits with ``apb_pready`` low until the
                                                            port leaves reset, then completes once, after the
                                                            registers took their reset values. A write that

@@ -986,8 +986,9 @@ Known limits
 * The error window run does not compare its images word for word and leaves the snapshot bounds of
   ``STATUS.IDLE``, ``IMAGES`` and ``BYTESn`` unchecked. ``DROP`` has fewer trials than the other kinds
   (verification, section Release 1.1).
-* A start-of-image marker that closes an image while the configuration copy is disabled drops the held pixel, and
-  the pixels after it set ``DROP``. Neither specification states this.
+* A start-of-image marker that closes an image while the configuration is not usable discards the held pixel, and
+  the engine drops the rest of the new image with ``DROP`` set (release 1.1 interface specification, section
+  Pixel stream).
 * The ECO's cone patch compares functions by random patterns. The sign-off's equivalence check proves the ECO
   netlist equal to the synthesized 1.1 netlist. The ECO stages add and remove no register.
 * The east arm of the L holds two groups of spare cells only, because the bias macros fill it.

@@ -342,9 +342,9 @@ Context state of one image must not reach the next. Each word of the bias store,
 ternary CDF store carries the 8-bit tag of the image that wrote it. Images get tags 1 to 255 in turn, and a word
 whose tag differs from the pixel's image tag reads as the initial state. A clear writes every word of the three
 stores with tag 0 and the initial state. A clear runs after each core reset, and before an image that would take
-tag 1 again after tag 255. It starts 16 advancing cycles after the last token of the previous image entered the
-pipeline (after a core reset, 16 cycles after the reset ends), when that image has passed its last store write,
-takes 1,728 cycles (the bias store, both banks together), and holds ``s_axis_tready`` low meanwhile.
+tag 1 again after tag 255. It starts 16 advancing cycles after the last slot of the previous image's flush round
+(after a core reset, 16 cycles after the reset ends), when that image has passed its last store write, takes
+1,728 cycles (the bias store, both banks together), and holds ``s_axis_tready`` low meanwhile.
 
 Memories
 --------
@@ -484,7 +484,9 @@ because the default configuration is disabled.
 Scan shifts at 100 MHz on eight chains. Chains 0 to 6 hold ``core_clk`` registers and chain 7 the ``apb_clk``
 registers, so no chain crosses domains. ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` holds the
 clock gates open. With ``scan_mode`` high and ``scan_en`` low the block works as in functional use, except that
-each reset pin acts on its domain directly, without the synchronizer's delay.
+each reset pin is both the port reset and the logic's reset of its domain, so ports and logic are in reset together
+from the first edge after the pin falls to the first edge after it rises, without the synchronizer's delay or the
+port reset's one-cycle lead.
 
 Status handshake
 ^^^^^^^^^^^^^^^^
@@ -530,11 +532,14 @@ set when B >= W, so it does when E >= W - 3 T, and it clears the bit when E < W 
 The configuration direction has no reset on the APB side: the APB side answers every request, loading the
 holding register from the registers at the answering edge, whatever its reset. The registers take their reset
 values at edge 4 after ``apb_rst_n`` falls, or at edge 3 when the synchronizer acts one edge early, so an answer at
-that edge or before carries the set from before the reset, and every later answer the reset values. The core
-copies an answer once the acknowledge has passed its synchronizer, at the third or fourth ``core_clk`` edge after
-the answering edge. A copy taken more than 4 T + 4 Tc after the fall therefore holds the reset values, with
-``CTRL.ENABLE`` clear. A pixel held by an early close that waits for a usable configuration (release 1.3) is
-released by a copy from before the reset only if that copy reaches the core before then.
+that edge or before carries the set from before the reset, and every later answer the reset values. The APB side
+answers the core's requests 3 or 4 ``apb_clk`` cycles apart, and the first answer with the reset values comes by
+edge 8. The core copies an answer once the acknowledge has passed its synchronizer, at the third or fourth
+``core_clk`` edge after the answering edge. A copy taken more than 8 T + 4 Tc after the fall therefore holds the
+reset values, with ``CTRL.ENABLE`` clear. A pixel held by an early close that waits for a usable configuration
+(release 1.3) is released by a copy from before the reset only if that copy reaches the core before then. Because
+``s_axis_tready`` is registered, an image start takes the copy from the cycle before, and no image starts with
+the set from before the reset later than 8 T + 5 Tc after the fall.
 
 A core reset clears the counts and the pending events from edge 4 after ``core_rst_n`` falls, and an answer at
 that edge still carries the old counts. That edge comes more than 2 Tc after the fall even when the synchronizer

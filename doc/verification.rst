@@ -1031,8 +1031,8 @@ Limits of the release 1.1 tests
   then, and has no trials of an image after both resets. The case of a core reset that falls less than 5 periods
   after the APB reset rises has one to three trials a kind.
 * When a start-of-image marker closes an image while the configuration copy is disabled, the held pixel is
-  dropped and the pixels after it set ``DROP``. Neither specification states this. The error window run avoids
-  it.
+  dropped and the pixels after it set ``DROP`` (release 1.1 interface specification, Pixel stream). The error
+  window run avoids it.
 * The windows allow one extra cycle for each synchronizer, and the torn-copy limit (an ``apb_clk`` period above
   four ``core_clk`` periods) is derived, not simulated. No run checks the power-up order that the interface
   specification asks of the resets from a random start of the whole design.
@@ -1510,8 +1510,8 @@ the RTL, whatever the number of stripes and at image starts and ends:
   token moves.
 * A binary-mode token reads and writes the ternary file and neither bank.
 * The clear writes both banks in one cycle, and no token reads or writes in a clear cycle (``a_clear_alone``),
-  because the clear starts 16 advancing cycles after the last token of the previous image entered the pipeline,
-  two cycles after that token's write in cycle 14.
+  because the clear starts 16 advancing cycles after the last slot of the previous image's flush round (block
+  specification, Image tags and clears), after the last token's write in cycle 14.
 
 ``a_bank_single_port`` checks the result in every bench run, and the fault ``write_back_in_13``, which writes back
 from the ``s12`` registers in cycle 13 as release 1.5 did, fails 10 of the 12 runs with it. The two runs that pass

@@ -191,7 +191,7 @@ estimates and measured power against 1.4's.
 ## Documents
 
 - [Block specification](doc/specification.rst): coding rules, memories, pipeline, clocks, floorplan and budgets
-- [Interface specification](doc/interface.rst): ports, registers, resets and what happens when requests meet, releases 1.3 to 1.5
+- [Interface specification](doc/interface.rst): ports, registers, resets and what happens when requests meet, releases 1.3 to 1.6
 - [Interface specification of release 1.1](doc/interface_1.1.rst): the same for releases 1.1 and 1.2, which discard the held pixel
 - [Interface specification of release 1.0](doc/interface_1.0.rst): the same for release 1.0
 - [Release 1.1 ECO](doc/eco.rst): the change, its sources, the ECO stages, targets and spare cells

@@ -38,18 +38,22 @@ layout_check = set -o pipefail; $(call require_file,$(CHECK_LAYOUT_VARS),$(2)); 
 
 .PHONY: own-checks $(addprefix check-,$(OWN_CHECKS))
 
+# A check that passes with a miss that signoff/pending lists leaves CHECK.listed in the checks folder
 own-checks:
-	@passed=0; failed=0; \
+	@passed=0; listed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own checks: $$check"; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check; then \
-	    passed=$$((passed + 1)); \
-	  else \
+	  if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check; then \
 	    failed=$$((failed + 1)); \
 	    echo "own checks: $$check failed"; \
+	  elif [ -f $(CHECKS_DIR)/$$check.listed ]; then \
+	    listed=$$((listed + 1)); \
+	    echo "own checks: $$check missed, listed in signoff/pending"; \
+	  else \
+	    passed=$$((passed + 1)); \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$listed listed misses, $$failed failed"; \
 	test $$failed -eq 0
 
 $(CHECKS_DIR):
@@ -60,16 +64,33 @@ $(CHECKS_DIR):
 # high
 LATENCY_RUNS = "+case=workload" "+case=binary" "+case=noise +ready_pct=30 +seed=2" "+case=wide" \
   "+case=stripes +ready_pct=60 +seed=3" "+case=stall +valid_pct=70 +ready_pct=50 +seed=10" \
-  "+case=holds +ready_pct=15 +seed=5" "+case=tagwrap" "+case=stripes +scan_mode"
+  "+case=holds +ready_pct=15 +seed=5" "+case=early_close +cases=$(LATENCY_CASES)" "+case=tagwrap" \
+  "+case=stripes +scan_mode"
+
+# The early-close case comes from the release's model, beside its bench cases
+LATENCY_MODEL = $(dir $(patsubst %/,%,$(dir $(CASES_DIR))))model
+LATENCY_CASES = $(CHECKS_DIR)/cases
+
+# Every release misses the limit in the pixels that an early close holds, which signoff/pending lists, so the
+# verdict passes that miss alone and writes it to latency.listed for the summary of the own checks.
+LATENCY_PENDING_KEY = latency-held-pixel
 
 check-latency: | $(CHECKS_DIR)
 	@$(call require_hook,sim_zero_start,latency)
+	@rm -f $(CHECKS_DIR)/latency.listed
 	@printf '%s\n' $(CHECK_RTL_FILES) $(MACRO_MODELS) $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  scripts/engine_harness.sv > $(CHECKS_DIR)/latency.f
-	@set -o pipefail; for run in $(LATENCY_RUNS); do \
+	@rm -rf $(LATENCY_CASES)
+	@$(PYTHON) scripts/latency_cases.py --model $(LATENCY_MODEL) --out $(LATENCY_CASES)
+	@for run in $(LATENCY_RUNS); do \
 	  echo "latency run: $$run"; \
-	  $(CHECK_PIN) $(call sim_zero_start,$(CHECKS_DIR)/latency.f,engine_harness) $$run +check=latency +cases=$(CASES_DIR) || exit 1; \
+	  case "$$run" in *+cases=*) cases= ;; *) cases=+cases=$(CASES_DIR) ;; esac; \
+	  $(CHECK_PIN) $(call sim_zero_start,$(CHECKS_DIR)/latency.f,engine_harness) $$run +check=latency $$cases; \
+	  echo "latency run status: $$?"; \
 	done 2>&1 | tee $(CHECKS_DIR)/latency.log
+	@status=0; $(PYTHON) scripts/latency_verdict.py $(CHECKS_DIR)/latency.log --pending signoff/pending \
+	  --key $(LATENCY_PENDING_KEY) --listed $(CHECKS_DIR)/latency.listed > $(CHECKS_DIR)/latency.verdict || status=1; \
+	  cat $(CHECKS_DIR)/latency.verdict; exit $$status
 
 # Worst path into each stage's registers at the slow corner
 check-stage-balance: | $(CHECKS_DIR)

@@ -264,9 +264,10 @@ module engine_harness;
     end
   end
 
-  // Latency from the coded entry of a pixel to the range coder's registers of cycle 17
-  // A pixel is timed from its transfer, or from its release if the ingest held it. Cycles are counted at every
-  // core_clk edge and, separately, at every edge that advances the pipeline.
+  // Latency from the transfer of a pixel to the range coder's registers of cycle 17
+  // A pixel that closes an image early is held and coded at its release, yet it is timed from its transfer like
+  // every other pixel. Cycles are counted at every core_clk edge and, separately, at every edge that advances the
+  // pipeline.
   localparam int KINDS = 8;
   localparam int MODES = 4;
   localparam string KIND_NAMES [KINDS] = '{"stream-start", "first-line", "second-line", "first-column",
@@ -301,8 +302,12 @@ module engine_harness;
   } tally_t;
 
   stamp_t entered [$];
+  stamp_t held_transfer;
+  bit held_stamped = 1'b0;
   bit binary_mode [$];
   tally_t tallies [KINDS][MODES];
+  tally_t held_tally = '{0, 1 << 30, 0, 1 << 30, 0};
+  tally_t other_tally = '{0, 1 << 30, 0, 1 << 30, 0};
   int advancing_edges = 0;
   int held_edges = 0;
   int timed = 0;
@@ -381,14 +386,27 @@ module engine_harness;
     now.kinds = '0;
     now.depth = 0;
 
-    // Stamp each pixel as it enters
+    // Keep the stamp of a transfer that is not coded at once, which the ingest may hold and release later
     if (s_axis_tvalid && s_axis_tready === 1'b1 && dut.u_ingest.after.coded !== 1'b1) begin
       not_coded++;
+      held_transfer = now;
+      held_stamped = 1'b1;
     end
+
+    // Stamp each pixel as it enters, a released one with its transfer's edge
     if (dut.u_ingest.advance_q === 1'b1 && dut.u_ingest.after.coded === 1'b1) begin
-      now.kinds = pixel_kinds();
-      now.depth = int'(dut.u_ingest.image_depth_q);
-      entered.push_back(now);
+      start = now;
+      start.kinds = pixel_kinds();
+      start.depth = int'(dut.u_ingest.image_depth_q);
+      if (start.kinds[KIND_RELEASED]) begin
+        if (!held_stamped) begin
+          $fatal(1, "%s: a pixel was released that was never transferred (cycle %0d)", case_name, core_cycle);
+        end
+        start.core = held_transfer.core;
+        start.advancing = held_transfer.advancing;
+        held_stamped = 1'b0;
+      end
+      entered.push_back(start);
     end
 
     // Carry the coding mode from the CDF store to the coder
@@ -411,6 +429,11 @@ module engine_harness;
       advancing_min = advancing_latency < advancing_min ? advancing_latency : advancing_min;
       advancing_max = advancing_latency > advancing_max ? advancing_latency : advancing_max;
       timed++;
+      if (start.kinds[KIND_RELEASED]) begin
+        held_tally = add_latency(held_tally, core_latency, advancing_latency);
+      end else begin
+        other_tally = add_latency(other_tally, core_latency, advancing_latency);
+      end
       timed_first += dut.u_range_coder.s16_first === 1'b1;
       timed_binary += binary;
 
@@ -485,8 +508,18 @@ module engine_harness;
     $display("%s: %0d pixels timed (%0d first of a stripe, %0d in binary mode), %0d transfers not coded at once",
              case_name, timed, timed_first, timed_binary, not_coded);
     $display("%s: pipeline held in %0d of %0d cycles after the reset pin rose", case_name, held_edges, core_cycle);
-    $display("%s: latency %0d to %0d core cycles, %0d to %0d advancing cycles (limit %0d, fixed)", case_name,
-             core_min, core_max, advancing_min, advancing_max, LATENCY_LIMIT);
+    $display("%s: latency %0d to %0d core cycles, %0d to %0d advancing cycles from acceptance (limit %0d, fixed)",
+             case_name, core_min, core_max, advancing_min, advancing_max, LATENCY_LIMIT);
+    if (held_tally.count > 0) begin
+      $display("%s: held pixels %0d, latency %0d to %0d core cycles, %0d to %0d advancing cycles from acceptance",
+               case_name, held_tally.count, held_tally.core_min, held_tally.core_max, held_tally.advancing_min,
+               held_tally.advancing_max);
+    end else begin
+      $display("%s: held pixels 0", case_name);
+    end
+    $display("%s: other pixels %0d, latency %0d to %0d core cycles, %0d to %0d advancing cycles from acceptance",
+             case_name, other_tally.count, other_tally.core_min, other_tally.core_max, other_tally.advancing_min,
+             other_tally.advancing_max);
     $display("%s: scan_mode %0d", case_name, scan_mode);
     for (int kind = 0; kind < KINDS; kind++) begin
       for (int mode = 0; mode < MODES; mode++) begin
@@ -498,20 +531,30 @@ module engine_harness;
         end
       end
     end
+    // Judge every pixel together, and name the held pixels when they alone miss the limit or the fixed figure
     miss = 1'b0;
     if (timed == 0 || timed != pixels_offered - held_at_stop || entered.size() != 0) begin
-      $display("%s: %0d pixels sent, %0d held at the stop, %0d timed, %0d never reached cycle 17", case_name,
+      $display("%s: miss: %0d pixels sent, %0d held at the stop, %0d timed, %0d never reached cycle 17", case_name,
                pixels_offered, held_at_stop, timed, entered.size());
       miss = 1'b1;
     end
-    if (advancing_max > LATENCY_LIMIT || advancing_min != advancing_max) begin
+    if (other_tally.advancing_max > LATENCY_LIMIT || other_tally.advancing_min != other_tally.advancing_max) begin
+      $display("%s: miss: pixels not held take %0d to %0d advancing cycles", case_name, other_tally.advancing_min,
+               other_tally.advancing_max);
+      miss = 1'b1;
+    end else if (advancing_max > LATENCY_LIMIT || advancing_min != advancing_max) begin
+      $display("%s: miss held: %0d held pixels take %0d to %0d advancing cycles from acceptance, the others %0d",
+               case_name, held_tally.count, held_tally.advancing_min, held_tally.advancing_max,
+               other_tally.advancing_max);
       miss = 1'b1;
     end
-    if (ready_pct == 100 && (core_min != advancing_min || core_max != advancing_max)) begin
-      $display("%s: the pipeline held although the output was always ready", case_name);
+    if (ready_pct == 100 && (other_tally.core_min != other_tally.advancing_min ||
+                             other_tally.core_max != other_tally.advancing_max)) begin
+      $display("%s: miss: the pipeline held although the output was always ready", case_name);
       miss = 1'b1;
     end
     if (miss) begin
+      $display("latency %s: FAIL", case_name);
       $fatal(1, "latency %s: FAIL", case_name);
     end
     $display("latency %s: PASS", case_name);

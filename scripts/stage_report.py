@@ -33,7 +33,11 @@ HELD = re.compile(r"^(\w+): pipeline held in (\d+) of (\d+) cycles")
 RANGE = re.compile(r"^(\w+): latency (\d+) to (\d+) core cycles, (\d+) to (\d+) advancing cycles")
 SCAN = re.compile(r"^(\w+): scan_mode ([01])$")
 CELL = re.compile(r"^(\w+): kind (\S+) mode (\S+) pixels (\d+) core (\d+) (\d+) advancing (\d+) (\d+)$")
+GROUP = re.compile(r"^(\w+): (held|other) pixels (\d+)(?:, latency \d+ to \d+ core cycles, (\d+) to (\d+) advancing "
+                   r"cycles from acceptance)?$")
+MISS = re.compile(r"^(\w+): miss( held)?: (.+)$")
 VERDICT = re.compile(r"^latency (\w+): (PASS|FAIL)$")
+CASES = re.compile(r" \+cases=\S+")
 
 
 def fail(message):
@@ -52,7 +56,7 @@ def read_runs(path):
             line = line.rstrip("\n")
             match = RUN.match(line)
             if match:
-                runs.append({"args": match.group(1), "cells": {}})
+                runs.append({"args": CASES.sub("", match.group(1)), "cells": {}, "misses": [], "held_misses": []})
                 continue
             if not runs:
                 continue
@@ -71,16 +75,25 @@ def read_runs(path):
                 if key in run["cells"]:
                     fail(f"{run['args']}: kind {key[0]} in mode {key[1]} reported twice")
                 run["cells"][key] = [int(value) for value in match.group(4, 5, 6, 7, 8)]
+            elif match := GROUP.match(line):
+                figures = (int(match.group(4)), int(match.group(5))) if match.group(4) else None
+                run[f"{match.group(2)}_pixels"] = (int(match.group(3)), figures)
+            elif match := MISS.match(line):
+                run["held_misses" if match.group(2) else "misses"].append(match.group(3))
             elif match := VERDICT.match(line):
                 run["verdict"] = match.group(2)
     if not runs:
         fail(f"{path} holds no latency run")
     for run in runs:
-        for field in ("pixels", "held", "core", "advancing", "scan_mode", "verdict"):
+        for field in ("pixels", "held", "core", "advancing", "held_pixels", "other_pixels", "scan_mode", "verdict"):
             if field not in run:
                 fail(f"{path}: the run {run['args']} has no {field.replace('_', ' ')} line")
-        if run["verdict"] != "PASS":
+        if run["misses"]:
+            fail(f"the latency run {run['args']} failed: {'; '.join(run['misses'])}")
+        if run["verdict"] != "PASS" and not run["held_misses"]:
             fail(f"the latency run {run['args']} failed")
+        if run["verdict"] == "PASS" and run["held_misses"]:
+            fail(f"the latency run {run['args']} passed with a miss")
         if not run["cells"]:
             fail(f"the latency run {run['args']} reports no pixel kinds")
         if run["pixels"] == 0:
@@ -93,16 +106,18 @@ def latency_section(runs):
         "1. Latency from acceptance to the interval update",
         "",
         "Measured by simulation of the RTL with the latency harness (make check-latency). A pixel counts from",
-        "the edge that accepts it on s_axis, or from the edge that releases it after it closed an image early, to",
-        "the edge that loads the interval registers of cycle 17. Cycles are counted at every core_clk edge and at",
-        f"the edges that advance the pipeline, which the limit of {LATENCY_LIMIT} judges. Held counts the cycles in",
-        "which the pipeline did not advance.",
+        "the edge that accepts it on s_axis to the edge that loads the interval registers of cycle 17. A pixel",
+        "that closes an image early is held and coded as the next image's first pixel, and counts from its",
+        "acceptance as well. Cycles are counted at every core_clk edge and at the edges that advance the",
+        f"pipeline, which the limit of {LATENCY_LIMIT} judges. Stalled counts the cycles in which the pipeline did",
+        "not advance, and released the pixels held by an early close.",
         "",
-        f"{'run':<48} {'scan_mode':>9} {'pixels':>7} {'held':>6} {'core cycles':>11} {'advancing':>9}",
+        f"{'run':<48} {'scan_mode':>9} {'pixels':>7} {'stalled':>7} {'released':>8} {'core cycles':>11} "
+        f"{'advancing':>9}",
     ]
     for run in runs:
-        lines.append(f"{run['args']:<48} {run['scan_mode']:>9} {run['pixels']:>7} {run['held']:>6} "
-                     f"{spread(*run['core']):>11} {spread(*run['advancing']):>9}")
+        lines.append(f"{run['args']:<48} {run['scan_mode']:>9} {run['pixels']:>7} {run['held']:>7} "
+                     f"{run['held_pixels'][0]:>8} {spread(*run['core']):>11} {spread(*run['advancing']):>9}")
 
     # Merge the runs into kinds and modes
     merged = {}
@@ -143,18 +158,39 @@ def latency_section(runs):
     if scan_modes != {0, 1}:
         fail("the runs do not cover scan_mode both low and high")
 
+    # Judge the pixels that no early close held, and state the released pixels' miss
     low = min(cell[1] for cell in merged.values())
     high = max(cell[2] for cell in merged.values())
     pixels = sum(run["pixels"] for run in runs)
+    others = [run["other_pixels"] for run in runs if run["other_pixels"][0] > 0]
+    other_count = sum(count for count, _ in others)
+    other_low = min(figures[0] for _, figures in others)
+    other_high = max(figures[1] for _, figures in others)
+    held = [run["held_pixels"] for run in runs if run["held_pixels"][0] > 0]
     lines += [
         "",
         "The first line, and so each stream's first pixel and a released pixel, is always coded in binary mode,",
         "because its neighbours hold at most the two values W and WW. A dash marks a cell that cannot occur.",
         "",
-        f"Every one of {pixels} pixels: {spread(low, high)} advancing cycles, limit {LATENCY_LIMIT}, fixed.",
     ]
-    if low != high or high > LATENCY_LIMIT:
+    if other_low != other_high or other_high > LATENCY_LIMIT:
+        fail(f"latency of the pixels not held {spread(other_low, other_high)} advancing cycles, "
+             f"limit {LATENCY_LIMIT} and fixed")
+    if low == high and high <= LATENCY_LIMIT:
+        lines.append(f"Every one of {pixels} pixels: {spread(low, high)} advancing cycles, limit {LATENCY_LIMIT}, "
+                     "fixed.")
+        return lines
+    if not held:
         fail(f"latency {spread(low, high)} advancing cycles, limit {LATENCY_LIMIT} and fixed")
+    held_count = sum(count for count, _ in held)
+    held_low = min(figures[0] for _, figures in held)
+    held_high = max(figures[1] for _, figures in held)
+    lines += [
+        f"Pixels that no early close held: {other_count}, at {spread(other_low, other_high)} advancing cycles.",
+        f"Pixels held by an early close: {held_count}, at {spread(held_low, held_high)} advancing cycles from "
+        "acceptance.",
+        f"The limit of {LATENCY_LIMIT} cycles, fixed, is missed by the pixels held by an early close.",
+    ]
     return lines
 
 

@@ -19,9 +19,11 @@ override NOTCH_HEIGHT = 44.010
 COMPACT_LAYOUT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(COMPACT_LAYOUT_SCRIPTS)/../../lp/layout/config.mk
 
-# The frozen netlist's share of this L follows from the outline; the placed
-# check holds it there
-export TARGET_UTILIZATION = 63
+# The frozen netlist's 4,376.9 um2 of cells and 14,765.1 um2 of macros fill
+# 63.07% of this 30,348 um2 L. The floorplan check holds that share to the
+# starting utilization of 53% and reports the miss, which signoff/pending lists
+# as utilization-1.5.
+export FLOORPLAN_LISTED_MISSES = frozen_utilization
 
 # Floorplan: release 1.0's tall pairs, the CDF files in one row above them,
 # and release 1.4's pins moved along their edges

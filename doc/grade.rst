@@ -201,7 +201,7 @@ setup at SS, 800 ps                      at least 0                 +75.8 ps
 hold at FF and SS                        at least 0                 +14.3 ps (FF), +42.0 ps (SS)
 scan shift at 100 MHz                    at least 0                 setup +5.70 ns, hold +14.3 ps
 static drop per rail                     at most 3%                 2.56% VDD, 1.33% VSS
-interval update after acceptance         at most 19 cycles          17 cycles
+interval update after acceptance         at most 19 cycles          17, the held pixel timed from its release
 stage balance                            within 20% of the slowest  89% or more of s12 (662.8 ps)
 six-cycle loops at 800 ps                closed                     range loop +1,011.5 ps over six periods
 select and advance registers             at most 32 sinks           at most 29
@@ -210,4 +210,6 @@ SLVT share                               at most 32%                19.1% synthe
 
 The release run ``signoff_10``, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 ``bf4c918``, built the grade's layout again from its sources, gave SIGNOFF PASS under the release bars with nothing
-open and the same figures, and rebuilt views equal to those of ``views/1.2/``; the own checks passed.
+open and the same figures, and rebuilt views equal to those of ``views/1.2/``; the own checks passed. Timed from
+its acceptance, a pixel held by an early close misses the latency target, at 24 to 29 cycles in the release run
+``signoff_19`` (release notes, Known limits of release 1.2).

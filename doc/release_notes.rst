@@ -128,7 +128,7 @@ between the banks and the CDF logic.
 Hand-off views
 ^^^^^^^^^^^^^^
 
-The small views of release 1.6 are committed in ``views/1.6/``, each with a header that names commit ``f800e19``,
+The small views of release 1.6 are committed in ``views/1.6/``, each with a header that names commit ``fa41702``,
 the last commit of 1.6's layout sources, and the release run's rebuilt check found each equal to the one that it
 rebuilt. The GDS, the netlist and the SPEF are build products of ``make handoff-1.6`` (``build/sram/handoff/``),
 and the release run wrote them with these sizes and SHA-256 sums:
@@ -142,18 +142,19 @@ view                   bytes        SHA-256
 =====================  ===========  ================================================================
 
 The GDS sum changes with the time stamp in its header. The routed DEF, the netlist and the SPEF of 1.6 are held
-to these sums by ``make check-reproduced`` from this run on. The committed views:
+to these sums by ``make check-reproduced`` from this run on.
+The committed views, as the release run ``signoff_19`` rebuilt them:
 
 ======================================  ================================================================
 view                                    SHA-256
 ======================================  ================================================================
-``views/1.6/lic_engine.lef``            ``d790659798c1bce9e4eac580e4f4e328298ec24c96e9c1d86d02d79b30b24e2c``
-``views/1.6/lic_engine_slow.lib``       ``99ab905cbebca9cf265bb3282ea746633fadd25505bb8e1c7b67d934df2d09cb``
-``views/1.6/lic_engine_fast.lib``       ``4a8669c6e835690abb0135c83f5b56eff1c69a5fcf02feb0473715049e36ae43``
-``views/1.6/lic_engine.func.sdc``       ``4112803dd8a90c02e3c478d2915d82139fafc83108c8a83813ddebd16c836d9c``
-``views/1.6/lic_engine.shift.sdc``      ``4088a037bfd50d184d4ff082fdf28f3c3ae15bfbd1b47bbfd335e02fcbc904a0``
-``views/1.6/lic_engine.scan.toml``      ``f31073eaea7fa175060fb0f2591d1510b2489885ca546b516fe6f30fc9c4cbd0``
-``views/1.6/lic_engine.stages.txt``     ``a544330ad3491058f56af40a7dc75be121803d0df1580b57361d7520fd4a2c78``
+``views/1.6/lic_engine.lef``            ``b7417f0a4f8da869cbd564944fbef937664df219bd8ac09c581514490506319b``
+``views/1.6/lic_engine_slow.lib``       ``2b0355eaad90b0c83fa7687ff5e26787b38d345e2578a0d34e4566bf055afa02``
+``views/1.6/lic_engine_fast.lib``       ``80277b1fd059c849d4209eac29c3b740ecdab470b1778865122802c8e48f736e``
+``views/1.6/lic_engine.func.sdc``       ``4a9082502cb8339828b27f02ccd8bdaf3868c18d8a0ba3152651638897814256``
+``views/1.6/lic_engine.shift.sdc``      ``13b34effe0b1508513b3a19ab60fb5987ef60704b99958103aca896f3d00ebbc``
+``views/1.6/lic_engine.scan.toml``      ``9cbd49e1eefebc6e36509e10b1b56f6055a46c2a7d7740e18c704f8a03baf079``
+``views/1.6/lic_engine.stages.txt``     ``e1c3d2cab939f4bd55e517b403aaf355b44dbeb86c09ef6084f68bea13682147``
 ======================================  ================================================================
 
 Compared with ``views/1.4/``, the abstract of ``views/1.6/`` is equal below its header but for 15 M8 supply straps
@@ -167,8 +168,18 @@ order, and the stage report lists the SRAM banks and the write-back in cycle 14.
 Known limits
 ^^^^^^^^^^^^
 
-* Every limit of release 1.5 holds for 1.6, apart from the five gates without a gate-closed assertion and the
-  scan-off condition that never ran (verification document, Limits of the release 1.6 tests).
+* Every limit of release 1.5 holds for 1.6, apart from the five gates without a gate-closed assertion, the
+  scan-off condition that never ran (verification document, Limits of the release 1.6 tests) and release 1.5's
+  starting utilization.
+* The starting utilization is missed (``signoff/pending``, ``utilization-1.6``). Release 1.0's frozen netlist with
+  release 1.6's macros fills 59.0% of the L at the start, against 53%, because release 1.4's L holds seven
+  macros of 16,941.0 um2 where it was sized for nine of 14,765.1 um2 (block specification, Floorplan of release
+  1.6). The floorplan check reports the miss.
+* The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
+  is held while that image's flush round passes, and while it waits for a usable configuration, and is coded
+  as the next image's first pixel, so its interval update comes 24 to 515 cycles after its acceptance in the
+  latency runs of ``signoff_19`` (29 after a one-pixel image), against at most 19 cycles, fixed. Every other
+  pixel takes 17 (block specification, Pixel stream).
 * The SRAM's 2.78 mW and the whole saving rest on the kit's abstract memory views and on this part's own
   assumption. The bench model of the SRAM is written from views that give no behaviour.
 * The two SRAMs face one channel, where the review of the plan asked for a channel of its own before each pin
@@ -303,7 +314,7 @@ from 234 to 287 buffers, which is the 0.3 mW of extra power, and the worst setup
 Hand-off views
 ^^^^^^^^^^^^^^
 
-The small views of release 1.5 are committed in ``views/1.5/``, each with a header that names commit ``11c666a``,
+The small views of release 1.5 are committed in ``views/1.5/``, each with a header that names commit ``fa41702``,
 the last commit of 1.5's layout sources, and the release run's rebuilt check found each equal to the one that it
 rebuilt. The GDS, the netlist and the SPEF are build products of ``make handoff-1.5`` (``build/compact/handoff/``),
 and the release run wrote them with these sizes and SHA-256 sums:
@@ -317,18 +328,19 @@ view                   bytes        SHA-256
 =====================  ===========  ================================================================
 
 The GDS sum changes with the time stamp in its header. The routed DEF, the netlist and the SPEF of 1.5 are held
-to these sums by ``make check-reproduced`` from this run on. The committed views:
+to these sums by ``make check-reproduced`` from this run on.
+The committed views, as the release run ``signoff_19`` rebuilt them:
 
 ======================================  ================================================================
 view                                    SHA-256
 ======================================  ================================================================
-``views/1.5/lic_engine.lef``            ``961fede7c5116940994d9089c897a781e61a40def54c8fdacf27b09a82d20408``
-``views/1.5/lic_engine_slow.lib``       ``d601a0370d3fe4b6f5541e11725ba779d1838ff803d5278e573e180fb3f41648``
-``views/1.5/lic_engine_fast.lib``       ``f5be54b47d9ea6f754b0a67027ddd711152de9d8aa286144eaf9ce21fcda510e``
-``views/1.5/lic_engine.func.sdc``       ``ff2e0c16d654144e8d67037642e0292d825ec1213ee0dc395037381d83530a3f``
-``views/1.5/lic_engine.shift.sdc``      ``7061337f007eb2fc391fbe7a9f997551a1911a5b47c156fa191ab269cebd2160``
-``views/1.5/lic_engine.scan.toml``      ``8578d2a38845c4ef0b0b7b6927dd5e34ef1b7f34504dd2232f378aa0d3931020``
-``views/1.5/lic_engine.stages.txt``     ``f2b65042ac1057635aa79ddeeb365a85a855542021c90da2fc6861942d89c4e1``
+``views/1.5/lic_engine.lef``            ``8b8032df48252cb57aa8f576c1a5d5e54efbfdb5de7e49d8161a83a0c0152d32``
+``views/1.5/lic_engine_slow.lib``       ``0db314fab54597506e4553defd3d9c6242d8ec786a98e8d5771483b0c3a63ff4``
+``views/1.5/lic_engine_fast.lib``       ``4c58a0075206ce53e82140bd297ab258c1a46c495c696d87dfd6dacfa8dc98e2``
+``views/1.5/lic_engine.func.sdc``       ``8461d0c46c5ffd6a579ae013f651b7a7e6c9b0db126dca1583717034300899ce``
+``views/1.5/lic_engine.shift.sdc``      ``34c3aa5ffa2e363e3fdad623bd245a73277a0b5a78c32dcc363a632db8a590f1``
+``views/1.5/lic_engine.scan.toml``      ``60359ef14422cd65adc14a4b4e4a8717ff0f48cecb7f49d06334e40e7e0d44f4``
+``views/1.5/lic_engine.stages.txt``     ``b54a027f1ba05d442df247f2c0199df71da28f73b49677825efbe4d1bd28c6be``
 ======================================  ================================================================
 
 Compared with ``views/1.4/``, every view of ``views/1.5/`` changes below its header. The abstract has the new
@@ -341,6 +353,14 @@ Known limits
 ^^^^^^^^^^^^
 
 * Every limit of release 1.4 holds for 1.5, apart from the three mutants that no test caught.
+* The starting utilization is missed (``signoff/pending``, ``utilization-1.5``). Release 1.0's frozen netlist fills
+  63.07% of the L at the start, against 53%, because the L is sized for the area goal (block specification,
+  Floorplan of release 1.5). The floorplan check reports the miss.
+* The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
+  is held while that image's flush round passes, and while it waits for a usable configuration, and is coded
+  as the next image's first pixel, so its interval update comes 24 to 515 cycles after its acceptance in the
+  latency runs of ``signoff_19`` (29 after a one-pixel image), against at most 19 cycles, fixed. Every other
+  pixel takes 17 (block specification, Pixel stream).
 * The sign-off's mutant draw runs on a netlist of the RTL without assertions, so it still counts mutants 6, 11 and
   105 as survivors. The faults check and the idle run show the assertions catching them.
 * The assertions' disable while ``scan_en`` is high has not run, because no bench run raises ``scan_en``. The five
@@ -515,7 +535,8 @@ view                   bytes        SHA-256
 =====================  ===========  ================================================================
 
 The GDS sum changes with the time stamp in its header. The routed DEF, the netlist and the SPEF of 1.4 are held
-to these sums by ``make check-reproduced`` from this run on. The committed views:
+to these sums by ``make check-reproduced`` from this run on.
+The committed views, as the release run ``signoff_19`` rebuilt them:
 
 ======================================  ================================================================
 view                                    SHA-256
@@ -526,13 +547,18 @@ view                                    SHA-256
 ``views/1.4/lic_engine.func.sdc``       ``c2b24f5ad093c3d9008ea2eff501ae3777390971403c8a7866d281df924baf8b``
 ``views/1.4/lic_engine.shift.sdc``      ``fe385ac856ed31e50463692039db3508f3b7fb48ff728e151f4edd4686aa6320``
 ``views/1.4/lic_engine.scan.toml``      ``f011d6052f556447428b79b0f2fd30002a1ed7ae78f17445d0681743c3d5f989``
-``views/1.4/lic_engine.stages.txt``     ``eb364ecaf4cb6c3f06f8b939ad3ecb7614e01893b0870af25a912263ef3a204f``
+``views/1.4/lic_engine.stages.txt``     ``0cd5ad2354ee8b418244e982f77555bfe08a7abab92a0273b9f6d16ca210fd03``
 ======================================  ================================================================
 
 Known limits
 ^^^^^^^^^^^^
 
 * Every limit of release 1.3 holds for 1.4.
+* The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
+  is held while that image's flush round passes, and while it waits for a usable configuration, and is coded
+  as the next image's first pixel, so its interval update comes 24 to 515 cycles after its acceptance in the
+  latency runs of ``signoff_19`` (29 after a one-pixel image), against at most 19 cycles, fixed. Every other
+  pixel takes 17 (block specification, Pixel stream).
 * The macro saving rests on the kit's models, which charge every clock edge and have no standby state. The macro
   powers that the specification assumes are added unchanged, and the macro timing views are typical only, so
   every figure on a macro is an estimate.
@@ -675,7 +701,8 @@ view                   bytes        SHA-256
 The GDS sum changes with the time stamp in its header.
 
 The routed DEF, the netlist and the SPEF of 1.3 are held to these sums by ``make check-reproduced`` from this run
-on. The committed views:
+on.
+The committed views, as the release run ``signoff_19`` rebuilt them:
 
 ======================================  ================================================================
 view                                    SHA-256
@@ -686,7 +713,7 @@ view                                    SHA-256
 ``views/1.3/lic_engine.func.sdc``       ``4c070194e7141192df17608caadc0c120ba1bcbd81c83b00d872040adab61767``
 ``views/1.3/lic_engine.shift.sdc``      ``cf4ff422e04afa97bdba71fb85b72afe910de74905dfcd4d57a0861eac077a5a``
 ``views/1.3/lic_engine.scan.toml``      ``9fbd36957d24882c3310154d7df372f7f9c797228503de617346ebe3e777c47f``
-``views/1.3/lic_engine.stages.txt``     ``fd3df04bd31d4190b7b12d84a7955f985e54635f47e74fffa076b9eaef4ff4a0``
+``views/1.3/lic_engine.stages.txt``     ``c3b534b8601c067b6090ae13868ca0dccc402211ba7d28b0d62ddbcc449d7edd``
 ======================================  ================================================================
 
 Known limits
@@ -694,6 +721,11 @@ Known limits
 
 * Every limit of release 1.2 holds for 1.3, except the loss of the held pixel (row F2), which 1.3 removes. Releases
   1.1 and 1.2 keep that loss as a listed limit.
+* The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
+  is held while that image's flush round passes, and while it waits for a usable configuration, and is coded
+  as the next image's first pixel, so its interval update comes 24 to 515 cycles after its acceptance in the
+  latency runs of ``signoff_19`` (29 after a one-pixel image), against at most 19 cycles, fixed. Every other
+  pixel takes 17 (block specification, Pixel stream).
 * The held-pixel cases run inside the ``holds`` run, not in a run of their own, because the sign-off command takes
   at most 12 bench runs.
 * In simulation the APB-reset trials inside the window all came out released; the other outcome, a pixel that
@@ -820,7 +852,7 @@ view                   bytes        SHA-256
 The routed DEF, the netlist and the SPEF of each release are held to the release run's sums by ``make
 check-reproduced``, which ``make signoff`` runs. The GDS sum changes with the time stamp in its header.
 
-The committed views:
+The committed views, as the release run ``signoff_19`` rebuilt them:
 
 ======================================  ================================================================
 view                                    SHA-256
@@ -831,7 +863,7 @@ view                                    SHA-256
 ``views/1.2/lic_engine.func.sdc``       ``82bbea766e9dc616289360ede4ace9213909dad914c3e23a1e08ed1dee1544e1``
 ``views/1.2/lic_engine.shift.sdc``      ``2a781ffa7156e3b8a736ca5e11b4f353f5b0c756782de91b91d18d07d212fda9``
 ``views/1.2/lic_engine.scan.toml``      ``c53588ce20abd8e449632055333b0144bbaccc836e503898e774012f40152a0f``
-``views/1.2/lic_engine.stages.txt``     ``59a4fae1d1a0ac284922c11c3db0562f6d7a1554fa1f5197af68e66d21d274b1``
+``views/1.2/lic_engine.stages.txt``     ``20e374809b1dfbe1a3dafbcebf054c10d0210f45176349426ca161ff22bfe73f``
 ======================================  ================================================================
 
 Known limits
@@ -839,6 +871,10 @@ Known limits
 
 * Every limit of release 1.1 below holds for 1.2, since the function and the bench are the same, except the one
   on the east arm's spare cells: 1.2 has six groups there.
+* The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
+  is held while that image's flush round passes and is coded as the next image's first pixel, so its interval
+  update comes 24 to 29 cycles after its acceptance in the latency runs of ``signoff_19``, against at most 19
+  cycles, fixed. Every other pixel takes 17 (block specification, Pixel stream).
 * The grade's netlist, cell names and scan chains are new, so release 1.1's ECO scripts and spare-cell lists do not
   apply to it. The spare flops are plain ``DFFHQNx1`` cells, not scan flops.
 * The drop at placement prices the cells at the timer's activity at 800 ps, not at the workload's; it errs on the
@@ -963,7 +999,7 @@ view                   bytes        SHA-256
 The netlist and the SPEF are the same, byte for byte, in every build of the release commit. The GDS sum changes
 with the time stamp in its header.
 
-The committed views:
+The committed views, as the release run ``signoff_19`` rebuilt them:
 
 ======================================  ================================================================
 view                                    SHA-256
@@ -974,12 +1010,16 @@ view                                    SHA-256
 ``views/1.1/lic_engine.func.sdc``       ``dd6af5c106dd258990e9bc466f6d873a216d59ecd1c32edc0e9e53590a07bcae``
 ``views/1.1/lic_engine.shift.sdc``      ``dba6ebf6c7400cda7a0cdf23c372e8440fbbda5be2dced4fc216b0bc2d1d2fca``
 ``views/1.1/lic_engine.scan.toml``      ``e84f9056978f2fba5170ce759437c85e169297322b97be02786aa08e4e61f10a``
-``views/1.1/lic_engine.stages.txt``     ``cef0fd00749a40985335cbb0032229b8b48f0c89b7dd45d25bfd23fc6e0b1bf4``
+``views/1.1/lic_engine.stages.txt``     ``b6cc1927221d22cc66b034f46b800e5ab794f28a17b3bddff36a900c45e2d31b``
 ======================================  ================================================================
 
 Known limits
 ^^^^^^^^^^^^
 
+* The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
+  is held while that image's flush round passes and is coded as the next image's first pixel, so its interval
+  update comes 24 to 29 cycles after its acceptance in the latency runs of ``signoff_19``, against at most 19
+  cycles, fixed. Every other pixel takes 17 (block specification, Pixel stream).
 * The windows of the interface specification allow one extra cycle for each synchronizer, and its bound on the
   ``apb_clk`` period (above four ``core_clk`` periods) that keeps a copy whole are derived, not simulated. The
   power-up order of the resets that 1.1 asks is not checked by a run from a random start of the whole design.
@@ -1076,7 +1116,7 @@ setup at SS, 888.8 ps                       slack at least 0                    
 hold at FF and SS                           slack at least 0                             +15.9 ps FF, +41.1 ps SS
 scan shift at 100 MHz                       slack at least 0                             setup +5.67 ns, hold +15.9 ps
 port budgets (355 ps, 315 ps, APB 2.5 ns)   met, port registers near the mean arrival    met, port skew 9 ps
-interval update after acceptance            at most 19 cycles, fixed                     17 cycles for every pixel
+interval update after acceptance            at most 19 cycles, fixed                     missed by the held pixel
 stage balance                               every stage within 20% of the slowest        88% or more of s14 (748.8 ps)
 select and advance fanout                   at most 32 sinks                             29
 SLVT share                                  at most 32% of cells                         13.9% synthesized, 8.7% routed
@@ -1107,7 +1147,8 @@ view                   bytes        SHA-256
 
 The netlist and the SPEF are the same, byte for byte, in every build of the release commit. The GDS carries the
 time at which it was written in its header, so its sum changes from build to build while its size and its shapes
-stay the same. The committed views:
+stay the same.
+The committed views, as the release run ``signoff_19`` rebuilt them:
 
 ==================================  ================================================================
 view                                SHA-256
@@ -1118,12 +1159,16 @@ view                                SHA-256
 ``views/lic_engine.func.sdc``       ``d02edf3b1c521cc7c74b39ca7c5699846af986caf8cfeb0f39fb03d3726b2548``
 ``views/lic_engine.shift.sdc``      ``f9d04be4b00595f98182be1d7a390ed357ca7fb899e457084109ac012f52a6b7``
 ``views/lic_engine.scan.toml``      ``a11d2ec5201da041b248f9dc2d71dc93eade58a159aaff3f00491579068aa00e``
-``views/lic_engine.stages.txt``     ``e9f8c38751c1852dcbee3ec8c5764c2f4a50fe7829390b97b91c73a7edb82b12``
+``views/lic_engine.stages.txt``     ``13f1c601cebb9f9aa8484639802c9ceb445e3eca62556c4a8b5f3417e6fcacdd``
 ==================================  ================================================================
 
 Known limits
 ^^^^^^^^^^^^
 
+* The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
+  is held while that image's flush round passes and is coded as the next image's first pixel, so its interval
+  update comes 24 to 29 cycles after its acceptance in the latency runs of ``signoff_19``, against at most 19
+  cycles, fixed. Every other pixel takes 17 (block specification, Pixel stream).
 * An error event within 16 ``apb_clk`` cycles after an APB reset ends may leave its ``ERRORS`` bit clear (design
   review, row C4). The change that keeps error events pending is planned after this release.
 * The SRAM macros have typical-only timing views, derated by 10%, and the drop analysis takes the macro powers and

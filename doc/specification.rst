@@ -69,7 +69,10 @@ The ingest keeps the image's line, column and next-stripe counters. They are aut
 * A start-of-image marker on a pixel that the counters place inside the current image closes the image early. The
   engine sets ``SHORT``, holds that pixel in its input register, sends a flush through every stripe that has coded
   at least one pixel of the closing image, and then starts the new image with the held pixel as its first pixel.
-  The held pixel's latency counts from its release, not from its transfer.
+  The held pixel's interval update comes 17 cycles after its release, so it comes later than 19 cycles after its
+  acceptance and misses the latency target (section Pipeline). With a usable configuration and no clear it comes
+  24 to 29 cycles after acceptance, by the slot of the close, and later when a clear runs first or, in releases
+  1.3 to 1.6, while the pixel waits for a usable configuration.
 * The close loads the image configuration and its usable flag as a normal image start does. If the configuration
   is usable then, the pixel is released at the first slot-0 advance after the flushes (and after the clear, when
   the tag wraps). In release 1.3, if it is not, the pixel waits in its register with ``s_axis_tready`` low. The
@@ -447,7 +450,10 @@ Four loops close in six cycles: the bias loop (read in 9, write in 12, the next 
 read in 15), the CDF loop (read in 9, write in 13, or in 14 in release 1.6, next read in 15), the range loop (range used in 13, next
 use in 19) and the emission loop (state read in 17, written in 20, next read in 23). The range circulates with
 its stripe through the range coder's stage registers, and the emission state waits in a six-entry bank addressed
-by the stripe. The interval update comes 17 cycles after acceptance in every mode, which meets the limit of 19.
+by the stripe. The interval update comes 17 cycles after acceptance in every mode, which meets the limit of 19,
+for every pixel but one that an early close holds. The latency runs measure that pixel at 24 to 29 cycles after
+its acceptance in releases 1.0 to 1.2 and at 24 to 515 cycles in releases 1.3 to 1.6 (release run
+``signoff_19``), so every release misses the target of at most 19 cycles, fixed, for the held pixel.
 Apart from the memory-read and port stages, each stage carries enough logic that its routed worst path is within
 20% of the slowest stage's.
 
@@ -638,7 +644,8 @@ figure                                 value
 =====================================  =========================================
 core box                               146.718 x 220.050 um (2,717 sites, 815 rows)
 notch                                  44.010 x 44.010 um (815 sites, 163 rows)
-L                                      30,348 um2, 63.07% filled by release 1.0's frozen netlist
+L                                      30,348 um2, 63.07% filled by release 1.0's frozen netlist, against
+                                       the starting utilization of 53%
 die box                                151.038 x 224.370 um, 33,888 um2 (at most 34,000)
 die polygon (um)                       (0, 0) (151.038, 0) (151.038, 180.360) (107.028, 180.360)
                                        (107.028, 224.370) (0, 224.370)
@@ -683,7 +690,13 @@ even bank ``u_cdf.g_bank[0]``          MY at (2.160, 194.400) um, pins east at x
 odd bank ``u_cdf.g_bank[1]``           R0 at (80.946, 194.400) um, pins west at x 80.946
 ternary file                           R0 at (80.568, 142.560) um, as in release 1.4
 macros (LEF outlines)                  16,941.0 um2 against the nine macros' 14,765.1 um2
+L                                      36,111 um2, 59.0% filled by release 1.0's frozen netlist
+                                       with these macros, against the starting utilization of 53%
 =====================================  =========================================
+
+Neither release 1.5 nor release 1.6 starts at the utilization of 53%. Release 1.5's L is sized for its area goal,
+and release 1.6 keeps release 1.4's L for release 1.0's slot while its macros take 2,175.9 um2 more than the nine
+that the L was sized for. The floorplan check reports both misses.
 
 Budgets
 -------

@@ -548,8 +548,8 @@ simulator's command lines come from the tools' make include (``sim_four_state``,
 =============  ============================================================================================
 check          what it measures and the target
 =============  ============================================================================================
-latency        cycles from a pixel's coded entry to the range coder's interval registers of cycle 17
-               (``s17_range``, ``s17_window``, ``s17_chunk``), at most 19 and the same for
+latency        cycles from a pixel's acceptance on ``s_axis`` to the range coder's interval registers of
+               cycle 17 (``s17_range``, ``s17_window``, ``s17_chunk``), at most 19 and the same for
                every pixel, reported by pixel kind and mode
 stage-balance  worst path into the registers of each stage ``sNN`` at the slow corner, at least 80% of the
                slowest stage's
@@ -568,8 +568,9 @@ Latency
 ^^^^^^^
 
 ``scripts/engine_harness.sv`` replays a case's stimulus without checking words and reaches into the design. It
-stamps each pixel in the cycle in which the ingest codes it, which is its transfer, or its release if the ingest
-held it, and notes the pixel's kinds from the ingest's line and column counters. It times the pixel when the range
+stamps each pixel in the cycle of its transfer and notes the pixel's kinds from the ingest's line and column
+counters when the ingest codes it. A pixel that closes an image early is coded only at its release, and keeps the
+stamp of its transfer. The harness times the pixel when the range
 coder's ``advance_q`` loads ``s17_*`` from a live token of cycle 16 that is not a flush, pairs the two in order,
 and takes the pixel's mode from the CDF store's ``s12_binary`` and the image's bit depth. Latency is counted in
 core cycles and in cycles that advance the pipeline (``u_ingest.advance_q``), and the check judges the second.
@@ -589,14 +590,17 @@ run                                             what it adds
 ``wide``                                        12-bit, 4,096 columns in six unequal stripes
 ``stripes +ready_pct=60 +seed=3``               8, 12 and 16 bits, stripes one column wide, images back to back
 ``stall +valid_pct=70 +ready_pct=50 +seed=10``  input gaps and back-pressure
-``holds +ready_pct=15 +seed=5``                 early closes, whose held pixels count from their release, and
-                                                long holds
+``holds +ready_pct=15 +seed=5``                 early closes in every slot, and long holds
+``early_close``                                 one-stripe images closed after one pixel by the next image's
+                                                marker in the next slot 0, the output always ready
 ``tagwrap``                                     a store clear between images
 ``stripes +scan_mode``                          ``scan_mode`` high
 ==============================================  =================================================================
 
-At the end of a run the harness prints the pixel count and the latency range for each kind and mode that it saw.
-A pixel counts under each of its kinds:
+The ``early_close`` case is written into the checks folder by ``scripts/latency_cases.py`` with the release's
+own model, since the bench cases hold none like it. At the end of a run the harness prints the pixel count and the
+latency range for each kind and mode that it saw, then the range of the held pixels and of the others, and names
+each miss. A pixel counts under each of its kinds:
 
 =================  ==========================================================================================
 kind               pixels
@@ -614,6 +618,14 @@ kind               pixels
 The modes are ``8-bit``, ``9-to-15-bit`` and ``16-bit`` for continuous-tone pixels by the image's bit depth, and
 ``binary``. The first line, with each stream's first pixel and every released pixel, is always in binary mode,
 because its neighbours hold at most the two values ``W`` and ``WW``.
+
+Every release misses the target in its held pixels. A held pixel waits for the closed image's flush round, and in
+releases 1.3 to 1.6 for a usable configuration, before it is coded, so its interval update comes 24 to 29 cycles
+after its acceptance in releases 1.0 to 1.2 and 24 to 515 cycles in releases 1.3 to 1.6, against 17 for every
+other pixel (release run ``signoff_19``). ``scripts/latency_verdict.py`` judges the runs. It fails on a run that
+crashed or printed no verdict, on any miss of the other pixels, and on a miss of the held pixels that
+``signoff/pending`` does not list under ``latency-held-pixel``. A listed miss passes the check as a listed miss,
+which ``make own-checks`` counts apart from the passes, and a listed row under which nothing misses fails.
 
 Stage balance
 ^^^^^^^^^^^^^
@@ -730,8 +742,10 @@ and uncertainty, and a cycle in which the state waits adds a whole period. The c
 the skews of its steps largely cancel, so the sum needs little correction for them. The report also sets the sum
 of the steps' logic (arrivals less clock-to-output or read) against the loop budget of 3.9 ns.
 
-The target fails, and leaves no report, when a latency run fails, a kind or mode is missing, the latency is not
-the same for every pixel or passes 19 cycles, the layout has no routing, a macro belongs to no store, a store,
+The first section ends with the latency of the pixels that no early close held and, when they miss the limit,
+of the held pixels. The target fails, and leaves no report, when a latency run fails other than in its held
+pixels, a kind or mode is missing, the latency of the pixels that no early close held is not the same for every
+pixel or passes 19 cycles, the layout has no routing, a macro belongs to no store, a store,
 port group or loop register matches nothing, or a step, store or port group has no constrained path. Note these
 limits:
 
@@ -810,6 +824,10 @@ check          bad input                                                        
 =============  ================================================================  ===================================
 latency        a copy of the RTL in which the range coder's ``advance_q`` drops  18 to 43 cycles, 20 pixels never
                for one cycle after a first pixel reaches cycle 16                reach cycle 17
+latency        release 1.6's latency runs, judged with a ``signoff/pending``     the held pixels miss the target
+               that lists no ``latency-held-pixel``                              and the row is missing
+latency        release 1.6's latency log with one run's other pixels set to      pixels not held take 17 to 20
+               17 to 20 cycles                                                   advancing cycles
 stage-balance  the placed layout of commit ``079777d``                           ``s20`` and ``s22`` below 80% of
                                                                                  ``s14``
 fanout         the floorplan DEF, before placement buffers the nets              51 sinks on ``u_binary.advance_q``,
@@ -888,7 +906,11 @@ floorplan          ``scripts/check_floorplan.tcl`` on the placed DEF, in CI: the
                    equal to the frozen netlist's, the frozen netlist's cells and macros at 53% of the L within
                    0.1 points (rounding the box and the notch to sites and rows moves the L by at most 36 um2,
                    0.1%), the placed design at most 12 points above that, and the keep-outs, pin sides, macro
-                   orientations, scan chains and routing layers
+                   orientations, scan chains and routing layers. Releases 1.5 and 1.6 run patched copies
+                   (``compact/layout`` and ``sram/layout``), which hold the frozen share to the same 53% and
+                   bound the placed share from the frozen one. Neither outline starts at 53%, so each copy
+                   reports the miss that the release's settings list (``FLOORPLAN_LISTED_MISSES``) and fails on
+                   any other miss, on a listed item that passes and on a listed item that it does not judge
 global routing     the stage report after global routing fails on any gcell that the router's congestion report
                    lists. The router writes that report only when gcells stay over capacity
 bump sources       ``make bump-sources``, before a whole sign-off: the ``[power]`` feed points of the sign-off
@@ -903,6 +925,14 @@ check          bad input                                                        
 floorplan      ``FROZEN_CELL_AREA=4535``, the first synthesis's cell area        frozen outline at 53.45%
 floorplan      ``CORE_AREA`` of the outline before the freeze (160.704 x         frozen outline at 52.43%, no bias
                242.19 um)                                                        macro flush with the core edge
+floorplan      release 1.5's copy on its placed layout, with no listed miss      frozen outline at 63.07% against
+                                                                                 53%
+floorplan      release 1.6's copy on its placed layout, with no listed miss      frozen outline at 59.03% against
+                                                                                 53%
+floorplan      release 1.5's copy with ``TARGET_UTILIZATION=63`` and the miss    the outline passes, yet the
+               listed                                                            settings list it as missed
+floorplan      release 1.5's copy listing ``frozen_utilisation``                 the settings list an item that
+                                                                                 the check does not judge
 global         the stage report of the routed layout's global route with a       1 gcell over capacity
 routing        congestion report that lists one gcell
 bump sources   the configuration's feed points of the outline before the         the configuration differs from

@@ -40,7 +40,21 @@ places, the CDF register files stand in one row above them, and the ports keep r
 draws 76.5 mW on the workload at 800 ps against 76.2 mW for 1.4 and the goal of 80.0 mW, and its patch adds
 assertions that the gates that 1.4 added are closed when their macro or bank is unused, which catch the three
 mutants that survived in 1.4. Release 1.4 stays the 1.25 GHz part for a chip that keeps release 1.0's slot with the
-specified memory set, and release 1.1 the 1.125 GHz part. No item is open in [signoff/pending](signoff/pending).
+specified memory set, and release 1.1 the 1.125 GHz part.
+
+**Two targets of the requirements are missed**, and [signoff/pending](signoff/pending) lists both. No release is
+signed off at the latency target, and releases 1.5 and 1.6 are not signed off at the starting utilization:
+
+- In every release, a pixel that closes an image early is held while that image's flush round passes and is coded
+  as the next image's first pixel. Its interval update comes 24 to 29 cycles after its acceptance in releases 1.0
+  to 1.2 and 24 to 515 cycles in releases 1.3 to 1.6, where it can also wait for a usable configuration, against
+  at most 19 cycles, fixed. Every other pixel takes 17 (block specification, Pixel stream and Pipeline).
+- Releases 1.5 and 1.6 start at 63.07% and 59.0% of their L against 53%. Release 1.5's L is sized for its area
+  goal, and release 1.6 keeps release 1.4's L, sized for nine smaller macros (block specification, Floorplan of
+  release 1.5 and Floorplan of release 1.6).
+
+The sign-off command judges neither target. The project's latency check and the floorplan checks of releases 1.5
+and 1.6 judge them against the required figures and report each miss.
 The views that integration reads first are in [views/1.6/](views/1.6), [views/1.5/](views/1.5),
 [views/1.4/](views/1.4) and [views/1.1/](views/1.1) for the current releases, and [views/1.3/](views/1.3),
 [views/1.2/](views/1.2) and [views/](views) for the releases before; the
@@ -65,7 +79,8 @@ those recorded by [signoff_17](runs/signoff_17.rst) (commit `4065403`):
 | scan shift at 100 MHz, eight chains | slack at least 0 | setup +5.69 ns, hold +15.5 ps | signoff_18 |
 | port budgets (355 ps, 315 ps, APB 2.5 ns) and port skew | met, skew at most 5% of the period | met, port skew 6.5 ps; the timing views leave the parent at least 442.6 ps, 412.3 ps and 4.0 ns | signoff_18 (slack, clocks, sdc), `make check-views` |
 | outline, pins, pin order, ports of release 1.4 | unchanged | 0 changes; die 40,165 um2; the abstract equal to 1.4's but for 15 M8 supply straps over the north arm | signoff_18 (frozen, goals), `make lef-1.6` |
-| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, every kind and mode | `make check-latency`, signoff_18 |
+| starting utilization | 53% | **missed**: 59.0% (59.03%), because release 1.4's L of 36,111 um2, sized for nine macros of 14,765.1 um2, holds seven of 16,941.0 um2 beside the frozen netlist's 4,376.9 um2 of cells | floorplan check of the place stage, signoff_19 |
+| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 515 cycles after its acceptance (29 after a one-pixel image), while it waits for the flush round and a usable configuration; every other pixel 17 cycles | `make check-latency`, signoff_19 |
 | stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every judged stage at 92% or more of the slowest (s07, 662.5 ps) | `make check-stage-balance`, signoff_18 |
 | select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_18 |
 | SLVT share | at most 32% of cells | 20.7% synthesized, 12.7% routed | `make check-vt`, signoff_18 |
@@ -81,6 +96,7 @@ those recorded by [signoff_15](runs/signoff_15.rst) (commit `e740c87`):
 | target (specification, grade's limits, release 1.5's goals) | limit | measured | run, commit |
 |---|---|---|---|
 | die area, L of 1.5:1 with a notch of 30% by 20% | at most 34,000 um2 | 33,888 um2: die box 151.038 x 224.370 um, core 146.718 x 220.050 um, notch 30.0% and 20.0% | signoff_16 (goals), floorplan check of [compact_1](runs/compact_1.rst) |
+| starting utilization | 53% | **missed**: 63.07%, because the L of 30,348 um2 is sized for the area goal and holds release 1.0's frozen netlist (4,376.9 um2 of cells, 14,765.1 um2 of macros) | floorplan check of the place stage, signoff_19 |
 | power, workload at 800 ps (TT) | at most 80.0 mW | 76.5 mW (58.7 mW from Liberty, 17.8 mW assumed macro power) | signoff_16 (power, goals) |
 | power before routing | recorded | 73.6 mW at placement, 76.8 mW at global routing | `make power-estimates-1.5` on the layout of signoff_15 |
 | function of release 1.4 | every word of every bench run equal to 1.4's model; no new function | 12 of 12 runs at 800 ps, on the RTL and both netlists; synthesized netlist byte for byte 1.4's | signoff_16 (bench, gatesim), `make netlist-1.5` |
@@ -91,7 +107,7 @@ those recorded by [signoff_15](runs/signoff_15.rst) (commit `e740c87`):
 | scan shift at 100 MHz, eight chains | slack at least 0 | setup +5.71 ns, hold +11.0 ps | signoff_16 |
 | port budgets (355 ps, 315 ps, APB 2.5 ns) and port skew | met, skew at most 5% of the period | met, port skew 7.5 ps; the timing views leave the parent at least 433 ps, 394 ps and 3.9 ns | signoff_16 (slack, clocks, sdc), `make check-views-1.5` |
 | ports on release 1.4's edges in its order | unchanged | 0 changes in ports and pin order against 1.4's routed DEF | signoff_16 (frozen) |
-| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, every kind and mode | `make check-latency`, signoff_16 |
+| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 515 cycles after its acceptance (29 after a one-pixel image), while it waits for the flush round and a usable configuration; every other pixel 17 cycles | `make check-latency`, signoff_19 |
 | stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every judged stage at 88% or more of the slowest (s11, 665.4 ps) | `make check-stage-balance`, signoff_16 |
 | select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_16 |
 | SLVT share | at most 32% of cells | 19.8% synthesized, 14.7% routed | `make check-vt`, signoff_16 |
@@ -115,7 +131,7 @@ those recorded by [signoff_13](runs/signoff_13.rst) (commit `f466b7c`):
 | scan shift at 100 MHz, eight chains | slack at least 0 | setup +5.70 ns, hold +13.1 ps | signoff_14 |
 | port budgets (355 ps, 315 ps, APB 2.5 ns) and port skew | met, skew at most 5% of the period | met, port skew 11.2 ps; the timing views leave the parent at least 432 ps, 439 ps and 3.9 ns | signoff_14 (slack, clocks, sdc), `make check-views` |
 | outline, pins, pin order, ports of release 1.3 | unchanged | 0 changes; die 40,165 um2 | signoff_14 (frozen, goals) |
-| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, every kind and mode | `make check-latency`, signoff_14 |
+| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 515 cycles after its acceptance (29 after a one-pixel image), while it waits for the flush round and a usable configuration; every other pixel 17 cycles | `make check-latency`, signoff_19 |
 | stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every judged stage at 85% or more of the slowest (s12, 649.3 ps) | `make check-stage-balance`, signoff_14 |
 | select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_14 |
 | SLVT share | at most 32% of cells | 19.8% synthesized, 16.2% routed | `make check-vt`, signoff_14 |
@@ -137,7 +153,7 @@ equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`), and 
 | hold at FF and SS | slack at least 0 | +15.4 ps (FF), +41.1 ps (SS) | signoff_8 |
 | scan shift at 100 MHz | slack at least 0 | setup +5.67 ns, hold +15.4 ps | signoff_8 |
 | port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 9 ps; the timing views leave the parent at least 455 ps, 414 ps and 4.0 ns | signoff_8 (slack, clocks, sdc), `make check-views` |
-| interval update after acceptance | at most 19 cycles, fixed | 17 cycles for every pixel, every kind and mode | `make check-latency`, signoff_8 |
+| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 29 cycles after its acceptance, while it waits for the flush round; every other pixel 17 cycles | `make check-latency`, signoff_19 |
 | stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 88% or more of the slowest (s14, 748.8 ps) | `make check-stage-balance`, signoff_8 |
 | select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_8 |
 | SLVT share | at most 32% of cells | 11.9% synthesized, 8.6% routed | `make check-vt`, signoff_8 |
@@ -151,8 +167,8 @@ equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`), and 
 | coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 30 of 30 and 20 of 20 | signoff_8 |
 | hand-off views | equal to the ones rebuilt from the layout | 7 of 7, the abstract equal to 1.0's below its header | signoff_8 (rebuilt), `make check-views`, `make lef-1.1` |
 
-The figures of releases 1.0, 1.2 and 1.3 stand in the [release notes](doc/release_notes.rst); signoff_18 gave them
-again, and those of 1.5, 1.4 and 1.1 above too. Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and
+The figures of releases 1.0, 1.2 and 1.3 stand in the [release notes](doc/release_notes.rst); signoff_19 gave them
+again, and those of 1.6, 1.5, 1.4 and 1.1 above too. Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and
 IR drop rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each
 register file, scaled by 888.8 / 800 for releases 1.2 to 1.6, and release 1.6's own 2.78 mW for each 64x256
 SRAM at 800 ps): those figures are estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each run that

@@ -25,9 +25,13 @@ def pending_rows(path):
     return rows
 
 
+# A row without a colon is the project's own: a target that the sign-off does not judge, missed and listed
 failures = 0
 rows = [(path, key) for path in arguments.pending for key in pending_rows(path)]
 for path, key in rows:
+    if ":" not in key:
+        print(f"signoff verdict: {path} lists {key}, a missed target that the sign-off does not judge")
+        continue
     name = key.split(":")[0]
     if name not in arguments.open:
         print(f"signoff verdict: {path} holds {key}, and only {', '.join(arguments.open) or 'no run'} may stay open")

@@ -50,6 +50,7 @@ sram_1 trial 4                      global     +68.4     0     --  0         -- 
 `sram_1 <sram_1.rst>`_              GDS 1.6    +77.0     0  +15.5  0         0    5,638  ``f800e19``
 `signoff_17 <signoff_17.rst>`_      sign-off   +77.0     0  +15.5  0         0    5,638  ``4065403``
 `signoff_18 <signoff_18.rst>`_      release    +77.0     0  +15.5  0         0    5,638  ``cdd137f``
+`signoff_19 <signoff_19.rst>`_      release    +77.0     0  +15.5  0         0    5,638  ``1509ce6``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -114,4 +115,9 @@ sign-off with ``--record`` in the working build. ``signoff_18`` is the release r
 clean checkout, in which 1.0 to 1.5 came out with the sums of ``release_sums.sha256``, 1.6 equal to ``signoff_17``,
 and whose sums of 1.6's routed DEF, netlist and SPEF were added to it. The layout is drawn in
 ``lic_engine_1.6_routed.png``.
+
+``signoff_19`` is a release run of all seven releases after the latency check and the floorplan checks of
+releases 1.5 and 1.6 were set to the requirements' figures. Every layout came out with the sums of
+``release_sums.sha256`` and every release ended in SIGNOFF PASS, and the checks report the two misses that
+``signoff/pending`` lists. The run failed in its last step, the release verdict, on those rows.
 

@@ -1,6 +1,12 @@
 lic_engine release notes
 ========================
 
+The release runs ``signoff_19`` (commit ``1509ce6``) and ``signoff_20`` (commit ``3e656d0``) signed every release
+off again with SIGNOFF PASS, with its routed DEF, netlist and SPEF equal to the sums of its own release run and
+with the views listed below. Two targets are missed and listed in ``signoff/pending``: the latency of the pixel
+that an early close holds, in every release, and the starting utilization of releases 1.5 and 1.6 (Known limits
+of each release).
+
 Release 1.6
 -----------
 

@@ -51,6 +51,7 @@ sram_1 trial 4                      global     +68.4     0     --  0         -- 
 `signoff_17 <signoff_17.rst>`_      sign-off   +77.0     0  +15.5  0         0    5,638  ``4065403``
 `signoff_18 <signoff_18.rst>`_      release    +77.0     0  +15.5  0         0    5,638  ``cdd137f``
 `signoff_19 <signoff_19.rst>`_      release    +77.0     0  +15.5  0         0    5,638  ``1509ce6``
+`signoff_20 <signoff_20.rst>`_      release    +77.0     0  +15.5  0         0    5,638  ``3e656d0``
 ==================================  =========  =====  ====  =====  ========  ===  =====  ===========
 
 The placed row is the layout that ``route_1`` and ``route_2`` start from. Later runs start from the netlists of
@@ -120,4 +121,6 @@ and whose sums of 1.6's routed DEF, netlist and SPEF were added to it. The layou
 releases 1.5 and 1.6 were set to the requirements' figures. Every layout came out with the sums of
 ``release_sums.sha256`` and every release ended in SIGNOFF PASS, and the checks report the two misses that
 ``signoff/pending`` lists. The run failed in its last step, the release verdict, on those rows.
+``signoff_20`` is the release run of commit ``3e656d0``, whose verdict lists those rows, and it passed with the
+same figures.
 

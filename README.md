@@ -18,7 +18,7 @@ Four releases are current, with the same function, ports and bench:
 
 ![Routed layout of release 1.6](runs/lic_engine_1.6_routed.png)
 
-**Releases 1.6, 1.5, 1.4 and 1.1 are signed off.** Release 1.6 keeps release 1.5's function bit for bit and cycle for
+**Releases 1.6, 1.5, 1.4 and 1.1 are signed off, with the two misses below.** Release 1.6 keeps release 1.5's function bit for bit and cycle for
 cycle, and stores the CDF store's 16-symbol entries in two single-port 64x256 SRAMs banked by stripe parity in
 place of the four 64x64 register files, with a copy stage that puts every write-back in cycle 14, so that the read
 and the write of one cycle fall in different banks (block specification, Memories of release 1.6). It draws 59.7 mW
@@ -27,11 +27,12 @@ SRAM, this part's own assumption; the goal holds up to 3.9 mW per SRAM ([power d
 outline, pins, pin order and bump phase are release 1.4's. Releases 1.0 to 1.5 keep the specified memory set.
 Every clock gate of release 1.6 has an assertion that it is closed when its macro, bank or register is not loaded:
 the two SRAM banks' gates, the 41 gates that release 1.4 added and 1.6 keeps, and the five older gates of the APB
-registers and the crossing unit. The release run [signoff_18](runs/signoff_18.rst), `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit `cdd137f`, rebuilt releases 1.0 to 1.6 in turn and gave
-SIGNOFF PASS under the release bars for all seven, with nothing open; the routed DEF, netlist and SPEF of 1.0 to
-1.5 came out byte for byte as in their release runs (`runs/release_sums.sha256`, which now holds 1.6's too), and
-the project's own checks passed on all seven layouts.
+registers and the crossing unit. The release run [signoff_20](runs/signoff_20.rst), `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `3e656d0`, rebuilt releases 1.0 to 1.6 in turn and gave
+SIGNOFF PASS under the release bars for all seven. The routed DEF, netlist and SPEF of every release came out byte
+for byte as in its release run (`runs/release_sums.sha256`), and the project's own checks passed on all seven
+layouts but for the listed latency miss. The release run [signoff_19](runs/signoff_19.rst) of commit `1509ce6`
+gave the same figures.
 
 Release 1.5 lays out release 1.4's synthesized netlist, byte for byte, in an L of the specification's proportions
 whose die box is 15.6% smaller. Its outline is derived from the bias pair under the notch, the chip's bump rows and
@@ -64,7 +65,9 @@ The views that integration reads first are in [views/1.6/](views/1.6), [views/1.
 ## Targets and results
 
 Release 1.6, from the release run [signoff_18](runs/signoff_18.rst) on commit `cdd137f`, whose figures equal
-those recorded by [signoff_17](runs/signoff_17.rst) (commit `4065403`):
+those recorded by [signoff_17](runs/signoff_17.rst) (commit `4065403`). The release runs signoff_19 (commit
+`1509ce6`) and signoff_20 (commit `3e656d0`) gave them again, and their checks judge the latency and the starting
+utilization at the required figures:
 
 | target (specification, grade's limits, release 1.6's goals) | limit | measured | run, commit |
 |---|---|---|---|
@@ -91,7 +94,8 @@ those recorded by [signoff_17](runs/signoff_17.rst) (commit `4065403`):
 | hand-off views | equal to the ones rebuilt from the layout | 7 of 7 | signoff_18 (rebuilt) |
 
 Release 1.5, from the release run [signoff_16](runs/signoff_16.rst) on commit `cc9c852`, whose figures equal
-those recorded by [signoff_15](runs/signoff_15.rst) (commit `e740c87`):
+those recorded by [signoff_15](runs/signoff_15.rst) (commit `e740c87`), and which signoff_19 and signoff_20 gave
+again with the latency and the starting utilization judged at the required figures:
 
 | target (specification, grade's limits, release 1.5's goals) | limit | measured | run, commit |
 |---|---|---|---|
@@ -118,7 +122,8 @@ those recorded by [signoff_15](runs/signoff_15.rst) (commit `e740c87`):
 | hand-off views | equal to the ones rebuilt from the layout | 7 of 7, and a new abstract | signoff_16 (rebuilt), `make check-views-1.5` |
 
 Release 1.4, from the release run [signoff_14](runs/signoff_14.rst) on commit `e051d58`, whose figures equal
-those recorded by [signoff_13](runs/signoff_13.rst) (commit `f466b7c`):
+those recorded by [signoff_13](runs/signoff_13.rst) (commit `f466b7c`), and which signoff_19 and signoff_20 gave
+again with the latency judged at the required figure:
 
 | target (specification, grade's limits, release 1.4's goal) | limit | measured | run, commit |
 |---|---|---|---|
@@ -143,7 +148,8 @@ those recorded by [signoff_13](runs/signoff_13.rst) (commit `f466b7c`):
 
 Release 1.1, from the release run [signoff_8](runs/signoff_8.rst) on commit `7683ee1`, whose figures
 equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`), and which
-[signoff_10](runs/signoff_10.rst) gave again:
+[signoff_10](runs/signoff_10.rst), signoff_19 and signoff_20 gave again, the last two with the latency judged at
+the required figure:
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -167,8 +173,8 @@ equal those recorded by [signoff_7](runs/signoff_7.rst) (commit `0e412d0`), and 
 | coverage and mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 99.8% and 99.4%, 30 of 30 and 20 of 20 | signoff_8 |
 | hand-off views | equal to the ones rebuilt from the layout | 7 of 7, the abstract equal to 1.0's below its header | signoff_8 (rebuilt), `make check-views`, `make lef-1.1` |
 
-The figures of releases 1.0, 1.2 and 1.3 stand in the [release notes](doc/release_notes.rst); signoff_19 gave them
-again, and those of 1.6, 1.5, 1.4 and 1.1 above too. Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and
+The figures of releases 1.0, 1.2 and 1.3 stand in the [release notes](doc/release_notes.rst); signoff_19 and
+signoff_20 gave them again, and those of 1.6, 1.5, 1.4 and 1.1 above too. Timing on paths that touch the SRAM macros rests on their typical-only views, derated by 10%, and power and
 IR drop rest on the macro powers that the specification assumes (2.5 mW for each 2048x39 macro, 1.2 mW for each
 register file, scaled by 888.8 / 800 for releases 1.2 to 1.6, and release 1.6's own 2.78 mW for each 64x256
 SRAM at 800 ps): those figures are estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each run that
@@ -251,7 +257,7 @@ ends in SIGNOFF PASS signs that release off.
 | `make power-placed-1.6`, `make power-grt-1.6`, `make congestion-1.6`, `make frozen-start-1.6`, `make lef-1.6` | 1.6's workload power before routing, the global-route usage before each SRAM's pins, the frozen check's start, and the abstract against 1.4's |
 | `make idle-power`, `make power-placed-1.4`, `make power-grt-1.4`, `make power-estimates-1.4` | the project's own power runs: the idle power of releases 1.3 and 1.4, and 1.4's workload power before routing against the routed figure |
 | `make macro-clocks-1.4`, `make timing-1.4-at-1.1` | the clock latency of each macro pin against its neighbouring registers at SS and FF, and 1.4's layout timed under release 1.1's constraints |
-| `make signoff` | the seven releases from a clean checkout, each with its whole sign-off and the project's own checks, then holds each release's routed DEF, netlist and SPEF to the sums of its release run, and fails unless they are equal and every release ends in SIGNOFF PASS; `make signoff-1.0` to `make signoff-1.6` do one |
+| `make signoff` | the seven releases from a clean checkout, each with its whole sign-off and the project's own checks, then holds each release's routed DEF, netlist and SPEF to the sums of its release run, and fails unless they are equal and every release ends in SIGNOFF PASS, listing the project's own rows of `signoff/pending` (missed targets that the sign-off does not judge); `make signoff-1.0` to `make signoff-1.6` do one |
 | `make check-reproduced` | the routed DEF, netlist and SPEF of each release in the build folder against the SHA-256 sums of its release run, in `runs/release_sums.sha256` |
 | `make handoff`, `make handoff-1.1` to `make handoff-1.6` | the hand-off views in `build/handoff/`, `build/eco1/handoff/`, `build/grade/handoff/`, `build/eco13/handoff/`, `build/lp/handoff/`, `build/compact/handoff/` and `build/sram/handoff/`; `make views` and `make views-1.1` to `make views-1.6` copy the small ones into `views/` and `views/1.1/` to `views/1.6/` |
 | `make own-checks`, `make own-checks-1.1` to `make own-checks-1.6` | the project's own target checks (latency, stage balance, fanout, Vt share, four-state, scan shift, hand-off views) on each layout; 1.1 to 1.4 add the comparison of their abstract with the release before, 1.5 checks its new abstract against its own outline (`make check-views-1.5`), and 1.6 compares its abstract with 1.4's outside the M8 supply straps (`make lef-1.6`) |

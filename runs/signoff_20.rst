@@ -1,5 +1,5 @@
 signoff_20: release run of releases 1.0 to 1.6 with the verdict that lists the missed targets
-============================================================================================
+=============================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit ``3e656d0`` beside an empty build
 folder, with the thread counts pinned as in every run, and took 146 minutes. The commit is ``signoff_19``'s

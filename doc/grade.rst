@@ -211,5 +211,6 @@ SLVT share                               at most 32%                19.1% synthe
 The release run ``signoff_10``, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 ``bf4c918``, built the grade's layout again from its sources, gave SIGNOFF PASS under the release bars with nothing
 open and the same figures, and rebuilt views equal to those of ``views/1.2/``; the own checks passed. Timed from
-its acceptance, a pixel held by an early close misses the latency target, at 24 to 29 cycles in the release run
-``signoff_19`` (release notes, Known limits of release 1.2).
+its acceptance, a pixel held by an early close misses the latency target: its interval update comes 24 to 29
+cycles after its acceptance and 1,770 to 1,775 cycles when the clear before the 256th image runs first (release
+notes, Known limits of release 1.2).

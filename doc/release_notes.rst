@@ -182,10 +182,11 @@ Known limits
   macros of 16,941.0 um2 where it was sized for nine of 14,765.1 um2 (block specification, Floorplan of release
   1.6). The floorplan check reports the miss.
 * The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
-  is held while that image's flush round passes, and while it waits for a usable configuration, and is coded
-  as the next image's first pixel, so its interval update comes 24 to 515 cycles after its acceptance in the
-  latency runs of ``signoff_19`` (29 after a one-pixel image), against at most 19 cycles, fixed. Every other
-  pixel takes 17 (block specification, Pixel stream).
+  is held while that image's flush round passes and is coded as the next image's first pixel. Its interval update
+  comes 24 to 29 cycles after its acceptance, 1,770 to 1,775 cycles when the clear before the 256th image runs
+  first, and longer by the wait for a usable configuration, against at most 19 cycles, fixed. Every other pixel
+  takes 17 (block specification, Image sequencing and recovery). The latency runs of ``signoff_19`` time the held
+  pixels of their early closes, and none of them holds a pixel across the clear.
 * The SRAM's 2.78 mW and the whole saving rest on the kit's abstract memory views and on this part's own
   assumption. The bench model of the SRAM is written from views that give no behaviour.
 * The two SRAMs face one channel, where the review of the plan asked for a channel of its own before each pin
@@ -363,10 +364,11 @@ Known limits
   63.07% of the L at the start, against 53%, because the L is sized for the area goal (block specification,
   Floorplan of release 1.5). The floorplan check reports the miss.
 * The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
-  is held while that image's flush round passes, and while it waits for a usable configuration, and is coded
-  as the next image's first pixel, so its interval update comes 24 to 515 cycles after its acceptance in the
-  latency runs of ``signoff_19`` (29 after a one-pixel image), against at most 19 cycles, fixed. Every other
-  pixel takes 17 (block specification, Pixel stream).
+  is held while that image's flush round passes and is coded as the next image's first pixel. Its interval update
+  comes 24 to 29 cycles after its acceptance, 1,770 to 1,775 cycles when the clear before the 256th image runs
+  first, and longer by the wait for a usable configuration, against at most 19 cycles, fixed. Every other pixel
+  takes 17 (block specification, Image sequencing and recovery). The latency runs of ``signoff_19`` time the held
+  pixels of their early closes, and none of them holds a pixel across the clear.
 * The sign-off's mutant draw runs on a netlist of the RTL without assertions, so it still counts mutants 6, 11 and
   105 as survivors. The faults check and the idle run show the assertions catching them.
 * The assertions' disable while ``scan_en`` is high has not run, because no bench run raises ``scan_en``. The five
@@ -561,10 +563,11 @@ Known limits
 
 * Every limit of release 1.3 holds for 1.4.
 * The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
-  is held while that image's flush round passes, and while it waits for a usable configuration, and is coded
-  as the next image's first pixel, so its interval update comes 24 to 515 cycles after its acceptance in the
-  latency runs of ``signoff_19`` (29 after a one-pixel image), against at most 19 cycles, fixed. Every other
-  pixel takes 17 (block specification, Pixel stream).
+  is held while that image's flush round passes and is coded as the next image's first pixel. Its interval update
+  comes 24 to 29 cycles after its acceptance, 1,770 to 1,775 cycles when the clear before the 256th image runs
+  first, and longer by the wait for a usable configuration, against at most 19 cycles, fixed. Every other pixel
+  takes 17 (block specification, Image sequencing and recovery). The latency runs of ``signoff_19`` time the held
+  pixels of their early closes, and none of them holds a pixel across the clear.
 * The macro saving rests on the kit's models, which charge every clock edge and have no standby state. The macro
   powers that the specification assumes are added unchanged, and the macro timing views are typical only, so
   every figure on a macro is an estimate.
@@ -728,10 +731,11 @@ Known limits
 * Every limit of release 1.2 holds for 1.3, except the loss of the held pixel (row F2), which 1.3 removes. Releases
   1.1 and 1.2 keep that loss as a listed limit.
 * The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
-  is held while that image's flush round passes, and while it waits for a usable configuration, and is coded
-  as the next image's first pixel, so its interval update comes 24 to 515 cycles after its acceptance in the
-  latency runs of ``signoff_19`` (29 after a one-pixel image), against at most 19 cycles, fixed. Every other
-  pixel takes 17 (block specification, Pixel stream).
+  is held while that image's flush round passes and is coded as the next image's first pixel. Its interval update
+  comes 24 to 29 cycles after its acceptance, 1,770 to 1,775 cycles when the clear before the 256th image runs
+  first, and longer by the wait for a usable configuration, against at most 19 cycles, fixed. Every other pixel
+  takes 17 (block specification, Image sequencing and recovery). The latency runs of ``signoff_19`` time the held
+  pixels of their early closes, and none of them holds a pixel across the clear.
 * The held-pixel cases run inside the ``holds`` run, not in a run of their own, because the sign-off command takes
   at most 12 bench runs.
 * In simulation the APB-reset trials inside the window all came out released; the other outcome, a pixel that
@@ -878,9 +882,11 @@ Known limits
 * Every limit of release 1.1 below holds for 1.2, since the function and the bench are the same, except the one
   on the east arm's spare cells: 1.2 has six groups there.
 * The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
-  is held while that image's flush round passes and is coded as the next image's first pixel, so its interval
-  update comes 24 to 29 cycles after its acceptance in the latency runs of ``signoff_19``, against at most 19
-  cycles, fixed. Every other pixel takes 17 (block specification, Pixel stream).
+  is held while that image's flush round passes and is coded as the next image's first pixel. Its interval update
+  comes 24 to 29 cycles after its acceptance and 1,770 to 1,775 cycles when the clear before the 256th image runs
+  first, against at most 19 cycles, fixed. Every other pixel takes 17 (block specification, Image sequencing and
+  recovery). The latency runs of ``signoff_19`` time the held pixels of their early closes, and none of them holds
+  a pixel across the clear.
 * The grade's netlist, cell names and scan chains are new, so release 1.1's ECO scripts and spare-cell lists do not
   apply to it. The spare flops are plain ``DFFHQNx1`` cells, not scan flops.
 * The drop at placement prices the cells at the timer's activity at 800 ps, not at the workload's; it errs on the
@@ -1023,9 +1029,11 @@ Known limits
 ^^^^^^^^^^^^
 
 * The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
-  is held while that image's flush round passes and is coded as the next image's first pixel, so its interval
-  update comes 24 to 29 cycles after its acceptance in the latency runs of ``signoff_19``, against at most 19
-  cycles, fixed. Every other pixel takes 17 (block specification, Pixel stream).
+  is held while that image's flush round passes and is coded as the next image's first pixel. Its interval update
+  comes 24 to 29 cycles after its acceptance and 1,770 to 1,775 cycles when the clear before the 256th image runs
+  first, against at most 19 cycles, fixed. Every other pixel takes 17 (block specification, Image sequencing and
+  recovery). The latency runs of ``signoff_19`` time the held pixels of their early closes, and none of them holds
+  a pixel across the clear.
 * The windows of the interface specification allow one extra cycle for each synchronizer, and its bound on the
   ``apb_clk`` period (above four ``core_clk`` periods) that keeps a copy whole are derived, not simulated. The
   power-up order of the resets that 1.1 asks is not checked by a run from a random start of the whole design.
@@ -1172,9 +1180,11 @@ Known limits
 ^^^^^^^^^^^^
 
 * The latency target is missed (``signoff/pending``, ``latency-held-pixel``). A pixel that closes an image early
-  is held while that image's flush round passes and is coded as the next image's first pixel, so its interval
-  update comes 24 to 29 cycles after its acceptance in the latency runs of ``signoff_19``, against at most 19
-  cycles, fixed. Every other pixel takes 17 (block specification, Pixel stream).
+  is held while that image's flush round passes and is coded as the next image's first pixel. Its interval update
+  comes 24 to 29 cycles after its acceptance and 1,770 to 1,775 cycles when the clear before the 256th image runs
+  first, against at most 19 cycles, fixed. Every other pixel takes 17 (block specification, Image sequencing and
+  recovery). The latency runs of ``signoff_19`` time the held pixels of their early closes, and none of them holds
+  a pixel across the clear.
 * An error event within 16 ``apb_clk`` cycles after an APB reset ends may leave its ``ERRORS`` bit clear (design
   review, row C4). The change that keeps error events pending is planned after this release.
 * The SRAM macros have typical-only timing views, derated by 10%, and the drop analysis takes the macro powers and

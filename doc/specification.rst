@@ -70,9 +70,13 @@ The ingest keeps the image's line, column and next-stripe counters. They are aut
   engine sets ``SHORT``, holds that pixel in its input register, sends a flush through every stripe that has coded
   at least one pixel of the closing image, and then starts the new image with the held pixel as its first pixel.
   The held pixel's interval update comes 17 cycles after its release, so it comes later than 19 cycles after its
-  acceptance and misses the latency target (section Pipeline). With a usable configuration and no clear it comes
-  24 to 29 cycles after acceptance, by the slot of the close, and later when a clear runs first or, in releases
-  1.3 to 1.6, while the pixel waits for a usable configuration.
+  acceptance and misses the latency target (section Pipeline). While the output does not hold the pipeline it
+  comes 24 to 29 cycles after acceptance, by the slot of the close, and 1,770 to 1,775 cycles after acceptance
+  when the clear before the 256th image runs first (that image takes tag 1 again, as does every 255th image after
+  it; section Image tags and clears): the pixel then waits for the rest of the round, the flush round, 16 cycles,
+  the clear of 1,728 cycles and the next slot 0. In releases 1.3 to 1.6 it comes later still by the time that the
+  pixel waits for a usable configuration, a wait that ends only after software writes one (interface
+  specification, Held pixel).
 * The close loads the image configuration and its usable flag as a normal image start does. If the configuration
   is usable then, the pixel is released at the first slot-0 advance after the flushes (and after the clear, when
   the tag wraps). In release 1.3, if it is not, the pixel waits in its register with ``s_axis_tready`` low. The
@@ -451,9 +455,9 @@ read in 15), the CDF loop (read in 9, write in 13, or in 14 in release 1.6, next
 use in 19) and the emission loop (state read in 17, written in 20, next read in 23). The range circulates with
 its stripe through the range coder's stage registers, and the emission state waits in a six-entry bank addressed
 by the stripe. The interval update comes 17 cycles after acceptance in every mode, which meets the limit of 19,
-for every pixel but one that an early close holds. The latency runs measure that pixel at 24 to 29 cycles after
-its acceptance in releases 1.0 to 1.2 and at 24 to 515 cycles in releases 1.3 to 1.6 (release run
-``signoff_19``), so every release misses the target of at most 19 cycles, fixed, for the held pixel.
+for every pixel but one that an early close holds. That pixel's update comes later, by the wait that section
+Image sequencing and recovery gives, so every release misses the target of at most 19 cycles, fixed, for the
+held pixel.
 Apart from the memory-read and port stages, each stage carries enough logic that its routed worst path is within
 20% of the slowest stage's.
 

@@ -619,10 +619,15 @@ The modes are ``8-bit``, ``9-to-15-bit`` and ``16-bit`` for continuous-tone pixe
 ``binary``. The first line, with each stream's first pixel and every released pixel, is always in binary mode,
 because its neighbours hold at most the two values ``W`` and ``WW``.
 
-Every release misses the target in its held pixels. A held pixel waits for the closed image's flush round, and in
-releases 1.3 to 1.6 for a usable configuration, before it is coded, so its interval update comes 24 to 29 cycles
-after its acceptance in releases 1.0 to 1.2 and 24 to 515 cycles in releases 1.3 to 1.6, against 17 for every
-other pixel (release run ``signoff_19``). ``scripts/latency_verdict.py`` judges the runs. It fails on a run that
+Every release misses the target in its held pixels. A held pixel waits for the closed image's flush round, for
+the clear before the 256th image when that runs first, and in releases 1.3 to 1.6 for a usable configuration,
+before it is coded. Its interval update so comes 24 to 29 cycles after its acceptance, 1,770 to 1,775 cycles when
+the clear runs first, and in releases 1.3 to 1.6 later by the wait for a usable configuration, against 17 for
+every other pixel (block specification, Image sequencing and recovery). The runs above measure the held pixels at
+24 to 29 cycles in releases 1.0 to 1.2 and at 24 to 515 cycles in releases 1.3 to 1.6 (release run
+``signoff_19``). None of them holds a pixel across the clear: the ``tagwrap`` run clears between images that end
+normally, so the figure of 1,770 to 1,775 is derived from the timing of the flush round and the clear and is not
+measured by a run of the project. ``scripts/latency_verdict.py`` judges the runs. It fails on a run that
 crashed or printed no verdict, on any miss of the other pixels, and on a miss of the held pixels that
 ``signoff/pending`` does not list under ``latency-held-pixel``. A listed miss passes the check as a listed miss,
 which ``make own-checks`` counts apart from the passes, and a listed row under which nothing misses fails.

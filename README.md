@@ -47,9 +47,12 @@ specified memory set, and release 1.1 the 1.125 GHz part.
 signed off at the latency target, and releases 1.5 and 1.6 are not signed off at the starting utilization:
 
 - In every release, a pixel that closes an image early is held while that image's flush round passes and is coded
-  as the next image's first pixel. Its interval update comes 24 to 29 cycles after its acceptance in releases 1.0
-  to 1.2 and 24 to 515 cycles in releases 1.3 to 1.6, where it can also wait for a usable configuration, against
-  at most 19 cycles, fixed. Every other pixel takes 17 (block specification, Pixel stream and Pipeline).
+  as the next image's first pixel. Its interval update comes 24 to 29 cycles after its acceptance, 1,770 to 1,775
+  cycles when the clear before the 256th image runs first, and in releases 1.3 to 1.6 longer by the wait for a
+  usable configuration, against at most 19 cycles, fixed. Every other pixel takes 17 (block specification, Image
+  sequencing and recovery, and Pipeline). The latency check times the held pixels of its runs
+  ([signoff_19](runs/signoff_19.rst)). None of its runs holds a pixel across the clear, so the figure of 1,770 to
+  1,775 comes from the timing of the flush round and the clear (block specification, Image tags and clears).
 - Releases 1.5 and 1.6 start at 63.07% and 59.0% of their L against 53%. Release 1.5's L is sized for its area
   goal, and release 1.6 keeps release 1.4's L, sized for nine smaller macros (block specification, Floorplan of
   release 1.5 and Floorplan of release 1.6).
@@ -83,7 +86,7 @@ utilization at the required figures:
 | port budgets (355 ps, 315 ps, APB 2.5 ns) and port skew | met, skew at most 5% of the period | met, port skew 6.5 ps; the timing views leave the parent at least 442.6 ps, 412.3 ps and 4.0 ns | signoff_18 (slack, clocks, sdc), `make check-views` |
 | outline, pins, pin order, ports of release 1.4 | unchanged | 0 changes; die 40,165 um2; the abstract equal to 1.4's but for 15 M8 supply straps over the north arm | signoff_18 (frozen, goals), `make lef-1.6` |
 | starting utilization | 53% | **missed**: 59.0% (59.03%), because release 1.4's L of 36,111 um2, sized for nine macros of 14,765.1 um2, holds seven of 16,941.0 um2 beside the frozen netlist's 4,376.9 um2 of cells | floorplan check of the place stage, signoff_19 |
-| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 515 cycles after its acceptance (29 after a one-pixel image), while it waits for the flush round and a usable configuration; every other pixel 17 cycles | `make check-latency`, signoff_19 |
+| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 29 cycles after its acceptance, 1,770 to 1,775 when the clear before the 256th image runs first, and longer by the wait for a usable configuration; every other pixel 17 cycles | `make check-latency`, signoff_19; the clear's figure from the block specification (Image sequencing and recovery) |
 | stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every judged stage at 92% or more of the slowest (s07, 662.5 ps) | `make check-stage-balance`, signoff_18 |
 | select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_18 |
 | SLVT share | at most 32% of cells | 20.7% synthesized, 12.7% routed | `make check-vt`, signoff_18 |
@@ -111,7 +114,7 @@ again with the latency and the starting utilization judged at the required figur
 | scan shift at 100 MHz, eight chains | slack at least 0 | setup +5.71 ns, hold +11.0 ps | signoff_16 |
 | port budgets (355 ps, 315 ps, APB 2.5 ns) and port skew | met, skew at most 5% of the period | met, port skew 7.5 ps; the timing views leave the parent at least 433 ps, 394 ps and 3.9 ns | signoff_16 (slack, clocks, sdc), `make check-views-1.5` |
 | ports on release 1.4's edges in its order | unchanged | 0 changes in ports and pin order against 1.4's routed DEF | signoff_16 (frozen) |
-| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 515 cycles after its acceptance (29 after a one-pixel image), while it waits for the flush round and a usable configuration; every other pixel 17 cycles | `make check-latency`, signoff_19 |
+| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 29 cycles after its acceptance, 1,770 to 1,775 when the clear before the 256th image runs first, and longer by the wait for a usable configuration; every other pixel 17 cycles | `make check-latency`, signoff_19; the clear's figure from the block specification (Image sequencing and recovery) |
 | stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every judged stage at 88% or more of the slowest (s11, 665.4 ps) | `make check-stage-balance`, signoff_16 |
 | select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_16 |
 | SLVT share | at most 32% of cells | 19.8% synthesized, 14.7% routed | `make check-vt`, signoff_16 |
@@ -136,7 +139,7 @@ again with the latency judged at the required figure:
 | scan shift at 100 MHz, eight chains | slack at least 0 | setup +5.70 ns, hold +13.1 ps | signoff_14 |
 | port budgets (355 ps, 315 ps, APB 2.5 ns) and port skew | met, skew at most 5% of the period | met, port skew 11.2 ps; the timing views leave the parent at least 432 ps, 439 ps and 3.9 ns | signoff_14 (slack, clocks, sdc), `make check-views` |
 | outline, pins, pin order, ports of release 1.3 | unchanged | 0 changes; die 40,165 um2 | signoff_14 (frozen, goals) |
-| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 515 cycles after its acceptance (29 after a one-pixel image), while it waits for the flush round and a usable configuration; every other pixel 17 cycles | `make check-latency`, signoff_19 |
+| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 29 cycles after its acceptance, 1,770 to 1,775 when the clear before the 256th image runs first, and longer by the wait for a usable configuration; every other pixel 17 cycles | `make check-latency`, signoff_19; the clear's figure from the block specification (Image sequencing and recovery) |
 | stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every judged stage at 85% or more of the slowest (s12, 649.3 ps) | `make check-stage-balance`, signoff_14 |
 | select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_14 |
 | SLVT share | at most 32% of cells | 19.8% synthesized, 16.2% routed | `make check-vt`, signoff_14 |
@@ -159,7 +162,7 @@ the required figure:
 | hold at FF and SS | slack at least 0 | +15.4 ps (FF), +41.1 ps (SS) | signoff_8 |
 | scan shift at 100 MHz | slack at least 0 | setup +5.67 ns, hold +15.4 ps | signoff_8 |
 | port budgets (355 ps, 315 ps, APB 2.5 ns) | met, port registers near the mean clock arrival | met, port skew 9 ps; the timing views leave the parent at least 455 ps, 414 ps and 4.0 ns | signoff_8 (slack, clocks, sdc), `make check-views` |
-| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 29 cycles after its acceptance, while it waits for the flush round; every other pixel 17 cycles | `make check-latency`, signoff_19 |
+| interval update after acceptance | at most 19 cycles, fixed | **missed** by the pixel that an early close holds: 24 to 29 cycles after its acceptance, 1,770 to 1,775 when the clear before the 256th image runs first; every other pixel 17 cycles | `make check-latency`, signoff_19; the clear's figure from the block specification (Image sequencing and recovery) |
 | stage balance, SRAM-read and port stages aside | every stage within 20% of the slowest | every stage at 88% or more of the slowest (s14, 748.8 ps) | `make check-stage-balance`, signoff_8 |
 | select and advance registers after routing | at most 32 sinks | at most 29 | `make check-fanout`, signoff_8 |
 | SLVT share | at most 32% of cells | 11.9% synthesized, 8.6% routed | `make check-vt`, signoff_8 |

@@ -1,11 +1,12 @@
 lic_engine release notes
 ========================
 
-The release runs ``signoff_19`` (commit ``1509ce6``) and ``signoff_20`` (commit ``3e656d0``) signed every release
-off again with SIGNOFF PASS, with its routed DEF, netlist and SPEF equal to the sums of its own release run and
-with the views listed below. Two targets are missed and listed in ``signoff/pending``: the latency of the pixel
-that an early close holds, in every release, and the starting utilization of releases 1.5 and 1.6 (Known limits
-of each release).
+No release is signed off, because two targets of the requirements are missed, both listed in
+``signoff/pending``: the latency of the pixel that an early close holds, in every release, and the starting
+utilization of releases 1.5 and 1.6 (Known limits of each release). Every release gives SIGNOFF PASS from the
+sign-off command, and the project's own checks pass on every release apart from those misses, in the release runs
+``signoff_19`` (commit ``1509ce6``) and ``signoff_20`` (commit ``3e656d0``), with its routed DEF, netlist and SPEF
+equal to the sums of its own release run and with the views listed below.
 
 Release 1.6
 -----------
@@ -40,12 +41,12 @@ gates against 54, the two bank gates in place of the quarter files' eight, and s
 synthesis log holds release 1.4's 14 warnings, of which two have new text: the count of clock gates, and the first
 APB response output that the power-up run names (``tools/sram/README.rst``).
 
-Signing run
+Release run
 ^^^^^^^^^^^
 
 The release commit is ``cdd137f``, tagged ``v1.6``. From a clean checkout of it, ``make signoff
-SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.5 and signed them off again, then built release 1.6 and ran
-``signoff run signoff/lic_engine_1g25_sram.toml --release`` and the project's own checks on its layout (run
+SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.5 and gave each SIGNOFF PASS again, then built release 1.6 and
+ran ``signoff run signoff/lic_engine_1g25_sram.toml --release`` and the project's own checks on its layout (run
 `signoff_18 <../runs/signoff_18.rst>`_, 123.2 minutes)::
 
    PASS  rebuilt      7 of 7 items passed, 0 s
@@ -90,8 +91,8 @@ SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.5 and signed them off again,
    idle-assertions-1.6: PASS, no gate opened where it must be closed
    scan-assertions-1.6: PASS, every clock gate open through the shift and no assertion fired
 
-The same run signed releases 1.0 to 1.5 off again with SIGNOFF PASS and nothing open, and their routed DEFs,
-netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.6 equal those recorded by
+The same run gave releases 1.0 to 1.5 SIGNOFF PASS again, and their routed DEFs, netlists and SPEFs came out byte
+for byte as in their release runs. The figures of 1.6 equal those recorded by
 `signoff_17 <../runs/signoff_17.rst>`_ in the working build, whose layout is `sram_1 <../runs/sram_1.rst>`_. The
 frozen check found release 1.4's ports, pins, pin order and outline unchanged, and the goals check measured the
 power at 59.7 mW against 62.0 and the die box at 40,165 um2.
@@ -223,12 +224,12 @@ of release 1.4's clock gates that the gate is closed in every cycle in which its
 reset. Synthesis drops assertions, and the netlist equals 1.4's byte for byte. The assertions catch the three
 mutants that survived in 1.4 (verification document, Mutants of release 1.4 in release 1.5).
 
-Signing run
+Release run
 ^^^^^^^^^^^
 
 The release commit is ``cc9c852``, tagged ``v1.5``. From a clean checkout of it, ``make signoff
-SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.4 and signed them off again, then built release 1.5 and ran
-``signoff run signoff/lic_engine_1g25_compact.toml --release`` and the project's own checks on its layout (run
+SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.4 and gave each SIGNOFF PASS again, then built release 1.5 and
+ran ``signoff run signoff/lic_engine_1g25_compact.toml --release`` and the project's own checks on its layout (run
 `signoff_16 <../runs/signoff_16.rst>`_, 107.9 minutes)::
 
    PASS  rebuilt      7 of 7 items passed, 0 s
@@ -272,8 +273,8 @@ SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.4 and signed them off again,
    netlist-1.5: the synthesized netlist equals release 1.4's
    idle-assertions-1.5: PASS, no gate opened where it must be closed
 
-The same run signed releases 1.0 to 1.4 off again with SIGNOFF PASS and nothing open, and their routed DEFs,
-netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.5 equal those recorded by
+The same run gave releases 1.0 to 1.4 SIGNOFF PASS again, and their routed DEFs, netlists and SPEFs came out byte
+for byte as in their release runs. The figures of 1.5 equal those recorded by
 `signoff_15 <../runs/signoff_15.rst>`_ in the working build, whose layout is `compact_1 <../runs/compact_1.rst>`_.
 The frozen check found release 1.4's ports on their edges and in their order, and the goals check measured the die
 box at 33,888 um2 against 34,000 and the power at 76.5 mW against 80.0.
@@ -408,12 +409,12 @@ The macro saving rests on the kit's memory models, which charge 1.345 pJ for eve
 pin whether or not the macro is read or written. A memory with a low standby power of its own gains less from a
 gated clock. The specification's assumed macro power (17.8 mW) is added unchanged to both releases.
 
-Signing run
+Release run
 ^^^^^^^^^^^
 
 The release commit is ``e051d58``, tagged ``v1.4``. From a clean checkout of it, ``make signoff
-SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.3 and signed them off again, then built release 1.4 and ran
-``signoff run signoff/lic_engine_1g25_lp.toml --release`` and the project's own checks on its layout (run
+SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.3 and gave each SIGNOFF PASS again, then built release 1.4 and
+ran ``signoff run signoff/lic_engine_1g25_lp.toml --release`` and the project's own checks on its layout (run
 `signoff_14 <../runs/signoff_14.rst>`_)::
 
    PASS  rebuilt      7 of 7 items passed, 0 s
@@ -456,8 +457,8 @@ SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 1.3 and signed them off again,
    7 passed, 0 failed
    lef-1.4: the 1.4 abstract equals the 1.3 abstract below the header
 
-The same run signed releases 1.0 to 1.3 off again with SIGNOFF PASS and nothing open, and their routed DEFs,
-netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.4 equal those recorded by
+The same run gave releases 1.0 to 1.3 SIGNOFF PASS again, and their routed DEFs, netlists and SPEFs came out byte
+for byte as in their release runs. The figures of 1.4 equal those recorded by
 `signoff_13 <../runs/signoff_13.rst>`_ in the working build, whose layout is `lp_1 <../runs/lp_1.rst>`_.
 
 Power beside release 1.3
@@ -585,7 +586,7 @@ Known limits
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2's signed layout, the 1.25 GHz part, with one functional change made in metal only, and
+Release 1.3 is release 1.2's routed layout, the 1.25 GHz part, with one functional change made in metal only, and
 it replaces 1.2. The cells, their places and sizes, the fill, the pins, the outline, the clock tree and the grid
 are 1.2's; only the wiring of nine nets differs. A chip that takes 1.2 takes 1.3 in the same slot with the same
 abstract, and changes seven masks. Release 1.1 stays the 1.125 GHz part.
@@ -617,11 +618,11 @@ spare cells left          377: 251 in the west arm, 54 in the east arm, 36 among
                           among the range coder's
 ========================  ========================================================================================
 
-Signing run
+Release run
 ^^^^^^^^^^^
 
 The release commit is ``88aa516``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``
-rebuilt releases 1.0, 1.1 and 1.2 and signed them off again, then built release 1.3 and ran ``signoff run
+rebuilt releases 1.0, 1.1 and 1.2 and gave each SIGNOFF PASS again, then built release 1.3 and ran ``signoff run
 signoff/lic_engine_1g25_eco1.toml --release`` and the project's own checks on the ECO layout (run `signoff_12
 <../runs/signoff_12.rst>`_)::
 
@@ -665,9 +666,9 @@ signoff/lic_engine_1g25_eco1.toml --release`` and the project's own checks on th
    7 passed, 0 failed
    lef-1.3: the 1.3 abstract equals the 1.2 abstract below the header
 
-The same run signed releases 1.0, 1.1 and 1.2 off again, under the release bars, with SIGNOFF PASS and nothing
-open; their routed DEFs, netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.3
-match the record of `signoff_11 <../runs/signoff_11.rst>`_. The release commit is tagged ``v1.3``.
+The same run gave releases 1.0, 1.1 and 1.2 SIGNOFF PASS again, under the release bars; their routed DEFs, netlists
+and SPEFs came out byte for byte as in their release runs. The figures of 1.3 match the record of
+`signoff_11 <../runs/signoff_11.rst>`_. The release commit is tagged ``v1.3``.
 
 Figures beside release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -765,11 +766,11 @@ settings of ``grade/layout/`` (release 1.1's pins from a committed table, a drop
 powers scaled by the clock, a slack gate at global routing, and spare cells placed by the flow). Synthesis at
 800 ps and the repair after the tree closed every path that failed when release 1.1's layout was timed at 800 ps.
 
-Signing run
+Release run
 ^^^^^^^^^^^
 
 The release commit is ``bf4c918``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``
-rebuilt releases 1.0 and 1.1 and signed them off again, then built release 1.2 and ran ``signoff run
+rebuilt releases 1.0 and 1.1 and gave each SIGNOFF PASS again, then built release 1.2 and ran ``signoff run
 signoff/lic_engine_1g25.toml --release`` and the project's own checks on the grade's layout (run `signoff_10
 <../runs/signoff_10.rst>`_)::
 
@@ -813,8 +814,8 @@ signoff/lic_engine_1g25.toml --release`` and the project's own checks on the gra
    7 passed, 0 failed
    lef-1.2: the 1.2 abstract equals the 1.1 abstract below the header
 
-The same run signed releases 1.0 and 1.1 off again, under the release bars, with SIGNOFF PASS and nothing open;
-their netlists and SPEFs came out byte for byte as in their release runs. The figures of 1.2 match the record of
+The same run gave releases 1.0 and 1.1 SIGNOFF PASS again, under the release bars; their netlists and SPEFs came
+out byte for byte as in their release runs. The figures of 1.2 match the record of
 `signoff_9 <../runs/signoff_9.rst>`_. The release commit is tagged ``v1.2``.
 
 Figures beside release 1.1
@@ -898,7 +899,7 @@ Known limits
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0's signed layout with one functional change, made as an ECO on the routed database, and
+Release 1.1 is release 1.0's layout with one functional change, made as an ECO on the routed database, and
 with spare cells for later fixes. Integration can take it in place of 1.0 without a change of floorplan: outline,
 pins, macros, power grid, clock tree and the place of every 1.0 cell are those of 1.0.
 
@@ -920,11 +921,11 @@ The change is one patch against the 1.0 sources (``eco/release_1.1.patch``: the 
 assertions behind the synthesis warnings, the testbench's error window run and the model). The release 1.1 ECO
 document describes the ECO stages, and the integration notes list what changed at the block's boundary.
 
-Signing run
+Release run
 ^^^^^^^^^^^
 
 The release commit is ``7683ee1``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``
-rebuilt release 1.0 and signed it off again, then built release 1.1 and ran ``signoff run
+rebuilt release 1.0 and gave it SIGNOFF PASS again, then built release 1.1 and ran ``signoff run
 signoff/lic_engine_eco1.toml --release`` and the project's own checks on the ECO layout (run `signoff_8
 <../runs/signoff_8.rst>`_)::
 
@@ -968,9 +969,9 @@ signoff/lic_engine_eco1.toml --release`` and the project's own checks on the ECO
    7 passed, 0 failed
    lef-1.1: the 1.1 abstract equals the 1.0 abstract below the header
 
-The same run signed release 1.0 off again, under the release bars, with SIGNOFF PASS and nothing open, and its
-routed DEF, netlist and SPEF came out byte for byte as in 1.0's release run. The figures of 1.1 match the record
-of `signoff_7 <../runs/signoff_7.rst>`_. The release commit is tagged ``v1.1``.
+The same run gave release 1.0 SIGNOFF PASS again, under the release bars, and its routed DEF, netlist and SPEF came
+out byte for byte as in 1.0's release run. The figures of 1.1 match the record of
+`signoff_7 <../runs/signoff_7.rst>`_. The release commit is tagged ``v1.1``.
 
 ECO figures
 ^^^^^^^^^^^
@@ -1055,7 +1056,7 @@ Release 1.0 is the first hand-off of ``lic_engine`` to chip integration: the con
 coder with six stripes in flight, laid out flat on ASAP7 in the outline frozen at 53% of the L, with the views
 that integration reads and the notes to use them.
 
-Signing run
+Release run
 ^^^^^^^^^^^
 
 The release commit is ``31baf48``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``

@@ -9,30 +9,32 @@ ASAP7 in an L-shaped outline with nine SRAM macros (seven in release 1.6) and ab
 
 Four releases are current, with the same function, ports and bench:
 
-| release | `core_clk` | outline | layout | signed by |
+| release | `core_clk` | outline | layout | release run |
 |---|---|---|---|---|
 | 1.6, the low-power 1.25 GHz part | 800 ps | 164.376 x 244.350 um, 40,165 um2 | release 1.5's function with the CDF store in two single-port SRAMs, in a new layout of release 1.4's outline and pins, for a chip that keeps release 1.0's slot | [signoff_18](runs/signoff_18.rst), release run on commit `cdd137f` (tag `v1.6`) |
 | 1.5, the 1.25 GHz part in a smaller L | 800 ps | 151.038 x 224.370 um die box, 33,888 um2 | a new layout of release 1.4's netlist, byte for byte, for a chip that gives each engine a smaller slot | [signoff_16](runs/signoff_16.rst), release run on commit `cc9c852` (tag `v1.5`) |
 | 1.4, the 1.25 GHz part | 800 ps | 164.376 x 244.350 um, 40,165 um2 | a new layout of release 1.3's function with gated macro clocks and register banks, for a chip that keeps release 1.0's slot | [signoff_14](runs/signoff_14.rst), release run on commit `e051d58` (tag `v1.4`) |
-| 1.1, the 1.125 GHz part | 888.8 ps | 164.376 x 244.350 um, 40,165 um2 | release 1.0's signed layout with a functional ECO | [signoff_8](runs/signoff_8.rst), release run on commit `7683ee1` (tag `v1.1`) |
+| 1.1, the 1.125 GHz part | 888.8 ps | 164.376 x 244.350 um, 40,165 um2 | release 1.0's routed layout with a functional ECO | [signoff_8](runs/signoff_8.rst), release run on commit `7683ee1` (tag `v1.1`) |
 
 ![Routed layout of release 1.6](runs/lic_engine_1.6_routed.png)
 
-**Releases 1.6, 1.5, 1.4 and 1.1 are signed off, with the two misses below.** Release 1.6 keeps release 1.5's function bit for bit and cycle for
-cycle, and stores the CDF store's 16-symbol entries in two single-port 64x256 SRAMs banked by stripe parity in
-place of the four 64x64 register files, with a copy stage that puts every write-back in cycle 14, so that the read
-and the write of one cycle fall in different banks (block specification, Memories of release 1.6). It draws 59.7 mW
-on the workload at 800 ps against 76.2 mW for release 1.4 and the goal of 62.0 mW, with 2.78 mW assumed for each
-SRAM, this part's own assumption; the goal holds up to 3.9 mW per SRAM ([power document](doc/power.rst)). Its
-outline, pins, pin order and bump phase are release 1.4's. Releases 1.0 to 1.5 keep the specified memory set.
-Every clock gate of release 1.6 has an assertion that it is closed when its macro, bank or register is not loaded:
-the two SRAM banks' gates, the 41 gates that release 1.4 added and 1.6 keeps, and the five older gates of the APB
-registers and the crossing unit. The release run [signoff_20](runs/signoff_20.rst), `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit `3e656d0`, rebuilt releases 1.0 to 1.6 in turn and gave
-SIGNOFF PASS under the release bars for all seven. The routed DEF, netlist and SPEF of every release came out byte
-for byte as in its release run (`runs/release_sums.sha256`), and the project's own checks passed on all seven
-layouts but for the listed latency miss. The release run [signoff_19](runs/signoff_19.rst) of commit `1509ce6`
-gave the same figures.
+**No release is signed off, because two targets of the requirements are missed** (below): every release misses
+the latency target, and releases 1.5 and 1.6 also miss the starting utilization. Every release gives SIGNOFF PASS
+from the sign-off command, and the project's own checks pass on every release apart from those misses. This comes
+from the release run [signoff_20](runs/signoff_20.rst), `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit `3e656d0`, which rebuilt releases 1.0 to 1.6 in turn; the routed DEF, netlist and SPEF of
+every release came out byte for byte as in its release run (`runs/release_sums.sha256`). The release run
+[signoff_19](runs/signoff_19.rst) of commit `1509ce6` gave the same sign-off and own-check results.
+
+Release 1.6 keeps release 1.5's function bit for bit and cycle for cycle, and stores the CDF store's 16-symbol
+entries in two single-port 64x256 SRAMs banked by stripe parity in place of the four 64x64 register files, with a
+copy stage that puts every write-back in cycle 14, so that the read and the write of one cycle fall in different
+banks (block specification, Memories of release 1.6). It draws 59.7 mW on the workload at 800 ps against 76.2 mW
+for release 1.4 and the goal of 62.0 mW, with 2.78 mW assumed for each SRAM, this part's own assumption; the goal
+holds up to 3.9 mW per SRAM ([power document](doc/power.rst)). Its outline, pins, pin order and bump phase are
+release 1.4's. Releases 1.0 to 1.5 keep the specified memory set. Every clock gate of release 1.6 has an assertion
+that it is closed when its macro, bank or register is not loaded: the two SRAM banks' gates, the 41 gates that
+release 1.4 added and 1.6 keeps, and the five older gates of the APB registers and the crossing unit.
 
 Release 1.5 lays out release 1.4's synthesized netlist, byte for byte, in an L of the specification's proportions
 whose die box is 15.6% smaller. Its outline is derived from the bias pair under the notch, the chip's bump rows and
@@ -43,8 +45,7 @@ assertions that the gates that 1.4 added are closed when their macro or bank is 
 mutants that survived in 1.4. Release 1.4 stays the 1.25 GHz part for a chip that keeps release 1.0's slot with the
 specified memory set, and release 1.1 the 1.125 GHz part.
 
-**Two targets of the requirements are missed**, and [signoff/pending](signoff/pending) lists both. No release is
-signed off at the latency target, and releases 1.5 and 1.6 are not signed off at the starting utilization:
+**The two missed targets**, both listed in [signoff/pending](signoff/pending):
 
 - In every release, a pixel that closes an image early is held while that image's flush round passes and is coded
   as the next image's first pixel. Its interval update comes 24 to 29 cycles after its acceptance, 1,770 to 1,775
@@ -189,29 +190,28 @@ All seven releases are built from one checkout.
 
 | release | made from | built by |
 |---|---|---|
-| 1.0 | `rtl/`, `tb/`, `model/`, `tests/cases/`, `design.json`, `constraints/`, `flow/`, `tools/` (without `tools/eco/` and `tools/grade/`), as signed | `make route handoff`, signed by `signoff/lic_engine.toml`; views in `views/` |
-| 1.1 | the 1.0 sources changed by `eco/release_1.1.patch` (RTL, testbench, model, run list), copied into `build/release_1.1/`, and the 1.0 routed layout changed by the ECO stages of `eco/` | `make release-1.1 synth-1.1 eco1-layout handoff-1.1`, signed by `signoff/lic_engine_eco1.toml`; views in `views/1.1/` |
-| 1.2 | release 1.1's sources, copied into `build/release_1.2/` with a design description at 0.8 ns (`grade/design.py`), the constraints at 800 ps in `grade/constraints/`, and release 1.0's layout stages with the settings of `grade/layout/` (`grade/layout.mk`), into `build/grade/` | `make release-1.2 synth-1.2 layout-1.2 handoff-1.2`, signed by `signoff/lic_engine_1g25.toml`; views in `views/1.2/` |
-| 1.3 | release 1.2's sources changed by `eco13/release_1.3.patch` (RTL, testbench, model, case generator, the `holds` case), copied into `build/release_1.3/`, and release 1.2's routed layout changed in its wiring by the ECO stages of `eco13/` (`eco13/edits.txt`), into `build/eco13/` | `make release-1.3 synth-1.3 eco13-timing handoff-1.3`, signed by `signoff/lic_engine_1g25_eco1.toml`; views in `views/1.3/` |
-| 1.4 | release 1.3's sources changed by `lp/release_1.4.patch` (RTL with the clock gates and their assertions, testbench trials and their cases), copied into `build/release_1.4/` with a design description at 0.8 ns (`lp/design.py`), synthesized by `tools/lp/`, and laid out by release 1.0's stages with the settings and clock-tree hooks of `lp/layout/` (`lp/layout.mk`), into `build/lp/` | `make release-1.4 synth-1.4 layout-1.4 handoff-1.4`, signed by `signoff/lic_engine_1g25_lp.toml`; views in `views/1.4/` |
-| 1.5 | release 1.4's sources changed by `compact/release_1.5.patch` (the gate-closed assertions), copied into `build/release_1.5/` with a design description that names release 1.5's settings, synthesized by release 1.4's script, and laid out by release 1.4's layout make with the settings of `compact/layout/` (`compact/layout.mk`), into `build/compact/` | `make release-1.5 synth-1.5 layout-1.5 handoff-1.5`, signed by `signoff/lic_engine_1g25_compact.toml`; views in `views/1.5/` |
-| 1.6 | release 1.5's sources changed by `sram/release_1.6.patch` (the CDF store in two SRAMs, the copy stage, the bank gates and the assertions), copied into `build/release_1.6/` with a design description that names release 1.6's settings and constraints (`sram/constraints/`), synthesized by release 1.4's script with the SRAM's Liberty, and laid out by release 1.4's layout make with the settings and patched script copies of `sram/layout/` (`sram/layout.mk`), into `build/sram/` | `make release-1.6 synth-1.6 layout-1.6 handoff-1.6`, signed by `signoff/lic_engine_1g25_sram.toml`; views in `views/1.6/` |
+| 1.0 | `rtl/`, `tb/`, `model/`, `tests/cases/`, `design.json`, `constraints/`, `flow/`, `tools/` (without `tools/eco/` and `tools/grade/`), as released | `make route handoff`, sign-off configuration `signoff/lic_engine.toml`; views in `views/` |
+| 1.1 | the 1.0 sources changed by `eco/release_1.1.patch` (RTL, testbench, model, run list), copied into `build/release_1.1/`, and the 1.0 routed layout changed by the ECO stages of `eco/` | `make release-1.1 synth-1.1 eco1-layout handoff-1.1`, sign-off configuration `signoff/lic_engine_eco1.toml`; views in `views/1.1/` |
+| 1.2 | release 1.1's sources, copied into `build/release_1.2/` with a design description at 0.8 ns (`grade/design.py`), the constraints at 800 ps in `grade/constraints/`, and release 1.0's layout stages with the settings of `grade/layout/` (`grade/layout.mk`), into `build/grade/` | `make release-1.2 synth-1.2 layout-1.2 handoff-1.2`, sign-off configuration `signoff/lic_engine_1g25.toml`; views in `views/1.2/` |
+| 1.3 | release 1.2's sources changed by `eco13/release_1.3.patch` (RTL, testbench, model, case generator, the `holds` case), copied into `build/release_1.3/`, and release 1.2's routed layout changed in its wiring by the ECO stages of `eco13/` (`eco13/edits.txt`), into `build/eco13/` | `make release-1.3 synth-1.3 eco13-timing handoff-1.3`, sign-off configuration `signoff/lic_engine_1g25_eco1.toml`; views in `views/1.3/` |
+| 1.4 | release 1.3's sources changed by `lp/release_1.4.patch` (RTL with the clock gates and their assertions, testbench trials and their cases), copied into `build/release_1.4/` with a design description at 0.8 ns (`lp/design.py`), synthesized by `tools/lp/`, and laid out by release 1.0's stages with the settings and clock-tree hooks of `lp/layout/` (`lp/layout.mk`), into `build/lp/` | `make release-1.4 synth-1.4 layout-1.4 handoff-1.4`, sign-off configuration `signoff/lic_engine_1g25_lp.toml`; views in `views/1.4/` |
+| 1.5 | release 1.4's sources changed by `compact/release_1.5.patch` (the gate-closed assertions), copied into `build/release_1.5/` with a design description that names release 1.5's settings, synthesized by release 1.4's script, and laid out by release 1.4's layout make with the settings of `compact/layout/` (`compact/layout.mk`), into `build/compact/` | `make release-1.5 synth-1.5 layout-1.5 handoff-1.5`, sign-off configuration `signoff/lic_engine_1g25_compact.toml`; views in `views/1.5/` |
+| 1.6 | release 1.5's sources changed by `sram/release_1.6.patch` (the CDF store in two SRAMs, the copy stage, the bank gates and the assertions), copied into `build/release_1.6/` with a design description that names release 1.6's settings and constraints (`sram/constraints/`), synthesized by release 1.4's script with the SRAM's Liberty, and laid out by release 1.4's layout make with the settings and patched script copies of `sram/layout/` (`sram/layout.mk`), into `build/sram/` | `make release-1.6 synth-1.6 layout-1.6 handoff-1.6`, sign-off configuration `signoff/lic_engine_1g25_sram.toml`; views in `views/1.6/` |
 
 To rebuild release 1.0 alone, run `make signoff-1.0` (or `make route handoff` for the layout and views without the
-sign-off). Its sources are unchanged since 1.0 was signed, so the routed DEF, netlist and SPEF come out byte for
-byte as in [signoff_6](runs/signoff_6.rst), and the 1.0 views' headers still name the commit `e3542e5`. The
-release 1.1 ECO document ([doc/eco.rst](doc/eco.rst)) explains the patch, the ECO stages and the spare cells, and
-the [grade document](doc/grade.rst) the budgets, plan, layouts and spare cells of release 1.2, and the release 1.3
-ECO document ([doc/eco13.rst](doc/eco13.rst)) the change, its plan as pin moves, the nets and masks, and the
+sign-off). Its sources are unchanged since release 1.0 was released, so the routed DEF, netlist and SPEF come out
+byte for byte as in [signoff_6](runs/signoff_6.rst), and the 1.0 views' headers still name the commit `e3542e5`.
+The release 1.1 ECO document ([doc/eco.rst](doc/eco.rst)) explains the patch, the ECO stages and the spare cells,
+and the [grade document](doc/grade.rst) the budgets, plan, layouts and spare cells of release 1.2, and the release
+1.3 ECO document ([doc/eco13.rst](doc/eco13.rst)) the change, its plan as pin moves, the nets and masks, and the
 metal-only stages. Release 1.2's frozen table compares it with release 1.1's ECO layout, so `make signoff-1.2`
 builds that layout first, and release 1.3's compares it with release 1.2's layout, which `make signoff-1.3` builds
 first. Release 1.4's frozen table compares its outline, ports, pins and pin order with release 1.3's layout, so
-`make signoff-1.4` builds release 1.2's layout and 1.3's ECO first. Release 1.5's frozen table compares its ports and
-pin order with release 1.4's layout, so `make signoff-1.5` builds that layout first, and release 1.6's frozen table
-compares its outline, ports, pins and pin order with release 1.4's layout without its quarter files
-(`make frozen-start-1.6`). The [power document](doc/power.rst)
-gives 1.4's plan, its pricing before layout and its measured power, 1.5's power beside it, and 1.6's pricing,
-estimates and measured power against 1.4's.
+`make signoff-1.4` builds release 1.2's layout and 1.3's ECO first. Release 1.5's frozen table compares its ports
+and pin order with release 1.4's layout, so `make signoff-1.5` builds that layout first, and release 1.6's frozen
+table compares its outline, ports, pins and pin order with release 1.4's layout without its quarter files
+(`make frozen-start-1.6`). The [power document](doc/power.rst) gives 1.4's plan, its pricing before layout and its
+measured power, 1.5's power beside it, and 1.6's pricing, estimates and measured power against 1.4's.
 
 ## Documents
 
@@ -226,7 +226,7 @@ estimates and measured power against 1.4's.
 - [Design review](doc/design_review.rst): the review of the plan and of later changes, each fault with its test
 - [Verification](doc/verification.rst): reference model, bench runs, vector format and the project's own checks
 - [Integration notes](doc/integration.rst): hand-off views, outline, pins, power, clocks and scan
-- [Release notes](doc/release_notes.rst): releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their signing runs, targets, view sums and known limits
+- [Release notes](doc/release_notes.rst): releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their release runs, targets, view sums and known limits
 - [Tools](tools/README.rst): the synthesis, layout, simulation and equivalence tools, their versions and steps, and
   [tools/eco](tools/eco/README.rst) for the steps of release 1.1 and the synthesis warnings, and
   [tools/grade](tools/grade/README.rst) for the steps of release 1.2, [tools/eco13](tools/eco13/README.rst) for
@@ -238,8 +238,8 @@ estimates and measured power against 1.4's.
 
 You need the tools named in [tools/README.rst](tools/README.rst), the layout flow in `$FLOW_HOME` with its ASAP7
 platform, Verilator, Python 3, the Tcl shell `tclsh` (the view checks read the constraints with it), and the
-sign-off command `signoff`, which judges the design. Only a whole `signoff run` of a release's configuration that
-ends in SIGNOFF PASS signs that release off.
+sign-off command `signoff`, which judges the design. A release is signed off only when a whole `signoff run` of
+its configuration ends in SIGNOFF PASS and every target of the requirements is met.
 
 | command | result |
 |---|---|

@@ -252,7 +252,7 @@ signoff-1.1: $(ECO_READY)
 
 SIGNOFF_FLAGS_1_1 ?= $(SIGNOFF_FLAGS)
 
-# The routed DEF, netlist and SPEF of each signed release, which every later build of the releases must give byte
+# The routed DEF, netlist and SPEF of each release, which every later build of the releases must give byte
 # for byte: their SHA-256 sums from the release runs, with paths below the build folder
 RELEASE_SUMS = runs/release_sums.sha256
 

@@ -160,7 +160,7 @@ for release 1.6, the CDF store in two single-port SRAMs.
 Review of the implementation
 ----------------------------
 
-After the first full pass was signed off, the README, run records, constraints, layout settings and scripts, the
+After the first full pass gave SIGNOFF PASS, the README, run records, constraints, layout settings and scripts, the
 stage-balance script, the verification limits and the routed picture were reviewed in the same way, without
 running a flow. Rows C1 to C5 are its findings.
 
@@ -224,10 +224,10 @@ running a flow. Rows C1 to C5 are its findings.
 Review of release 1.0 and of the plan for release 1.1
 -----------------------------------------------------
 
-After release 1.0 was signed off, its README, release notes, run records, stage report, constraints, layout
-settings, ECO stage, sign-off configuration, synthesis log and routed picture were reviewed, and one clean
-``make signoff`` was run (rows D1 to D3). The plan for release 1.1, the C4 change as a functional ECO, was then
-reviewed against the crossing unit's RTL, the hand-off header script, the sign-off's frozen, rebuilt and record
+After release 1.0's release run gave SIGNOFF PASS, its README, release notes, run records, stage report,
+constraints, layout settings, ECO stage, sign-off configuration, synthesis log and routed picture were reviewed, and
+one clean ``make signoff`` was run (rows D1 to D3). The plan for release 1.1, the C4 change as a functional ECO, was
+then reviewed against the crossing unit's RTL, the hand-off header script, the sign-off's frozen, rebuilt and record
 rules and the scan stitching script, without running a flow (rows E1 to E5).
 
 .. list-table::
@@ -288,7 +288,7 @@ rules and the scan stitching script, without running a flow (rows E1 to E5).
      - serious
      - The 1.1 function change is one patch (eco/release_1.1.patch) over RTL, bench and model, with its own
        design description. CI runs the 1.1 configuration's lock, design, bench, coverage and mutant checks and
-       its model, and ``make signoff`` builds and signs both releases into their own folders.
+       its model, and ``make signoff`` builds and checks both releases in their own folders.
      - CI and the clean ``make signoff`` (``signoff_8``).
    * - E5
      - A new ``core_clk`` flop of the crossing unit stitched into chain 7 (``apb_clk``). Shift hold between the

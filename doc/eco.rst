@@ -1,9 +1,9 @@
 Release 1.1 ECO
 ===============
 
-Release 1.1 is release 1.0's signed layout with one functional change, made as an ECO on the routed 1.0
+Release 1.1 is release 1.0's layout with one functional change, made as an ECO on the routed 1.0
 database. The APB side of the crossing unit reports every error event that an APB reset meets (design review row
-C4, interface specification, Error events and resets). Everything else stays as signed: outline, pins, macros,
+C4, interface specification, Error events and resets). Everything else stays as released: outline, pins, macros,
 placement of every 1.0 cell, clock tree and power grid. The same ECO places spare cells, so that a later fix can
 change metal layers only.
 
@@ -11,7 +11,7 @@ Sources of each release
 -----------------------
 
 Both releases are built from one checkout. Release 1.0 is built from ``rtl/``, ``tb/``, ``model/``,
-``tests/cases/``, ``design.json``, ``constraints/``, ``flow/`` and ``tools/``, as it was signed. Release 1.1 is
+``tests/cases/``, ``design.json``, ``constraints/``, ``flow/`` and ``tools/``, as it was released. Release 1.1 is
 that tree changed by one patch, and that layout changed by the ECO stages:
 
 =================================  ============================================================================
@@ -45,7 +45,7 @@ ECO was planned with these targets, which the 1.1 sign-off holds as goals:
 ==========================  ==========  ======================================================================
 figure                      target      reason
 ==========================  ==========  ======================================================================
-``cells_moved``             0           every 1.0 cell stays where it was signed
+``cells_moved``             0           every 1.0 cell stays where release 1.0 has it
 ``cells_added``             at most     the new cones (a few tens of gates), about 1% of the cells as spares with
                             600         one tie cell for each group of nine (410), and room for repair buffers
 ``cells_removed``           at most 50  only the gates of the old cones that nothing reads any more

@@ -1,7 +1,7 @@
 Release 1.3 ECO
 ===============
 
-Release 1.3 is release 1.2's signed layout, the 1.25 GHz part, with one functional change made in metal only. A
+Release 1.3 is release 1.2's routed layout, the 1.25 GHz part, with one functional change made in metal only. A
 start-of-image marker that closes an image while the configuration is not usable no longer loses the held pixel
 (design review row F2, interface specification, Held pixel): the pixel waits with ``s_axis_tready`` low until
 the configuration is usable and then starts the new image. Every cell of 1.2 stays where it is, with its size, and
@@ -95,7 +95,7 @@ trimmed    ``_06598_``, ``_31829_``, ``net2310`` and ``spare_12_low``: the branc
 =========  ===========================================================================================
 
 The change needs the masks of M1, V1, M2, V2, M3, V3 and M4: M1 only for the landing shapes of the vias that
-reach the cells' pins, since no wire is routed on M1. V4 to V8 and M5 to M9 stay as signed, and the sign-off's
+reach the cells' pins, since no wire is routed on M1. V4 to V8 and M5 to M9 stay as released, and the sign-off's
 frozen table holds them with the placement, fill, pins and clock tree.
 
 Timing before routing

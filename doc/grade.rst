@@ -37,8 +37,8 @@ file                                 role in release 1.2
 ===================================  ==========================================================================
 
 ``make signoff-1.2`` builds release 1.1's ECO layout first, because the frozen table compares the grade with it,
-and then the grade's synthesis, layout, hand-off, sign-off and own checks. ``make signoff`` signs all three
-releases in turn.
+and then the grade's synthesis, layout, hand-off, sign-off and own checks. ``make signoff`` builds and checks all
+three releases in turn.
 
 Budgets at 800 ps
 -----------------
@@ -157,7 +157,7 @@ layout       commit       change                               setup,      setup
                                                                routing
 ===========  ===========  ===================================  ==========  ==========  ==========  ======  ============
 grade_1      ``0ac8f6c``  synthesis at 800 ps, 1.0's settings  +70.9 ps    +79.8 ps    +14.7 ps    17.7%   pins moved
-grade_2      ``7beb33f``  pins from 1.1's layout, spare cells  +66.6 ps    +75.8 ps    +14.3 ps    15.1%   signed
+grade_2      ``7beb33f``  pins from 1.1's layout, spare cells  +66.6 ps    +75.8 ps    +14.3 ps    15.1%   released
 ===========  ===========  ===================================  ==========  ==========  ==========  ======  ============
 
 Setup and hold at SS and FF are sign-off's, and the setup at global routing is the stage report's over both

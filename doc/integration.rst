@@ -14,7 +14,7 @@ release 1.4's function and netlist, bit for bit, in an L of the same proportions
 224.370 um (33,888 um2, 15.6% under the 40,165 um2 of the earlier releases). Release 1.4 is the 1.25 GHz part for
 a chip that keeps release 1.0's slot: release 1.3's function in a new layout with gated clocks, which draws 76.2 mW
 on the workload at 800 ps where 1.3 drew 88.9 mW. It replaces releases 1.2 and 1.3. Release 1.1 is the 1.125 GHz
-part: release 1.0's signed layout with one functional change made as an ECO, which reports every error event that
+part: release 1.0's routed layout with one functional change made as an ECO, which reports every error event that
 an APB reset meets (interface specification, Error events and resets). Releases 1.1 to 1.4 keep 1.0's outline,
 pins, pin order, macro places and M8 and M9 grid, so one floorplan takes any of them. Release 1.5 keeps 1.4's
 ports on the same edges in the same order and its chain count, and changes the outline, the pin places and the
@@ -529,7 +529,7 @@ bump phase                     the chip's 50 um bump grid keeps its phase agains
                                bump centres at (14.66 + 50 i, 14.66 + 50 j) um from the die's origin, VSS bumps
                                at (39.66 + 50 i, 39.66 + 50 j). 14 VDD and 11 VSS bumps land on the block (15 and
                                14 in 1.4), two of each rail in the north arm. Place your bump grid on this phase,
-                               since the drop was signed off with these feed points
+                               since the sign-off's drop check passed with these feed points
 netlist and SPEF               the same cells and nets as 1.4's synthesis, but placement, buffering, the clock
                                tree, the scan stitch and every wire are new. Take ``build/compact/handoff/``'s
                                netlist and SPEF

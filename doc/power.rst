@@ -254,8 +254,8 @@ an estimate of the clock nets' wiring, and the tree's buffers are missing.
 The placed estimate reads 2.8 mW (3.6%) under the routed figure, because the clock tree's buffers and the cells
 that repair adds after placement are missing, and the estimate after global routing reads 0.3 mW over it. Both lie
 under the goal of 80.0 mW, so the layout was worth routing. Note that these runs were written after release
-1.4's layouts had been routed, on the pricing's estimate of 77.1 mW alone, and were then run on the layout that
-was signed, so the condition was checked after the fact.
+1.4's layouts had been routed, on the pricing's estimate of 77.1 mW alone, and were then run on the released
+layout, so the condition was checked after the fact.
 
 No sizing or Vt recovery followed. The layout met the goal with 3.8 mW to spare and the setup slack with 85.9 ps,
 and the power report puts 6.4 mW in all combinational cells, against 38.6 mW in the macros from Liberty, which no

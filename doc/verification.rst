@@ -1140,7 +1140,7 @@ Limits of the release 1.2 tests
   spares. Each tie cell drives the 21 inputs of its group, beyond what repair allows a net, and repair leaves it
   because the spares are not to be touched.
 * The grade's spare stage repeats the group building of release 1.1's ECO spare stage, which stays as 1.1 was
-  signed and reads and saves its own database, so it can't serve as a hook of the flow.
+  released and reads and saves its own database, so it can't serve as a hook of the flow.
 
 Release 1.3
 -----------

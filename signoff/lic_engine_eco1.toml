@@ -8,7 +8,7 @@ synth = "build/eco1/synth/lic_engine.v"
 def = "build/eco1/layout/lic_engine.final.def"
 gds = "build/eco1/layout/lic_engine.final.gds"
 
-# The ECO starts from the signed 1.0 layout and keeps its ports, pins, outline, placement and clock tree
+# The ECO starts from the routed 1.0 layout and keeps its ports, pins, outline, placement and clock tree
 [frozen]
 start = "build/layout/lic_engine.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
